@@ -1,0 +1,60 @@
+kind = "block"
+kit = "asap7"
+cells = 160000                       # ceiling: twice the 80,000-cell estimate
+
+[limits]
+ir_drop_pct = 3                      # each rail
+
+[power]
+corner = "SS"
+macro_mw.fakeregfile_128x64 = 2.0    # each SRAM at full rate
+macro_mw.fakeregfile_64x64 = 2.0
+
+[routing]
+top_layer = "M7"                     # M8 and M9 carry power
+
+[timing]
+max_slew_ns = 0.120
+
+# CLOCKS
+[[timing.clock]]
+name = ["gpu_clk"]
+modes = ["func"]
+period_ns = 0.709                    # 1.41 GHz
+uncertainty_ns = [0.005, 0.025]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["scan_shift"]
+period_ns = 5.0                      # 200 MHz shift
+uncertainty_ns = [0.005, 0.025]
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["vary_*", "topo_*", "resp_*", "gpu_rst_n", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.280]
+output_ns = [0.0, 0.280]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# DRIVERS AND LOADS
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# THROUGHPUT
+[[goal]]
+figure = "bench_triangle_cycles"     # FIGURE triangle_cycles, 16 components per vertex, 16 lanes
+max = 3.0
