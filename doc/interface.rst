@@ -6,7 +6,7 @@ from the tiler's geometry front end (varying, topology and the AXI write
 response), and four go out (response, AXI write address, AXI write data and
 the ready of each inbound channel). This note gives what is seen at the ports,
 fully enough to verify the block from its pins. The structure behind the ports
-is in the specification (doc/spec.rst).
+is in the Catboat-TFW specification.
 
 Every channel uses a valid/ready handshake. A transfer happens on a rising
 edge of ``gpu_clk`` at which both valid and ready are high. A source that
@@ -132,21 +132,23 @@ While the TFW is in reset, and from the second edge after ``gpu_rst_n`` falls
 until reset has ended inside the block, every valid and every ready output is
 low (``vary_ready``, ``topo_ready``, ``resp_valid``, ``axi_awvalid``,
 ``axi_wvalid``, ``axi_bready``). No port accepts a transfer while the logic
-behind it is in reset. A transfer offered in the first cycle after
-``gpu_rst_n`` rises is held until the TFW is ready and then completes. The
-source holds the cycle counts in the table.
+behind it is in reset. A transfer made on the first two edges after
+``gpu_rst_n`` falls, before the reset has reached the logic, is lost with
+everything else. A transfer offered in the first cycle after
+``gpu_rst_n`` rises is held by its source until the TFW is ready, and then
+completes.
 
 .. list-table::
    :header-rows: 1
 
-   * - event, counted from the first edge with ``gpu_rst_n`` high
-     - cycles
-   * - ``vary_ready``, ``axi_bready`` may rise
-     - 3
-   * - ``topo_ready`` may rise (replay memory clear done)
-     - 131
-   * - first response or AXI transfer
-     - only after new traffic
+   * - ready output
+     - rises, counted in cycles from the first edge with ``gpu_rst_n`` high
+   * - ``axi_bready``
+     - at most 4
+   * - ``topo_ready``
+     - at most 140, after the clear of the replay bits
+   * - ``vary_ready``
+     - only once a begin has been decoded
 
 A reset empties everything. Window contents, slot counts, queue entries,
 outstanding bursts, configuration registers, counters and the replay bits are
