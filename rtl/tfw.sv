@@ -1,0 +1,291 @@
+// Transform feedback writer of the binning front end.
+module tfw (
+    input  logic         gpu_clk,
+    input  logic         gpu_rst_n,
+    input  logic         scan_en,
+    // Chains are stitched into the netlist after synthesis.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [15:0]  scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic [15:0]  scan_out,
+
+    input  logic         vary_valid,
+    input  logic [255:0] vary_data,
+    input  logic [4:0]   vary_slot,
+    input  logic         vary_last,
+    output logic         vary_ready,
+
+    input  logic         topo_valid,
+    input  logic [63:0]  topo_data,
+    output logic         topo_ready,
+
+    output logic         resp_valid,
+    output logic [63:0]  resp_data,
+    input  logic         resp_ready,
+
+    output logic         axi_awvalid,
+    output logic [39:0]  axi_awaddr,
+    output logic [7:0]   axi_awlen,
+    output logic [2:0]   axi_awsize,
+    output logic [1:0]   axi_awburst,
+    output logic [1:0]   axi_awid,
+    output logic [3:0]   axi_awcache,
+    output logic [2:0]   axi_awprot,
+    input  logic         axi_awready,
+
+    input  logic         axi_bvalid,
+    input  logic [1:0]   axi_bresp,
+    input  logic [1:0]   axi_bid,
+    output logic         axi_bready,
+
+    output logic         axi_wvalid,
+    output logic [511:0] axi_wdata,
+    output logic [63:0]  axi_wstrb,
+    output logic         axi_wlast,
+    input  logic         axi_wready
+);
+
+    localparam int LANES = 16;
+
+    // RESET
+    // The pin is captured next to its port and each unit gets its own
+    // registered copy, so every unit leaves reset on the same edge.
+    logic reset_pin;
+    logic reset_intake;
+    logic reset_assembly;
+    logic reset_config;
+    logic reset_replay;
+    logic reset_pack;
+    logic reset_queue;
+    logic reset_writeout;
+
+    always_ff @(posedge gpu_clk) begin
+        reset_pin <= !gpu_rst_n;
+    end
+
+    always_ff @(posedge gpu_clk) begin
+        reset_intake <= reset_pin;
+        reset_assembly <= reset_pin;
+        reset_config <= reset_pin;
+        reset_replay <= reset_pin;
+        reset_pack <= reset_pin;
+        reset_queue <= reset_pin;
+        reset_writeout <= reset_pin;
+    end
+
+    assign scan_out = '0;
+
+    // UNIT BOUNDARIES
+    logic             capture_open;
+    logic             status_clear;
+    logic             bad_vertex;
+    logic             word_accepted;
+    logic             word_done;
+    logic [2:0]       use_valid;
+    logic [2:0][4:0]  use_slot;
+    logic [1:0]       held_valid;
+    logic [1:0][4:0]  held_slot;
+    logic [2:0][31:0] pending_slots;
+
+    logic             config_write_valid;
+    logic [7:0]       config_write_register;
+    logic [47:0]      config_write_value;
+    logic             layout_ready;
+    logic [63:0]      capture_mask;
+    logic [1:0][5:0]  copy_position;
+    logic [1:0][5:0]  copy_length;
+
+    logic             assembly_token_valid;
+    logic             assembly_token_ready;
+    logic [2:0]       assembly_token_kind;
+    logic [1:0]       assembly_token_vertex_count;
+    logic [2:0][4:0]  assembly_token_slot;
+    logic [13:0]      assembly_token_primitive_id;
+    logic [7:0]       assembly_token_counter;
+    logic [7:0]       assembly_token_status;
+    logic             assembly_token_replay;
+    logic             replay_clearing;
+
+    logic             token_valid;
+    logic             token_ready;
+    logic [2:0]       token_kind;
+    logic [1:0]       token_vertex_count;
+    logic [2:0][4:0]  token_slot;
+    logic [13:0]      token_primitive_id;
+    logic             token_skip;
+    logic [7:0]       token_counter;
+    logic [7:0]       token_status;
+
+    logic [7:0]       window_read_enable;
+    logic [7:0][6:0]  window_read_address;
+    logic [7:0][63:0] window_read_data;
+    logic [2:0]       slot_release_valid;
+    logic [2:0][4:0]  slot_release_slot;
+
+    logic             end_done;
+
+    // INTAKE
+    tfw_intake u_intake (
+        .clock              (gpu_clk),
+        .reset              (reset_intake),
+        .scan_enable        (scan_en),
+        .vary_valid         (vary_valid),
+        .vary_data          (vary_data),
+        .vary_slot          (vary_slot),
+        .vary_last          (vary_last),
+        .vary_ready         (vary_ready),
+        .capture_open       (capture_open),
+        .status_clear       (status_clear),
+        .bad_vertex         (bad_vertex),
+        .word_accepted      (word_accepted),
+        .word_done          (word_done),
+        .use_valid          (use_valid),
+        .use_slot           (use_slot),
+        .held_valid         (held_valid),
+        .held_slot          (held_slot),
+        .pending_slots      (pending_slots),
+        .capture_mask       (capture_mask),
+        .copy_position      (copy_position),
+        .copy_length        (copy_length),
+        .window_read_enable (window_read_enable),
+        .window_read_address(window_read_address),
+        .window_read_data   (window_read_data),
+        .slot_release_valid (slot_release_valid),
+        .slot_release_slot  (slot_release_slot)
+    );
+
+    // ASSEMBLY
+    tfw_assembly u_assembly (
+        .clock                (gpu_clk),
+        .reset                (reset_assembly),
+        .scan_enable          (scan_en),
+        .topo_valid           (topo_valid),
+        .topo_data            (topo_data),
+        .topo_ready           (topo_ready),
+        .capture_open         (capture_open),
+        .status_clear         (status_clear),
+        .bad_vertex           (bad_vertex),
+        .word_accepted        (word_accepted),
+        .word_done            (word_done),
+        .use_valid            (use_valid),
+        .use_slot             (use_slot),
+        .held_valid           (held_valid),
+        .held_slot            (held_slot),
+        .pending_slots        (pending_slots),
+        .config_write_valid   (config_write_valid),
+        .config_write_register(config_write_register),
+        .config_write_value   (config_write_value),
+        .layout_ready         (layout_ready),
+        .token_valid          (assembly_token_valid),
+        .token_ready          (assembly_token_ready),
+        .token_kind           (assembly_token_kind),
+        .token_vertex_count   (assembly_token_vertex_count),
+        .token_slot           (assembly_token_slot),
+        .token_primitive_id   (assembly_token_primitive_id),
+        .token_counter        (assembly_token_counter),
+        .token_status         (assembly_token_status),
+        .token_replay         (assembly_token_replay),
+        .replay_clearing      (replay_clearing),
+        .end_done             (end_done)
+    );
+
+    // CONFIGURATION
+    tfw_config u_config (
+        .clock                (gpu_clk),
+        .reset                (reset_config),
+        .scan_enable          (scan_en),
+        .config_write_valid   (config_write_valid),
+        .config_write_register(config_write_register),
+        .config_write_value   (config_write_value),
+        .layout_ready         (layout_ready),
+        .capture_mask         (capture_mask),
+        .copy_position        (copy_position),
+        .copy_length          (copy_length)
+    );
+
+    // REPLAY
+    tfw_replay u_replay (
+        .clock                       (gpu_clk),
+        .reset                       (reset_replay),
+        .scan_enable                 (scan_en),
+        .assembly_token_valid        (assembly_token_valid),
+        .assembly_token_ready        (assembly_token_ready),
+        .assembly_token_kind         (assembly_token_kind),
+        .assembly_token_vertex_count (assembly_token_vertex_count),
+        .assembly_token_slot         (assembly_token_slot),
+        .assembly_token_primitive_id (assembly_token_primitive_id),
+        .assembly_token_counter      (assembly_token_counter),
+        .assembly_token_status       (assembly_token_status),
+        .assembly_token_replay       (assembly_token_replay),
+        .replay_clearing             (replay_clearing),
+        .token_valid                 (token_valid),
+        .token_ready                 (token_ready),
+        .token_kind                  (token_kind),
+        .token_vertex_count          (token_vertex_count),
+        .token_slot                  (token_slot),
+        .token_primitive_id          (token_primitive_id),
+        .token_skip                  (token_skip),
+        .token_counter               (token_counter),
+        .token_status                (token_status)
+    );
+
+    // PACK
+    tfw_pack #(
+        .LANES(LANES)
+    ) u_pack (
+        .clock              (gpu_clk),
+        .reset              (reset_pack),
+        .scan_enable        (scan_en),
+        .token_valid        (token_valid),
+        .token_ready        (token_ready),
+        .token_kind         (token_kind),
+        .token_vertex_count (token_vertex_count),
+        .token_slot         (token_slot),
+        .token_primitive_id (token_primitive_id),
+        .token_skip         (token_skip),
+        .token_counter      (token_counter),
+        .token_status       (token_status),
+        .window_read_enable (window_read_enable),
+        .window_read_address(window_read_address),
+        .window_read_data   (window_read_data),
+        .slot_release_valid (slot_release_valid),
+        .slot_release_slot  (slot_release_slot)
+    );
+
+    // QUEUE
+    tfw_queue u_queue (
+        .clock      (gpu_clk),
+        .reset      (reset_queue),
+        .scan_enable(scan_en)
+    );
+
+    // WRITE-OUT
+    tfw_writeout u_writeout (
+        .clock      (gpu_clk),
+        .reset      (reset_writeout),
+        .scan_enable(scan_en),
+        .end_done   (end_done),
+        .resp_valid (resp_valid),
+        .resp_data  (resp_data),
+        .resp_ready (resp_ready),
+        .axi_awvalid(axi_awvalid),
+        .axi_awaddr (axi_awaddr),
+        .axi_awlen  (axi_awlen),
+        .axi_awsize (axi_awsize),
+        .axi_awburst(axi_awburst),
+        .axi_awid   (axi_awid),
+        .axi_awcache(axi_awcache),
+        .axi_awprot (axi_awprot),
+        .axi_awready(axi_awready),
+        .axi_bvalid (axi_bvalid),
+        .axi_bresp  (axi_bresp),
+        .axi_bid    (axi_bid),
+        .axi_bready (axi_bready),
+        .axi_wvalid (axi_wvalid),
+        .axi_wdata  (axi_wdata),
+        .axi_wstrb  (axi_wstrb),
+        .axi_wlast  (axi_wlast),
+        .axi_wready (axi_wready)
+    );
+
+endmodule
