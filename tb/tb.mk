@@ -1,0 +1,56 @@
+ifndef sim_run
+include tools/sim.mk
+endif
+
+# BENCH SOURCES
+# design.json holds the file lists and the runs, so the sign-off and these
+# targets never differ.
+BENCH_DIR ?= build/tb
+THREADS ?= 2
+comma := ,
+design_field = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(x.replace(' ', ',') for x in $(1)))")
+RTL_FILES := $(call design_field,d['files'])
+BENCH_FILES := $(call design_field,d['bench']['files'])
+BENCH_TOP := $(call design_field,[d['bench']['top']])
+BENCH_RUNS := $(call design_field,d['bench']['plusargs'])
+BENCH_PERIOD := $(call design_field,[str(d['clocks'][0]['period_ns'])])
+MODEL_FILES := models/ICGx1_ASAP7_75t_R.v models/fakeregfile_128x64.v models/fakeregfile_64x64.v
+
+bench_passed = tail -n 20 $(1) | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL\|%Error' $(1)
+
+.PHONY: bench bench-sim
+
+# BENCH IN VERILATOR
+# Built and run as the sign-off builds and runs it.
+$(BENCH_DIR)/verilator/tb: $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) design.json
+	mkdir -p $(BENCH_DIR)/verilator
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
+	    -Mdir $(BENCH_DIR)/verilator -o tb -j $(THREADS) $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) \
+	    > $(BENCH_DIR)/verilator/build.log 2>&1 || (tail -n 30 $(BENCH_DIR)/verilator/build.log; exit 1)
+
+bench: $(BENCH_DIR)/verilator/tb
+	@status=0; for run in $(BENCH_RUNS); do \
+	    name=$$(echo $$run | tr -d '+' | tr ',=' '__'); \
+	    log=$(BENCH_DIR)/$$name.log; \
+	    start=$$(date +%s.%N); \
+	    $(BENCH_DIR)/verilator/tb $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    if $(call bench_passed,$$log); then verdict=pass; else verdict=FAIL; status=1; fi; \
+	    printf '%-24s %-5s %5.1f s  %s\n' $$name $$verdict $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; exit $$status
+
+# BENCH IN THE SIMULATOR
+# Four states, with the reset check added to the sign-off runs.
+$(BENCH_DIR)/sim.f: design.json
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) > $@
+
+bench-sim: $(BENCH_DIR)/sim.f
+	@status=0; for run in $(BENCH_RUNS) $(SIM_XCHECK_RUNS); do \
+	    name=sim_$$(echo $$run | tr -d '+' | tr ',=' '__'); \
+	    log=$(BENCH_DIR)/$$name.log; \
+	    seed=$$(echo $$run | sed 's/.*seed=\([0-9]*\).*/\1/'); \
+	    $(call sim_run,$(BENCH_DIR)/sim.f,$(BENCH_TOP),$$seed,$$(echo $$run | tr ',' ' ')) > $$log 2>&1; \
+	    if [ $$? -eq 0 ] && $(call bench_passed,$$log); then verdict=pass; else verdict=FAIL; status=1; fi; \
+	    printf '%-28s %s\n' $$name $$verdict; \
+	done; exit $$status
