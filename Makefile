@@ -1,0 +1,59 @@
+SHELL := bash
+THREADS ?= 8
+RTL_LIST ?= rtl/files.f
+PYTHON_EXE ?= python3
+
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+NETLIST := $(BUILD)/synth/tfw.v
+RESULTS := $(BUILD)/results/asap7/tfw/base
+STAGE := scripts/stage.sh
+
+include tools/tools.mk
+-include model/model.mk
+-include tb/tb.mk
+
+# The includes above bring rules of their own, so the default is named here.
+.DEFAULT_GOAL := all
+.PHONY: all synth floorplan place check-floorplan check-floorplan-bad clean-flow
+all: place check-floorplan
+
+# SYNTHESIS
+SYNTH_SOURCES = $(shell sed -e 's/\#.*//' -e 's://.*::' $(RTL_LIST) | grep -v '^ *+')
+
+synth:
+	$(STAGE) synth $(STAMPS) \
+	    --input $(RTL_LIST) $(addprefix --input ,$(SYNTH_SOURCES)) \
+	    --input tools/synth.tcl --input tools/tools.mk --input constraints/tfw.sdc \
+	    --output $(NETLIST) \
+	    -- $(call synthesize,$(RTL_LIST),constraints/tfw.sdc,$(BUILD)/synth)
+
+# LAYOUT
+# The stock flow's own make file runs each step; the stamps here decide which
+# steps run again.
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(THREADS)
+LAYOUT_DEF = LAYOUT_DB=$(RESULTS)/$(1).odb LAYOUT_DEF=$(RESULTS)/$(1).def $(call pnr_script,flow/write_def.tcl)
+
+FLOORPLAN_INPUTS = $(NETLIST) constraints/tfw.sdc flow/config.mk flow/layer_rc.tcl \
+    flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+
+floorplan: synth
+	$(STAGE) floorplan $(STAMPS) $(addprefix --input ,$(FLOORPLAN_INPUTS)) \
+	    --output $(RESULTS)/2_floorplan.def \
+	    -- bash -c '$(FLOW_MAKE) do-yosys do-1_synth do-floorplan && $(call LAYOUT_DEF,2_floorplan)'
+
+place: floorplan
+	$(STAGE) place $(STAMPS) --input $(STAMPS)/floorplan.sha256 --input flow/scan_stitch.tcl \
+	    --output $(RESULTS)/3_place.def \
+	    -- bash -c '$(FLOW_MAKE) do-place && $(call LAYOUT_DEF,3_place)'
+
+# FLOORPLAN CHECK
+check-floorplan: place
+	$(PYTHON_EXE) scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk
+
+check-floorplan-bad:
+	! $(PYTHON_EXE) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config flow/config.mk
+
+clean-flow:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)

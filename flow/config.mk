@@ -1,0 +1,55 @@
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = tfw
+export DESIGN_NICKNAME = tfw
+export PLATFORM = asap7
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step.
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/synth/tfw.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/tfw.sdc
+
+# LIBRARIES
+# Regular Vt is the base flavour (taps, fill, ties, hold buffers). Low and
+# super-low Vt are there for repair. Timing runs at the slow and fast corners,
+# with the register files' typical view in both.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+export GDS_ALLOW_EMPTY = fake.*
+
+# The platform's list is kept, with DFFHQx4 added because it has no scan twin.
+# The platform sets the list after this file, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# FLOORPLAN
+# The core holds the standard cells and macros of the first netlist at 57%,
+# 1.7 times as wide as it is high.
+export CORE_UTILIZATION = 57
+export CORE_ASPECT_RATIO = 0.588
+export CORE_MARGIN = 2
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ROUTING
+# Signals stay on M2 to M7 (M1 is left to the cells' own pins); M8 and M9
+# carry the supply only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
