@@ -935,7 +935,6 @@ module tfw_tb;
         tiler_plan first = new_plan();
         tiler_plan second = new_plan();
         tiler_plan third = new_plan();
-        int slot;
         int waited = 0;
 
         first.declare(low_mask(40), '{16, 8, 8, 8}, bases_from(40'h90_0000_0000, 40'h1_0000),
@@ -949,11 +948,10 @@ module tfw_tb;
         second.query(COUNTER_STATUS);
         second.query(COUNTER_GENERATED);
         second.open();
-        slot = second.new_vertex();
-        second.draw(POINTS, 2);
-        second.index('{slot});
-        second.query(COUNTER_STATUS);
+        void'(second.new_vertex());
         second.close();
+        second.topo[second.topo.size() - 1].need_vertices = 1;
+        second.query(COUNTER_STATUS);
         second.declare(low_mask(16), '{4, 4, 4, 4}, bases_from(40'h91_0000_0000, 40'h1_0000),
                        sizes_all(32'h8000), '{16, 16, 16, 16});
         second.open();
