@@ -91,6 +91,16 @@ if {$mode eq "scan_shift"} {
     input_budget [get_ports {gpu_rst_n}] 280
 
     # Scan
-    input_budget [get_ports {scan_en scan_in[*]}] 280
+    input_budget [get_ports {scan_in[*]}] 280
     output_budget [get_ports {scan_out[*]}] 280
+    if {$mode eq "flow"} {
+        # The flow times scan_en as scan shift does, 2 ns into a 5 ns period.
+        # Seven periods of gpu_clk stand for that period in setup; hold stays
+        # at the launching edge.
+        input_budget [get_ports scan_en] 2000
+        set_multicycle_path 7 -setup -from [get_ports scan_en]
+        set_multicycle_path 6 -hold -from [get_ports scan_en]
+    } else {
+        input_budget [get_ports scan_en] 280
+    }
 }
