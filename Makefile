@@ -26,7 +26,8 @@ synth:
 	    --input $(RTL_LIST) $(addprefix --input ,$(SYNTH_SOURCES)) \
 	    --input tools/synth.tcl --input tools/tools.mk --input constraints/tfw.sdc \
 	    --output $(NETLIST) \
-	    -- $(call synthesize,$(RTL_LIST),constraints/tfw.sdc,$(BUILD)/synth)
+	    -- bash -c 'set -o pipefail; mkdir -p $(BUILD)/synth; \
+	        $(call synthesize,$(RTL_LIST),constraints/tfw.sdc,$(BUILD)/synth) 2>&1 | tee $(BUILD)/synth/synth.log'
 
 # LAYOUT
 # The stock flow's own make file runs each step; the stamps here decide which
