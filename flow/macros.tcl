@@ -1,6 +1,7 @@
 # Hooks are sourced inside a procedure, so the procedures below share these
 # through the global scope.
-global core_left core_right core_bottom core_top site_width row_height channel south_band mouths
+global core_left core_right core_bottom core_top site_width row_height channel south_band mouths back_gap \
+    m5_origin m5_step
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -16,6 +17,7 @@ set row_height 0.270
 # other across one logic channel.
 set channel 10.0
 set mouth 5.0
+set back_gap 0.1                                  ;# pairs back to back, room for the track shift
 set south_band 15.0
 
 # MACROS BY ROLE
@@ -61,10 +63,31 @@ proc snap {value step origin} {
     expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
 }
 
+# The signal pins are 24 nm wide and the M4 supply bars start 24 nm inside
+# them. A via dropped onto a pin needs M4 around it that comes too close to a
+# bar, so each macro is moved east until its pins lie in the gap between two
+# M5 tracks, and the router reaches them by M4 from the channel.
+set m5_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin - m5_step
+set m5_origin [ord::dbu_to_microns $m5_origin]
+set m5_step [ord::dbu_to_microns $m5_step]
+
+proc pin_between_tracks {master x orientation} {
+    set box [[$master findMTerm wclk] getBBox]
+    set middle [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {$orientation eq "MY"} {
+        set middle [expr {[ord::dbu_to_microns [$master getWidth]] - $middle}]
+    }
+    set gap [expr {$::m5_origin + $::m5_step / 2}]
+    set target [expr {$gap + ceil(($x + $middle - $gap) / $::m5_step - 1e-6) * $::m5_step}]
+    expr {$target - $middle}
+}
+
 proc place_at {inst x y orientation} {
-    set x [snap $x $::site_width $::core_left]
+    set master [$inst getMaster]
+    set x [pin_between_tracks $master $x $orientation]
     set y [snap $y $::row_height $::core_bottom]
-    lassign [size_of [[$inst getMaster] getName]] width height
+    lassign [size_of [$master getName]] width height
     if {$y < $::core_bottom + $::south_band} {
         error "[$inst getName] would enter the south pin band"
     }
@@ -105,13 +128,13 @@ set window_banks [lsort -integer -index 0 $window_banks]
 for {set row 0} {$row < 2} {incr row} {
     set y [expr {$core_top - ($row + 1) * $wide_height}]
     for {set pair 0} {$pair < 2} {incr pair} {
-        set x [expr {$core_left + $pair * (2 * $wide_width + $channel)}]
+        set x [expr {$core_left + $pair * (2 * $wide_width + $channel + $back_gap)}]
         set west [lindex $window_banks [expr {4 * $row + 2 * $pair}] 2]
         set east [lindex $window_banks [expr {4 * $row + 2 * $pair + 1}] 2]
         place_pair $west $east $x $y $wide_width [expr {$row == 1}]
     }
 }
-set window_east [expr {$core_left + 4 * $wide_width + 2 * $channel}]
+set window_east [expr {$core_left + 4 * $wide_width + 2 * $channel + $back_gap}]
 
 # QUEUE SLICES
 # North-east, bank 0 in the upper row and bank 1 below it. Slices 2p and 2p+1
