@@ -1,0 +1,359 @@
+// Per-buffer write queues: collecting entries, pending entries, bank arbiter and queue macros.
+module tfw_queue (
+    input  logic                   clock,
+    input  logic                   reset,
+    input  logic                   scan_enable,
+
+    // PACK
+    output logic                   stall_next,
+    input  logic                   pack_valid,
+    input  logic                   pack_marker,
+    input  logic [2:0]             pack_marker_kind,
+    input  logic [7:0]             pack_marker_counter,
+    input  logic [47:0]            pack_marker_value,
+    input  logic [3:0][15:0][31:0] pack_data,
+    input  logic [3:0][15:0]       pack_first_mask,
+    input  logic [3:0][15:0]       pack_rest_mask,
+    input  logic [3:0]             pack_break,
+    input  logic [3:0]             pack_new_entry,
+    input  logic [3:0][6:0]        pack_skip,
+    input  logic [3:0][1:0]        pack_completions,
+    input  logic                   pack_next_valid,
+    input  logic [3:0][1:0]        pack_next_completions,
+
+    // WRITE-OUT
+    output logic                   marker_valid,
+    output logic [2:0]             marker_kind,
+    output logic [7:0]             marker_counter,
+    output logic [47:0]            marker_value,
+    output logic [3:0][5:0]        entry_committed,    // entries written into the macros, modulo 64
+    output logic [3:0]             entry_pending,      // a closed entry is not written yet
+    input  logic [3:0][4:0]        scan_entry,
+    output logic [3:0][6:0]        scan_skip,
+    input  logic                   read_valid,
+    input  logic [1:0]             read_buffer,
+    input  logic [4:0]             read_entry,
+    output logic [15:0]            read_dword_valid,
+    output logic [1:0][511:0]      read_data
+);
+
+    import tfw_pkg::*;
+
+    localparam logic [5:0] QUEUE_ENTRIES = 6'd32;
+
+    // STALL
+    // The pack has no skid, so the stall is predicted a cycle ahead: from the
+    // pending and free entries after this edge and the completions of the
+    // step that the next edge would take. Only small counts enter the sum,
+    // because its result is registered in every stall copy of the pack.
+    logic [3:0]      hold;
+    logic            hold_control;
+    logic [3:0][5:0] write_pointer;       // next entry to close
+    logic [3:0][5:0] grant_pointer;       // next entry to win a bank
+    logic [3:0][5:0] commit_pointer;      // next entry to be written
+    logic [3:0][1:0] pending_count;       // closed entries not yet written
+    logic [3:0][5:0] allocated;           // closed entries not yet read
+    logic [3:0][2:0] headroom;            // free entries, up to 7
+    logic [1:0]      grant_valid;
+    logic [1:0][1:0] grant_buffer;
+    logic [1:0][4:0] grant_entry;
+    logic            absorb;
+    logic [3:0][1:0] taken;
+    logic [3:0]      written;
+    logic [3:0]      freed;
+
+    assign absorb = !hold_control && pack_valid;
+
+    always_comb begin
+        stall_next = 1'b0;
+        for (int b = 0; b < 4; b++) begin
+            logic [2:0] coming;
+            logic [3:0] pending_after;
+            logic [3:0] room;
+            taken[b] = absorb ? pack_completions[b] : 2'd0;
+            written[b] = (grant_valid[0] && grant_buffer[0] == 2'(b)) || (grant_valid[1] && grant_buffer[1] == 2'(b));
+            freed[b] = read_valid && read_buffer == 2'(b);
+            if (hold_control)
+                coming = pack_valid ? 3'(pack_completions[b]) : 3'd0;
+            else
+                coming = pack_next_valid ? 3'(pack_next_completions[b]) : 3'd0;
+            pending_after = 4'(pending_count[b]) + 4'(taken[b]) - 4'(written[b]) + 4'(coming);
+            room = 4'(headroom[b]) + 4'(freed[b]);
+            if (pending_after > 4'd2 || 4'(taken[b]) + 4'(coming) > room)
+                stall_next = 1'b1;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            hold <= '0;
+            hold_control <= 1'b0;
+        end else begin
+            hold <= {4{stall_next}};
+            hold_control <= stall_next;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        for (int b = 0; b < 4; b++) begin
+            logic [5:0] allocated_next;
+            allocated_next = allocated[b] + 6'(taken[b]) - 6'(freed[b]);
+            if (reset) begin
+                pending_count[b] <= '0;
+                allocated[b] <= '0;
+                headroom[b] <= 3'd7;
+            end else begin
+                pending_count[b] <= pending_count[b] + taken[b] - 2'(written[b]);
+                allocated[b] <= allocated_next;
+                headroom[b] <= (allocated_next > QUEUE_ENTRIES - 6'd7) ? 3'(QUEUE_ENTRIES - allocated_next) : 3'd7;
+            end
+        end
+    end
+
+    // MARKERS
+    assign marker_valid = absorb && pack_marker;
+    assign marker_kind = pack_marker_kind;
+    assign marker_counter = pack_marker_counter;
+    assign marker_value = pack_marker_value;
+
+    // COLLECTING AND PENDING ENTRIES
+    // The collecting register is the tail entry. A step can close it (a break
+    // in block addresses) and close a second entry that its run fills, so the
+    // two pending places of a buffer take entries by parity, as the banks do.
+    logic [3:0][1:0][511:0] pending_data;
+    logic [3:0][15:0]       entry_valid_next;
+    logic [3:0][1:0][15:0]  slot_valid;
+    logic [3:0][1:0][6:0]   slot_skip;
+    logic [3:0][1:0]        slot_load;
+    logic [3:0][1:0][4:0]   slot_entry;
+    logic [3:0][31:0][15:0] entry_valid;
+    logic [3:0][31:0][6:0]  entry_skip;
+
+    for (genvar b = 0; b < 4; b++) begin : gen_buffer
+        logic [15:0][31:0] collect;
+        logic [15:0]       collect_valid;
+        logic [6:0]        collect_skip;
+        logic              take;
+        logic              close_open;      // the collecting entry closes as it is
+        logic              close_run;       // the entry of the run's first block closes
+        logic [4:0]        first_entry;
+        logic [4:0]        second_entry;
+        logic [15:0]       run_valid;
+        logic [6:0]        run_skip;
+        logic [1:0][15:0]  from_collect;
+
+        assign take = !hold[b] && pack_valid;
+        assign close_open = pack_marker ? (pack_marker_kind == TOKEN_END && collect_valid != 16'h0000)
+                                        : pack_break[b];
+        assign close_run = !pack_marker && pack_first_mask[b][15];
+        assign first_entry = write_pointer[b][4:0];
+        assign second_entry = write_pointer[b][4:0] + 5'(close_open);
+        assign run_valid = (pack_new_entry[b] ? 16'h0000 : collect_valid) | pack_first_mask[b];
+        assign run_skip = pack_new_entry[b] ? pack_skip[b] : collect_skip;
+
+        // Place q takes entries of parity q.
+        always_comb begin
+            for (int q = 0; q < 2; q++) begin
+                logic open_here;
+                logic run_here;
+                open_here = close_open && first_entry[0] == q[0];
+                run_here = close_run && second_entry[0] == q[0];
+                slot_load[b][q] = take && (open_here || run_here);
+                slot_entry[b][q] = open_here ? first_entry : second_entry;
+                slot_valid[b][q] = open_here ? collect_valid : run_valid;
+                slot_skip[b][q] = open_here ? collect_skip : run_skip;
+                from_collect[q] = open_here ? 16'hffff : ~pack_first_mask[b];
+            end
+        end
+
+        // Collecting register, one clock gate per dword.
+        for (genvar d = 0; d < 16; d++) begin : gen_dword
+            logic gated_clock;
+
+            tfw_clock_gate u_gate (
+                .clock      (clock),
+                .enable     (take && !pack_marker && (pack_first_mask[b][d] || pack_rest_mask[b][d])),
+                .test_enable(scan_enable),
+                .gated_clock(gated_clock)
+            );
+
+            always_ff @(posedge gated_clock)
+                collect[d] <= pack_data[b][d];
+        end
+
+        always_comb begin
+            entry_valid_next[b] = collect_valid;
+            if (pack_marker) begin
+                if (pack_marker_kind == TOKEN_END)
+                    entry_valid_next[b] = '0;
+            end else if (close_run) begin
+                entry_valid_next[b] = pack_rest_mask[b];
+            end else if (pack_first_mask[b] != 16'h0000) begin
+                entry_valid_next[b] = run_valid;
+            end
+        end
+
+        always_ff @(posedge clock) begin
+            if (reset) begin
+                collect_valid <= '0;
+            end else if (take) begin
+                collect_valid <= entry_valid_next[b];
+                if (!pack_marker && close_run)
+                    collect_skip <= 7'd0;
+                else if (!pack_marker && pack_first_mask[b] != 16'h0000)
+                    collect_skip <= run_skip;
+            end
+        end
+
+        // Pending places, gated per place and queue slice.
+        for (genvar q = 0; q < 2; q++) begin : gen_place
+            for (genvar k = 0; k < 8; k++) begin : gen_slice
+                logic        gated_clock;
+                logic [63:0] word;
+
+                tfw_clock_gate u_gate (
+                    .clock      (clock),
+                    .enable     (slot_load[b][q]),
+                    .test_enable(scan_enable),
+                    .gated_clock(gated_clock)
+                );
+
+                always_ff @(posedge gated_clock) begin
+                    for (int h = 0; h < 2; h++)
+                        word[32*h +: 32] <= from_collect[q][2*k+h] ? collect[2*k+h] : pack_data[b][2*k+h];
+                end
+
+                assign pending_data[b][q][64*k +: 64] = word;
+            end
+        end
+
+        // Entry dword valid bits and skips, written as the entry closes.
+        for (genvar e = 0; e < 32; e++) begin : gen_entry
+            localparam int PLACE = e % 2;
+            logic       gated_clock;
+            logic [15:0] valid_bits;
+            logic [6:0]  skip_blocks;
+
+            tfw_clock_gate u_gate (
+                .clock      (clock),
+                .enable     (slot_load[b][PLACE] && slot_entry[b][PLACE] == 5'(e)),
+                .test_enable(scan_enable),
+                .gated_clock(gated_clock)
+            );
+
+            always_ff @(posedge gated_clock) begin
+                valid_bits <= slot_valid[b][PLACE];
+                skip_blocks <= slot_skip[b][PLACE];
+            end
+
+            assign entry_valid[b][e] = valid_bits;
+            assign entry_skip[b][e] = skip_blocks;
+        end
+
+        // POINTERS
+        always_ff @(posedge clock) begin
+            if (reset) begin
+                write_pointer[b] <= '0;
+                commit_pointer[b] <= '0;
+            end else begin
+                if (take)
+                    write_pointer[b] <= write_pointer[b] + 6'(close_open) + 6'(close_run);
+                if (written[b])
+                    commit_pointer[b] <= commit_pointer[b] + 6'd1;
+            end
+        end
+
+        assign entry_committed[b] = commit_pointer[b];
+        assign entry_pending[b] = pending_count[b] != 2'd0;
+        assign scan_skip[b] = entry_skip[b][scan_entry[b]];
+    end
+
+    // BANK WRITE ARBITER
+    // Each bank takes one whole entry a cycle. Entries of a buffer win in order,
+    // and the grant is registered so that the macro inputs come from flops. An
+    // entry waits for a bank while more entries are pending than are in flight.
+    logic [1:0][1:0] last_winner;
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            grant_valid <= '0;
+            last_winner <= '0;
+            for (int b = 0; b < 4; b++)
+                grant_pointer[b] <= '0;
+        end else begin
+            for (int q = 0; q < 2; q++) begin
+                logic [3:0] request;
+                logic       found;
+                logic [1:0] winner;
+                for (int b = 0; b < 4; b++)
+                    request[b] = pending_count[b] != 2'(written[b]) && grant_pointer[b][0] == q[0];
+                found = 1'b0;
+                winner = '0;
+                for (int i = 1; i <= 4; i++) begin
+                    logic [1:0] candidate;
+                    candidate = last_winner[q] + 2'(i);
+                    if (!found && request[candidate]) begin
+                        found = 1'b1;
+                        winner = candidate;
+                    end
+                end
+                grant_valid[q] <= found;
+                if (found) begin
+                    last_winner[q] <= winner;
+                    grant_buffer[q] <= winner;
+                    grant_entry[q] <= grant_pointer[winner][4:0];
+                    grant_pointer[winner] <= grant_pointer[winner] + 6'd1;
+                end
+            end
+        end
+    end
+
+    // QUEUE MACROS
+    logic [1:0] read_bank;
+
+    always_ff @(posedge clock) begin
+        if (reset)
+            read_bank <= '0;
+        else
+            read_bank <= {read_valid && read_entry[0], read_valid && !read_entry[0]};
+    end
+
+    for (genvar q = 0; q < 2; q++) begin : gen_queue_bank
+        logic [511:0] write_word;
+
+        assign write_word = pending_data[grant_buffer[q]][q];
+
+        for (genvar k = 0; k < 8; k++) begin : gen_queue_slice
+            logic [63:0] slice_data;
+            logic [63:0] slice_word;
+            logic        gated_clock;
+
+            tfw_sram_64x64 u_queue_slice (
+                .clock        (clock),
+                .read_enable  (read_valid && read_entry[0] == q[0]),
+                .read_address ({read_buffer, read_entry[4:1]}),
+                .read_data    (slice_data),
+                .write_enable (grant_valid[q]),
+                .write_address({grant_buffer[q], grant_entry[q][4:1]}),
+                .write_data   (write_word[64*k +: 64]),
+                .write_mask   ({64{1'b1}})
+            );
+
+            // Macro data arrives late in the cycle, so it is registered with no logic in front.
+            tfw_clock_gate u_gate (
+                .clock      (clock),
+                .enable     (read_bank[q]),
+                .test_enable(scan_enable),
+                .gated_clock(gated_clock)
+            );
+
+            always_ff @(posedge gated_clock)
+                slice_word <= slice_data;
+
+            assign read_data[q][64*k +: 64] = slice_word;
+        end
+    end
+
+    assign read_dword_valid = entry_valid[read_buffer][read_entry];
+
+endmodule
