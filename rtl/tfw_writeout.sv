@@ -1,0 +1,568 @@
+// Write-out: burst builder, AXI write master, end drain and responses.
+module tfw_writeout (
+    input  logic              clock,
+    input  logic              reset,
+    input  logic              port_reset,         // captured pin, a cycle ahead of reset
+    input  logic              scan_enable,
+
+    // DECLARATION
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [3:0][39:2]  buffer_base,        // block addresses only
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // QUEUE
+    input  logic              marker_valid,
+    input  logic [2:0]        marker_kind,
+    input  logic [7:0]        marker_counter,
+    input  logic [47:0]       marker_value,
+    input  logic [3:0][5:0]   entry_committed,
+    input  logic [3:0]        entry_pending,
+    output logic [3:0][4:0]   scan_entry,
+    input  logic [3:0][6:0]   scan_skip,
+    output logic              read_valid,
+    output logic [1:0]        read_buffer,
+    output logic [4:0]        read_entry,
+    input  logic [15:0]       read_dword_valid,
+    input  logic [1:0][511:0] read_data,
+
+    // PACK AND ASSEMBLY
+    output logic              marker_credit_return,
+    output logic              end_done,
+
+    // AXI WRITE ADDRESS
+    output logic              axi_awvalid,
+    input  logic              axi_awready,
+    output logic [39:0]       axi_awaddr,
+    output logic [7:0]        axi_awlen,
+    output logic [2:0]        axi_awsize,
+    output logic [1:0]        axi_awburst,
+    output logic [1:0]        axi_awid,
+    output logic [3:0]        axi_awcache,
+    output logic [2:0]        axi_awprot,
+
+    // AXI WRITE DATA
+    output logic              axi_wvalid,
+    input  logic              axi_wready,
+    output logic [511:0]      axi_wdata,
+    output logic [63:0]       axi_wstrb,
+    output logic              axi_wlast,
+
+    // AXI WRITE RESPONSE
+    input  logic              axi_bvalid,
+    output logic              axi_bready,
+    input  logic [1:0]        axi_bresp,
+    input  logic [1:0]        axi_bid,
+
+    // RESPONSES
+    output logic              resp_valid,
+    input  logic              resp_ready,
+    output logic [63:0]       resp_data
+);
+
+    import tfw_pkg::*;
+
+    localparam int MARKER_DEPTH = 4;
+    localparam int ORDER_DEPTH = 4;
+    localparam int BEAT_DEPTH = 5;                   // covers the read latency at one beat a cycle
+    localparam logic [3:0] MAX_OUTSTANDING = 4'd8;
+
+    assign axi_awsize = 3'b110;
+    assign axi_awburst = 2'b01;
+    assign axi_awcache = 4'b0011;
+    assign axi_awprot = 3'b000;
+
+    // MARKERS
+    // Markers wait here for the response channel, in topology order. A begin
+    // acts on arrival, when every burst of the previous capture is done.
+    logic [MARKER_DEPTH-1:0][2:0]  marker_fifo_kind;
+    logic [MARKER_DEPTH-1:0][7:0]  marker_fifo_counter;
+    logic [MARKER_DEPTH-1:0][47:0] marker_fifo_value;
+    logic [1:0]                    marker_write;
+    logic [1:0]                    marker_read;
+    logic [2:0]                    marker_count;
+    logic                          marker_pop;
+    logic                          axi_error;
+    logic [47:0]                   arrival_value;
+    logic                          capture_begin;
+
+    assign capture_begin = marker_valid && marker_kind == TOKEN_BEGIN;
+
+    always_comb begin
+        arrival_value = marker_value;
+        if (marker_kind == TOKEN_QUERY && marker_counter == 8'h08)
+            arrival_value[STATUS_AXI_ERROR] = marker_value[STATUS_AXI_ERROR] || axi_error;
+    end
+
+    for (genvar i = 0; i < MARKER_DEPTH; i++) begin : gen_marker
+        logic        gated_clock;
+        logic [2:0]  kind;
+        logic [7:0]  counter;
+        logic [47:0] value;
+
+        tfw_clock_gate u_gate (
+            .clock      (clock),
+            .enable     (marker_valid && marker_write == 2'(i)),
+            .test_enable(scan_enable),
+            .gated_clock(gated_clock)
+        );
+
+        always_ff @(posedge gated_clock) begin
+            kind <= marker_kind;
+            counter <= marker_counter;
+            value <= arrival_value;
+        end
+
+        assign marker_fifo_kind[i] = kind;
+        assign marker_fifo_counter[i] = counter;
+        assign marker_fifo_value[i] = value;
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            marker_write <= '0;
+            marker_read <= '0;
+            marker_count <= '0;
+            marker_credit_return <= 1'b0;
+        end else begin
+            if (marker_valid)
+                marker_write <= marker_write + 2'd1;
+            if (marker_pop)
+                marker_read <= marker_read + 2'd1;
+            marker_count <= marker_count + 3'(marker_valid) - 3'(marker_pop);
+            marker_credit_return <= marker_pop;
+        end
+    end
+
+    // BURST BUILDERS
+    // Each buffer walks its closed entries in order and gathers runs of
+    // adjacent blocks into bursts of up to 16 beats within one 4 KB page.
+    logic [3:0]        burst_valid;
+    logic [3:0][39:6]  burst_block;
+    logic [3:0][3:0]   burst_last_beat;
+    logic [3:0]        burst_taken;
+    logic [3:0]        buffer_idle;
+    logic [3:0][5:0]   read_pointer;
+    logic              draining;
+
+    for (genvar b = 0; b < 4; b++) begin : gen_builder
+        logic [5:0]   scan_pointer;
+        logic         scanned_valid;
+        logic [6:0]   scanned_skip;
+        logic [7:0]   scanned_step;     // blocks from the last entry's block to the next one
+        logic         forming;
+        logic [39:6]  forming_block;
+        logic [3:0]   forming_last_beat;
+        logic [39:6]  next_block;
+        logic [39:6]  entry_block;
+        logic         extend;
+        logic         restart;
+        logic         close;
+        logic         scanned_take;
+        logic         caught_up;
+        logic         builder_clock;
+
+        assign scan_entry[b] = scan_pointer[4:0];
+        assign entry_block = next_block + 34'(scanned_skip);
+        assign extend = forming && scanned_skip == 7'd0 && next_block[11:6] != 6'd0
+                        && forming_last_beat != 4'd15;
+        assign restart = !forming || !burst_valid[b];
+        assign scanned_take = scanned_valid && (extend || restart);
+        assign caught_up = !scanned_valid && scan_pointer == entry_committed[b] && !entry_pending[b];
+        assign close = !scanned_valid && forming && !burst_valid[b]
+                       && (forming_last_beat == 4'd15 || next_block[11:6] == 6'd0
+                           || (draining && caught_up));
+
+        always_ff @(posedge clock) begin
+            if (reset) begin
+                scan_pointer <= '0;
+                scanned_valid <= 1'b0;
+            end else if (scan_pointer != entry_committed[b] && (!scanned_valid || scanned_take)) begin
+                scan_pointer <= scan_pointer + 6'd1;
+                scanned_valid <= 1'b1;
+                scanned_skip <= scan_skip[b];
+                scanned_step <= 8'(scan_skip[b]) + 8'd1;
+            end else if (scanned_take) begin
+                scanned_valid <= 1'b0;
+            end
+        end
+
+        always_ff @(posedge clock) begin
+            if (reset) begin
+                forming <= 1'b0;
+                burst_valid[b] <= 1'b0;
+            end else begin
+                if (burst_taken[b])
+                    burst_valid[b] <= 1'b0;
+                if (scanned_take) begin
+                    forming <= 1'b1;
+                    if (!extend && forming)
+                        burst_valid[b] <= 1'b1;
+                end else if (close) begin
+                    forming <= 1'b0;
+                    burst_valid[b] <= 1'b1;
+                end
+            end
+        end
+
+        tfw_clock_gate u_gate (
+            .clock      (clock),
+            .enable     (scanned_take || close || capture_begin),
+            .test_enable(scan_enable),
+            .gated_clock(builder_clock)
+        );
+
+        always_ff @(posedge builder_clock) begin
+            if (capture_begin) begin
+                next_block <= buffer_base[b][39:6];
+            end else if (scanned_take) begin
+                next_block <= next_block + 34'(scanned_step);
+                if (extend) begin
+                    forming_last_beat <= forming_last_beat + 4'd1;
+                end else begin
+                    if (forming) begin
+                        burst_block[b] <= forming_block;
+                        burst_last_beat[b] <= forming_last_beat;
+                    end
+                    forming_block <= entry_block;
+                    forming_last_beat <= 4'd0;
+                end
+            end else if (close) begin
+                burst_block[b] <= forming_block;
+                burst_last_beat[b] <= forming_last_beat;
+            end
+        end
+
+        assign buffer_idle[b] = caught_up && !forming && !burst_valid[b]
+                                && read_pointer[b] == entry_committed[b];
+    end
+
+    // AXI WRITE ADDRESS
+    // The slice's ready drives its clock gate directly.
+    logic [3:0][3:0]             outstanding;
+    logic [1:0]                  last_issued;
+    logic [3:0]                  burst_ready;
+    logic                        address_found;
+    logic [1:0]                  address_buffer;
+    logic                        address_load;
+    logic                        address_clock;
+    logic [ORDER_DEPTH-1:0][1:0] order_buffer;
+    logic [ORDER_DEPTH-1:0][3:0] order_last_beat;
+    logic [1:0]                  order_write;
+    logic [1:0]                  order_read;
+    logic [2:0]                  order_count;
+    logic                        order_pop;
+
+    always_comb begin
+        for (int b = 0; b < 4; b++)
+            burst_ready[b] = burst_valid[b] && outstanding[b] != MAX_OUTSTANDING;
+        address_found = 1'b0;
+        address_buffer = '0;
+        for (int i = 1; i <= 4; i++) begin
+            logic [1:0] candidate;
+            candidate = last_issued + 2'(i);
+            if (!address_found && burst_ready[candidate]) begin
+                address_found = 1'b1;
+                address_buffer = candidate;
+            end
+        end
+        if (3'(order_count) + 3'(axi_awvalid) >= 3'(ORDER_DEPTH))
+            address_found = 1'b0;
+    end
+
+    assign address_load = address_found && (!axi_awvalid || axi_awready);
+
+    always_comb begin
+        for (int b = 0; b < 4; b++)
+            burst_taken[b] = address_load && address_buffer == 2'(b);
+    end
+
+    tfw_clock_gate u_address_gate (
+        .clock      (clock),
+        .enable     (address_found && (!axi_awvalid || axi_awready)),
+        .test_enable(scan_enable),
+        .gated_clock(address_clock)
+    );
+
+    always_ff @(posedge address_clock) begin
+        axi_awaddr <= {burst_block[address_buffer], 6'b000000};
+        axi_awlen <= {4'b0000, burst_last_beat[address_buffer]};
+        axi_awid <= address_buffer;
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset || port_reset)
+            axi_awvalid <= 1'b0;
+        else if (!axi_awvalid || axi_awready)
+            axi_awvalid <= address_found;
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset)
+            last_issued <= '0;
+        else if (address_load)
+            last_issued <= address_buffer;
+    end
+
+    // BURST ORDER
+    // W beats follow the address transfers, so a burst joins this list when
+    // its address has been taken.
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            order_write <= '0;
+            order_read <= '0;
+            order_count <= '0;
+        end else begin
+            if (axi_awvalid && axi_awready) begin
+                order_buffer[order_write] <= axi_awid;
+                order_last_beat[order_write] <= axi_awlen[3:0];
+                order_write <= order_write + 2'd1;
+            end
+            if (order_pop)
+                order_read <= order_read + 2'd1;
+            order_count <= order_count + 3'(axi_awvalid && axi_awready) - 3'(order_pop);
+        end
+    end
+
+    // QUEUE READS
+    // Reads are issued against credits for the beat buffer, so that a beat in
+    // flight always has a place when W stalls.
+    logic [3:0] beat;
+    logic [2:0] beats_owed;
+    logic       issue;
+    logic       issue_last;
+    logic [1:0] issue_buffer;
+    logic       beat_pop;
+
+    assign issue_buffer = order_buffer[order_read];
+    assign issue_last = beat == order_last_beat[order_read];
+    assign issue = order_count != 3'd0 && beats_owed != 3'(BEAT_DEPTH);
+    assign order_pop = issue && issue_last;
+
+    logic read_last;
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            read_valid <= 1'b0;
+            beat <= '0;
+            beats_owed <= '0;
+            for (int b = 0; b < 4; b++)
+                read_pointer[b] <= '0;
+        end else begin
+            read_valid <= issue;
+            if (issue) begin
+                read_buffer <= issue_buffer;
+                read_entry <= read_pointer[issue_buffer][4:0];
+                read_last <= issue_last;
+                read_pointer[issue_buffer] <= read_pointer[issue_buffer] + 6'd1;
+                beat <= issue_last ? 4'd0 : beat + 4'd1;
+            end
+            beats_owed <= beats_owed + 3'(issue) - 3'(beat_pop);
+        end
+    end
+
+    // Beat details follow the macro read two cycles behind the request.
+    logic        sample_valid;
+    logic        sample_bank;
+    logic        sample_last;
+    logic [15:0] sample_dwords;
+    logic        arrive_valid;
+    logic        arrive_bank;
+    logic        arrive_last;
+    logic [15:0] arrive_dwords;
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            sample_valid <= 1'b0;
+            arrive_valid <= 1'b0;
+        end else begin
+            sample_valid <= read_valid;
+            arrive_valid <= sample_valid;
+        end
+        sample_bank <= read_entry[0];
+        sample_last <= read_last;
+        sample_dwords <= read_dword_valid;
+        arrive_bank <= sample_bank;
+        arrive_last <= sample_last;
+        arrive_dwords <= sample_dwords;
+    end
+
+    // BEAT BUFFER
+    logic [BEAT_DEPTH-1:0][511:0] beat_data;
+    logic [BEAT_DEPTH-1:0][15:0]  beat_dwords;
+    logic [BEAT_DEPTH-1:0]        beat_last;
+    logic [2:0]                   beat_write;
+    logic [2:0]                   beat_read;
+    logic [2:0]                   beat_count;
+    logic [511:0]                 arrive_data;
+
+    assign arrive_data = read_data[arrive_bank];
+
+    for (genvar i = 0; i < BEAT_DEPTH; i++) begin : gen_beat
+        logic         gated_clock;
+        logic [511:0] data;
+        logic [15:0]  dwords;
+        logic         last;
+
+        tfw_clock_gate u_gate (
+            .clock      (clock),
+            .enable     (arrive_valid && beat_write == 3'(i)),
+            .test_enable(scan_enable),
+            .gated_clock(gated_clock)
+        );
+
+        always_ff @(posedge gated_clock) begin
+            data <= arrive_data;
+            dwords <= arrive_dwords;
+            last <= arrive_last;
+        end
+
+        assign beat_data[i] = data;
+        assign beat_dwords[i] = dwords;
+        assign beat_last[i] = last;
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            beat_write <= '0;
+            beat_read <= '0;
+            beat_count <= '0;
+        end else begin
+            if (arrive_valid)
+                beat_write <= (beat_write == 3'(BEAT_DEPTH - 1)) ? 3'd0 : beat_write + 3'd1;
+            if (beat_pop)
+                beat_read <= (beat_read == 3'(BEAT_DEPTH - 1)) ? 3'd0 : beat_read + 3'd1;
+            beat_count <= beat_count + 3'(arrive_valid) - 3'(beat_pop);
+        end
+    end
+
+    // AXI WRITE DATA
+    // The slice's ready drives its clock gate directly.
+    logic data_clock;
+    logic data_load;
+
+    assign data_load = beat_count != 3'd0;
+    assign beat_pop = data_load && (!axi_wvalid || axi_wready);
+
+    tfw_clock_gate u_data_gate (
+        .clock      (clock),
+        .enable     (data_load && (!axi_wvalid || axi_wready)),
+        .test_enable(scan_enable),
+        .gated_clock(data_clock)
+    );
+
+    always_ff @(posedge data_clock) begin
+        axi_wdata <= beat_data[beat_read];
+        for (int d = 0; d < 16; d++)
+            axi_wstrb[4*d +: 4] <= {4{beat_dwords[beat_read][d]}};
+        axi_wlast <= beat_last[beat_read];
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset || port_reset)
+            axi_wvalid <= 1'b0;
+        else if (!axi_wvalid || axi_wready)
+            axi_wvalid <= data_load;
+    end
+
+    // AXI WRITE RESPONSE
+    // Responses are counted the cycle after they arrive and never wait, so
+    // the ready stays high out of reset.
+    logic       response_valid;
+    logic [1:0] response_buffer;
+    logic       response_error;
+
+    always_ff @(posedge clock) begin
+        if (reset || port_reset)
+            axi_bready <= 1'b0;
+        else
+            axi_bready <= 1'b1;
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset)
+            response_valid <= 1'b0;
+        else
+            response_valid <= axi_bvalid && axi_bready;
+        response_buffer <= axi_bid;
+        response_error <= axi_bresp != 2'b00;
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            axi_error <= 1'b0;
+            for (int b = 0; b < 4; b++)
+                outstanding[b] <= '0;
+        end else begin
+            for (int b = 0; b < 4; b++)
+                outstanding[b] <= outstanding[b] + 4'(burst_taken[b])
+                                  - 4'(response_valid && response_buffer == 2'(b));
+            if (capture_begin)
+                axi_error <= 1'b0;
+            else if (response_valid && response_error)
+                axi_error <= 1'b1;
+        end
+    end
+
+    // END DRAIN
+    logic drained;
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            draining <= 1'b0;
+            drained <= 1'b0;
+        end else begin
+            draining <= marker_count != 3'd0 && marker_fifo_kind[marker_read] == TOKEN_END;
+            drained <= draining && (&buffer_idle) && !axi_awvalid && order_count == 3'd0
+                       && !read_valid && !sample_valid && !arrive_valid && beat_count == 3'd0
+                       && !axi_wvalid && outstanding == '0;
+        end
+    end
+
+    // RESPONSES
+    // The slice's ready drives its clock gate directly.
+    logic        response_send;
+    logic        response_load;
+    logic        response_clock;
+    logic        response_end;
+    logic [2:0]  head_kind;
+    logic [47:0] head_value;
+
+    assign head_kind = marker_fifo_kind[marker_read];
+    assign head_value = marker_fifo_value[marker_read];
+    assign response_send = marker_count != 3'd0
+                           && (head_kind == TOKEN_QUERY || (head_kind == TOKEN_END && drained));
+    assign response_load = response_send && (!resp_valid || resp_ready);
+    assign marker_pop = response_load || (marker_count != 3'd0 && head_kind == TOKEN_BEGIN);
+
+    tfw_clock_gate u_response_gate (
+        .clock      (clock),
+        .enable     (response_send && (!resp_valid || resp_ready)),
+        .test_enable(scan_enable),
+        .gated_clock(response_clock)
+    );
+
+    always_ff @(posedge response_clock) begin
+        if (head_kind == TOKEN_END) begin
+            resp_data <= {RESPONSE_END, 12'h000, head_value};
+            resp_data[40 + STATUS_AXI_ERROR] <= head_value[40 + STATUS_AXI_ERROR] || axi_error;
+        end else begin
+            resp_data <= {RESPONSE_QUERY, 4'h0, marker_fifo_counter[marker_read], head_value};
+        end
+        response_end <= head_kind == TOKEN_END;
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset || port_reset)
+            resp_valid <= 1'b0;
+        else if (!resp_valid || resp_ready)
+            resp_valid <= response_send;
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset)
+            end_done <= 1'b0;
+        else
+            end_done <= resp_valid && resp_ready && response_end;
+    end
+
+endmodule
