@@ -222,3 +222,231 @@ cycles of the margin.
      - per-buffer rotate into queue dword positions
    * - 10
      - queue write: the components enter their buffer's collecting register
+
+Pack
+----
+
+The pack takes one token a cycle from replay. A skipped primitive needs only
+the release register, so it never takes a read cycle. Any other token waits
+until the sequencer has issued the last step of the previous primitive and the
+release register is empty, and a marker also needs one of four marker
+credits. ``token_ready`` therefore depends on ``token_kind`` and
+``token_skip`` in the same cycle.
+
+At the fit check a primitive is counted and either handed to the sequencer or
+lost. A lost or skipped primitive puts its slots into the release register,
+which returns each use on its own port in the next cycle in which the
+sequencer does not use that port. Byte offsets and the room left in each
+buffer are split at bit 14, above the largest span of 3 x 4092 bytes, so the
+loop from one fit check to the next holds only a 12-bit compare and sum.
+
+The sequencer issues one step a cycle. While it is busy, the bank reads, lanes
+and releases of its next step are worked out a cycle ahead, so the issue
+starts from registers. Step 0 of a new primitive comes straight from the
+schedule table, which does not change during a capture. The use of vertex k
+returns with the bank reads of the last step that holds it, so the intake sees
+it on the edge at which the banks sample that vertex's last read.
+
+In a step, the components of one buffer form one run of consecutive
+addresses: without a gap consecutive vertices are adjacent in every buffer,
+and with a gap a step holds one vertex. The crossbar packs each buffer's
+lanes to the bottom in stream order, in four stages that move a lane down by
+1, 2, 4 and 8 (lower distances first, so that no two lanes meet), and the
+per-buffer rotate turns the run to its first dword's place in the 64-byte
+block. The run starts at the vertex's address when it opens that vertex's
+components for the buffer, and follows the previous run otherwise. Only bits
+12:2 of these addresses are kept, because two entries of a buffer lie at most
+65 blocks apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - edge
+     - register
+     - contents
+   * - 4
+     - issue
+     - bank read enables and addresses, releases, the buffer, vertex and
+       validity of each lane, buffer addresses of the primitive
+   * - 5
+     - control 1
+     - each buffer's member lanes, their count and first member, the
+       addresses of the three vertices
+   * - 6
+     - bank words, control 2
+     - macro data; each buffer's run position, entry closes and skip, and
+       the packing distance of each lane
+   * - 7
+     - lanes, control 3
+     - 16 components in stream order; network selects and dword masks
+   * - 8
+     - packed, control 4
+     - each buffer's components packed in stream order
+   * - 9
+     - placed, control 5
+     - each buffer's components at their dword positions
+
+The queue predicts its stall a cycle ahead. The pack registers it in one copy
+for each register group (issue, the five control stages, the eight bank
+words, the four lane groups and the four buffers at edges 8 and 9), and each
+copy drives the clock-gate enables of its group. In a cycle that the stall
+holds, the bank read enables and the releases are registered low, because
+the banks' outputs must keep the held step's words until the bank word
+registers take them.
+
+With ``LANES`` below 16, a step with a component at or above ``LANES`` takes
+a second pass that reuses the held bank words and reads no bank. A primitive
+then takes as many cycles as with 8 lanes, so the rate of ceil(3n/LANES)
+holds at 8 and 16 lanes only.
+
+Queue
+-----
+
+Each buffer has a collecting register, which is its tail entry, and two
+pending entries. A step can close the collecting entry, because its run
+starts in another block, and also close the entry that its run fills, so the
+pending entries take entries by parity, as the banks do. Each bank takes one
+whole entry a cycle, round robin among the buffers whose oldest entry not yet
+granted has the bank's parity. The grant is registered, so the macro's write
+inputs come from flops, and the entry is written and shown to the write-out
+on the next edge. On an end, every collecting entry that holds a dword
+closes.
+
+The pack is stalled on the next edge when, for some buffer, the entries
+pending after this edge and the closes of the step that the next edge takes
+add up to more than 2, or when the closes of this edge and the next exceed
+the free entries after this edge's reads. The free count is kept saturated at
+7, so both sums use 2- and 3-bit counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - register
+     - contents
+   * - collecting register
+     - 16 dwords, one clock gate each, their valid bits and the entry's skip
+   * - pending entries
+     - two whole entries, even and odd
+   * - entry details
+     - for each of the 32 entries, the dword valid bits and the skip,
+       written as the entry closes
+   * - counts and pointers
+     - entries to close, to grant and to write, pending and allocated counts,
+       free entries
+   * - bank grants
+     - for each bank, the buffer and entry that its macros write next
+   * - slice words
+     - the read data of each queue slice, beside it
+
+The skip of an entry counts the blocks between the previous entry's block and
+its own. The first entry of a capture counts from the block before the buffer
+base.
+
+Write-out
+---------
+
+A burst builder for each buffer walks its written entries in order. It adds
+each skip to its block address and extends the forming burst while blocks
+are adjacent, the burst stays within one 4 KB page and it has fewer than 16
+beats. A burst leaves when it is full, reaches the end of a page or meets a
+skip, or, after an end, when every entry of the buffer has been written. One
+burst of each buffer waits for the address channel, which takes them round
+robin while the buffer has fewer than 8 bursts outstanding and the burst
+order list has room for four.
+
+A burst joins the order list when its address transfer completes, and queue
+reads follow the list at one beat a cycle. A read reaches the five-beat
+buffer in front of the W register on the fourth edge after it is issued, so
+reads are issued against five credits, which carry one beat a cycle. The AW,
+W and response registers load when their channel's ready is high or their
+valid is low, through one clock gate each. ``axi_awsize``, ``axi_awburst``,
+``axi_awcache`` and ``axi_awprot`` are tied to their constant values.
+``axi_bready`` rises on the edge after reset ends and stays high, because
+write responses are counted in the cycle after they arrive and never wait, so
+no skid sits behind the B port register.
+
+Markers wait for the response channel in a list of four places. A begin
+resets the builders' block addresses and clears ``axi_error`` as it arrives,
+and a status query takes ``axi_error`` as it arrives. An end waits until
+every entry has been read, every burst has left and every write response is
+back, and then sends its acknowledgement. ``end_done`` pulses on the edge
+after the acknowledgement's transfer.
+
+Configuration
+-------------
+
+``tfw_config`` decodes registers 0x00 to 0x0E and ignores other numbers. A
+reset, and a write of a stride, a capture mask half or the component counts,
+start the layout sequence, which holds ``layout_ready`` low from the next
+cycle for 18 cycles. Three cycles count the captured components and check the
+declaration, one works out the layout, and the twelve steps of the schedule
+pass through a three-stage pipeline, one a cycle. Base and size writes leave
+``layout_ready`` high.
+
+Boundary signals of the back half
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - signal
+     - from -> to
+     - meaning
+   * - ``buffer_base[3:0][39:2]``, ``buffer_size[3:0][31:2]``,
+       ``buffer_stride[3:0][11:2]``, ``buffer_used[3:0]``
+     - config -> pack, write-out
+     - buffer registers
+   * - ``component_start[3:1][6:0]``, ``component_count[6:0]``,
+       ``bad_declaration``
+     - config -> pack
+     - first captured component of buffers 1 to 3, n, and the declaration
+       check
+   * - ``schedule_word_valid``, ``schedule_vertex``, ``schedule_word``,
+       ``schedule_word_high`` (each ``[11:0][7:0]``),
+       ``schedule_rotation[11:0][2:0]``, ``schedule_last_step[2:0][3:0]``
+     - config -> pack
+     - the read schedule, and the last step that holds vertex 0, 1 and 2
+   * - ``vertex_words[5:0]``
+     - config -> intake
+     - W
+   * - ``pack_valid``, ``pack_marker``, ``pack_marker_kind``,
+       ``pack_marker_counter``, ``pack_marker_value``
+     - pack -> queue
+     - the slot at edge 9 and its marker
+   * - ``pack_data``, ``pack_first_mask``, ``pack_rest_mask``,
+       ``pack_break``, ``pack_new_entry``, ``pack_skip``,
+       ``pack_completions``
+     - pack -> queue
+     - for each buffer, the placed run, its dwords in the collecting entry
+       and in the next one, and the entries it closes
+   * - ``pack_next_valid``, ``pack_next_completions``
+     - pack -> queue
+     - the entries closed by the slot at edge 8
+   * - ``stall_next``
+     - queue -> pack
+     - the stall of the next cycle
+   * - ``marker_valid``, ``marker_kind``, ``marker_counter``,
+       ``marker_value``
+     - queue -> write-out
+     - a marker leaves the queue, after every earlier entry has closed
+   * - ``entry_committed[3:0][5:0]``, ``entry_pending[3:0]``
+     - queue -> write-out
+     - entries written, modulo 64, and whether a closed entry is not yet
+       written
+   * - ``scan_entry[3:0][4:0]``, ``scan_skip[3:0][6:0]``
+     - write-out <-> queue
+     - the skip of the entry that each builder looks at
+   * - ``read_valid``, ``read_buffer``, ``read_entry``,
+       ``read_dword_valid``, ``read_data[1:0][511:0]``
+     - write-out <-> queue
+     - a queue read, its dword valid bits in the same cycle and each bank's
+       slice words two edges later
+   * - ``marker_credit_return``
+     - write-out -> pack
+     - a marker has left the write-out's list
+   * - ``port_reset``
+     - top -> write-out
+     - holds the AW, W, B and response ready and valid outputs low
