@@ -101,6 +101,7 @@ module tfw_pack #(
 
     // TOKEN ACCEPTANCE
     logic       busy;
+    logic       busy_issue;
     logic [2:0] credits;
     logic       credit_available;
     logic [2:0] held_valid;
@@ -203,7 +204,6 @@ module tfw_pack #(
     logic [2:0][4:0]       current_slot;
     logic [1:0]            current_vertex_count;
     logic [3:0]            current_step;
-    logic                  current_pass;
     logic                  current_second;
     logic [3:0]            current_last;
     logic [3:0][12:2]      current_address;
@@ -218,7 +218,6 @@ module tfw_pack #(
     logic [LANES-1:0]      current_lane_starts;
     logic                  sequencer_clock;
 
-    logic             issue_pass;
     logic [3:0][4:0]  issue_slot;
     logic [1:0]       issue_vertex_count;
     logic [3:0]       issue_last;
@@ -277,16 +276,15 @@ module tfw_pack #(
     );
 
     // The step that issues now.
-    assign issue_pass = busy && current_pass;
-    assign issue_slot = busy ? {5'd0, current_slot} : {5'd0, token_slot};
-    assign issue_vertex_count = busy ? current_vertex_count : token_vertex_count;
-    assign issue_address = busy ? current_address : fit_address;
+    assign issue_slot = busy_issue ? {5'd0, current_slot} : {5'd0, token_slot};
+    assign issue_vertex_count = busy_issue ? current_vertex_count : token_vertex_count;
+    assign issue_address = busy_issue ? current_address : fit_address;
     assign issue_read = busy || accept_written;
-    assign issue_second = busy ? current_second : first_second;
-    assign issue_bank_live = busy ? current_bank_live : first_bank_live;
-    assign issue_bank_vertex = busy ? current_bank_vertex : first_bank_vertex;
-    assign issue_bank_high = busy ? current_bank_high : first_bank_high;
-    assign issue_rotation = busy ? current_rotation : table_rotation[0];
+    assign issue_second = busy_issue ? current_second : first_second;
+    assign issue_bank_live = busy_issue ? current_bank_live : first_bank_live;
+    assign issue_bank_vertex = busy_issue ? current_bank_vertex : first_bank_vertex;
+    assign issue_bank_high = busy_issue ? current_bank_high : first_bank_high;
+    assign issue_rotation = busy_issue ? current_rotation : table_rotation[0];
 
     always_comb begin
         issue_last = schedule_last_step[0];
@@ -294,7 +292,7 @@ module tfw_pack #(
             issue_last = schedule_last_step[1];
         if (issue_vertex_count == 2'd3)
             issue_last = schedule_last_step[2];
-        if (busy)
+        if (busy_issue)
             issue_last = current_last;
         for (int q = 0; q < 8; q++) begin
             issue_bank_read[q] = issue_read && issue_bank_live[q];
@@ -302,12 +300,14 @@ module tfw_pack #(
         end
         for (int k = 0; k < 3; k++) begin
             release_busy[k] = busy && current_release[k];
-            issue_release[k] = busy ? current_release[k] : accept_written && first_release[k];
+            issue_release[k] = busy_issue ? current_release[k] : accept_written && first_release[k];
         end
     end
 
     // The step after the one issued, or the same step again for its second pass.
-    logic [3:0]            fetch_step;
+    logic [3:0]            fetch_step;       // current step + 1 while busy, else 1
+    logic                  busy_next;
+    logic [3:0]            step_next;
     logic [7:0]            fetch_valid;
     logic [7:0][1:0]       fetch_vertex;
     logic [7:0][4:0]       fetch_word;
@@ -323,7 +323,6 @@ module tfw_pack #(
     logic [LANES-1:0][1:0] fetch_lane_vertex;
     logic [LANES-1:0]      fetch_lane_starts;
 
-    assign fetch_step = busy ? current_step + 4'd1 : 4'd1;
 
     if (PASSES == 2) begin : gen_second_pass
         // The entry of the step in issue, for the lanes of its second pass.
@@ -406,16 +405,30 @@ module tfw_pack #(
         .lane_starts    (fetch_lane_starts)
     );
 
+    always_comb begin
+        busy_next = 1'b0;
+        step_next = fetch_step;
+        if (busy) begin
+            busy_next = issue_second || current_step != current_last;
+            if (issue_second)
+                step_next = current_step;
+        end else if (accept_written) begin
+            busy_next = issue_second || issue_last != 4'd0;
+            if (issue_second)
+                step_next = 4'd0;
+        end
+    end
+
+    // The busy flag has a second copy for the wide selects of the issue.
     always_ff @(posedge clock) begin
         if (reset) begin
             busy <= 1'b0;
+            busy_issue <= 1'b0;
+            fetch_step <= 4'd1;
         end else if (!hold_issue) begin
-            if (busy) begin
-                if (!issue_second && current_step == current_last)
-                    busy <= 1'b0;
-            end else if (accept_written) begin
-                busy <= issue_second || issue_last != 4'd0;
-            end
+            busy <= busy_next;
+            busy_issue <= busy_next;
+            fetch_step <= busy_next ? step_next + 4'd1 : 4'd1;
         end
     end
 
@@ -433,9 +446,7 @@ module tfw_pack #(
             current_last <= issue_last;
             current_address <= fit_address;
         end
-        current_step <= issue_second ? (busy ? current_step : 4'd0) : fetch_step;
-        current_pass <= issue_second;
-        current_second <= fetch_second;
+        current_step <= step_next;
         current_release <= fetch_release;
         current_rotation <= fetch_rotation;
         current_bank_live <= fetch_bank_live;
@@ -453,10 +464,10 @@ module tfw_pack #(
     logic [LANES-1:0][1:0] issue_lane_vertex;
     logic [LANES-1:0]      issue_lane_starts;
 
-    assign issue_lane_valid = busy ? current_lane_valid : first_lane_valid;
-    assign issue_lane_buffer = busy ? current_lane_buffer : first_lane_buffer;
-    assign issue_lane_vertex = busy ? current_lane_vertex : first_lane_vertex;
-    assign issue_lane_starts = busy ? current_lane_starts : first_lane_starts;
+    assign issue_lane_valid = busy_issue ? current_lane_valid : first_lane_valid;
+    assign issue_lane_buffer = busy_issue ? current_lane_buffer : first_lane_buffer;
+    assign issue_lane_vertex = busy_issue ? current_lane_vertex : first_lane_vertex;
+    assign issue_lane_starts = busy_issue ? current_lane_starts : first_lane_starts;
 
     // ISSUE REGISTER
     logic                  a_valid;
@@ -464,7 +475,6 @@ module tfw_pack #(
     logic [2:0]            a_kind;
     logic [7:0]            a_counter;
     logic [47:0]           a_value;
-    logic                  a_pass;
     logic [LANES-1:0]      a_lane_valid;
     logic [LANES-1:0][1:0] a_lane_buffer;
     logic [LANES-1:0][1:0] a_lane_vertex;
@@ -507,7 +517,6 @@ module tfw_pack #(
         a_kind <= token_kind;
         a_counter <= token_counter;
         a_value <= marker_value;
-        a_pass <= issue_pass;
         a_lane_valid <= issue_lane_valid;
         a_lane_buffer <= issue_lane_buffer;
         a_lane_vertex <= issue_lane_vertex;
@@ -587,7 +596,6 @@ module tfw_pack #(
     logic [2:0]            c1_kind;
     logic [7:0]            c1_counter;
     logic [47:0]           c1_value;
-    logic                  c1_pass;
     logic                  c1_bank_load;
     logic [2:0]            c1_rotation;
     logic [3:0][LANES-1:0] c1_member;
@@ -616,8 +624,6 @@ module tfw_pack #(
         c1_kind <= a_kind;
         c1_counter <= a_counter;
         c1_value <= a_value;
-        c1_pass <= a_pass;
-        c1_bank_load <= !a_marker && !a_pass;
         c1_rotation <= a_rotation;
         c1_member <= lane_member;
         c1_count <= lane_count;
@@ -703,7 +709,6 @@ module tfw_pack #(
         c2_kind <= c1_kind;
         c2_counter <= c1_counter;
         c2_value <= c1_value;
-        c2_pass <= c1_pass;
         c2_rotation <= c1_rotation;
         c2_member <= c1_member;
         c2_shift <= lane_shift;
@@ -713,6 +718,37 @@ module tfw_pack #(
         c2_new_entry <= place_new_entry;
         c2_skip <= place_skip;
         c2_completions <= place_completions;
+    end
+
+    // SECOND PASS
+    // Below 16 lanes, a step whose components do not fit takes a second pass.
+    if (PASSES == 2) begin : gen_pass
+        logic current_pass;
+        logic issue_pass;
+        logic a_pass;
+        logic c1_pass;
+
+        assign issue_pass = busy && current_pass;
+
+        always_ff @(posedge sequencer_clock) begin
+            current_pass <= issue_second;
+            current_second <= fetch_second;
+        end
+
+        always_ff @(posedge issue_clock)
+            a_pass <= issue_pass;
+
+        always_ff @(posedge c1_clock) begin
+            c1_pass <= a_pass;
+            c1_bank_load <= !a_marker && !a_pass;
+        end
+
+        always_ff @(posedge c2_clock)
+            c2_pass <= c1_pass;
+    end else begin : gen_one_pass_only
+        assign current_second = 1'b0;
+        assign c2_pass = 1'b0;
+        assign c1_bank_load = !c1_marker;
     end
 
     // DWORD MASKS AND NETWORK SELECTS
