@@ -767,13 +767,14 @@ module tfw_pack #(
         );
     end
 
+    // A buffer with no run in the step gets empty masks whatever its position.
     always_comb begin
         for (int b = 0; b < 4; b++) begin
             logic [4:0] run_end;
             run_end = {1'b0, c2_position[b]} + c2_count[b];
             for (int d = 0; d < 16; d++) begin
-                first_mask[b][d] = 5'(d) >= {1'b0, c2_position[b]} && 5'(d) < run_end;
-                rest_mask[b][d] = 5'(d + 16) < run_end;
+                first_mask[b][d] = c2_count[b] != 5'd0 && 5'(d) >= {1'b0, c2_position[b]} && 5'(d) < run_end;
+                rest_mask[b][d] = c2_count[b] != 5'd0 && 5'(d + 16) < run_end;
             end
         end
     end
