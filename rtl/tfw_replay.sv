@@ -1,0 +1,294 @@
+// Replay suppression: reads and sets one bit per primitive ID as the tokens pass.
+module tfw_replay
+    import tfw_pkg::*;
+(
+    input  logic            clock,
+    input  logic            reset,
+    input  logic            scan_enable,
+
+    input  logic            assembly_token_valid,
+    output logic            assembly_token_ready,
+    input  logic [2:0]      assembly_token_kind,
+    input  logic [1:0]      assembly_token_vertex_count,
+    input  logic [2:0][4:0] assembly_token_slot,
+    input  logic [13:0]     assembly_token_primitive_id,
+    input  logic [7:0]      assembly_token_counter,
+    input  logic [7:0]      assembly_token_status,
+    input  logic            assembly_token_replay,
+    output logic            replay_clearing,
+
+    output logic            token_valid,
+    input  logic            token_ready,
+    output logic [2:0]      token_kind,
+    output logic [1:0]      token_vertex_count,
+    output logic [2:0][4:0] token_slot,
+    output logic [13:0]     token_primitive_id,
+    output logic            token_skip,
+    output logic [7:0]      token_counter,
+    output logic [7:0]      token_status
+);
+
+    // LOOKUP QUEUE
+    // Two entries, and the oldest is looked up. The ready to assembly counts
+    // only the entries held, so that the pack's same-cycle ready never reaches
+    // assembly.
+    logic [1:0]            queue_valid;
+    logic                  queue_read;
+    logic                  queue_write;
+    logic [1:0]            queue_clock;
+    logic [1:0][2:0]       queue_kind;
+    logic [1:0][1:0]       queue_vertex_count;
+    logic [1:0][2:0][4:0]  queue_slot;
+    logic [1:0][13:0]      queue_primitive_id;
+    logic [1:0][7:0]       queue_counter;
+    logic [1:0][7:0]       queue_status;
+    logic [1:0]            queue_replay;
+    logic                  lookup_load;
+    logic                  lookup_valid;
+    logic [2:0]            lookup_kind;
+    logic [1:0]            lookup_vertex_count;
+    logic [2:0][4:0]       lookup_slot;
+    logic [13:0]           lookup_primitive_id;
+    logic [7:0]            lookup_counter;
+    logic [7:0]            lookup_status;
+    logic                  lookup_replay;
+    logic                  lookup_leave;
+
+    assign assembly_token_ready = !(queue_valid[0] && queue_valid[1]);
+    assign lookup_load = assembly_token_valid && assembly_token_ready;
+
+    for (genvar e = 0; e < 2; e++) begin : gen_queue
+        logic [2:0]      entry_kind;
+        logic [1:0]      entry_vertex_count;
+        logic [2:0][4:0] entry_slot;
+        logic [13:0]     entry_primitive_id;
+        logic [7:0]      entry_counter;
+        logic [7:0]      entry_status;
+        logic            entry_replay;
+
+        tfw_clock_gate u_queue_gate (
+            .clock      (clock),
+            .enable     (lookup_load && (queue_write == 1'(e))),
+            .test_enable(scan_enable),
+            .gated_clock(queue_clock[e])
+        );
+
+        always_ff @(posedge queue_clock[e]) begin
+            entry_kind <= assembly_token_kind;
+            entry_vertex_count <= assembly_token_vertex_count;
+            entry_slot <= assembly_token_slot;
+            entry_primitive_id <= assembly_token_primitive_id;
+            entry_counter <= assembly_token_counter;
+            entry_status <= assembly_token_status;
+            entry_replay <= assembly_token_replay;
+        end
+
+        assign queue_kind[e] = entry_kind;
+        assign queue_vertex_count[e] = entry_vertex_count;
+        assign queue_slot[e] = entry_slot;
+        assign queue_primitive_id[e] = entry_primitive_id;
+        assign queue_counter[e] = entry_counter;
+        assign queue_status[e] = entry_status;
+        assign queue_replay[e] = entry_replay;
+    end
+
+    assign lookup_valid = queue_valid[queue_read];
+    assign lookup_kind = queue_kind[queue_read];
+    assign lookup_vertex_count = queue_vertex_count[queue_read];
+    assign lookup_slot = queue_slot[queue_read];
+    assign lookup_primitive_id = queue_primitive_id[queue_read];
+    assign lookup_counter = queue_counter[queue_read];
+    assign lookup_status = queue_status[queue_read];
+    assign lookup_replay = queue_replay[queue_read];
+
+    // WORD CACHE
+    // The cache holds the replay word of the current primitive IDs and the
+    // prefetch register the word after it. IDs only step by one, so a word
+    // leaves the cache for good when the IDs move on, and it is written back
+    // then.
+    logic        cache_valid;
+    logic [7:0]  cache_word;
+    logic [63:0] cache;
+    logic [63:0] prefetch;
+    logic        prefetch_valid;
+    logic        prefetch_request;
+    logic        prefetch_load;
+    logic        clearing;
+    logic [6:0]  clear_address;
+
+    logic        is_primitive;
+    logic        is_batch;
+    logic        cache_hit;
+    logic        output_free;
+    logic        advance;
+    logic        batch_take;
+    logic        batch_new;
+    logic        batch_replay;
+    logic        lookup;
+    logic        move;
+    logic        write_back;
+    logic        skip;
+    logic [63:0] bit_set;
+    logic        wipe;
+
+    always_comb begin
+        is_primitive = lookup_kind == TOKEN_PRIMITIVE;
+        is_batch = lookup_kind == TOKEN_BATCH;
+        cache_hit = cache_valid && (lookup_primitive_id[13:6] == cache_word);
+        output_free = !token_valid || token_ready;
+        advance = lookup_valid && !clearing && !is_batch && output_free
+            && (!is_primitive || cache_hit || prefetch_valid);
+        batch_take = lookup_valid && !clearing && is_batch;
+        batch_new = batch_take && !lookup_replay;
+        batch_replay = batch_take && lookup_replay;
+        lookup_leave = advance || batch_take;
+        lookup = advance && is_primitive;
+        move = lookup && !cache_hit;
+        write_back = cache_valid && (move || batch_replay);
+        skip = cache_hit ? cache[lookup_primitive_id[5:0]] : prefetch[lookup_primitive_id[5:0]];
+        bit_set = 64'd1 << lookup_primitive_id[5:0];
+        wipe = reset || batch_new;
+    end
+
+    logic [63:0] read_data [2];
+    logic        cache_clock;
+    logic        prefetch_clock;
+
+    tfw_clock_gate u_cache_gate (
+        .clock      (clock),
+        .enable     (wipe || lookup),
+        .test_enable(scan_enable),
+        .gated_clock(cache_clock)
+    );
+
+    always_ff @(posedge cache_clock) begin
+        if (wipe) begin
+            cache <= '0;
+        end else begin
+            cache <= (cache_hit ? cache : prefetch) | bit_set;
+        end
+    end
+
+    // Replay data is registered straight from the macro, through the select
+    // of the macro that holds the next word.
+    tfw_clock_gate u_prefetch_gate (
+        .clock      (clock),
+        .enable     (wipe || prefetch_load),
+        .test_enable(scan_enable),
+        .gated_clock(prefetch_clock)
+    );
+
+    always_ff @(posedge prefetch_clock) begin
+        if (wipe) begin
+            prefetch <= '0;
+        end else begin
+            prefetch <= read_data[!cache_word[0]];
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (wipe) begin
+            cache_valid <= 1'b1;
+            cache_word <= '0;
+            prefetch_valid <= 1'b1;
+            prefetch_request <= 1'b0;
+            prefetch_load <= 1'b0;
+        end else if (batch_replay) begin
+            cache_valid <= 1'b0;
+            cache_word <= 8'hFF;
+            prefetch_valid <= 1'b0;
+            prefetch_request <= 1'b1;
+            prefetch_load <= 1'b0;
+        end else begin
+            if (move) begin
+                cache_valid <= 1'b1;
+                cache_word <= lookup_primitive_id[13:6];
+            end
+            prefetch_valid <= (prefetch_valid && !move) || prefetch_load;
+            prefetch_request <= move;
+            prefetch_load <= prefetch_request;
+        end
+    end
+
+    // BATCH CLEAR
+    always_ff @(posedge clock) begin
+        if (wipe) begin
+            clearing <= 1'b1;
+            clear_address <= '0;
+        end else if (clearing) begin
+            clear_address <= clear_address + 7'd1;
+            if (clear_address == 7'd127) begin
+                clearing <= 1'b0;
+            end
+        end
+    end
+
+    assign replay_clearing = clearing;
+
+    // REPLAY MEMORIES
+    // The cache is zero throughout a clear, so the clear and the write-back
+    // share one data path.
+    logic [7:0] next_word;
+    logic [6:0] write_address;
+
+    assign next_word = cache_word + 8'd1;
+    assign write_address = clearing ? clear_address : cache_word[7:1];
+
+    for (genvar m = 0; m < 2; m++) begin : gen_replay_ram
+        tfw_sram_128x64 u_replay_ram (
+            .clock        (clock),
+            .read_enable  (prefetch_request && (next_word[0] == 1'(m))),
+            .read_address (next_word[7:1]),
+            .read_data    (read_data[m]),
+            .write_enable (clearing || (write_back && (cache_word[0] == 1'(m)))),
+            .write_address(write_address),
+            .write_data   (cache),
+            .write_mask   ('1)
+        );
+    end
+
+    // DECISION REGISTER
+    logic token_clock;
+
+    tfw_clock_gate u_token_gate (
+        .clock      (clock),
+        .enable     (advance),
+        .test_enable(scan_enable),
+        .gated_clock(token_clock)
+    );
+
+    always_ff @(posedge token_clock) begin
+        token_kind <= lookup_kind;
+        token_vertex_count <= lookup_vertex_count;
+        token_slot <= lookup_slot;
+        token_primitive_id <= lookup_primitive_id;
+        token_skip <= skip;
+        token_counter <= lookup_counter;
+        token_status <= lookup_status;
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            queue_valid <= '0;
+            queue_read <= 1'b0;
+            queue_write <= 1'b0;
+            token_valid <= 1'b0;
+        end else begin
+            for (int e = 0; e < 2; e++) begin
+                if (lookup_load && (queue_write == 1'(e))) begin
+                    queue_valid[e] <= 1'b1;
+                end else if (lookup_leave && (queue_read == 1'(e))) begin
+                    queue_valid[e] <= 1'b0;
+                end
+            end
+            if (lookup_load) begin
+                queue_write <= !queue_write;
+            end
+            if (lookup_leave) begin
+                queue_read <= !queue_read;
+            end
+            token_valid <= advance || (token_valid && !token_ready);
+        end
+    end
+
+endmodule
