@@ -49,7 +49,9 @@ module tfw (
 
     // RESET
     // The pin is captured next to its port and each unit gets its own
-    // registered copy, so every unit leaves reset on the same edge.
+    // registered copy, so every unit leaves reset on the same edge. The
+    // captured pin also goes to the ready and valid outputs as port_reset,
+    // which lowers them one edge before the logic behind them is reset.
     logic reset_pin;
     logic reset_intake;
     logic reset_assembly;
@@ -124,10 +126,56 @@ module tfw (
 
     logic             end_done;
 
+    logic [3:0][39:2]          buffer_base;
+    logic [3:0][31:2]          buffer_size;
+    logic [3:0][11:2]          buffer_stride;
+    logic [3:0]                buffer_used;
+    logic [3:1][6:0]           component_start;
+    logic [6:0]                component_count;
+    logic                      bad_declaration;
+    logic [11:0][7:0]          schedule_word_valid;
+    logic [11:0][7:0][1:0]     schedule_vertex;
+    logic [11:0][7:0][4:0]     schedule_word;
+    logic [11:0][7:0][1:0]     schedule_word_high;
+    logic [11:0][2:0]          schedule_rotation;
+    logic [2:0][3:0]           schedule_last_step;
+
+    logic                      stall_next;
+    logic                      pack_valid;
+    logic                      pack_marker;
+    logic [2:0]                pack_marker_kind;
+    logic [7:0]                pack_marker_counter;
+    logic [47:0]               pack_marker_value;
+    logic [3:0][15:0][31:0]    pack_data;
+    logic [3:0][15:0]          pack_first_mask;
+    logic [3:0][15:0]          pack_rest_mask;
+    logic [3:0]                pack_break;
+    logic [3:0]                pack_new_entry;
+    logic [3:0][6:0]           pack_skip;
+    logic [3:0][1:0]           pack_completions;
+    logic                      pack_next_valid;
+    logic [3:0][1:0]           pack_next_completions;
+    logic                      marker_credit_return;
+
+    logic                      marker_valid;
+    logic [2:0]                marker_kind;
+    logic [7:0]                marker_counter;
+    logic [47:0]               marker_value;
+    logic [3:0][5:0]           entry_committed;
+    logic [3:0]                entry_pending;
+    logic [3:0][4:0]           scan_entry;
+    logic [3:0][6:0]           scan_skip;
+    logic                      read_valid;
+    logic [1:0]                read_buffer;
+    logic [4:0]                read_entry;
+    logic [15:0]               read_dword_valid;
+    logic [1:0][511:0]         read_data;
+
     // INTAKE
     tfw_intake u_intake (
         .clock              (gpu_clk),
         .reset              (reset_intake),
+        .port_reset         (reset_pin),
         .scan_enable        (scan_en),
         .vary_valid         (vary_valid),
         .vary_data          (vary_data),
@@ -158,6 +206,7 @@ module tfw (
     tfw_assembly u_assembly (
         .clock                (gpu_clk),
         .reset                (reset_assembly),
+        .port_reset           (reset_pin),
         .scan_enable          (scan_en),
         .topo_valid           (topo_valid),
         .topo_data            (topo_data),
@@ -190,6 +239,9 @@ module tfw (
     );
 
     // CONFIGURATION
+    // The intake places words by the copy positions and lengths alone, so it
+    // does not take the vertex word count.
+    /* verilator lint_off PINCONNECTEMPTY */
     tfw_config u_config (
         .clock                (gpu_clk),
         .reset                (reset_config),
@@ -199,9 +251,24 @@ module tfw (
         .config_write_value   (config_write_value),
         .layout_ready         (layout_ready),
         .capture_mask         (capture_mask),
+        .vertex_words         (),
         .copy_position        (copy_position),
-        .copy_length          (copy_length)
+        .copy_length          (copy_length),
+        .buffer_base          (buffer_base),
+        .buffer_size          (buffer_size),
+        .buffer_stride        (buffer_stride),
+        .buffer_used          (buffer_used),
+        .component_start      (component_start),
+        .component_count      (component_count),
+        .bad_declaration      (bad_declaration),
+        .schedule_word_valid  (schedule_word_valid),
+        .schedule_vertex      (schedule_vertex),
+        .schedule_word        (schedule_word),
+        .schedule_word_high   (schedule_word_high),
+        .schedule_rotation    (schedule_rotation),
+        .schedule_last_step   (schedule_last_step)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // REPLAY
     tfw_replay u_replay (
@@ -233,59 +300,132 @@ module tfw (
     tfw_pack #(
         .LANES(LANES)
     ) u_pack (
-        .clock              (gpu_clk),
-        .reset              (reset_pack),
-        .scan_enable        (scan_en),
-        .token_valid        (token_valid),
-        .token_ready        (token_ready),
-        .token_kind         (token_kind),
-        .token_vertex_count (token_vertex_count),
-        .token_slot         (token_slot),
-        .token_primitive_id (token_primitive_id),
-        .token_skip         (token_skip),
-        .token_counter      (token_counter),
-        .token_status       (token_status),
-        .window_read_enable (window_read_enable),
-        .window_read_address(window_read_address),
-        .window_read_data   (window_read_data),
-        .slot_release_valid (slot_release_valid),
-        .slot_release_slot  (slot_release_slot)
+        .clock                (gpu_clk),
+        .reset                (reset_pack),
+        .scan_enable          (scan_en),
+        .token_valid          (token_valid),
+        .token_ready          (token_ready),
+        .token_kind           (token_kind),
+        .token_vertex_count   (token_vertex_count),
+        .token_slot           (token_slot),
+        .token_primitive_id   (token_primitive_id),
+        .token_skip           (token_skip),
+        .token_counter        (token_counter),
+        .token_status         (token_status),
+        .buffer_base          (buffer_base),
+        .buffer_size          (buffer_size),
+        .buffer_stride        (buffer_stride),
+        .buffer_used          (buffer_used),
+        .component_start      (component_start),
+        .component_count      (component_count),
+        .bad_declaration      (bad_declaration),
+        .schedule_word_valid  (schedule_word_valid),
+        .schedule_vertex      (schedule_vertex),
+        .schedule_word        (schedule_word),
+        .schedule_word_high   (schedule_word_high),
+        .schedule_rotation    (schedule_rotation),
+        .schedule_last_step   (schedule_last_step),
+        .window_read_enable   (window_read_enable),
+        .window_read_address  (window_read_address),
+        .window_read_data     (window_read_data),
+        .slot_release_valid   (slot_release_valid),
+        .slot_release_slot    (slot_release_slot),
+        .stall_next           (stall_next),
+        .pack_valid           (pack_valid),
+        .pack_marker          (pack_marker),
+        .pack_marker_kind     (pack_marker_kind),
+        .pack_marker_counter  (pack_marker_counter),
+        .pack_marker_value    (pack_marker_value),
+        .pack_data            (pack_data),
+        .pack_first_mask      (pack_first_mask),
+        .pack_rest_mask       (pack_rest_mask),
+        .pack_break           (pack_break),
+        .pack_new_entry       (pack_new_entry),
+        .pack_skip            (pack_skip),
+        .pack_completions     (pack_completions),
+        .pack_next_valid      (pack_next_valid),
+        .pack_next_completions(pack_next_completions),
+        .marker_credit_return (marker_credit_return)
     );
 
     // QUEUE
     tfw_queue u_queue (
-        .clock      (gpu_clk),
-        .reset      (reset_queue),
-        .scan_enable(scan_en)
+        .clock                (gpu_clk),
+        .reset                (reset_queue),
+        .scan_enable          (scan_en),
+        .stall_next           (stall_next),
+        .pack_valid           (pack_valid),
+        .pack_marker          (pack_marker),
+        .pack_marker_kind     (pack_marker_kind),
+        .pack_marker_counter  (pack_marker_counter),
+        .pack_marker_value    (pack_marker_value),
+        .pack_data            (pack_data),
+        .pack_first_mask      (pack_first_mask),
+        .pack_rest_mask       (pack_rest_mask),
+        .pack_break           (pack_break),
+        .pack_new_entry       (pack_new_entry),
+        .pack_skip            (pack_skip),
+        .pack_completions     (pack_completions),
+        .pack_next_valid      (pack_next_valid),
+        .pack_next_completions(pack_next_completions),
+        .marker_valid         (marker_valid),
+        .marker_kind          (marker_kind),
+        .marker_counter       (marker_counter),
+        .marker_value         (marker_value),
+        .entry_committed      (entry_committed),
+        .entry_pending        (entry_pending),
+        .scan_entry           (scan_entry),
+        .scan_skip            (scan_skip),
+        .read_valid           (read_valid),
+        .read_buffer          (read_buffer),
+        .read_entry           (read_entry),
+        .read_dword_valid     (read_dword_valid),
+        .read_data            (read_data)
     );
 
     // WRITE-OUT
     tfw_writeout u_writeout (
-        .clock      (gpu_clk),
-        .reset      (reset_writeout),
-        .scan_enable(scan_en),
-        .end_done   (end_done),
-        .resp_valid (resp_valid),
-        .resp_data  (resp_data),
-        .resp_ready (resp_ready),
-        .axi_awvalid(axi_awvalid),
-        .axi_awaddr (axi_awaddr),
-        .axi_awlen  (axi_awlen),
-        .axi_awsize (axi_awsize),
-        .axi_awburst(axi_awburst),
-        .axi_awid   (axi_awid),
-        .axi_awcache(axi_awcache),
-        .axi_awprot (axi_awprot),
-        .axi_awready(axi_awready),
-        .axi_bvalid (axi_bvalid),
-        .axi_bresp  (axi_bresp),
-        .axi_bid    (axi_bid),
-        .axi_bready (axi_bready),
-        .axi_wvalid (axi_wvalid),
-        .axi_wdata  (axi_wdata),
-        .axi_wstrb  (axi_wstrb),
-        .axi_wlast  (axi_wlast),
-        .axi_wready (axi_wready)
+        .clock               (gpu_clk),
+        .reset               (reset_writeout),
+        .port_reset          (reset_pin),
+        .scan_enable         (scan_en),
+        .buffer_base         (buffer_base),
+        .marker_valid        (marker_valid),
+        .marker_kind         (marker_kind),
+        .marker_counter      (marker_counter),
+        .marker_value        (marker_value),
+        .entry_committed     (entry_committed),
+        .entry_pending       (entry_pending),
+        .scan_entry          (scan_entry),
+        .scan_skip           (scan_skip),
+        .read_valid          (read_valid),
+        .read_buffer         (read_buffer),
+        .read_entry          (read_entry),
+        .read_dword_valid    (read_dword_valid),
+        .read_data           (read_data),
+        .marker_credit_return(marker_credit_return),
+        .end_done            (end_done),
+        .axi_awvalid         (axi_awvalid),
+        .axi_awready         (axi_awready),
+        .axi_awaddr          (axi_awaddr),
+        .axi_awlen           (axi_awlen),
+        .axi_awsize          (axi_awsize),
+        .axi_awburst         (axi_awburst),
+        .axi_awid            (axi_awid),
+        .axi_awcache         (axi_awcache),
+        .axi_awprot          (axi_awprot),
+        .axi_wvalid          (axi_wvalid),
+        .axi_wready          (axi_wready),
+        .axi_wdata           (axi_wdata),
+        .axi_wstrb           (axi_wstrb),
+        .axi_wlast           (axi_wlast),
+        .axi_bvalid          (axi_bvalid),
+        .axi_bready          (axi_bready),
+        .axi_bresp           (axi_bresp),
+        .axi_bid             (axi_bid),
+        .resp_valid          (resp_valid),
+        .resp_ready          (resp_ready),
+        .resp_data           (resp_data)
     );
 
 endmodule
