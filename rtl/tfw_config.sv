@@ -280,9 +280,13 @@ module tfw_config (
             logic [4:0] base;
             limit = '0;
             base = '0;
-            if (locate_vertex[m] != 2'd0) begin
-                limit = head[locate_vertex[m]];
-                base = copy_base[locate_vertex[m]];
+            if (locate_vertex[m] == 2'd1) begin
+                limit = head[1];
+                base = copy_base[1];
+            end
+            if (locate_vertex[m] == 2'd2) begin
+                limit = head[2];
+                base = copy_base[2];
             end
             place_live[m] <= locate_word[m] < 7'(words);
             place_word[m] <= 5'(locate_word[m]);

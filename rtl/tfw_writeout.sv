@@ -450,11 +450,28 @@ module tfw_writeout (
         .gated_clock(data_clock)
     );
 
+    logic [511:0] beat_head_data;
+    logic [15:0]  beat_head_dwords;
+    logic         beat_head_last;
+
+    always_comb begin
+        beat_head_data = '0;
+        beat_head_dwords = '0;
+        beat_head_last = 1'b0;
+        for (int i = 0; i < BEAT_DEPTH; i++) begin
+            if (beat_read == 3'(i)) begin
+                beat_head_data = beat_data[i];
+                beat_head_dwords = beat_dwords[i];
+                beat_head_last = beat_last[i];
+            end
+        end
+    end
+
     always_ff @(posedge data_clock) begin
-        axi_wdata <= beat_data[beat_read];
+        axi_wdata <= beat_head_data;
         for (int d = 0; d < 16; d++)
-            axi_wstrb[4*d +: 4] <= {4{beat_dwords[beat_read][d]}};
-        axi_wlast <= beat_last[beat_read];
+            axi_wstrb[4*d +: 4] <= {4{beat_head_dwords[d]}};
+        axi_wlast <= beat_head_last;
     end
 
     always_ff @(posedge clock) begin
