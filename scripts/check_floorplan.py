@@ -274,7 +274,7 @@ def check_chains(report, design):
     plain_flops = [name for name, (master, *_) in components.items() if master.startswith("DFF")]
 
     def buffer(instance):
-        return components.get(instance, ("",))[0].startswith(("BUF", "HB", "INV"))
+        return re.match(r"^(BUF|HB|INV|CKINV|CKBUF)", components.get(instance, ("",))[0]) is not None
 
     # From a net, through any buffers and inverters that repair put in, to the
     # scan inputs and ports it reaches.
