@@ -29,35 +29,39 @@ module tfw_replay
 );
 
     // LOOKUP QUEUE
-    // Two entries, and the oldest is looked up. The ready to assembly counts
+    // Four entries, and the oldest is looked up. The ready to assembly counts
     // only the entries held, so that the pack's same-cycle ready never reaches
-    // assembly.
-    logic [1:0]            queue_valid;
-    logic                  queue_read;
-    logic                  queue_write;
-    logic [1:0]            queue_clock;
-    logic [1:0][2:0]       queue_kind;
-    logic [1:0][1:0]       queue_vertex_count;
-    logic [1:0][2:0][4:0]  queue_slot;
-    logic [1:0][13:0]      queue_primitive_id;
-    logic [1:0][7:0]       queue_counter;
-    logic [1:0][7:0]       queue_status;
-    logic [1:0]            queue_replay;
-    logic                  lookup_load;
-    logic                  lookup_valid;
-    logic [2:0]            lookup_kind;
-    logic [1:0]            lookup_vertex_count;
-    logic [2:0][4:0]       lookup_slot;
-    logic [13:0]           lookup_primitive_id;
-    logic [7:0]            lookup_counter;
-    logic [7:0]            lookup_status;
-    logic                  lookup_replay;
-    logic                  lookup_leave;
+    // assembly. The depth lets assembly finish a topology word while the pack
+    // still works on earlier primitives, because the intake writes the beats
+    // that follow a word only once that word is assembled.
+    localparam int QUEUE_DEPTH = 4;
 
-    assign assembly_token_ready = !(queue_valid[0] && queue_valid[1]);
+    logic [QUEUE_DEPTH-1:0]           queue_valid;
+    logic [1:0]                       queue_read;
+    logic [1:0]                       queue_write;
+    logic [QUEUE_DEPTH-1:0]           queue_clock;
+    logic [QUEUE_DEPTH-1:0][2:0]      queue_kind;
+    logic [QUEUE_DEPTH-1:0][1:0]      queue_vertex_count;
+    logic [QUEUE_DEPTH-1:0][2:0][4:0] queue_slot;
+    logic [QUEUE_DEPTH-1:0][13:0]     queue_primitive_id;
+    logic [QUEUE_DEPTH-1:0][7:0]      queue_counter;
+    logic [QUEUE_DEPTH-1:0][7:0]      queue_status;
+    logic [QUEUE_DEPTH-1:0]           queue_replay;
+    logic                             lookup_load;
+    logic                             lookup_valid;
+    logic [2:0]                       lookup_kind;
+    logic [1:0]                       lookup_vertex_count;
+    logic [2:0][4:0]                  lookup_slot;
+    logic [13:0]                      lookup_primitive_id;
+    logic [7:0]                       lookup_counter;
+    logic [7:0]                       lookup_status;
+    logic                             lookup_replay;
+    logic                             lookup_leave;
+
+    assign assembly_token_ready = !queue_valid[queue_write];
     assign lookup_load = assembly_token_valid && assembly_token_ready;
 
-    for (genvar e = 0; e < 2; e++) begin : gen_queue
+    for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : gen_queue
         logic [2:0]      entry_kind;
         logic [1:0]      entry_vertex_count;
         logic [2:0][4:0] entry_slot;
@@ -68,7 +72,7 @@ module tfw_replay
 
         tfw_clock_gate u_queue_gate (
             .clock      (clock),
-            .enable     (lookup_load && (queue_write == 1'(e))),
+            .enable     (lookup_load && (queue_write == 2'(e))),
             .test_enable(scan_enable),
             .gated_clock(queue_clock[e])
         );
@@ -270,22 +274,22 @@ module tfw_replay
     always_ff @(posedge clock) begin
         if (reset) begin
             queue_valid <= '0;
-            queue_read <= 1'b0;
-            queue_write <= 1'b0;
+            queue_read <= '0;
+            queue_write <= '0;
             token_valid <= 1'b0;
         end else begin
-            for (int e = 0; e < 2; e++) begin
-                if (lookup_load && (queue_write == 1'(e))) begin
+            for (int e = 0; e < QUEUE_DEPTH; e++) begin
+                if (lookup_load && (queue_write == 2'(e))) begin
                     queue_valid[e] <= 1'b1;
-                end else if (lookup_leave && (queue_read == 1'(e))) begin
+                end else if (lookup_leave && (queue_read == 2'(e))) begin
                     queue_valid[e] <= 1'b0;
                 end
             end
             if (lookup_load) begin
-                queue_write <= !queue_write;
+                queue_write <= queue_write + 2'd1;
             end
             if (lookup_leave) begin
-                queue_read <= !queue_read;
+                queue_read <= queue_read + 2'd1;
             end
             token_valid <= advance || (token_valid && !token_ready);
         end
