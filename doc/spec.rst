@@ -114,7 +114,12 @@ Units and their boundaries
 
 Every unit takes ``clock`` (``gpu_clk``), ``reset`` (active high, a registered
 copy of the port reset, two cycles after the pin) and ``scan_enable`` (to the
-test enable of its clock gates).
+test enable of its clock gates). The units that drive a ready or valid port
+(intake, assembly and write-out) also take ``port_reset``, the captured pin one
+cycle after the pin. It holds those output registers low, so that they fall on
+the second edge after ``gpu_rst_n`` falls, one edge before the logic behind
+them is reset. They rise no earlier than the third edge after ``gpu_rst_n``
+rises, because ``reset`` holds them too.
 
 Primitive tokens
 ~~~~~~~~~~~~~~~~
@@ -166,8 +171,8 @@ Boundary signals
      - config -> assembly
      - the window layout and schedule of the declaration are ready; a begin
        waits for it
-   * - ``capture_mask[63:0]``, ``vertex_words[5:0]``,
-       ``copy_position[1:0][5:0]``, ``copy_length[1:0][5:0]``
+   * - ``capture_mask[63:0]``, ``copy_position[1:0][5:0]``,
+       ``copy_length[1:0][5:0]``
      - config -> intake
      - declaration and window layout: canonical word j at position j, and
        for each copy c with j below its length, also at its position + j
@@ -183,6 +188,35 @@ Boundary signals
    * - ``end_done``
      - write-out -> assembly
      - the end acknowledgement has been sent; the topology channel reopens
+   * - ``capture_open``
+     - assembly -> intake
+     - the varying channel may accept beats; set by a decoded begin, cleared
+       on the cycle after an end is accepted at the port
+   * - ``status_clear``, ``bad_vertex``
+     - assembly <-> intake
+     - a decoded begin clears ``bad_vertex``, which the intake sets on a
+       ninth beat
+   * - ``word_accepted``, ``word_done``
+     - assembly -> intake
+     - one pulse, a cycle late, for each topology word accepted at the port
+       and for each word finished at the head of assembly
+   * - ``use_valid[2:0]``, ``use_slot[2:0][4:0]``
+     - assembly -> intake
+     - the uses of the primitive token emitted in the previous cycle
+   * - ``held_valid[1:0]``, ``held_slot[1:0][4:0]``
+     - assembly -> intake
+     - the vertices that assembly holds for a later primitive
+   * - ``pending_slots[2:0][31:0]``
+     - intake -> assembly
+     - bit k of slot s: an accepted beat of slot s is not yet written, and at
+       most k unfinished topology words were accepted before it
+   * - ``token_*`` and ``token_replay``
+     - assembly -> replay
+     - the same tokens before the replay decision; the batch flag rides in
+       ``token_replay``
+   * - ``replay_clearing``
+     - replay -> assembly
+     - the replay bits are being cleared; ``topo_ready`` is low
 
 Pipeline and latency
 --------------------
@@ -222,6 +256,126 @@ cycles of the margin.
      - per-buffer rotate into queue dword positions
    * - 10
      - queue write: the components enter their buffer's collecting register
+
+Intake
+------
+
+The intake keeps the two channels in the order of the Catboat-TFW interface
+note (Window ownership) with three pieces of state.
+
+- A beat's tag counts the topology words accepted before it that assembly has
+  not finished. The intake counts words from ``word_accepted`` and
+  ``word_done``, gives each accepted beat the current count and counts every
+  non-zero tag down as words finish. Words finish in order, so a beat whose
+  tag is zero is older than every word still in assembly.
+- The use count of each slot counts the uses of primitive tokens between
+  assembly and the pack. Uses taken and uses returned are kept as two 6-bit
+  counts, each fed through a register of the last cycle's step, and a slot is
+  idle when they agree and no taken step is on its way. Assembly's held
+  vertices are not counted but reported as ``held_valid`` and ``held_slot``.
+- The beat at the head of the skid is written only when its tag is zero, its
+  slot is idle and its slot is not held.
+
+A reference may take a slot only when no older beat of that slot is still
+unwritten. ``pending_slots`` gives assembly, for each slot, whether such a beat
+exists with a tag of at most 0, 1 or 2, counted before ``word_done`` of the
+current cycle is applied. Assembly reads bit 0 (bit 1 right after a word has
+finished) for the word at its head and bit 1 (bit 2) for the word behind it,
+and registers the result for each slot position of the word that will be at
+the head after the edge. A word that goes straight from the port to the head
+waits one cycle while any older beat is unwritten, because the port arrives
+too late for the slot multiplexers. A reference never waits for a beat
+accepted after its word, so the channels cannot wait on each other. Older
+beats only leave, so the registered result can be late only towards waiting.
+A beat counts as pending until its last window write has left the write
+stage. The macro write then comes at least five edges before the pack can
+read that slot for a primitive that waited for it.
+
+The ``word_*`` pulses and the use pulses reach the intake on the same edge,
+one cycle after assembly acts. A beat therefore sees its tag reach zero and
+the uses of the word that it waited for in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - register
+     - contents
+   * - mask shift
+     - the capture mask and its byte counts, shifted down a byte a cycle
+       after each accepted beat and reloaded for each vertex
+   * - port register
+     - the beat, its slot and tag, and the compaction selects, computed
+       before the beat arrives from the next beat's mask byte and captured
+       position
+   * - skid (2 entries)
+     - the compacted beat: nine half-words in captured order from the
+       position's parity, their valid bits, the first position and usable
+       lanes of each set of words, and the slot
+   * - write stage
+     - the compacted beat and, for each bank, which of three sets
+       (canonical, copy 0, copy 1) writes it, from which of five word lanes
+       and at which row
+   * - bank registers
+     - each bank's write enable, address, data and half-word mask, next to
+       the macro
+   * - ``pending_slots``
+     - three bits for each slot
+   * - use counts
+     - taken and returned counts of 6 bits and their 2-bit steps, for each
+       slot
+   * - tags and word count
+     - a 2-bit tag for each beat before the write stage, and the count of
+       unfinished words
+   * - ``bad_vertex``
+     - set by a ninth beat, cleared by a begin
+
+A beat takes one cycle in the write stage, and one more for each further set
+that meets a bank it already writes in that beat. Beats that capture no
+component and beats past the eighth are dropped at the port. ``vary_ready``
+falls when the port register and the skid would hold three beats.
+
+Assembly
+--------
+
+Assembly works on the word in its head register, which is loaded from the
+oldest skid entry or straight from the port. An index word is taken in steps
+of one cycle. A step forms at most one primitive and takes the slots that
+primitive needs from the word and the held vertices. For a list topology it
+also takes the word's leftover slots into the held vertices when they cannot
+complete another primitive, so indexed lists form one primitive every cycle
+across word boundaries. A restart that falls inside the slots a step would
+take ends the step before it, with no primitive. Every other word takes one
+cycle, or waits for token space (begin, end, query, batch) and for
+``layout_ready`` (begin).
+
+A begin is held for three cycles after a configuration write, so
+``layout_ready`` must be low from the third cycle after a
+``config_write_valid`` until the new layout is ready. The draw ID is not
+kept, because no port reports it. A begin inside a capture starts a new one,
+and an end outside a capture is acknowledged like any other.
+
+Replay
+------
+
+Replay takes tokens into a lookup queue of four entries and looks up the
+oldest. The ready to assembly counts only the entries held, so the pack's
+ready, which depends on the token it is offered, stops at replay. The depth
+lets assembly finish a topology word while the pack still works on earlier
+primitives, because the intake writes the beats that follow a word only once
+that word is assembled. With two entries the strip workload of the bench took
+3.74 cycles a triangle, and with four it takes 2.99.
+
+The word cache holds the replay word of the current primitive IDs and the
+prefetch register the next word. A primitive whose ID falls in the next word
+moves the prefetch into the cache and writes the old word back on the same
+edge. The following word is read from its macro in the next cycle and
+registered straight from the macro a cycle later. A primitive that finds no
+valid prefetch waits in the lookup queue. A new batch clears the cache and
+writes zeros to all 128 rows of both macros in 128 cycles
+(``replay_clearing``). A reset starts the same clear, so ``topo_ready`` rises
+on the 131st edge after ``gpu_rst_n`` rises. A replayed batch writes the
+cache back and reloads word 0 through the prefetch, which takes three cycles.
 
 Pack
 ----
@@ -409,9 +563,6 @@ Boundary signals of the back half
        ``schedule_rotation[11:0][2:0]``, ``schedule_last_step[2:0][3:0]``
      - config -> pack
      - the read schedule, and the last step that holds vertex 0, 1 and 2
-   * - ``vertex_words[5:0]``
-     - config -> intake
-     - W
    * - ``pack_valid``, ``pack_marker``, ``pack_marker_kind``,
        ``pack_marker_counter``, ``pack_marker_value``
      - pack -> queue
