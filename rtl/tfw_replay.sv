@@ -151,8 +151,18 @@ module tfw_replay
         write_back = cache_valid && (move || batch_replay);
         skip = cache_hit ? cache[lookup_primitive_id[5:0]] : prefetch[lookup_primitive_id[5:0]];
         bit_set = 64'd1 << lookup_primitive_id[5:0];
-        wipe = reset || batch_new;
     end
+
+    // A new batch wipes the cache on the edge after it is taken, to keep its
+    // decode off the 128 cleared bits. No lookup runs in that cycle, because
+    // the clear has started.
+    logic wipe_pending;
+
+    always_ff @(posedge clock) begin
+        wipe_pending <= !reset && batch_new;
+    end
+
+    assign wipe = reset || wipe_pending;
 
     logic [63:0] read_data [2];
     logic        cache_clock;
@@ -216,7 +226,7 @@ module tfw_replay
 
     // BATCH CLEAR
     always_ff @(posedge clock) begin
-        if (wipe) begin
+        if (reset || batch_new) begin
             clearing <= 1'b1;
             clear_address <= '0;
         end else if (clearing) begin
@@ -230,8 +240,6 @@ module tfw_replay
     assign replay_clearing = clearing;
 
     // REPLAY MEMORIES
-    // The cache is zero throughout a clear, so the clear and the write-back
-    // share one data path.
     logic [7:0] next_word;
     logic [6:0] write_address;
 
@@ -246,7 +254,7 @@ module tfw_replay
             .read_data    (read_data[m]),
             .write_enable (clearing || (write_back && (cache_word[0] == 1'(m)))),
             .write_address(write_address),
-            .write_data   (cache),
+            .write_data   (clearing ? 64'd0 : cache),
             .write_mask   ('1)
         );
     end
