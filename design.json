@@ -9,6 +9,13 @@
     "rtl/tfw_assembly.sv",
     "rtl/tfw_config.sv",
     "rtl/tfw_replay.sv",
+    "rtl/tfw_pack_fit.sv",
+    "rtl/tfw_pack_tracker.sv",
+    "rtl/tfw_pack_members.sv",
+    "rtl/tfw_pack_lanes.sv",
+    "rtl/tfw_pack_compact_select.sv",
+    "rtl/tfw_pack_compact_shift.sv",
+    "rtl/tfw_pack_compact.sv",
     "rtl/tfw_pack.sv",
     "rtl/tfw_queue.sv",
     "rtl/tfw_writeout.sv",
