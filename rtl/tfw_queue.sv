@@ -44,8 +44,10 @@ module tfw_queue (
     // STALL
     // The pack has no skid, so the stall is predicted a cycle ahead: from the
     // pending and free entries after this edge and the completions of the
-    // step that the next edge would take. Only small counts enter the sum,
-    // because its result is registered in every stall copy of the pack.
+    // step that the next edge would take. An entry that wins a bank now is
+    // written on that next edge, so its place is free for the step. Only small
+    // counts enter the sum, because its result is registered in every stall
+    // copy of the pack.
     logic [3:0]      hold;
     logic            hold_control;
     logic [3:0][5:0] write_pointer;       // next entry to close
@@ -59,10 +61,19 @@ module tfw_queue (
     logic [1:0][4:0] grant_entry;
     logic            absorb;
     logic [3:0][1:0] taken;
-    logic [3:0]      written;
+    logic [3:0]      written;             // written on this edge
+    logic [3:0]      winning;             // granted now, written on the next edge
     logic [3:0]      freed;
 
     assign absorb = !hold_control && pack_valid;
+
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            taken[b] = absorb ? pack_completions[b] : 2'd0;
+            written[b] = (grant_valid[0] && grant_buffer[0] == 2'(b)) || (grant_valid[1] && grant_buffer[1] == 2'(b));
+            freed[b] = read_valid && read_buffer == 2'(b);
+        end
+    end
 
     always_comb begin
         stall_next = 1'b0;
@@ -70,14 +81,11 @@ module tfw_queue (
             logic [2:0] coming;
             logic [3:0] pending_after;
             logic [3:0] room;
-            taken[b] = absorb ? pack_completions[b] : 2'd0;
-            written[b] = (grant_valid[0] && grant_buffer[0] == 2'(b)) || (grant_valid[1] && grant_buffer[1] == 2'(b));
-            freed[b] = read_valid && read_buffer == 2'(b);
             if (hold_control)
                 coming = pack_valid ? 3'(pack_completions[b]) : 3'd0;
             else
                 coming = pack_next_valid ? 3'(pack_next_completions[b]) : 3'd0;
-            pending_after = 4'(pending_count[b]) + 4'(taken[b]) - 4'(written[b]) + 4'(coming);
+            pending_after = 4'(pending_count[b]) + 4'(taken[b]) - 4'(written[b]) - 4'(winning[b]) + 4'(coming);
             room = 4'(headroom[b]) + 4'(freed[b]);
             if (pending_after > 4'd2 || 4'(taken[b]) + 4'(coming) > room)
                 stall_next = 1'b1;
@@ -273,6 +281,28 @@ module tfw_queue (
     // and the grant is registered so that the macro inputs come from flops. An
     // entry waits for a bank while more entries are pending than are in flight.
     logic [1:0][1:0] last_winner;
+    logic [1:0]      bank_found;
+    logic [1:0][1:0] bank_winner;
+
+    always_comb begin
+        for (int q = 0; q < 2; q++) begin
+            logic [3:0] request;
+            for (int b = 0; b < 4; b++)
+                request[b] = pending_count[b] != 2'(written[b]) && grant_pointer[b][0] == q[0];
+            bank_found[q] = 1'b0;
+            bank_winner[q] = '0;
+            for (int i = 1; i <= 4; i++) begin
+                logic [1:0] candidate;
+                candidate = last_winner[q] + 2'(i);
+                if (!bank_found[q] && request[candidate]) begin
+                    bank_found[q] = 1'b1;
+                    bank_winner[q] = candidate;
+                end
+            end
+        end
+        for (int b = 0; b < 4; b++)
+            winning[b] = (bank_found[0] && bank_winner[0] == 2'(b)) || (bank_found[1] && bank_winner[1] == 2'(b));
+    end
 
     always_ff @(posedge clock) begin
         if (reset) begin
@@ -281,30 +311,17 @@ module tfw_queue (
             for (int b = 0; b < 4; b++)
                 grant_pointer[b] <= '0;
         end else begin
+            grant_valid <= bank_found;
             for (int q = 0; q < 2; q++) begin
-                logic [3:0] request;
-                logic       found;
-                logic [1:0] winner;
-                for (int b = 0; b < 4; b++)
-                    request[b] = pending_count[b] != 2'(written[b]) && grant_pointer[b][0] == q[0];
-                found = 1'b0;
-                winner = '0;
-                for (int i = 1; i <= 4; i++) begin
-                    logic [1:0] candidate;
-                    candidate = last_winner[q] + 2'(i);
-                    if (!found && request[candidate]) begin
-                        found = 1'b1;
-                        winner = candidate;
-                    end
-                end
-                grant_valid[q] <= found;
-                if (found) begin
-                    last_winner[q] <= winner;
-                    grant_buffer[q] <= winner;
-                    grant_entry[q] <= grant_pointer[winner][4:0];
-                    grant_pointer[winner] <= grant_pointer[winner] + 6'd1;
+                if (bank_found[q]) begin
+                    last_winner[q] <= bank_winner[q];
+                    grant_buffer[q] <= bank_winner[q];
+                    grant_entry[q] <= grant_pointer[bank_winner[q]][4:0];
                 end
             end
+            for (int b = 0; b < 4; b++)
+                if (winning[b])
+                    grant_pointer[b] <= grant_pointer[b] + 6'd1;
         end
     end
 
