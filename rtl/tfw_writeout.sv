@@ -136,6 +136,8 @@ module tfw_writeout (
     // BURST BUILDERS
     // Each buffer walks its closed entries in order and gathers runs of
     // adjacent blocks into bursts of up to 16 beats within one 4 KB page.
+    // Finished bursts wait in a list of two, so that a buffer can start a
+    // burst every cycle.
     logic [3:0]        burst_valid;
     logic [3:0][39:6]  burst_block;
     logic [3:0][3:0]   burst_last_beat;
@@ -145,32 +147,40 @@ module tfw_writeout (
     logic              draining;
 
     for (genvar b = 0; b < 4; b++) begin : gen_builder
-        logic [5:0]   scan_pointer;
-        logic         scanned_valid;
-        logic [6:0]   scanned_skip;
-        logic [7:0]   scanned_step;     // blocks from the last entry's block to the next one
-        logic         forming;
-        logic [39:6]  forming_block;
-        logic [3:0]   forming_last_beat;
-        logic [39:6]  next_block;
-        logic [39:6]  entry_block;
-        logic         extend;
-        logic         restart;
-        logic         close;
-        logic         scanned_take;
-        logic         caught_up;
-        logic         builder_clock;
+        logic [5:0]        scan_pointer;
+        logic              scanned_valid;
+        logic [6:0]        scanned_skip;
+        logic [7:0]        scanned_step;     // blocks from the last entry's block to the next one
+        logic              forming;
+        logic [39:6]       forming_block;
+        logic [3:0]        forming_last_beat;
+        logic [39:6]       next_block;
+        logic [39:6]       entry_block;
+        logic              extend;
+        logic              restart;
+        logic              close;
+        logic              finish;
+        logic              scanned_take;
+        logic              caught_up;
+        logic              builder_clock;
+        logic [1:0]        list_count;
+        logic              list_write;
+        logic              list_read;
+        logic              list_room;
+        logic [1:0][39:6]  list_block;
+        logic [1:0][3:0]   list_last_beat;
 
         assign scan_entry[b] = scan_pointer[4:0];
+        assign list_room = list_count != 2'd2;
         assign entry_block = next_block + 34'(scanned_skip);
         assign extend = forming && scanned_skip == 7'd0 && next_block[11:6] != 6'd0
                         && forming_last_beat != 4'd15;
-        assign restart = !forming || !burst_valid[b];
+        assign restart = !forming || list_room;
         assign scanned_take = scanned_valid && (extend || restart);
         assign caught_up = !scanned_valid && scan_pointer == entry_committed[b] && !entry_pending[b];
-        assign close = !scanned_valid && forming && !burst_valid[b]
-                       && (forming_last_beat == 4'd15 || next_block[11:6] == 6'd0
-                           || (draining && caught_up));
+        assign close = !scanned_valid && forming && list_room
+                       && (forming_last_beat == 4'd15 || next_block[11:6] == 6'd0 || (draining && caught_up));
+        assign finish = close || (scanned_take && !extend && forming);
 
         always_ff @(posedge clock) begin
             if (reset) begin
@@ -189,24 +199,25 @@ module tfw_writeout (
         always_ff @(posedge clock) begin
             if (reset) begin
                 forming <= 1'b0;
-                burst_valid[b] <= 1'b0;
+                list_count <= '0;
+                list_write <= 1'b0;
+                list_read <= 1'b0;
             end else begin
-                if (burst_taken[b])
-                    burst_valid[b] <= 1'b0;
-                if (scanned_take) begin
+                if (scanned_take)
                     forming <= 1'b1;
-                    if (!extend && forming)
-                        burst_valid[b] <= 1'b1;
-                end else if (close) begin
+                else if (close)
                     forming <= 1'b0;
-                    burst_valid[b] <= 1'b1;
-                end
+                if (finish)
+                    list_write <= !list_write;
+                if (burst_taken[b])
+                    list_read <= !list_read;
+                list_count <= list_count + 2'(finish) - 2'(burst_taken[b]);
             end
         end
 
         tfw_clock_gate u_gate (
             .clock      (clock),
-            .enable     (scanned_take || close || capture_begin),
+            .enable     (scanned_take || capture_begin),
             .test_enable(scan_enable),
             .gated_clock(builder_clock)
         );
@@ -214,25 +225,42 @@ module tfw_writeout (
         always_ff @(posedge builder_clock) begin
             if (capture_begin) begin
                 next_block <= buffer_base[b][39:6];
-            end else if (scanned_take) begin
+            end else begin
                 next_block <= next_block + 34'(scanned_step);
                 if (extend) begin
                     forming_last_beat <= forming_last_beat + 4'd1;
                 end else begin
-                    if (forming) begin
-                        burst_block[b] <= forming_block;
-                        burst_last_beat[b] <= forming_last_beat;
-                    end
                     forming_block <= entry_block;
                     forming_last_beat <= 4'd0;
                 end
-            end else if (close) begin
-                burst_block[b] <= forming_block;
-                burst_last_beat[b] <= forming_last_beat;
             end
         end
 
-        assign buffer_idle[b] = caught_up && !forming && !burst_valid[b]
+        for (genvar i = 0; i < 2; i++) begin : gen_list
+            logic        gated_clock;
+            logic [39:6] block;
+            logic [3:0]  last_beat;
+
+            tfw_clock_gate u_gate (
+                .clock      (clock),
+                .enable     (finish && list_write == i[0]),
+                .test_enable(scan_enable),
+                .gated_clock(gated_clock)
+            );
+
+            always_ff @(posedge gated_clock) begin
+                block <= forming_block;
+                last_beat <= forming_last_beat;
+            end
+
+            assign list_block[i] = block;
+            assign list_last_beat[i] = last_beat;
+        end
+
+        assign burst_valid[b] = list_count != 2'd0;
+        assign burst_block[b] = list_block[list_read];
+        assign burst_last_beat[b] = list_last_beat[list_read];
+        assign buffer_idle[b] = caught_up && !forming && list_count == 2'd0
                                 && read_pointer[b] == entry_committed[b];
     end
 
