@@ -470,8 +470,10 @@ closes.
 The pack is stalled on the next edge when, for some buffer, the entries
 pending after this edge and the closes of the step that the next edge takes
 add up to more than 2, or when the closes of this edge and the next exceed
-the free entries after this edge's reads. The free count is kept saturated at
-7, so both sums use 2- and 3-bit counts.
+the free entries after this edge's reads. An entry that wins a bank in this
+cycle is written on the next edge and counts as gone by then, so a buffer
+that closes an entry every cycle is not held. The free count is kept
+saturated at 7, so both sums use 2- and 3-bit counts.
 
 .. list-table::
    :header-rows: 1
@@ -505,8 +507,9 @@ A burst builder for each buffer walks its written entries in order. It adds
 each skip to its block address and extends the forming burst while blocks
 are adjacent, the burst stays within one 4 KB page and it has fewer than 16
 beats. A burst leaves when it is full, reaches the end of a page or meets a
-skip, or, after an end, when every entry of the buffer has been written. One
-burst of each buffer waits for the address channel, which takes them round
+skip, or, after an end, when every entry of the buffer has been written. Up
+to two finished bursts of each buffer wait for the address channel, so a
+buffer can start a burst every cycle. The address channel takes them round
 robin while the buffer has fewer than 8 bursts outstanding and the burst
 order list has room for four.
 
