@@ -206,10 +206,11 @@ Boundary signals
    * - ``held_valid[1:0]``, ``held_slot[1:0][4:0]``
      - assembly -> intake
      - the vertices that assembly holds for a later primitive
-   * - ``pending_slots[2:0][31:0]``
+   * - ``pending_slots[3:0][31:0]``, ``pending_any[3:0]``
      - intake -> assembly
-     - bit k of slot s: an accepted beat of slot s is not yet written, and at
-       most k unfinished topology words were accepted before it
+     - bit k of slot s: an accepted beat of slot s is not yet written, and
+       its tag, before the words finished on the last two edges are taken
+       off, is at most k; and whether any slot has bit k set
    * - ``token_*`` and ``token_replay``
      - assembly -> replay
      - the same tokens before the replay decision; the batch flag rides in
@@ -278,11 +279,11 @@ note (Window ownership) with three pieces of state.
 
 A reference may take a slot only when no older beat of that slot is still
 unwritten. ``pending_slots`` gives assembly, for each slot, whether such a beat
-exists with a tag of at most 0, 1 or 2, counted before ``word_done`` of the
-current cycle is applied. Assembly reads bit 0 (bit 1 right after a word has
-finished) for the word at its head and bit 1 (bit 2) for the word behind it,
-and registers the result for each slot position of the word that will be at
-the head after the edge. A word that goes straight from the port to the head
+exists with a tag of at most 0, 1, 2 or 3, where the tags do not yet count
+down for the words that assembly finished on the last two edges. With d the
+number of those words, assembly reads bit d for the word at its head and bit
+d + 1 for the word behind it, and registers the result for each slot position
+of the word that will be at the head after the edge. A word that goes straight from the port to the head
 waits one cycle while any older beat is unwritten, because the port arrives
 too late for the slot multiplexers. A reference never waits for a beat
 accepted after its word, so the channels cannot wait on each other. Older
@@ -319,8 +320,8 @@ the uses of the word that it waited for in the same cycle.
    * - bank registers
      - each bank's write enable, address, data and half-word mask, next to
        the macro
-   * - ``pending_slots``
-     - three bits for each slot
+   * - ``pending_slots``, ``pending_any``
+     - four bits for each slot, and for each bit whether any slot has it
    * - use counts
      - taken and returned counts of 6 bits and their 2-bit steps, for each
        slot
@@ -347,7 +348,9 @@ complete another primitive, so indexed lists form one primitive every cycle
 across word boundaries. A restart that falls inside the slots a step would
 take ends the step before it, with no primitive. Every other word takes one
 cycle, or waits for token space (begin, end, query, batch) and for
-``layout_ready`` (begin).
+``layout_ready`` (begin). ``topo_ready`` counts the words held after an edge
+as if none finished in that cycle, so it stays low for a cycle longer only
+while three words wait.
 
 A begin is held for three cycles after a configuration write, so
 ``layout_ready`` must be low from the third cycle after a

@@ -87,7 +87,8 @@ module tfw (
     logic [2:0][4:0]  use_slot;
     logic [1:0]       held_valid;
     logic [1:0][4:0]  held_slot;
-    logic [2:0][31:0] pending_slots;
+    logic [3:0][31:0] pending_slots;
+    logic [3:0]       pending_any;
 
     logic             config_write_valid;
     logic [7:0]       config_write_register;
@@ -192,6 +193,7 @@ module tfw (
         .held_valid         (held_valid),
         .held_slot          (held_slot),
         .pending_slots      (pending_slots),
+        .pending_any        (pending_any),
         .capture_mask       (capture_mask),
         .copy_position      (copy_position),
         .copy_length        (copy_length),
@@ -221,6 +223,7 @@ module tfw (
         .held_valid           (held_valid),
         .held_slot            (held_slot),
         .pending_slots        (pending_slots),
+        .pending_any          (pending_any),
         .config_write_valid   (config_write_valid),
         .config_write_register(config_write_register),
         .config_write_value   (config_write_value),

@@ -20,7 +20,8 @@ module tfw_assembly
     output logic [2:0][4:0]  use_slot,
     output logic [1:0]       held_valid,
     output logic [1:0][4:0]  held_slot,
-    input  logic [2:0][31:0] pending_slots,
+    input  logic [3:0][31:0] pending_slots,
+    input  logic [3:0]       pending_any,
 
     output logic             config_write_valid,
     output logic [7:0]       config_write_register,
@@ -365,22 +366,43 @@ module tfw_assembly
     // here. Beats accepted later are newer than that word and never block it,
     // and older beats only leave, so the registered hits can only be stale
     // towards waiting.
+    logic       word_done_previous;
+    logic [1:0] finished;
     logic [7:0] current_hit;
     logic [7:0] following_hit;
     logic       following_any;
 
-    // The slot of each position picks its bits first and the finished word
-    // last, which keeps word_done off the front of the slot multiplexers. A
-    // word that goes straight from the port to the head waits while any
-    // older beat is unwritten, because the port is too late for the slot
-    // multiplexers; its exact hits follow from the head register a cycle later.
+    // The intake's tags do not yet count down for the words finished on the
+    // last two edges, so a beat older than the head word has a tag of at most
+    // their number. The slot of each position picks its bits first and that
+    // number last. A word that goes straight from the port to the head waits
+    // while any older beat is unwritten, because the port is too late for the
+    // slot multiplexers; its exact hits follow from the head register a cycle
+    // later.
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            word_done_previous <= 1'b0;
+        end else begin
+            word_done_previous <= word_done;
+        end
+    end
+
+    assign finished = {1'b0, word_done} + {1'b0, word_done_previous};
+
     always_comb begin
-        following_any = word_done ? |pending_slots[2] : |pending_slots[1];
+        following_any = pending_any[finished + 2'd1];
         for (int i = 0; i < 8; i++) begin
-            current_hit[i] = word_done ? pending_slots[1][head_slot[i]] : pending_slots[0][head_slot[i]];
+            case (finished)
+                2'd0: current_hit[i] = pending_slots[0][head_slot[i]];
+                2'd1: current_hit[i] = pending_slots[1][head_slot[i]];
+                default: current_hit[i] = pending_slots[2][head_slot[i]];
+            endcase
             if (skid_ready) begin
-                following_hit[i] = word_done ? pending_slots[2][skid_word[skid_read][5 * i +: 5]]
-                    : pending_slots[1][skid_word[skid_read][5 * i +: 5]];
+                case (finished)
+                    2'd0: following_hit[i] = pending_slots[1][skid_word[skid_read][5 * i +: 5]];
+                    2'd1: following_hit[i] = pending_slots[2][skid_word[skid_read][5 * i +: 5]];
+                    default: following_hit[i] = pending_slots[3][skid_word[skid_read][5 * i +: 5]];
+                endcase
             end else begin
                 following_hit[i] = following_any;
             end
@@ -394,7 +416,7 @@ module tfw_assembly
     // CHANNEL CONTROL
     logic [1:0] skid_valid_next;
     logic       head_valid_next;
-    logic [1:0] occupancy_next;
+    logic [1:0] occupancy_bound;
     logic       end_wait_next;
 
     assign end_wait_next = (end_wait && !end_done) || (accept && (topo_data[63:60] == WORD_END));
@@ -408,7 +430,17 @@ module tfw_assembly
             skid_valid_next[skid_write] = 1'b1;
         end
         head_valid_next = head_load || (head_valid && !head_done);
-        occupancy_next = {1'b0, skid_valid_next[0]} + {1'b0, skid_valid_next[1]} + {1'b0, head_valid_next};
+    end
+
+    // The ready counts the words held after this edge as if none finished in
+    // this cycle, to keep the assembly decision off it. That costs a cycle of
+    // ready only while three words are waiting.
+    always_comb begin
+        if (accept) begin
+            occupancy_bound = {1'b0, skid_valid[0]} + {1'b0, skid_valid[1]} + {1'b0, head_valid} + 2'd1;
+        end else begin
+            occupancy_bound = {1'b0, skid_valid[0]} + {1'b0, skid_valid[1]} + {1'b0, head_valid};
+        end
     end
 
     always_ff @(posedge clock) begin
@@ -437,7 +469,7 @@ module tfw_assembly
         if (reset || port_reset) begin
             topo_ready <= 1'b0;
         end else begin
-            topo_ready <= !replay_clearing && !end_wait_next && (occupancy_next != 2'd3);
+            topo_ready <= !replay_clearing && !end_wait_next && (occupancy_bound != 2'd3);
         end
     end
 

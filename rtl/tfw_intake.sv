@@ -20,7 +20,8 @@ module tfw_intake (
     input  logic [2:0][4:0]  use_slot,
     input  logic [1:0]       held_valid,
     input  logic [1:0][4:0]  held_slot,
-    output logic [2:0][31:0] pending_slots,
+    output logic [3:0][31:0] pending_slots,
+    output logic [3:0]       pending_any,
 
     input  logic [63:0]      capture_mask,
     input  logic [1:0][5:0]  copy_position,
@@ -625,50 +626,49 @@ module tfw_intake (
 
     // PENDING NEW CONTENTS
     // Bit k of a slot is set while an accepted beat of that slot is unwritten
-    // and at most k unassembled topology words precede it. Assembly reads
-    // bit 0 (or 1 after a word has just finished) for the word it works on.
-    // A beat is marked in every bit in the cycle it is accepted, before its
-    // tag is known, to keep the port off this path; the cycle of extra wait
-    // cannot lock the channels because the bits are rebuilt every cycle.
-    logic [2:0][31:0] pending_next;
-    logic [2:0][31:0] pending_settled;
-    logic [2:0][31:0] pending_on_done;
+    // and its tag is at most k, so bit 3 is set for every unwritten beat. The
+    // tags are those before this cycle's word_done, which assembly adds back
+    // when it reads the bits. A beat is marked in every bit in the cycle it
+    // is accepted, before its tag is known, to keep the port off this path;
+    // the cycle of extra wait cannot lock the channels because the bits are
+    // rebuilt every cycle.
+    logic [3:0][31:0] pending_next;
+    logic [3:0]       pending_some;
 
-    // A beat counts in bit k with its tag now, or with a tag one higher when
-    // a word finishes in this cycle, so word_done only meets the last gate.
     always_comb begin
-        pending_settled = '0;
-        pending_on_done = '0;
-        for (int k = 0; k < 3; k++) begin
+        for (int k = 0; k < 4; k++) begin
+            pending_some[k] = accept || write_valid || (port_valid && (port_tag <= 2'(k)))
+                || (skid_valid[0] && (skid_tag[0] <= 2'(k))) || (skid_valid[1] && (skid_tag[1] <= 2'(k)));
+        end
+    end
+
+    always_comb begin
+        pending_next = '0;
+        for (int k = 0; k < 4; k++) begin
             if (accept) begin
-                pending_settled[k][vary_slot] = 1'b1;
+                pending_next[k][vary_slot] = 1'b1;
             end
             if (port_valid && (port_tag <= 2'(k))) begin
-                pending_settled[k][port_slot] = 1'b1;
-            end
-            if (port_valid && (port_tag == 2'(k + 1))) begin
-                pending_on_done[k][port_slot] = 1'b1;
+                pending_next[k][port_slot] = 1'b1;
             end
             for (int e = 0; e < 2; e++) begin
                 if (skid_valid[e] && (skid_tag[e] <= 2'(k))) begin
-                    pending_settled[k][skid_slot[e]] = 1'b1;
-                end
-                if (skid_valid[e] && (skid_tag[e] == 2'(k + 1))) begin
-                    pending_on_done[k][skid_slot[e]] = 1'b1;
+                    pending_next[k][skid_slot[e]] = 1'b1;
                 end
             end
             if (write_valid) begin
-                pending_settled[k][write_slot] = 1'b1;
+                pending_next[k][write_slot] = 1'b1;
             end
         end
-        pending_next = pending_settled | ({96{word_done}} & pending_on_done);
     end
 
     always_ff @(posedge clock) begin
         if (reset) begin
             pending_slots <= '0;
+            pending_any <= '0;
         end else begin
             pending_slots <= pending_next;
+            pending_any <= pending_some;
         end
     end
 
