@@ -198,9 +198,9 @@ module tfw_pack #(
     assign table_rotation = {12'h0, schedule_rotation};
 
     // SEQUENCER
-    // A busy sequencer issues from registers: the lanes, bank reads and
-    // releases of its next step are worked out a cycle ahead. A new primitive
-    // issues step 0, whose entry does not change during a capture.
+    // A busy sequencer issues from registers, because the lanes, bank reads
+    // and releases of its next step are worked out a cycle ahead. A new
+    // primitive issues step 0, whose entry does not change during a capture.
     logic [2:0][4:0]       current_slot;
     logic [1:0]            current_vertex_count;
     logic [3:0]            current_step;

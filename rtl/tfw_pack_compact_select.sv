@@ -5,7 +5,7 @@ module tfw_pack_compact_select #(
 ) (
     input  logic [LANES-1:0]             member,
     input  logic [LANES-1:0][3:0]        shift,
-    output logic [STAGES-1:0][LANES-1:0] select   // stage s: lane q takes lane q + 2^s
+    output logic [STAGES-1:0][LANES-1:0] select   // lane q of stage s takes lane q + 2^s
 );
 
     // A lane moves down by 2^s when bit s of its shift is set. Lower bits go

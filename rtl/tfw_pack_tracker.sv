@@ -10,7 +10,7 @@ module tfw_pack_tracker (
     input  logic [4:0]      run_length,
     input  logic [1:0]      first_vertex,
     input  logic            first_starts,
-    input  logic [3:0][12:2] vertex_address,  // vertices 0 to 2; the last entry is unused
+    input  logic [3:0][12:2] vertex_address,  // vertices 0 to 2 and an unused fourth
     output logic [3:0]      position,
     output logic            entry_break,      // the open entry closes before the run
     output logic            new_entry,        // the run opens an entry

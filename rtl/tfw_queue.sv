@@ -42,7 +42,7 @@ module tfw_queue (
     localparam logic [5:0] QUEUE_ENTRIES = 6'd32;
 
     // STALL
-    // The pack has no skid, so the stall is predicted a cycle ahead: from the
+    // The pack has no skid, so the stall is predicted a cycle ahead from the
     // pending and free entries after this edge and the completions of the
     // step that the next edge would take. An entry that wins a bank now is
     // written on that next edge, so its place is free for the step. Only small
