@@ -50,7 +50,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" 
 read_sdc -read_dir /opt/signoff $sdc
 
 # SYNTHESIS
-synthesize -effort high
+synthesize -effort high -stages $out_dir/stages
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt

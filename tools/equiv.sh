@@ -1,0 +1,80 @@
+#!/bin/bash
+# tools/equiv.sh FILE_LIST STAGES NETLIST_OR_ODB WORK_DIR THREADS
+# Proves a netlist of the block equal to the RTL, with scan held off.
+set -euo pipefail
+file_list=$1
+stages=$2
+design=$3
+work=$4
+threads=${5:-4}
+root=$(pwd)
+
+# eqcheck refuses paths through links and inputs in its working folder.
+mkdir -p "$work"
+work=$(realpath "$work")
+rm -rf "$work/in" "$work/libs"
+mkdir -p "$work/in" "$work/libs"
+
+# LIBRARIES
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+for group in INVBUF SIMPLE AO OA; do
+    for vt in LVT RVT SLVT; do
+        for file in "$lib_dir"/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz; do
+            zcat "$file" > "$work/libs/$(basename "$file" .gz)"
+        done
+    done
+done
+for vt in LVT RVT SLVT; do
+    cp "$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib" "$work/libs/"
+done
+cp "$lib_dir/fakeregfile_128x64.lib" "$lib_dir/fakeregfile_64x64.lib" "$work/libs/"
+
+# NETLIST
+case $design in
+    *.odb)
+        printf 'read_db %s\nwrite_verilog %s\n' "$root/$design" "$work/netlist.v" > "$work/write_netlist.tcl"
+        laypnr -exit -no_init -threads "$threads" "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1
+        ;;
+    *)
+        cp "$design" "$work/netlist.v"
+        ;;
+esac
+python3 "$root/tools/drop_port.py" "$work/netlist.v" "$work/in/net.v" tfw scan_out
+
+# REFERENCE
+sources=$(sed -e 's/#.*//' -e 's://.*::' "$file_list" | sed "s#^#$root/#" | tr '\n' ' ')
+gatesyn ref --top tfw -o "$work/in/ref.v" --remove-port scan_out --findings "$work/in/findings.txt" \
+    --lib "$work/libs/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
+    --lib "$work/libs/fakeregfile_128x64.lib" --lib "$work/libs/fakeregfile_64x64.lib" \
+    $sources > "$work/ref.log" 2>&1
+if grep -q '^stop' "$work/in/findings.txt"; then
+    echo "equiv: the reference was not written" >&2
+    exit 1
+fi
+cp -r "$root/$stages" "$work/in/stages"
+
+# JOB
+libraries=$(ls "$work"/libs/*.lib | sed "s#^$work/#'#; s#\$#'#" | paste -sd, -)
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'tfw'
+verilog_design2_top: 'tfw'
+liberty_files: [$libraries]
+mode: replace
+golden_x: dont_care
+coarse_cells: true
+clock: ['gpu_clk']
+constants: {scan_en: 0}
+hints: ['in/stages']
+budget_wall_s: 1800
+threads: $threads
+JOB
+
+# Only exit 0 is a proof: 1 is a difference and 2 an undecided search.
+cd "$work"
+status=0
+eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$?
+grep 'Verdict' eqcheck.log || true
+exit $status
