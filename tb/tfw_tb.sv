@@ -664,6 +664,33 @@ module tfw_tb;
         wait_done();
     endtask
 
+    // A capture of a random declaration: mask, counts, strides with and
+    // without gaps, bases near 4 KB boundaries, and a random topology.
+    function automatic void random_capture(tiler_plan plan, bit [39:0] region, int references);
+        bit [63:0] mask = 0;
+        counts_t counts = '{0, 0, 0, 0};
+        int strides[4] = '{0, 0, 0, 0};
+        bases_t bases;
+        int n = random.between(1, 64);
+        int counters[$] = '{0, 1, 2, 4, 5, 6, 7, 8};
+        while ($countones(mask) < n)
+            mask[random.below(64)] = 1;
+        for (int c = 0; c < n; c++)
+            counts[random.below(4)]++;
+        for (int b = 0; b < 4; b++) begin
+            if (counts[b] > 0)
+                strides[b] = 4 * counts[b] + (random.chance(50) ? 4 * random.below(40) : 0);
+            bases[b] = region + 40'h1_0000 * b + 40'hF00 + 4 * random.below(64);
+        end
+        plan.declare(mask, counts, bases, sizes_all(32'h0001_0000), strides);
+        plan.open();
+        plan.draw(random.below(6), random.word32());
+        plan.stream(references / 2, 15, 5, 8, 1);
+        plan.query(counters[random.below(counters.size())]);
+        plan.stream(references - references / 2, 15, 5, 8, 1);
+        plan.close();
+    endfunction
+
     // Every ready and valid of the bench toggled at random.
     task automatic run_random();
         tiler_plan plan = new_plan();
@@ -693,6 +720,8 @@ module tfw_tb;
         end
         plan.close();
         plan.query(COUNTER_STATUS);
+        for (int i = 0; i < 4; i++)
+            random_capture(plan, 40'h52_0000_0000 + 40'h10_0000 * i, 40);
 
         tiler_agent.vary_percent = 50;
         tiler_agent.topo_percent = 50;
@@ -703,7 +732,8 @@ module tfw_tb;
         l2.latency_low = 1;
         l2.latency_high = 12;
         l2.shuffle = 1;
-        cycle_limit = 12000;
+        l2.error_percent = 4;
+        cycle_limit = 16000;
         apply_reset(plan, 8);
         wait_done();
     endtask
@@ -878,6 +908,7 @@ module tfw_tb;
         tiler_plan plan = new_plan();
         int counters[$] = '{0, 1, 2, 4, 5, 6, 7, 8};
         int long_slot;
+        int points_end;
         int last_end;
 
         plan.declare(low_mask(16), '{4, 4, 4, 4}, bases_from(40'h80_0000_0FC4, 40'h1_0000),
@@ -911,6 +942,7 @@ module tfw_tb;
         plan.stream(20);
         plan.query(COUNTER_STATUS);
         plan.stream(10);
+        points_end = plan.topo.size();
         plan.close();
 
         plan.declare(low_mask(32), '{8, 8, 8, 8}, bases_from(40'h83_0000_0F00, 40'h1_0000),
@@ -929,6 +961,10 @@ module tfw_tb;
         cycle_limit = 9000;
         apply_reset(plan, 8);
 
+        wait_word(points_end);
+        l2.aw_hold = 1;
+        wait_cycles(150);
+        l2.aw_hold = 0;
         wait_word(last_end);
         l2.w_hold = 1;
         wait_cycles(200);
@@ -1063,7 +1099,7 @@ module tfw_tb;
         int quiet = 0;
         int seen = 0;
 
-        rate_case(plan, "rate_strip_pressure", TRIANGLE_STRIP, low_mask(16), '{4, 4, 4, 4}, '{16, 16, 16, 16},
+        rate_case(plan, "rate_strip_pressure", TRIANGLE_STRIP, low_mask(16), '{4, 4, 4, 4}, '{20, 36, 128, 72},
                   40'hB0_0000_0000, 300);
         rate_case(plan, "rate_strip_stride64", TRIANGLE_STRIP, low_mask(16), '{4, 4, 4, 4}, '{64, 64, 64, 64},
                   40'hB1_0000_0000, 100);
@@ -1075,9 +1111,10 @@ module tfw_tb;
         l2.latency_low = 2;
         l2.latency_high = 4;
         l2.w_hold = 1;
+        l2.aw_hold = 1;
         apply_reset(plan, 8);
 
-        // hold W until both inbound channels have stopped
+        // hold AW and W until both inbound channels have stopped
         wait_capture(1);
         while (quiet < 60) begin
             wait_cycles(1);
@@ -1088,6 +1125,7 @@ module tfw_tb;
         end
         $display("INFO queues full at cycle %0d, %0d words accepted", cycle, tiler_agent.words_accepted);
         l2.w_hold = 0;
+        l2.aw_hold = 0;
         l2.stall_period = 5;
         l2.stall_length = 2;
         wait_capture(2);
