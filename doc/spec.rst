@@ -607,3 +607,176 @@ Boundary signals of the back half
    * - ``port_reset``
      - top -> write-out
      - holds the AW, W, B and response ready and valid outputs low
+
+Model checking
+--------------
+
+The window ownership rules and the replay pipeline were checked in Murphi
+before their RTL was written, and the models are kept with the design. ``make
+model`` generates each checker with Rumur (Debian package ``rumur``, which
+the rule installs if it is missing), compiles it with ``-O2 -mcx16`` and runs
+it on two threads with a limit of five minutes. A run fails on an error, a
+deadlock, a cover that is never reached, a time-out or an empty state space.
+The same target then runs every failure run: a copy of a model with one rule
+taken out, which passes only when it fails with the expected error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 14 16
+
+   * - model
+     - size
+     - states
+     - time (2 threads)
+   * - ``tfw_messages``
+     - 3 slots, vertices of 2 beats, index words of one slot, 2 topology
+       words and 1 primitive token in flight, primitive IDs modulo 2
+     - 3,940,578
+     - 93 s
+   * - ``tfw_replay``
+     - words of 2 bits, 4 words in 2 macros, 8 primitive IDs
+     - 3,529
+     - under 1 s
+
+Message model
+~~~~~~~~~~~~~
+
+The model holds the tiler, the varying channel with its two-entry skid, the
+topology channel, assembly, the intake's tags, use counts and held check, and
+the pack. The tiler is free except for the three rules of window ownership and
+the rule that it sends no beat of the next capture before the end
+acknowledgement. Every vertex in the window and every reference in flight
+carries an age, the number of vertices that the tiler has sent to that slot
+since the one meant. The model checks that:
+
+- no vertex is overwritten while a reference in flight still names it
+- every primitive reads exactly the vertices that the tiler meant
+- primitives complete, and queries answer, in topology order
+- every use count equals the uses in flight
+- some rule is always enabled (no deadlock)
+
+Covers show that it reaches a word that still names the old vertex of a
+reused slot, a beat waiting for an earlier word, a reference waiting for its
+beat in the skid, a new vertex of an open list slot waiting for the word that
+releases it, a held strip or fan vertex in a primitive in flight, and a beat
+accepted between an end and its decode.
+
+It leaves out the following:
+
+- Points, line strips and batch words. With them the model has 11.9 million
+  states and also passes, in about four and a half minutes, so ``make model``
+  runs without them (``POINTS_AND_LINE_STRIPS`` and ``BATCHES`` set true
+  bring them back).
+- The vertex order within a primitive and the strip's parity.
+- Reads vertex by vertex. The pack reads a primitive in one step, which loses
+  no case, because a slot named twice keeps a use until its last read.
+- The replay decision, which is free here and checked by the replay model.
+- The declaration itself. A config word makes every vertex in the window
+  unreadable.
+- The write-out. The end is acknowledged when its token reaches the pack.
+- Timing. The varying channel closes when the end is decoded, later than the
+  design's two cycles, so more beats can follow an end than in the design.
+- Index words of more than one slot, a third topology word in flight, bad
+  words, ninth beats, overflow and reset.
+
+We had to decide three points that the interface note leaves open. A restart
+is applied as a step of its own before its slot is checked for a pending beat,
+as assembly does. The tiler sends an end only after the last beat of its last
+vertex. A capture names only vertices sent after its begin, because the window
+keeps nothing across a change of declaration.
+
+With every rule in place the model finds no error. Each rule taken out gives a
+counterexample:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - rule taken out (failure run)
+     - counterexample
+     - decision
+   * - a beat waits for every earlier word (``beat_order``)
+     - a word naming slot s is accepted but not yet assembled, the tiler sends
+       the next vertex for s, and the intake overwrites the vertex that the
+       word still needs
+     - beat order tags, as specified
+   * - ownership rule 3 (``release_rule``, ``release_rule_unheld``)
+     - the open vertex of a list is replaced before any restart, draw word or
+       end. With the held check both channels hang. Without it the open
+       vertex is overwritten and read as the new one
+     - rule 3 covers lists and line lists
+   * - held check
+     - none while the tiler keeps rule 3. The model reaches the same
+       3,940,578 states without the check, so it never stops a beat
+     - kept, so that a tiler that breaks rule 3 hangs instead of capturing
+       wrong data
+   * - no beat of the next capture before the end acknowledgement
+       (``end_rule``)
+     - a vertex sent after the end is taken before the end is decoded,
+       compacted with the old declaration, and read by the next capture
+     - the tiler's rule in the interface note
+   * - a reference takes no use while its beat waits (``skid_check``)
+     - a reference that joins the count before its beat is written waits for
+       the beat, which waits for the count, and both channels hang
+     - as specified
+   * - one use per vertex per primitive (``use_per_primitive``)
+     - with one use per reference, a strip vertex's use returns with its first
+       triangle, the slot is rewritten, and the next triangle reads the new
+       vertex
+     - as specified
+
+Replay model
+~~~~~~~~~~~~
+
+The replay model steps the replay unit cycle by cycle: the lookup of the
+oldest token, the word cache, the prefetch register, the write-back, the two
+macros with one read and one write port each, the batch clear and the reload
+after a replay. A read and a write of one address on one edge return the old
+word. In each cycle the input is free (nothing, the next primitive ID, a new
+batch or a replay), and so is the pack's ready. The lookup queue is
+represented by its oldest entry, since its depth does not change what the
+cache sees. The model checks that:
+
+- each skip decision equals "this ID was seen earlier in this batch, across
+  replays"
+- no bit is lost: the newest copy of every word, in the cache or in its
+  macro, holds exactly the IDs seen
+- the prefetch takes the word that was read for it, and never a stale one
+- every token leaves the lookup stage, and nothing deadlocks
+
+Words of 2 bits are used rather than 4. At 4 bits a primitive never reaches
+the next word before its prefetch has arrived, so the wait for the prefetch
+would go unchecked.
+
+We decided four points that this specification does not state, and the RTL
+does the same:
+
+- A replay cancels a prefetch read in flight. The prefetch register may still
+  load on that edge, but its valid bit stays low.
+- After a replay the cache is invalid, and the primitive that moves to word 0
+  writes nothing back.
+- A new batch writes nothing back, because the clear covers every row.
+  Lookups wait while the clear runs, and the cache and prefetch are set to
+  zero on the edge after the batch is taken, which overrides a prefetch load
+  due on that edge.
+- A primitive moves to the next word only with a valid prefetch. No path
+  leads from a macro to the cache.
+
+With these the model finds no error. The two failure runs show why the first
+point and the replay's timing are needed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - rule taken out (failure run)
+     - counterexample
+   * - the replay reads word 0 on the edge after its write-back
+       (``read_after_write_back``)
+     - primitive 0 sets its bit in the cache, and a replay writes word 0 back
+       and reads it on the same edge. The read returns the old word, so the
+       replayed primitive 0 is not skipped
+   * - a replay cancels the prefetch read in flight
+       (``replay_drops_prefetch``)
+     - the first primitive of word 1 starts the read of word 2, and a replay
+       on the next edge lets that read land in the prefetch as word 0
