@@ -1,0 +1,297 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import sys
+from fractions import Fraction
+
+LANES = 16
+BANKS = 8
+SLOT_WORDS = 32
+SCHEDULE_STEPS = 12
+
+# vertices per primitive and new vertices per primitive
+TOPOLOGIES = [
+    ("points", 1, Fraction(1)),
+    ("line list", 2, Fraction(2)),
+    ("line strip", 2, Fraction(1)),
+    ("triangle list", 3, Fraction(3)),
+    ("triangle strip or fan", 3, Fraction(1)),
+    ("indexed triangle list", 3, Fraction(1, 2)),
+]
+
+# hand-worked figures: (n, topology) -> cycles per primitive
+HAND_WORKED = {
+    (8, "triangle strip or fan"): 2,
+    (16, "triangle strip or fan"): 3,
+    (40, "triangle strip or fan"): 8,
+    (16, "triangle list"): 6,
+    (57, "triangle strip or fan"): 12,
+    (14, "triangle strip or fan"): 6,
+}
+
+
+def fail(message):
+    sys.exit(f"rate_table.py: {message}")
+
+
+def head(x):
+    return (BANKS - x % BANKS) % BANKS
+
+
+def copies(w):
+    # (position, length) of each copy of a vertex of W words
+    if w <= 7:
+        return [(w, w), (2 * w, w)]
+    if w % BANKS == 0:
+        return []
+    if w <= 28:
+        return [(w, max(head(w), head(2 * w)))]
+    return [(w, head(w))]
+
+
+def copy_words(w):
+    return sum(length for _, length in copies(w))
+
+
+def starts(w):
+    if 29 <= w <= 31:
+        return [0, w, 64]
+    return [0, w, 2 * w]
+
+
+def physical(w, k, j):
+    # slot word that the pack reads for word j of the primitive's vertex k
+    if w <= 7:
+        return k * w + j
+    if w % BANKS == 0:
+        return j
+    if k > 0 and j < head(starts(w)[k]) and starts(w)[k] % BANKS != 0:
+        return w + j
+    return j
+
+
+# LAYOUT CHECK
+
+def check_layout(w):
+    if w + copy_words(w) > SLOT_WORDS:
+        fail(f"W = {w}: copies need {w + copy_words(w)} words of a {SLOT_WORDS}-word slot")
+
+    cycles = {}
+    for k, start in enumerate(starts(w)):
+        for j in range(w):
+            position = start + j
+            p = physical(w, k, j)
+            if p >= w and p - w >= copy_words(w):
+                fail(f"W = {w}: vertex {k} word {j} read from slot word {p}, past its copy")
+            cycle = position // BANKS
+            rotation = (p - position) % BANKS
+            banks, rotations = cycles.setdefault(cycle, (set(), set()))
+            if p % BANKS in banks:
+                fail(f"W = {w}: read cycle {cycle} meets bank {p % BANKS} twice")
+            banks.add(p % BANKS)
+            rotations.add(rotation)
+            if len(rotations) > 1:
+                fail(f"W = {w}: read cycle {cycle} needs more than one rotation")
+
+    steps = math.ceil((starts(w)[2] + w) / BANKS)
+    if steps > SCHEDULE_STEPS:
+        fail(f"W = {w}: {steps} read steps exceed the {SCHEDULE_STEPS}-step table")
+
+
+# RATES
+
+def write_cycles(n):
+    # The write stage holds a beat until every bank has written its words and
+    # copies, one a cycle. Every exported component is taken as captured, so
+    # beat i brings words 4i to 4i+3.
+    w = math.ceil(n / 2)
+    cycles = 0
+    for beat in range(math.ceil(n / 8)):
+        writes = [0] * BANKS
+        for j in range(4 * beat, min(4 * beat + 4, w)):
+            writes[j % BANKS] += 1
+            for position, length in copies(w):
+                if j < length:
+                    writes[(position + j) % BANKS] += 1
+        cycles += max(writes)
+    return cycles
+
+
+def limits(n, vertices, new):
+    w = math.ceil(n / 2)
+    return {
+        "pack": Fraction(math.ceil((starts(w)[vertices - 1] + w) / BANKS)),
+        "varying port": new * math.ceil(n / 8),
+        "bank writes": new * write_cycles(n),
+        "assembly": Fraction(1),
+        "write-out": Fraction(vertices * n * 4, 64),
+    }
+
+
+def rate(n, vertices, new):
+    figures = limits(n, vertices, new)
+    reached = max(figures.values())
+    limiters = [name for name, value in figures.items() if value == reached]
+    # banks that only follow the port's beats are not a limit of their own
+    if "bank writes" in limiters and write_cycles(n) == math.ceil(n / 8):
+        limiters.remove("bank writes")
+    return math.ceil(vertices * n / LANES), reached, limiters
+
+
+def cause(n, vertices, new, limiters):
+    w = math.ceil(n / 2)
+    reasons = []
+    if "varying port" in limiters:
+        reasons.append("varying port, ceil(n/8) beats for each new vertex")
+    if "bank writes" in limiters:
+        if w <= 7:
+            reasons.append("bank writes, a beat and its two whole copies meet on a bank (W up to 7)")
+        else:
+            reasons.append("bank writes, a beat and its head copy meet on a bank")
+    if "pack" in limiters:
+        if vertices == 3 and 29 <= w <= 31:
+            reasons.append("pack, vertex 2 starts a read cycle of its own (W from 29 to 31)")
+        elif n % 2:
+            reasons.append("pack, half of the last word of each vertex is empty (odd n)")
+        else:
+            reasons.append("pack read steps")
+    return "; ".join(reasons)
+
+
+def cycles_text(value):
+    if value.denominator == 1:
+        return str(value.numerator)
+    return f"{float(value):.4f}".rstrip("0")
+
+
+def ranges(values):
+    text = []
+    first = previous = values[0]
+    for value in values[1:] + [None]:
+        if value is not None and value == previous + 1:
+            previous = value
+            continue
+        text.append(str(first) if first == previous else f"{first}-{previous}")
+        if value is not None:
+            first = previous = value
+    return ", ".join(text)
+
+
+# DOCUMENT
+
+def table(rows, header, widths):
+    lines = [".. list-table::", "   :header-rows: 1", f"   :widths: {' '.join(map(str, widths))}", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    return lines
+
+
+SHORT = {
+    "pack": "pack",
+    "varying port": "port",
+    "bank writes": "banks",
+    "assembly": "assembly",
+    "write-out": "write-out",
+}
+
+
+def document():
+    rows = []
+    misses = {}
+    previous = None
+    for n in range(1, 65):
+        cells = []
+        for name, vertices, new in TOPOLOGIES:
+            required, reached, limiters = rate(n, vertices, new)
+            cells.append(f"{cycles_text(reached)} / {required} "
+                         + ", ".join(SHORT[limit] for limit in limiters))
+            if reached > required:
+                key = (name, cause(n, vertices, new, limiters))
+                misses.setdefault(key, []).append(n)
+        if cells == previous:
+            rows[-1][0].append(n)
+        else:
+            rows.append(([n], cells))
+        previous = cells
+
+    lines = [
+        ".. Generated by scripts/rate_table.py. Edit the script, not this file.",
+        "",
+        "Throughput by topology",
+        "======================",
+        "",
+        f"The pack moves LANES = {LANES} components a cycle, so the throughput that the",
+        "requirements ask for is ceil(V n / LANES) cycles per primitive, for V vertices",
+        "per primitive and n captured components per vertex. The design reaches the",
+        "slowest of five rates, in cycles per primitive:",
+        "",
+        "- pack: ceil((S\\ :sub:`V-1` + W) / 8) read steps, with W = ceil(n/2) words per",
+        "  vertex and the stream positions S\\ :sub:`k` of the read schedule",
+        "  (S\\ :sub:`2` = 64 for W from 29 to 31)",
+        "- varying port (port): N ceil(n/8), for N new vertices per primitive",
+        "- window bank writes (banks): N times the write-stage cycles of a vertex,",
+        "  where each beat takes as many cycles as the most writes (its words and",
+        "  their copies) that fall on one bank",
+        "- assembly: 1",
+        "- write-out: 4 V n / 64, one 64-byte beat a cycle",
+        "",
+        "We assume that every exported component is captured (so the exported count is",
+        "n and beat i brings words 4i to 4i+3), that the four buffers are packed (no",
+        "stride gap, so no vertex starts a read cycle of its own), and that an indexed",
+        "triangle list brings half a new vertex per triangle, as a regular grid does.",
+        "Strips and fans bring one new vertex per primitive. Fractions are averages",
+        "over many primitives.",
+        "",
+        "Rates",
+        "-----",
+        "",
+        "Each entry gives the cycles per primitive reached, the cycles required and the",
+        "rates that set the figure reached.",
+        "",
+    ]
+    header = ["n"] + [name for name, _, _ in TOPOLOGIES]
+    lines += table([[ranges(counts)] + cells for counts, cells in rows], header, [6] + [15] * 6)
+    lines += [
+        "",
+        "Misses",
+        "------",
+        "",
+        "A primitive misses where the design needs more cycles than required.",
+        "",
+    ]
+    order = [name for name, _, _ in TOPOLOGIES]
+    miss_rows = [[name, ranges(counts), reason]
+                 for (name, reason), counts in sorted(misses.items(), key=lambda item: order.index(item[0][0]))]
+    lines += table(miss_rows, ["topology", "n", "cause"], [22, 20, 58])
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("output")
+    parser.add_argument("--expect", nargs=3, action="append", default=[],
+                        metavar=("N", "TOPOLOGY", "CYCLES"),
+                        help="a further hand-worked figure to hold the table to")
+    args = parser.parse_args()
+
+    for w in range(1, SLOT_WORDS + 1):
+        check_layout(w)
+
+    expected = dict(HAND_WORKED)
+    for n, name, cycles in args.expect:
+        expected[(int(n), name)] = Fraction(cycles)
+    by_name = {name: (vertices, new) for name, vertices, new in TOPOLOGIES}
+    for (n, name), cycles in expected.items():
+        if name not in by_name:
+            fail(f"no topology named {name!r}")
+        reached = rate(n, *by_name[name])[1]
+        if reached != cycles:
+            fail(f"n = {n} {name}: table gives {cycles_text(reached)} cycles, hand-worked {cycles}")
+
+    with open(args.output, "w") as output:
+        output.write(document())
+
+
+if __name__ == "__main__":
+    main()
