@@ -1,0 +1,166 @@
+Catboat-TFW design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who had only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show. Their findings are
+R1 to R11. A second review of the fixed plan found five more cases, S1 to S5.
+Every fix below is in the specification or the interface note, and every row
+names the bench run, model or flow check that covers it.
+
+The bench runs are those of the testbench (``+test=NAME``). The Murphi models
+``tfw_messages`` and ``tfw_replay`` run with ``make model``, and a failure run
+is a copy of a model with one rule taken out, which must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or why none
+     - covered by
+   * - R1
+     - A count of references loses later uses. In a strip, one reference to
+       slot 2 serves three triangles. After the first of them has read it the
+       count is zero, the tiler may rewrite slot 2, and the third triangle
+       takes the new vertex. A fan's centre fails the same way.
+     - high
+     - Count one use per vertex of each primitive token, returned when the
+       pack has read that vertex. The tiler reuses a slot only after the word
+       (or restart, draw word or end) that completes or discards its last
+       primitive.
+     - ``tfw_messages`` and its failure run ``use_per_primitive``; bench
+       ``stalls`` and ``topologies``
+   * - R2
+     - A reference to a slot's new contents, taken while that slot's beat
+       still waits in the skid, raises the count that the beat waits on, so
+       the beat and the reference wait on each other.
+     - high
+     - A reference takes a slot only when no older beat of that slot is
+       unwritten, and takes no use while it waits.
+     - ``tfw_messages`` and its failure run ``skid_check``; bench ``stalls``
+   * - R3
+     - Every buffer writes every queue slice through its one write port. Four
+       buffers of four components at aligned bases need four writes of one
+       macro a cycle, and a triangle takes 12 cycles against 3.
+     - high
+     - A collecting register for each buffer, pending entries, and a bank
+       arbiter that gives each bank one whole-entry write a cycle. The fill
+       compare counts them.
+     - bench ``workload`` (``FIGURE triangle_cycles``) and ``rates``
+   * - R4
+     - At a capture boundary, beats of the next capture can be compacted with
+       the old declaration, and a configuration write after an end can change
+       the schedule and bases of primitives still in flight.
+     - high
+     - After an end ``topo_ready`` stays low until the pack, the queues and
+       every write response have drained, and the end is then acknowledged.
+       Configuration words are taken only between captures.
+     - bench ``captures``; ``tfw_messages`` and its failure run ``end_rule``
+   * - R5
+     - On an outbound channel with a registered ready, a beat is sent twice or
+       lost when ``axi_wready``, ``axi_awready`` or ``resp_ready`` changes.
+     - high
+     - AW, W and response are register slices. Their ready loads the output
+       register in the same cycle through one clock gate per channel, within
+       709 - 355 - 25 = 329 ps.
+     - bench ``random`` (every ready toggled, each beat counted once); the
+       sign-off timing of the three ready paths
+   * - R6
+     - A reset in mid-burst with L2 not reset misframes the next bursts and
+       takes stale write responses, and a vertex cut by the reset is misread.
+     - high
+     - The reset is that of the whole ``gpu_clk`` domain, which holds the
+       tiler and the L2 port too, so both ends of every channel reset
+       together. The interface note says what a reset does.
+     - bench ``reset``
+   * - R7
+     - Lists, points and line strips fall below ceil(3n/LANES) cycles per
+       triangle, because the varying port brings eight components a cycle and
+       the copies of each vertex cost bank writes.
+     - medium
+     - None for lists, which the port limits. Fewer copies for the others,
+       and the rate of every topology and n, with each miss and its cause,
+       in the throughput table.
+     - bench ``rates`` and ``topologies``; Throughput by topology
+   * - R8
+     - With ``LANES`` below 16 the goal of 3.0 cycles per triangle cannot be
+       met, although the formula ceil(48/LANES) is.
+     - medium
+     - The goal follows ``LANES``. The locked 3.0 assumes 16 lanes and is
+       restated, with its reason, if fewer are chosen.
+     - the first synthesis record in runs (cell counts for each ``LANES``)
+   * - R9
+     - The cell limit of 160,000 (240,000 with its margin) lies beyond the
+       sign-off command's capacity of about 110,000 cells, so it would not
+       stop an oversize design.
+     - medium
+     - None to the limit, which is kept loose against synthesis settings. The
+       first synthesis count is recorded, and a design above 110,000 cells is
+       reduced before layout.
+     - the first synthesis record in runs (87,031 cells at 16 lanes)
+   * - R10
+     - The plan put the macros' pins on a short side. They are on the west
+       long edge (M4), and a queue slice turned to face south would be 28 um
+       wide, so eight of them would fill the core.
+     - medium
+     - Macros are placed R0 or MY only, with north-south channels beside
+       their pin edges.
+     - the floorplan check (macro orientation, pin-edge channels)
+   * - R11
+     - With ``scan_en`` held at 1 in scan shift, no edge passes a clock gate
+       whose test enable is constant, so shift paths through clock gates are
+       untimed in the flow, and the fall of ``scan_en`` is timed in no mode.
+     - medium
+     - Mode ``scan_shift`` leaves ``scan_en`` free with its 2 ns budget, and
+       only ``func`` holds it at 0.
+     - the sign-off timing in ``scan_shift`` at FF; the scan shift simulation
+       through every chain
+   * - S1
+     - A new vertex can overwrite a slot that an index word still needs, when
+       that word has been accepted but not yet assembled (a triangle list
+       word (0,1,2),(3,4,5) accepted while the pack is stalled, then a new
+       vertex for slot 5).
+     - high
+     - The intake writes a beat only after every topology word accepted
+       before it has been assembled and the slot's count is zero (beat order
+       tags).
+     - ``tfw_messages`` and its failure run ``beat_order``; bench ``stalls``
+   * - S2
+     - Queue entries are overwritten while a buffer's pending entry is still
+       busy, because only a full queue stalls the pack. Four buffers of four
+       components at a 64-byte stride close an entry in every buffer each
+       cycle, and so do counts of 13, 1, 1 and 1, packed.
+     - high
+     - Two pending entries for each buffer, and a pack stall predicted a
+       cycle ahead from the pending entries and the closes of the next step.
+     - bench ``pressure`` and ``workload``
+   * - S3
+     - Vertices of the next capture accepted before the end is decoded are
+       compacted with the old declaration.
+     - high
+     - The tiler sends no varying beat of the next capture before it has
+       received the end acknowledgement (interface note, Begin, end and
+       captures).
+     - bench ``captures``; ``tfw_messages`` and its failure run ``end_rule``
+   * - S4
+     - An incomplete list primitive can hang both channels. When the open
+       vertex of a triangle list of four vertices is replaced before the draw
+       word, the new vertex waits for the held slot, and the word that would
+       release it waits behind a reference to the new vertex.
+     - high
+     - The release rule covers lists and line lists too. A slot held for an
+       unfinished primitive is reused only after the restart, draw word or
+       end that discards it.
+     - ``tfw_messages`` and its failure runs ``release_rule`` and
+       ``release_rule_unheld``; bench ``topologies``
+   * - S5
+     - Whole copies of a large vertex do not fit in the 32-word slot, so
+       above W = 10 a vertex starts a read cycle of its own. A triangle of
+       n = 40 must be read in 8 cycles and then takes 9.
+     - medium
+     - Copy only the head words that share a read cycle with the previous
+       vertex (specification, Vertex window).
+     - bench ``rates`` (``rate_strip_n40``); Throughput by topology
