@@ -66,7 +66,12 @@
     "fakeregfile_64x64"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/tfw.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_triangle_cycles",
     "claimed": null

@@ -1,0 +1,28 @@
+# CHECKS RUN ON EVERY LANDING
+SIGNOFF_CONFIG := signoff/tfw.toml
+PLACED_DEF := $(RESULTS)/3_place.def
+EQUIV_DIR := build/equiv
+
+.PHONY: test signoff-function signoff-early equiv rate-table-check
+
+# The sign-off's lock, design and bench checks, then the project's own checks
+# that need no layout.
+test: signoff-function check-floorplan-bad rate-table-check
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# The placed netlist, scan chains included, against the RTL with scan_en low.
+equiv: place
+	$(call prove_equal,$(RTL_LIST),$(BUILD)/synth/stages,$(RESULTS)/3_place.odb,$(EQUIV_DIR))
+
+# The committed rate table is the script's output, and the script refuses a
+# wrong hand-worked figure.
+rate-table-check:
+	mkdir -p build/checks
+	python3 scripts/rate_table.py build/checks/rate_table.rst
+	diff -u doc/rate_table.rst build/checks/rate_table.rst
+	! python3 scripts/rate_table.py --expect 40 "triangle strip or fan" 7 build/checks/rate_table_bad.rst
