@@ -7,3 +7,7 @@ synthesize = $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) $(THREADS)
 PNR_EXE := $(shell command -v laypnr)
 export OPENROAD_EXE := $(PNR_EXE)
 pnr_script = $(PNR_EXE) -exit -no_init -threads $(THREADS) $(1)
+
+# EQUIVALENCE
+# $(call prove_equal,FILE_LIST,STAGES,NETLIST_OR_ODB,WORK_DIR)
+prove_equal = tools/equiv.sh $(1) $(2) $(3) $(4) $(THREADS)
