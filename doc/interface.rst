@@ -142,7 +142,7 @@ completes.
    :header-rows: 1
 
    * - ready output
-     - rises, counted in cycles from the first edge with ``gpu_rst_n`` high
+     - rises by edge, where edge 1 is the first that samples ``gpu_rst_n`` high
    * - ``axi_bready``
      - at most 4
    * - ``topo_ready``
@@ -150,7 +150,8 @@ completes.
    * - ``vary_ready``
      - only once a begin has been decoded
 
-A reset empties everything. Window contents, slot counts, queue entries,
+No write response is legal in the first cycle after reset, because no burst
+is outstanding. A reset empties everything. Window contents, slot counts, queue entries,
 outstanding bursts, configuration registers, counters and the replay bits are
 all lost, and nothing accepted before the reset appears at a port after it.
 A reset also starts the clear of the replay bits, as a new batch does, and
@@ -166,7 +167,7 @@ high. Beats of different vertices never interleave. Beat i carries components
 8i to 8i+7 of the vertex's export. A vertex may have fewer than eight beats,
 but every component that the capture mask selects must be delivered; a
 captured component beyond the vertex's last beat has an undefined value. A
-ninth beat without ``vary_last`` is an error (status bit ``bad_vertex``); the
+vertex of more than eight beats is an error (status bit ``bad_vertex``); the
 beats past the eighth are dropped.
 
 The TFW keeps the captured components of each vertex, in ascending component
@@ -209,7 +210,9 @@ and ignored.
      - 55:48 ``counter``
 
 A word of any other type sets status bit ``bad_word`` and is otherwise
-ignored. A ``count`` of 0 or above 8 is taken as ``bad_word`` too.
+ignored. An index word with a ``count`` of 0 or above 8 is taken as a bad word
+too, and none of its slots is used. Restart flags at or above ``count`` are
+ignored.
 
 Topologies
 ~~~~~~~~~~
@@ -246,7 +249,10 @@ counted from the last draw word or restart. A set ``restart[i]`` discards
 the vertices held for an unfinished primitive before slot i is taken, so that
 slot i becomes v\ :sub:`0` of a new strip, fan or list. A draw word also
 discards them and sets the topology and the draw ID for the words that follow.
-An end discards them too. Primitives formed by a word are emitted in order.
+A begin and an end discard them too. A batch word does not, and the tiler sends
+batch words only where no vertex is held. The topology stays in force across a
+begin until the next draw word, and is points after reset. Primitives formed
+by a word are emitted in order.
 
 Batches and primitive IDs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -302,7 +308,8 @@ and writes nothing. Every register is zero after reset.
 The declaration is the capture mask and the four counts. The n captured
 components of a vertex, in ascending component order, go to the buffers in
 turn: the first c\ :sub:`0` to buffer 0, the next c\ :sub:`1` to buffer 1,
-and so on. A buffer with c\ :sub:`b` = 0 is not used. A begin with a
+and so on. A buffer with c\ :sub:`b` = 0 is not used, and its offset stays
+0. Writes to registers 0x0F to 0xFF change nothing. A begin with a
 declaration whose counts do not add up to n, with n = 0, or with a stride
 below 4 c\ :sub:`b` for a used buffer, sets ``bad_declaration``; that
 capture then writes nothing and counts every primitive as generated only.
@@ -320,7 +327,12 @@ config word).
 An end closes the capture. ``vary_ready`` falls within two cycles of the
 end's transfer. ``topo_ready`` stays low until every primitive before the end
 has been written to L2 and every write response has come back, and the TFW
-then sends the end acknowledgement on the response channel. The tiler sends
+then sends the end acknowledgement on the response channel. ``topo_ready``
+may rise again from the edge after the acknowledgement's transfer. The tiler
+sends an end only after the last beat of its last vertex, and a capture names
+only vertices sent after its begin, because the window keeps nothing across
+captures. A begin inside a capture starts a new capture, and an end outside a
+capture is acknowledged as any other. The tiler sends
 no varying beat of the next capture before it has received that
 acknowledgement, because beats accepted before the end is decoded would be
 compacted with the old declaration.
@@ -422,7 +434,9 @@ Responses
      - value
 
 An end acknowledgement carries ``written`` in bits 31:0 and the status bits
-in bits 47:40.
+in bits 47:40, with bit 47 (capture open) set, as it was when the end was
+decoded. Bits 59:56 of every response, and bits 39:32 of an end
+acknowledgement, are zero.
 
 .. list-table::
    :header-rows: 1
