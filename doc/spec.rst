@@ -608,6 +608,111 @@ Boundary signals of the back half
      - top -> write-out
      - holds the AW, W, B and response ready and valid outputs low
 
+Clocks and reset
+----------------
+
+There is one clock port, ``gpu_clk``. Mode ``func`` defines clock ``gpu_clk``
+at 709 ps with ``scan_en`` held at 0. Mode ``scan_shift`` defines clock
+``scan_clk`` at 5 ns on the same port and leaves ``scan_en`` free with its
+2 ns budget, so that the shift paths through the clock gates and the fall of
+``scan_en`` are timed and hold-repaired. There is no clock mux, divider or
+second clock inside the block.
+
+The register files have a write clock and a read clock, both on the one tree.
+Their inputs need 50 ps of hold at every corner. The tree clocks them about
+50 ps ahead of the registers that feed them, so that the hold is met by skew
+and not by delay cells. Their read data appears 218 ps after the clock, 240 ps
+with the 10% derate of a typical-only view, and is registered next to the
+macro with no logic in front, which leaves 709 - 240 - 25 = 444 ps for the
+wire to the register and its setup.
+
+``gpu_rst_n`` is synchronous and active low, and resets the whole domain. It
+is captured in a register next to its pin. The captured value drives the
+ready and valid output registers directly (``port_reset``), so that every
+port is quiet from the second edge after the pin falls. A second register per
+unit gives each unit its own reset copy, two edges after the pin. No register
+has an asynchronous reset, so every one has a scan twin. Only control state is
+reset: valids, pointers, counters, state machines and the configuration
+registers. Wide data registers are not reset, because a valid bit that is
+reset always guards them.
+
+Scan and clock gating
+---------------------
+
+Scan uses 16 chains of balanced length (about 1,750 flops each at 87,000
+cells), entered and left on the north edge. After the floorplan every
+``DFFHQNx*`` becomes the ``SDFHx*`` of the same size and flavour. After a
+first placement the flops are cut into 16 vertical stripes of equal count and
+each stripe becomes one chain, so a chain's wires stay within its stripe. The
+SDFH cells have only an inverted output, so each chain inverts at every
+stage; the scan shift simulation takes the polarity of each chain from the
+netlist. The register-file macros are not on the chains.
+
+Every clock gate is a ``tfw_clock_gate`` around an ``ICGx1_ASAP7_75t_R``
+whose test enable is ``scan_en``, so every gated register shifts while
+``scan_en`` is high. The RTL instantiates the gates explicitly, one for each
+group of wide registers that load together (port registers and skid entries,
+compaction stages, pack lane groups, collecting and pending registers, the
+output slices of the AXI and response channels), and synthesis infers none
+of its own. A register behind a gate has no enable mux.
+
+The outbound channels are register slices whose ready input drives the load
+enable of the channel's output register in the same cycle through one clock
+gate, so that ``axi_wready`` reaches one gate enable and not 578 flops. That
+path has 709 - 355 - 25 = 329 ps before derates, against a gate enable setup
+of about 57 ps at SS.
+
+Floorplan
+---------
+
+The core is sized by 57% starting utilization (standard cells and macros of
+the synthesized netlist over the core area) at an aspect ratio of 1.7. The 26
+macros take 6,555 um2: ten ``fakeregfile_128x64`` of 8.36 x 33.6 um (2,809
+um2) and sixteen ``fakeregfile_64x64`` of 8.36 x 28.0 um (3,745 um2). At the
+planned 80,000 cells of about 0.13 um2 the core would be (10,400 + 6,555) /
+0.57 = 29,750 um2, or 225 x 132 um. The first synthesis of the RTL gives
+87,177 cells and 20,840 um2 with the macros, so the core is 36,731 um2
+(250.1 x 146.9 um) and the die, with a 2 um pin margin, 254.2 x 151.1 um.
+
+- A band 15 um deep along the south edge holds the port registers in pin
+  order and no macro.
+- The 1,045 south pins keep the tiler's order (varying, topology, response,
+  AW, B, W), each bus with bit 0 at the west end, at a pitch of 0.235 um
+  alternating between M5 and M7.
+- Every signal pin of a register file is on its west edge (M4), so a macro is
+  placed R0 or MY only. Two macros face each other across a 10 um channel that
+  holds their registers.
+- The eight window banks stand in the north-west in two rows of two pairs,
+  with the intake between them and the varying pins.
+- The two replay memories form one pair in the north, above the topology and
+  response pins and beside assembly and configuration.
+- The sixteen queue slices stand in the north-east in two rows (bank 0 above
+  bank 1) of four pairs. Slices 2p and 2p+1 face each other across a channel
+  centred over the 128 W data pins of their bits, which span 30.1 um at the
+  pin pitch, so each slice stands above its own pins and the drain runs
+  straight down.
+- The crossbar sits in the middle band, between the window banks and the
+  queue.
+- Rows are cut 1.5 um beside and 1.0 um above and below each macro, and a soft
+  blockage over the south end of each channel keeps the placer out of the
+  channel's mouth.
+
+Power grid
+----------
+
+M1 and M2 carry the cell rails. The mesh is M8 (horizontal, 1.6 um straps at a
+10.8 um pitch per net) and M9 (vertical, 1.6 um at 21.6 um per net), fed over
+the block's M9 pins. M5 straps (0.12 um at 10.8 um per net) join the rails to
+the mesh, and M5 straps at 2.16 um cross every macro onto its M4 supply bars.
+M6 and M7 appear only as via landings at the crossings.
+
+At SS, 1.41 GHz and 2 mW per register file the block draws roughly 100 mW,
+4.3 uA/um2 over 36,700 um2. The drop of one rail, fed from the M9 straps, is
+then about 0.9 mV along an M1/M2 rail over 10.8 um, 2.6 mV along an M5 strap,
+0.6 mV along an M8 strap and 2.3 mV in the via stacks, 6.4 mV or 1.0% of
+0.63 V, against the 3% limit. The static analysis of sign-off gives the
+figure that counts.
+
 Model checking
 --------------
 
