@@ -1,0 +1,95 @@
+# PROJECT CHECKS
+# These read the flow's results as they stand and start no flow stage, so a
+# missing database or netlist stops them with make's own error.
+CHECKS := build/checks
+CHECK_THREADS ?= 4
+CHECK_MODELS := models/fakeregfile_128x64.v models/fakeregfile_64x64.v
+CHECK_SCRIPTS := scripts/checks
+FINAL = $(RESULTS)/6_final
+
+ifndef sim_netlist
+include tools/sim.mk
+endif
+
+.PHONY: checks scan-placed scan-final layout-figures checks-bad scan-check-bad layout-figures-bad
+
+# SCAN SHIFT
+# $(call scan_shift,NETLIST,FOLDER,KEY): trace the chains, then shift through them
+scan_shift = set -o pipefail; mkdir -p $(2); rm -f $(2)/summary.txt $(2)/pending.txt $(2)/sim.log; \
+    $(PYTHON_EXE) $(CHECK_SCRIPTS)/scan_chains.py trace --netlist $(1) --out $(2) --key $(3) \
+        $(addprefix --model ,$(CHECK_MODELS)) | tee $(2)/summary.txt && { \
+    $(call sim_netlist,$(2)/files.f,scan_shift_tb,$(CHECK_THREADS)) > $(2)/sim.log 2>&1; \
+    $(PYTHON_EXE) $(CHECK_SCRIPTS)/scan_chains.py judge --out $(2) --log $(2)/sim.log --status $$? --key $(3) \
+        | tee -a $(2)/summary.txt; }
+
+scan-placed: THREADS = $(CHECK_THREADS)
+scan-placed: $(RESULTS)/3_place.odb $(CHECK_SCRIPTS)/write_netlist.tcl
+	mkdir -p $(CHECKS)/scan_placed
+	rm -f $(CHECKS)/scan_placed/summary.txt $(CHECKS)/scan_placed/3_place.v
+	LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_NETLIST=$(CHECKS)/scan_placed/3_place.v \
+	    $(call pnr_script,$(CHECK_SCRIPTS)/write_netlist.tcl) > $(CHECKS)/scan_placed/netlist.log 2>&1
+	@$(call scan_shift,$(CHECKS)/scan_placed/3_place.v,$(CHECKS)/scan_placed,tfw_scan_shift_placed)
+
+scan-final: $(FINAL).v
+	@$(call scan_shift,$(FINAL).v,$(CHECKS)/scan_final,tfw_scan_shift_final)
+
+# LAYOUT FIGURES
+# $(call layout_figures,LAYOUT,SPEF,SDC,FOLDER,CORNER): one corner a session
+layout_figures = mkdir -p $(4); rm -f $(4)/$(5).summary $(4)/$(5).pending; \
+    CHECK_CORNER=$(5) CHECK_OUTPUT=$(4)/$(5) LAYOUT_DB=$(1) LAYOUT_SPEF=$(2) LAYOUT_SDC=$(3) \
+    $(call pnr_script,$(CHECK_SCRIPTS)/layout_figures.tcl) > $(4)/$(5).log 2>&1; status=$$?; \
+    [ -s $(4)/$(5).summary ] || echo "layout figures FAIL  no result at the $(5) corner, see $(4)/$(5).log" > $(4)/$(5).summary; \
+    cat $(4)/$(5).summary; \
+    exit $$status
+
+layout-figures: THREADS = $(CHECK_THREADS)
+layout-figures: $(FINAL).odb $(FINAL).spef constraints/tfw.sdc
+	@status=0; \
+	for corner in slow fast; do \
+	    ($(call layout_figures,$(FINAL).odb,$(FINAL).spef,constraints/tfw.sdc,$(CHECKS)/layout,$$corner)) || status=1; \
+	done; \
+	cat $(CHECKS)/layout/slow.summary $(CHECKS)/layout/fast.summary > $(CHECKS)/layout/summary.txt 2>/dev/null; \
+	cat $(CHECKS)/layout/slow.pending $(CHECKS)/layout/fast.pending > $(CHECKS)/layout/pending.txt 2>/dev/null; \
+	exit $$status
+
+# ALL CHECKS
+# Every check runs even when one before it fails, and the summary then lists
+# each one, with the rows that signoff/pending needs for the misses.
+CHECK_FOLDERS := scan_placed scan_final layout
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+checks:
+	@status=0; \
+	for check in scan-placed scan-final layout-figures; do \
+	    $(CHECKS_MAKE) $$check || status=1; \
+	done; \
+	rm -f $(CHECKS)/summary.txt $(CHECKS)/pending.txt; \
+	for folder in $(CHECK_FOLDERS); do \
+	    if [ -s $(CHECKS)/$$folder/summary.txt ]; then \
+	        cat $(CHECKS)/$$folder/summary.txt >> $(CHECKS)/summary.txt; \
+	    else \
+	        echo "$$folder FAIL  no result" >> $(CHECKS)/summary.txt; status=1; \
+	    fi; \
+	    cat $(CHECKS)/$$folder/pending.txt >> $(CHECKS)/pending.txt 2>/dev/null; \
+	done; \
+	echo; cat $(CHECKS)/summary.txt; \
+	if [ -s $(CHECKS)/pending.txt ]; then echo; echo "rows for signoff/pending:"; cat $(CHECKS)/pending.txt; fi; \
+	exit $$status
+
+# FAILING CASES
+# Each check must fail on its case in tests/cases, and for the reason the case
+# was made for. The scan case holds one flop of chain 5 out of shift, and the
+# layout case is over every limit at the slow corner.
+CASES := $(CHECKS)/cases
+
+scan-check-bad: tests/cases/scan_bad.v
+	@! ($(call scan_shift,tests/cases/scan_bad.v,$(CASES)/scan,tfw_scan_shift_case))
+	grep -q '^chain 5: ' $(CASES)/scan/report.txt
+	! grep -q '^chain [0-46-9]' $(CASES)/scan/report.txt
+
+layout-figures-bad: THREADS = $(CHECK_THREADS)
+layout-figures-bad: tests/cases/layout_bad.def tests/cases/layout_bad.spef tests/cases/layout_bad.sdc
+	@! ($(call layout_figures,tests/cases/layout_bad.def,tests/cases/layout_bad.spef,tests/cases/layout_bad.sdc,$(CASES)/layout,slow))
+	test $$(grep -c ' FAIL ' $(CASES)/layout/slow.summary) -eq 5
+
+checks-bad: scan-check-bad layout-figures-bad
