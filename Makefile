@@ -59,3 +59,4 @@ check-floorplan-bad:
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)
 -include ci.mk
+-include checks.mk

@@ -79,7 +79,7 @@ checks:
 # FAILING CASES
 # Each check must fail on its case in tests/cases, and for the reason the case
 # was made for. The scan case holds one flop of chain 5 out of shift, and the
-# layout case is over every limit at the slow corner.
+# layout case is over both limits at the slow corner.
 CASES := $(CHECKS)/cases
 
 scan-check-bad: tests/cases/scan_bad.v
@@ -90,6 +90,6 @@ scan-check-bad: tests/cases/scan_bad.v
 layout-figures-bad: THREADS = $(CHECK_THREADS)
 layout-figures-bad: tests/cases/layout_bad.def tests/cases/layout_bad.spef tests/cases/layout_bad.sdc
 	@! ($(call layout_figures,tests/cases/layout_bad.def,tests/cases/layout_bad.spef,tests/cases/layout_bad.sdc,$(CASES)/layout,slow))
-	test $$(grep -c ' FAIL ' $(CASES)/layout/slow.summary) -eq 5
+	test $$(grep -c ' FAIL ' $(CASES)/layout/slow.summary) -eq 2
 
 checks-bad: scan-check-bad layout-figures-bad

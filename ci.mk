@@ -7,10 +7,10 @@ EQUIV_DIR := build/equiv
 
 # The sign-off's lock, design and bench checks, then the project's own checks
 # that need no layout.
-test: signoff-function check-floorplan-bad rate-table-check
+test: signoff-function check-floorplan-bad rate-table-check checks-bad
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)

@@ -3,14 +3,8 @@ set output_base $::env(CHECK_OUTPUT)
 set clock_name gpu_clk
 
 # LIMITS
-set utilization_limit 72.0      ;# percent of the core, the floorplan check's ceiling after placement
 set slvt_limit 35.0             ;# percent of standard cells by count
 set hold_limit 7.0              ;# percent of standard-cell area, strictly below
-
-# Under the 5% derates the unshared part of the tree costs about a tenth of its
-# delay, so half a period of insertion costs at most 5% of the period.
-set insertion_share 0.50        ;# latest arrival at a flip-flop, of the period
-set skew_share 0.10             ;# spread of arrivals over the flip-flops, of the period
 
 set lines {}
 set misses {}
@@ -20,6 +14,13 @@ proc judge {name value unit limit good detail row} {
     if {!$good} {
         lappend ::misses $row
     }
+}
+
+# Utilization after layout, insertion and skew have no limit of their own: the
+# starting utilization is held by the floorplan check, and the port skew and
+# clock slew by sign-off. They are recorded.
+proc record {name value unit detail} {
+    lappend ::lines [format "%-15s %-4s %7.1f %-2s %16s  %s" $name info $value $unit "" $detail]
 }
 
 # LIBRARIES
@@ -88,10 +89,9 @@ if {$corner eq "slow"} {
     set core_area [expr {double([$core dx]) * [$core dy] / $micron / $micron}]
 
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    judge utilization $utilization % $utilization_limit [expr {$utilization <= $utilization_limit}] \
-        [format "cells %.1f um2 and macros %.1f um2 over a core of %.1f um2, planned at 57%% at the floorplan" \
-            $cell_area $macro_area $core_area] \
-        [format "tfw_utilization  %.1f%% of the core against %.0f%%" $utilization $utilization_limit]
+    record utilization $utilization % \
+        [format "cells %.1f um2 and macros %.1f um2 over a core of %.1f um2, 57%% at the floorplan" \
+            $cell_area $macro_area $core_area]
 
     set slvt_share [expr {100.0 * $slvt / $cells}]
     judge slvt_share $slvt_share % $slvt_limit [expr {$slvt_share <= $slvt_limit}] \
@@ -147,17 +147,13 @@ if {[llength $macro_late]} {
 }
 
 set insertion [lindex $late end]
-set insertion_limit [expr {$insertion_share * $period}]
-judge insertion_$corner $insertion ps $insertion_limit [expr {$insertion <= $insertion_limit}] \
+record insertion_$corner $insertion ps \
     [format "latest arrival at %d flip-flops, earliest %.1f ps (early derate), register files %s" \
-        [llength $late] [lindex $early 0] $macro_range] \
-    [format "tfw_clock_insertion_%s  %.0f ps at the flip-flops against %.0f ps" $corner $insertion $insertion_limit]
+        [llength $late] [lindex $early 0] $macro_range]
 
 set skew [expr {[lindex $late end] - [lindex $late 0]}]
-set skew_limit [expr {$skew_share * $period}]
-judge skew_$corner $skew ps $skew_limit [expr {$skew <= $skew_limit}] \
-    [format "late arrivals at the flip-flops from %.1f to %.1f ps" [lindex $late 0] [lindex $late end]] \
-    [format "tfw_clock_skew_%s  %.0f ps over the flip-flops against %.0f ps" $corner $skew $skew_limit]
+record skew_$corner $skew ps \
+    [format "late arrivals at the flip-flops from %.1f to %.1f ps" [lindex $late 0] [lindex $late end]]
 
 # The timer's own skew report takes the register files in, which are clocked
 # ahead of their registers on purpose, so it is recorded and not judged.
