@@ -109,10 +109,12 @@ module tfw_config (
     localparam logic [4:0] PHASE_IDLE  = 5'd0;
     localparam logic [4:0] PHASE_COUNT = 5'd1;
     localparam logic [4:0] PHASE_SUM   = 5'd2;
-    localparam logic [4:0] PHASE_CHECK = 5'd3;
-    localparam logic [4:0] PHASE_SHAPE = 5'd4;
-    localparam logic [4:0] PHASE_STEP  = 5'd5;   // steps 0 to 11 enter the pipeline
-    localparam logic [4:0] PHASE_LAST  = 5'd18;  // the last step is written
+    localparam logic [4:0] PHASE_CHECK  = 5'd3;
+    localparam logic [4:0] PHASE_BOUNDS = 5'd4;
+    localparam logic [4:0] PHASE_SHARE  = 5'd5;
+    localparam logic [4:0] PHASE_SHAPE  = 5'd6;
+    localparam logic [4:0] PHASE_STEP   = 5'd7;   // steps 0 to 11 enter the pipeline
+    localparam logic [4:0] PHASE_LAST   = 5'd20;  // the last step is written
 
     logic [4:0] phase;
 
@@ -132,7 +134,7 @@ module tfw_config (
     logic [8:0]      count_total;
     logic [6:0]      captured;
     logic [5:0]      words;
-    logic            gap;
+    logic [3:0]      buffer_gap;
     logic            bad;
 
     logic [7:0][3:0] mask_byte_count;
@@ -159,11 +161,9 @@ module tfw_config (
         if (phase == PHASE_SUM) begin
             captured <= 7'(mask_part[0]) + 7'(mask_part[1]) + 7'(mask_part[2]) + 7'(mask_part[3])
                         + 7'(mask_part[4]) + 7'(mask_part[5]) + 7'(mask_part[6]) + 7'(mask_part[7]);
-            gap <= 1'b0;
             bad <= 1'b0;
             for (int b = 0; b < 4; b++) begin
-                if (buffer_used[b] && 10'(component_number[b]) < buffer_stride[b])
-                    gap <= 1'b1;
+                buffer_gap[b] <= buffer_used[b] && 10'(component_number[b]) < buffer_stride[b];
                 if (buffer_used[b] && 10'(component_number[b]) > buffer_stride[b])
                     bad <= 1'b1;
             end
@@ -176,54 +176,111 @@ module tfw_config (
 
     assign component_count = captured;
 
+    // SHARED READ CYCLES
+    // A vertex that starts inside a read cycle shares it with the tail of the
+    // vertex before. It does so only when no buffer with a gap has components
+    // on both sides of that boundary, because the pack places each buffer's
+    // components of a step as one run of addresses. The boundary of vertex 1,
+    // and of vertex 2 after an aligned vertex 1, lies at W mod 8; that of
+    // vertex 2 after a shared vertex 1 at 2W mod 8. For each, tail_* is the
+    // first component of the earlier vertex in the shared cycle and head_*
+    // the end of the later vertex's components in it.
+    logic [3:0]      head_one;
+    logic [6:0]      tail_one;
+    logic [3:0]      head_two;
+    logic [6:0]      tail_two;
+    logic            share_one;
+    logic            share_two;
+
+    assign tail_one = {words[5:3], 4'd0};
+
+    always_ff @(posedge clock) begin
+        if (phase == PHASE_BOUNDS) begin
+            logic [2:0] free_one;
+            logic [2:0] free_two;
+            logic [5:0] back;
+            free_one = 3'(~words[2:0] + 3'd1);
+            free_two = 3'(~{words[1:0], 1'b0} + 3'd1);
+            back = words - {3'd0, words[1:0], 1'b0};
+            head_one <= (words >= 6'd8 || free_one <= words[2:0]) ? {free_one, 1'b0} : {words[2:0], 1'b0};
+            head_two <= (words >= 6'd8 || free_two <= words[2:0]) ? {free_two, 1'b0} : {words[2:0], 1'b0};
+            tail_two <= back[5] ? 7'd0 : {back, 1'b0};
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (phase == PHASE_SHARE) begin
+            logic [3:0][6:0] buffer_end;
+            logic [3:0][6:0] buffer_first;
+            logic            meet_one;
+            logic            meet_two;
+            buffer_first = {component_start, 7'd0};
+            buffer_end = {captured, component_start};
+            meet_one = 1'b0;
+            meet_two = 1'b0;
+            for (int b = 0; b < 4; b++) begin
+                if (buffer_gap[b] && buffer_first[b] < 7'(head_one) && buffer_end[b] > tail_one)
+                    meet_one = 1'b1;
+                if (buffer_gap[b] && buffer_first[b] < 7'(head_two) && buffer_end[b] > tail_two)
+                    meet_two = 1'b1;
+            end
+            share_one <= words[2:0] != 3'd0 && !meet_one;
+            share_two <= words[2:0] != 3'd0 && !meet_one && words[1:0] != 2'd0 && words <= 6'd28 && !meet_two;
+        end
+    end
+
     // WINDOW LAYOUT
     // Vertex k starts at stream word start[k] and reads its first head[k]
     // words from a copy at copy_base[k], the rest from its canonical words.
+    // A vertex that does not share a read cycle starts the next one and reads
+    // only canonical words.
     logic [2:1][6:0] start;
     logic [2:1][5:0] head;
     logic [2:1][4:0] copy_base;
 
     always_ff @(posedge clock) begin
         if (phase == PHASE_SHAPE) begin
-            logic [2:0] head_one;
-            logic [2:0] head_two;
-            logic [6:0] span;
-            head_one = 3'(~words + 6'd1);
-            head_two = 3'(~{words[4:0], 1'b0} + 6'd1);
-            span = {1'b0, (words + 6'd7) & 6'b111000};
-            start[1] <= 7'(words);
-            start[2] <= 7'({words, 1'b0});
+            logic [2:0] free_one;
+            logic [2:0] free_two;
+            logic [6:0] span_one;
+            logic [6:0] span_two;
+            free_one = 3'(~words[2:0] + 3'd1);
+            free_two = 3'(~{words[1:0], 1'b0} + 3'd1);
+            span_one = {1'b0, (words + 6'd7) & 6'b111000};
+            span_two = ({words, 1'b0} + 7'd7) & 7'b1111000;
+            start[1] <= share_one ? 7'(words) : span_one;
+            start[2] <= share_two ? 7'({words, 1'b0}) : share_one ? span_two : {span_one[5:0], 1'b0};
+            if (words >= 6'd29)
+                start[2] <= 7'd64;
             head <= '0;
             copy_base <= '0;
             copy_position <= '0;
             copy_length <= '0;
-            if (gap) begin
-                start[1] <= span;
-                start[2] <= {span[5:0], 1'b0};
-            end else if (words <= 6'd7) begin
-                head[1] <= words;
-                head[2] <= words;
+            if (words <= 6'd7) begin
                 copy_base[1] <= words[4:0];
                 copy_base[2] <= {words[3:0], 1'b0};
-                copy_position[0] <= words;
-                copy_length[0] <= words;
-                copy_position[1] <= {words[4:0], 1'b0};
-                copy_length[1] <= words;
-            end else if (words[2:0] == 3'd0) begin
-                head <= '0;
-            end else if (words <= 6'd28) begin
-                head[1] <= 6'(head_one);
-                head[2] <= 6'(head_two);
+                if (share_one) begin
+                    head[1] <= words;
+                    copy_position[0] <= words;
+                    copy_length[0] <= words;
+                end
+                if (share_two) begin
+                    head[2] <= words;
+                    copy_position[1] <= {words[4:0], 1'b0};
+                    copy_length[1] <= words;
+                end
+            end else begin
                 copy_base[1] <= words[4:0];
                 copy_base[2] <= words[4:0];
                 copy_position[0] <= words;
-                copy_length[0] <= (head_one > head_two) ? 6'(head_one) : 6'(head_two);
-            end else begin
-                start[2] <= 7'd64;
-                head[1] <= 6'(head_one);
-                copy_base[1] <= words[4:0];
-                copy_position[0] <= words;
-                copy_length[0] <= 6'(head_one);
+                if (share_one)
+                    head[1] <= 6'(free_one);
+                if (share_two)
+                    head[2] <= 6'(free_two);
+                if (share_one)
+                    copy_length[0] <= 6'(free_one);
+                if (share_two && free_two > free_one)
+                    copy_length[0] <= 6'(free_two);
             end
         end
     end
