@@ -77,7 +77,9 @@ canonical words) and, where the declaration needs them, one or two copies,
 chosen so that each read cycle meets eight different banks:
 
 - W from 1 to 7: full copies at positions W and 2W. S\ :sub:`k` = kW, and
-  vertex k is read from its copy at kW.
+  vertex k is read from its copy at kW. At W = 4 the copy at 8 would lie on
+  the banks of the canonical words, so it is not written and vertex 2, which
+  starts a read cycle, reads its canonical words.
 - W = 8, 16, 24 or 32: no copy. S\ :sub:`k` = kW.
 - W from 9 to 28 otherwise: one copy of the first H words at position W,
   where H = max(h(W), h(2W)) and h(x) = (8 - x mod 8) mod 8. S\ :sub:`k` =
@@ -87,10 +89,18 @@ chosen so that each read cycle meets eight different banks:
 - W from 29 to 31: one copy of the first h(W) words at position W for vertex
   1's head, and vertex 2 starts a read cycle of its own, S\ :sub:`2` = 64,
   because its head no longer fits in the slot.
-- Where a used buffer has a gap (a stride above 4 c\ :sub:`b`), every vertex
-  starts a read cycle of its own (S\ :sub:`k` = 8 k ceil(W/8)) and no copy is
-  written, so that the components of one buffer in one read cycle belong to
-  one vertex and form one run of addresses.
+- Where a used buffer has a gap (a stride above 4 c\ :sub:`b`), the
+  components of that buffer in one read cycle must belong to one vertex, so
+  that they form one run of addresses. A vertex therefore shares the read
+  cycle in which the vertex before it ends only when no buffer with a gap has
+  components on both sides of that boundary. Otherwise it starts the next
+  read cycle and reads its canonical words. When vertex 1 starts a read cycle
+  of its own, so does vertex 2, because its boundary falls at the same place
+  in the cycle (S\ :sub:`k` = 8 k ceil(W/8)). When only vertex 2 does,
+  S\ :sub:`2` = 8 ceil(2W/8). Only the copies that a sharing vertex reads are
+  written. At 40 components in buffers of 16, 8, 8 and 8 with a gap in
+  buffer 2, for example, the shared cycles hold buffer 3 of one vertex and
+  buffer 0 of the next, so a triangle still reads in 8 steps.
 
 With these placements the word at stream position g of a read cycle t lies in
 bank (g - 8t + r\ :sub:`t`) mod 8, where the rotation r\ :sub:`t` is fixed
@@ -540,8 +550,9 @@ Configuration
 ``tfw_config`` decodes registers 0x00 to 0x0E and ignores other numbers. A
 reset, and a write of a stride, a capture mask half or the component counts,
 start the layout sequence, which holds ``layout_ready`` low from the next
-cycle for 18 cycles. Three cycles count the captured components and check the
-declaration, one works out the layout, and the twelve steps of the schedule
+cycle for 20 cycles. Three cycles count the captured components and check the
+declaration, two find the vertices that share a read cycle, one works out the
+layout, and the twelve steps of the schedule
 pass through a three-stage pipeline, one a cycle. Base and size writes leave
 ``layout_ready`` high.
 

@@ -27,6 +27,8 @@ HAND_WORKED = {
     (16, "triangle list"): 6,
     (57, "triangle strip or fan"): 12,
     (14, "triangle strip or fan"): 6,
+    (8, "points"): 1,
+    (8, "line strip"): 1,
 }
 
 
@@ -39,9 +41,11 @@ def head(x):
 
 
 def copies(w):
-    # (position, length) of each copy of a vertex of W words
+    # (position, length) of each copy of a vertex of W words; a copy that
+    # would start on bank 0 is not written, because its vertex starts a read
+    # cycle and reads its canonical words
     if w <= 7:
-        return [(w, w), (2 * w, w)]
+        return [(position, w) for position in (w, 2 * w) if position % BANKS]
     if w % BANKS == 0:
         return []
     if w <= 28:
@@ -53,49 +57,64 @@ def copy_words(w):
     return sum(length for _, length in copies(w))
 
 
-def starts(w):
+# A buffer with a stride gap keeps vertex k out of the read cycle of vertex
+# k-1 where it has components on both sides of that boundary. share gives,
+# for vertices 1 and 2, whether each still shares a read cycle.
+SHARES = [(True, True), (True, False), (False, False)]
+
+
+def starts(w, share=(True, True)):
+    aligned = BANKS * math.ceil(w / BANKS)
+    first = w if share[0] else aligned
     if 29 <= w <= 31:
-        return [0, w, 64]
-    return [0, w, 2 * w]
+        return [0, first, 64]
+    if share[1] or not share[0]:
+        return [0, first, first + w if share[0] else 2 * aligned]
+    return [0, first, BANKS * math.ceil(2 * w / BANKS)]
 
 
-def physical(w, k, j):
+def physical(w, k, j, share=(True, True)):
     # slot word that the pack reads for word j of the primitive's vertex k
-    if w <= 7:
-        return k * w + j
-    if w % BANKS == 0:
+    start = starts(w, share)[k]
+    if start % BANKS == 0:
         return j
-    if k > 0 and j < head(starts(w)[k]) and starts(w)[k] % BANKS != 0:
+    if w <= 7:
+        return (w if start % BANKS == w else 2 * w) + j
+    if j < head(start):
         return w + j
     return j
 
 
 # LAYOUT CHECK
 
-def check_layout(w):
+def check_layout(w, share):
     if w + copy_words(w) > SLOT_WORDS:
         fail(f"W = {w}: copies need {w + copy_words(w)} words of a {SLOT_WORDS}-word slot")
 
+    written = set(range(w))
+    for position, length in copies(w):
+        written |= set(range(position, position + length))
+
     cycles = {}
-    for k, start in enumerate(starts(w)):
+    for k, start in enumerate(starts(w, share)):
         for j in range(w):
             position = start + j
-            p = physical(w, k, j)
-            if p >= w and p - w >= copy_words(w):
-                fail(f"W = {w}: vertex {k} word {j} read from slot word {p}, past its copy")
+            p = physical(w, k, j, share)
+            if p not in written:
+                fail(f"W = {w}, sharing {share}: vertex {k} word {j} read from slot word {p}, which is not written")
             cycle = position // BANKS
             rotation = (p - position) % BANKS
             banks, rotations = cycles.setdefault(cycle, (set(), set()))
             if p % BANKS in banks:
-                fail(f"W = {w}: read cycle {cycle} meets bank {p % BANKS} twice")
+                fail(f"W = {w}, sharing {share}: read cycle {cycle} meets bank {p % BANKS} twice")
             banks.add(p % BANKS)
             rotations.add(rotation)
             if len(rotations) > 1:
-                fail(f"W = {w}: read cycle {cycle} needs more than one rotation")
+                fail(f"W = {w}, sharing {share}: read cycle {cycle} needs more than one rotation")
 
-    steps = math.ceil((starts(w)[2] + w) / BANKS)
+    steps = math.ceil((starts(w, share)[2] + w) / BANKS)
     if steps > SCHEDULE_STEPS:
-        fail(f"W = {w}: {steps} read steps exceed the {SCHEDULE_STEPS}-step table")
+        fail(f"W = {w}, sharing {share}: {steps} read steps exceed the {SCHEDULE_STEPS}-step table")
 
 
 # RATES
@@ -238,10 +257,10 @@ def document():
         "",
         "We assume that every exported component is captured (so the exported count is",
         "n and beat i brings words 4i to 4i+3), that the four buffers are packed (no",
-        "stride gap, so no vertex starts a read cycle of its own), and that an indexed",
-        "triangle list brings half a new vertex per triangle, as a regular grid does.",
-        "Strips and fans bring one new vertex per primitive. Fractions are averages",
-        "over many primitives.",
+        "stride gap, so every vertex may share a read cycle with the one before), and",
+        "that an indexed triangle list brings half a new vertex per triangle, as a",
+        "regular grid does. Strips and fans bring one new vertex per primitive.",
+        "Fractions are averages over many primitives.",
         "",
         "Rates",
         "-----",
@@ -276,7 +295,8 @@ def main():
     args = parser.parse_args()
 
     for w in range(1, SLOT_WORDS + 1):
-        check_layout(w)
+        for share in SHARES:
+            check_layout(w, share)
 
     expected = dict(HAND_WORKED)
     for n, name, cycles in args.expect:
