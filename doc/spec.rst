@@ -239,6 +239,13 @@ assembly and the pack, not beside the pack as first planned, so that a
 skipped primitive is dropped before it takes a pack read cycle; this costs two
 cycles of the margin.
 
+The ports cannot show this figure, so an assertion in ``tfw`` checks it. When
+an index word is accepted while no word, token, pack step, unwritten beat or
+stall is in flight, and its first step forms a primitive, that primitive must
+reach its collecting register by the eleventh edge after the acceptance,
+unless a stall, a replay skip or a loss to overflow comes first. In the
+bench's latency run every isolated point gets there on the tenth edge.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 90
