@@ -8,6 +8,11 @@ PNR_EXE := $(shell command -v laypnr)
 export OPENROAD_EXE := $(PNR_EXE)
 pnr_script = $(PNR_EXE) -exit -no_init -threads $(THREADS) $(1)
 
+# CLOCK TREE
+# laypnr's tree builder spends skew on timing unless its own option bounds it.
+# The bound is a clock tree setting, so only its name is given here.
+export CTS_TOOL_ARGS = -max_skew $$(CTS_MAX_SKEW)
+
 # EQUIVALENCE
 # $(call prove_equal,FILE_LIST,STAGES,NETLIST_OR_ODB,WORK_DIR)
 prove_equal = tools/equiv.sh $(1) $(2) $(3) $(4) $(THREADS)
