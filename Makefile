@@ -15,7 +15,7 @@ include tools/tools.mk
 
 # The includes above bring rules of their own, so the default is named here.
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place check-floorplan check-floorplan-bad clean-flow
+.PHONY: all synth floorplan place cts grt route final layout-image check-floorplan check-floorplan-bad clean-flow
 all: place check-floorplan
 
 # SYNTHESIS
@@ -36,6 +36,10 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(THREADS)
 LAYOUT_DEF = LAYOUT_DB=$(RESULTS)/$(1).odb LAYOUT_DEF=$(RESULTS)/$(1).def $(call pnr_script,flow/write_def.tcl)
 
+GRT_INPUTS = flow/grt.mk flow/grt_prepare.tcl
+FINAL_INPUTS = flow/final.mk flow/final_report.tcl
+KLAYOUT_EXE ?= klayout
+
 FLOORPLAN_INPUTS = $(NETLIST) constraints/tfw.sdc flow/config.mk flow/layer_rc.tcl \
     flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 
@@ -48,6 +52,35 @@ place: floorplan
 	$(STAGE) place $(STAMPS) --input $(STAMPS)/floorplan.sha256 --input flow/scan_stitch.tcl \
 	    --output $(RESULTS)/3_place.def \
 	    -- bash -c '$(FLOW_MAKE) do-place && $(call LAYOUT_DEF,3_place)'
+
+cts: place
+	$(STAGE) cts $(STAMPS) --input $(STAMPS)/place.sha256 \
+	    --input flow/cts.mk --input flow/cts_prepare.tcl --input flow/cts_repair.tcl \
+	    --output $(RESULTS)/4_cts.def \
+	    -- bash -c '$(FLOW_MAKE) do-cts && $(call LAYOUT_DEF,4_cts)'
+
+grt: cts
+	$(STAGE) grt $(STAMPS) --input $(STAMPS)/cts.sha256 $(addprefix --input ,$(GRT_INPUTS)) \
+	    --output $(RESULTS)/5_1_grt.def \
+	    -- bash -c '$(FLOW_MAKE) do-5_1_grt && $(call LAYOUT_DEF,5_1_grt)'
+
+route: grt
+	$(STAGE) route $(STAMPS) --input $(STAMPS)/grt.sha256 \
+	    --output $(RESULTS)/5_route.def \
+	    -- bash -c '$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && $(call LAYOUT_DEF,5_route)'
+
+# The sign-off configuration reads 6_final.def, 6_final.gds and the netlist of
+# the synthesis step.
+final: route
+	$(STAGE) final $(STAMPS) --input $(STAMPS)/route.sha256 $(addprefix --input ,$(FINAL_INPUTS)) \
+	    --output $(RESULTS)/6_final.def --output $(RESULTS)/6_final.gds \
+	    -- bash -c '$(FLOW_MAKE) do-finish do-gds'
+
+# LAYOUT PICTURE
+# doc/layout.png is generated from the final DEF by flow/layout_image.py.
+layout-image: final
+	$(KLAYOUT_EXE) -zz -rd layout=$(RESULTS)/6_final.def -rd tech=$(BUILD)/objects/asap7/tfw/base/klayout.lyt \
+	    -rd image=doc/layout.png -r flow/layout_image.py
 
 # FLOORPLAN CHECK
 check-floorplan: place

@@ -53,3 +53,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # carry the supply only.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# LATER STAGES
+# The clock tree, global route and finishing settings live in files of their
+# own, so that a change there reruns that stage and the ones after it alone.
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/grt.mk
+include $(FLOW_DIR)/final.mk

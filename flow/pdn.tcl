@@ -24,8 +24,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # REGISTER FILES
 # Their supply pins are M4 bars across the full width. Straps on M5 over each
 # macro, clear of its pin edge, drop onto those bars and rise to the mesh.
+# Over a macro M6 is the only free layer across, so the stacks from these straps
+# to M8 are cut to four rows of cuts. A full stack under the 1.6 um M8 strap
+# closes every M6 track beneath it along the macro, which left the global
+# router one track per gcell there.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
     -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4

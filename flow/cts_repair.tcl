@@ -1,0 +1,184 @@
+set block [ord::get_db_block]
+
+# CONSTRAINTS AFTER THE TREE
+# The SDC counts port budgets from the mean clock arrival at the registers,
+# which it can only find once the tree stands, so it is read again here.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+estimate_parasitics -placement
+
+# REGISTER FILE CLOCKS
+# Each register file gets a buffer of its own beside its clock pins. The buffer
+# is tried on each level of the clock path of the nearest register that feeds
+# the macro, from the leaf up, and stays where the macro is clocked nearest to
+# CTS_MACRO_LEAD ahead of its registers at the fast corner while every input
+# still meets hold with the flow's margin. The macro's 50 ps input hold is so
+# met by skew, with no hold buffer in front of it.
+proc registers_behind {macro} {
+    set found {}
+    set seen {}
+    set nets {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+            if {[$master isSequential]} {
+                dict set found [$inst getName] $inst
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend nets [$input getNet]
+                }
+            }
+        }
+    }
+    dict values $found
+}
+
+# Nets on the way from a register up to the clock port, leaf first. Nets behind
+# a clock gate are passed over, because a register file must not be gated.
+proc clock_path_nets {register} {
+    set path {}
+    set net [[$register findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm CLK] getNet]
+            continue
+        }
+        lappend path $net
+        set inputs [lmap iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL"} { set iterm } else continue
+        }]
+        set net [[lindex $inputs 0] getNet]
+    }
+    lappend path $net
+}
+
+proc worst_input_hold {macro} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input && is_clock == 0"] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc arrival_at {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    if {![regexp {\(gpu_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm wclk]
+    lassign [$pin getAvgXY] found x y
+    set box [$inst getBBox]
+    set outward [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+    set buffer [odb::dbInst_create $block $macro_buffer "[$inst getName]_clock"]
+    set net [odb::dbNet_create $block "[$inst getName]_clock"]
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm wclk] connect $net
+    [$inst findITerm rclk] connect $net
+    $buffer setLocation [expr {$x + $outward * [ord::microns_to_dbu 2.0]}] $y
+    $buffer setPlacementStatus PLACED
+    lappend macros [list $inst $buffer]
+}
+detailed_placement
+estimate_parasitics -placement
+
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+set lead_wanted $::env(CTS_MACRO_LEAD)
+foreach pair $macros {
+    lassign $pair macro buffer
+    set registers [registers_behind $macro]
+    lassign [[$buffer findITerm A] getAvgXY] found x y
+    set nearest ""
+    foreach register $registers {
+        lassign [[$register findITerm CLK] getAvgXY] found register_x register_y
+        set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $register
+            set best $distance
+        }
+    }
+    foreach scene {slow fast} {
+        set arrivals [lmap register $registers { arrival_at [get_pins "[$register getName]/CLK"] $scene }]
+        dict set mean $scene [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+
+    set clock_pin [get_pins "[$macro getName]/wclk"]
+    set input [$buffer findITerm A]
+    set choice {}
+    set level 0
+    foreach net [clock_path_nets $nearest] {
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect $net
+        estimate_parasitics -placement
+        set lead [expr {[dict get $mean fast] - [arrival_at $clock_pin fast]}]
+        set hold [worst_input_hold $macro]
+        set miss [expr {abs($lead - $lead_wanted)}]
+        if {$hold >= $hold_margin && ([llength $choice] == 0 || $miss < [lindex $choice 0])} {
+            set choice [list $miss $net $level]
+        }
+        if {$lead > $lead_wanted + 30} break
+        incr level
+    }
+    if {![llength $choice]} {
+        error "no level of the clock tree meets hold at [$macro getName]"
+    }
+    lassign $choice miss net level
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    puts [format "Register file %s: %d registers, %d levels above the leaf, lead %.1f ps (fast) %.1f ps (slow), input hold %.1f ps" \
+        [$macro getName] [llength $registers] $level \
+        [expr {[dict get $mean fast] - [arrival_at $clock_pin fast]}] \
+        [expr {[dict get $mean slow] - [arrival_at $clock_pin slow]}] [worst_input_hold $macro]]
+}
+
+# REPAIR
+# Slew and fanout first, since the enables of the copied clock gates carry more
+# pins than before, then setup and hold at every corner.
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# CLOCK REPORT
+foreach scene {slow fast} {
+    report_clock_latency -scenes $scene
+}
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+report_tns
