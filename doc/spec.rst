@@ -210,6 +210,9 @@ Boundary signals
      - assembly -> intake
      - one pulse, a cycle late, for each topology word accepted at the port
        and for each word finished at the head of assembly
+   * - ``word_slots[31:0]``
+     - assembly -> intake
+     - with ``word_accepted``, the slots that the accepted word names
    * - ``use_valid[2:0]``, ``use_slot[2:0][4:0]``
      - assembly -> intake
      - the uses of the primitive token emitted in the previous cycle
@@ -279,20 +282,39 @@ Intake
 ------
 
 The intake keeps the two channels in the order of the Catboat-TFW interface
-note (Window ownership) with three pieces of state.
+note (Window ownership) with four pieces of state.
 
 - A beat's tag counts the topology words accepted before it that assembly has
   not finished. The intake counts words from ``word_accepted`` and
   ``word_done``, gives each accepted beat the current count and counts every
   non-zero tag down as words finish. Words finish in order, so a beat whose
   tag is zero is older than every word still in assembly.
+- The word queue holds the slots named by each unfinished word, oldest first,
+  as a 32-bit mask. Assembly decodes the mask (``word_slots``) from the slot
+  fields below the word's count, in the cycle after the word is accepted, and
+  gives zero for words other than index words. The words ahead of a beat are
+  the first entries of the queue, as many as its tag.
 - The use count of each slot counts the uses of primitive tokens between
   assembly and the pack. Uses taken and uses returned are kept as two 6-bit
   counts, each fed through a register of the last cycle's step, and a slot is
   idle when they agree and no taken step is on its way. Assembly's held
   vertices are not counted but reported as ``held_valid`` and ``held_slot``.
-- The beat at the head of the skid is written only when its tag is zero, its
-  slot is idle and its slot is not held.
+- The held slots of the last cycle are kept in a register.
+
+The beat at the head of the skid is written only when no word ahead of it
+names its slot, its slot is idle, and its slot is held neither in this cycle
+nor in the last. A beat therefore passes words that do not name its slot, and
+the varying port fills the window while assembly works through the words
+before it. A word that names the slot keeps the beat back with all of its
+slots until the word is finished, even where the step that took the slot has
+already passed. From then on the use of the primitive, or the hold, keeps the
+beat back.
+
+The check of the last cycle's held slots covers a hazard of timing. A step
+that puts a held vertex into a primitive takes it out of ``held_slot`` on the
+edge on which the use is sent, and the use reaches the idle test one edge
+later. No word ahead of the beat need name a held vertex, so without this
+check a strip vertex could be written under the triangle that reads it.
 
 A reference may take a slot only when no older beat of that slot is still
 unwritten. ``pending_slots`` gives assembly, for each slot, whether such a beat
@@ -310,8 +332,9 @@ stage. The macro write then comes at least five edges before the pack can
 read that slot for a primitive that waited for it.
 
 The ``word_*`` pulses and the use pulses reach the intake on the same edge,
-one cycle after assembly acts. A beat therefore sees its tag reach zero and
-the uses of the word that it waited for in the same cycle.
+one cycle after assembly acts. A word therefore leaves the word queue on the
+edge on which its uses reach the idle test, and a beat that waited for the
+word sees no cycle between the two.
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +368,10 @@ the uses of the word that it waited for in the same cycle.
    * - tags and word count
      - a 2-bit tag for each beat before the write stage, and the count of
        unfinished words
+   * - word queue
+     - the slot masks of up to three unfinished words, oldest first
+   * - held slots
+     - ``held_valid`` and ``held_slot`` of the last cycle
    * - ``bad_vertex``
      - set by a ninth beat, cleared by a begin
 
@@ -382,8 +409,8 @@ Replay takes tokens into a lookup queue of four entries and looks up the
 oldest. The ready to assembly counts only the entries held, so the pack's
 ready, which depends on the token it is offered, stops at replay. The depth
 lets assembly finish a topology word while the pack still works on earlier
-primitives, because the intake writes the beats that follow a word only once
-that word is assembled. With two entries the strip workload of the bench took
+primitives, because the intake writes a beat for a slot that a word names
+only once that word is assembled. With two entries the strip workload of the bench took
 3.74 cycles a triangle, and with four it takes 2.99.
 
 The word cache holds the replay word of the current primitive IDs and the
@@ -755,7 +782,7 @@ taken out, which passes only when it fails with the expected error.
      - 3 slots, vertices of 2 beats, index words of one slot, 2 topology
        words and 1 primitive token in flight, primitive IDs modulo 2
      - 3,940,578
-     - 93 s
+     - 105 s
    * - ``tfw_replay``
      - words of 2 bits, 4 words in 2 macros, 8 primitive IDs
      - 3,529
@@ -765,8 +792,10 @@ Message model
 ~~~~~~~~~~~~~
 
 The model holds the tiler, the varying channel with its two-entry skid, the
-topology channel, assembly, the intake's tags, use counts and held check, and
-the pack. The tiler is free except for the three rules of window ownership and
+topology channel, assembly, the intake's word compare, use counts and held
+check, and the pack. A beat waits while a word accepted before it and not yet
+assembled names its slot, while its slot has uses, and while assembly holds
+its slot. The tiler is free except for the three rules of window ownership and
 the rule that it sends no beat of the next capture before the end
 acknowledgement. Every vertex in the window and every reference in flight
 carries an age, the number of vertices that the tiler has sent to that slot
@@ -779,10 +808,12 @@ since the one meant. The model checks that:
 - some rule is always enabled (no deadlock)
 
 Covers show that it reaches a word that still names the old vertex of a
-reused slot, a beat waiting for an earlier word, a reference waiting for its
-beat in the skid, a new vertex of an open list slot waiting for the word that
-releases it, a held strip or fan vertex in a primitive in flight, and a beat
-accepted between an end and its decode.
+reused slot, a beat waiting for an earlier word that names its slot, a beat
+free to be written ahead of an earlier word that does not, a beat held back
+only by a held vertex, a reference waiting for its beat in the skid, a new
+vertex of an open list slot waiting for the word that releases it, a held
+strip or fan vertex in a primitive in flight, and a beat accepted between an
+end and its decode.
 
 It leaves out the following:
 
@@ -799,6 +830,9 @@ It leaves out the following:
 - The write-out. The end is acknowledged when its token reaches the pack.
 - Timing. The varying channel closes when the end is decoded, later than the
   design's two cycles, so more beats can follow an end than in the design.
+  A step that puts a held vertex into a primitive also takes its use, in one
+  rule, where the intake sees the use a cycle after the held slot is dropped
+  (see Intake for how that cycle is covered).
 - Index words of more than one slot, a third topology word in flight, bad
   words, ninth beats, overflow and reset.
 
@@ -818,21 +852,31 @@ counterexample:
    * - rule taken out (failure run)
      - counterexample
      - decision
-   * - a beat waits for every earlier word (``beat_order``)
+   * - a beat waits for the earlier words that name its slot
+       (``beat_order``)
      - a word naming slot s is accepted but not yet assembled, the tiler sends
        the next vertex for s, and the intake overwrites the vertex that the
        word still needs
-     - beat order tags, as specified
+     - the intake compares the beat's slot with the slots of every earlier
+       word until assembly has finished that word
+   * - the compare includes the word at the head of assembly
+       (``head_compare``)
+     - the same overwrite, where the word that names s waits at the head of
+       assembly and the draw word that releases its vertex waits behind it
+     - the head word takes part in the compare until it is finished, with
+       all of its slots
+   * - held check (``held_check``)
+     - a held vertex carries no use and need not be named by any word in
+       flight, so only the held check stops its next beat. Without it, an
+       open list vertex is overwritten while the draw word that releases it
+       still waits
+     - kept. Held vertices are not counted, and the check is now needed for
+       a tiler that keeps rule 3
    * - ownership rule 3 (``release_rule``, ``release_rule_unheld``)
      - the open vertex of a list is replaced before any restart, draw word or
        end. With the held check both channels hang. Without it the open
        vertex is overwritten and read as the new one
      - rule 3 covers lists and line lists
-   * - held check
-     - none while the tiler keeps rule 3. The model reaches the same
-       3,940,578 states without the check, so it never stops a beat
-     - kept, so that a tiler that breaks rule 3 hangs instead of capturing
-       wrong data
    * - no beat of the next capture before the end acknowledgement
        (``end_rule``)
      - a vertex sent after the end is taken before the end is decoded,

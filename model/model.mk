@@ -10,12 +10,21 @@ DEADLOCK_tfw_replay = stuttering
 # FAILURE RUNS
 # Each breaks one rule in a copy of a model, which must then fail with the
 # named error. A failure run that passes means the check has gone blind.
-MODEL_FAILURES = beat_order release_rule release_rule_unheld end_rule skid_check \
-                 use_per_primitive read_after_write_back replay_drops_prefetch
+MODEL_FAILURES = beat_order head_compare held_check release_rule release_rule_unheld \
+                 end_rule skid_check use_per_primitive read_after_write_back \
+                 replay_drops_prefetch
 
 beat_order_MODEL = tfw_messages
 beat_order_EDIT = -e 's/BEAT_ORDER: true/BEAT_ORDER: false/'
 beat_order_EXPECT = no vertex is overwritten
+
+head_compare_MODEL = tfw_messages
+head_compare_EDIT = -e 's/HEAD_COMPARE: true/HEAD_COMPARE: false/'
+head_compare_EXPECT = no vertex is overwritten
+
+held_check_MODEL = tfw_messages
+held_check_EDIT = -e 's/HELD_CHECK: true/HELD_CHECK: false/'
+held_check_EXPECT = no vertex is overwritten
 
 release_rule_MODEL = tfw_messages
 release_rule_EDIT = -e 's/RELEASE_RULE: true/RELEASE_RULE: false/'

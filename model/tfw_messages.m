@@ -16,7 +16,8 @@ const
 
   -- RULES UNDER CHECK
   -- Each is true in the design. The failure runs set one of them false.
-  BEAT_ORDER: true;             -- a beat waits for the words accepted before it
+  BEAT_ORDER: true;             -- a beat waits for the older words that name its slot
+  HEAD_COMPARE: true;           -- the compare includes the word at the head of assembly
   RELEASE_RULE: true;           -- the tiler reuses a held slot only after its release
   END_RULE: true;               -- no beat of the next capture before the end acknowledgement
   SKID_CHECK: true;             -- a reference takes no use while its beat is in the skid
@@ -245,6 +246,26 @@ begin
     if i < skid_count then
       if skid[i].slot = slot & skid[i].tag = 0 then
         return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- A word accepted before the beat and not yet assembled names its slot. The
+-- words ahead of a beat are the first tag entries of the topology queue.
+function OlderWordNames(b: Beat): boolean;
+begin
+  for i: 0..TOPO_DEPTH-1 do
+    if i < b.tag & (HEAD_COMPARE | i > 0) then
+      if words[i].kind = WORD_INDEX then
+        for j: ReferenceIndex do
+          if j < words[i].count then
+            if words[i].references[j].slot = b.slot then
+              return true;
+            end;
+          end;
+        end;
       end;
     end;
   end;
@@ -704,7 +725,7 @@ end;
 
 rule "intake writes a beat"
   skid_count > 0
-  & (!BEAT_ORDER | skid[0].tag = 0)
+  & (!BEAT_ORDER | !OlderWordNames(skid[0]))
   & uses[skid[0].slot] = 0
   & (!HELD_CHECK | !HeldBy(assembly, skid[0].slot))
 ==>
@@ -982,8 +1003,16 @@ cover "a word still names the old vertex of a reused slot"
       end
   end;
 
-cover "a beat waits for an earlier word"
-  skid_count > 0 & skid[0].tag > 0 & uses[skid[0].slot] = 0;
+cover "a beat waits for an earlier word that names its slot"
+  skid_count > 0 & OlderWordNames(skid[0]) & uses[skid[0].slot] = 0;
+
+cover "a beat may be written ahead of an earlier word"
+  skid_count > 0 & skid[0].tag > 0 & !OlderWordNames(skid[0])
+  & uses[skid[0].slot] = 0 & !HeldBy(assembly, skid[0].slot);
+
+cover "a beat waits for a held vertex that no older word names"
+  skid_count > 0 & skid[0].tag > 0 & !OlderWordNames(skid[0])
+  & uses[skid[0].slot] = 0 & HeldBy(assembly, skid[0].slot);
 
 cover "a reference waits for its beat in the skid"
   HeadIsIndex() & !words[0].restart[position] & BeatPending(HeadSlot());

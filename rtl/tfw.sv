@@ -83,6 +83,7 @@ module tfw (
     logic             bad_vertex;
     logic             word_accepted;
     logic             word_done;
+    logic [31:0]      word_slots;
     logic [2:0]       use_valid;
     logic [2:0][4:0]  use_slot;
     logic [1:0]       held_valid;
@@ -188,6 +189,7 @@ module tfw (
         .bad_vertex         (bad_vertex),
         .word_accepted      (word_accepted),
         .word_done          (word_done),
+        .word_slots         (word_slots),
         .use_valid          (use_valid),
         .use_slot           (use_slot),
         .held_valid         (held_valid),
@@ -218,6 +220,7 @@ module tfw (
         .bad_vertex           (bad_vertex),
         .word_accepted        (word_accepted),
         .word_done            (word_done),
+        .word_slots           (word_slots),
         .use_valid            (use_valid),
         .use_slot             (use_slot),
         .held_valid           (held_valid),

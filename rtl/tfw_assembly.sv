@@ -16,6 +16,7 @@ module tfw_assembly
     input  logic             bad_vertex,
     output logic             word_accepted,
     output logic             word_done,
+    output logic [31:0]      word_slots,
     output logic [2:0]       use_valid,
     output logic [2:0][4:0]  use_slot,
     output logic [1:0]       held_valid,
@@ -543,6 +544,29 @@ module tfw_assembly
     end
 
     assign use_slot = token_slot;
+
+    // SLOTS OF THE ACCEPTED WORD
+    // Every accepted word is in the skid entry it was written to for one
+    // cycle, so its slots are decoded from there beside word_accepted.
+    logic        accepted_entry;
+    logic [63:0] accepted_word;
+
+    always_ff @(posedge clock) begin
+        if (accept) begin
+            accepted_entry <= skid_write;
+        end
+    end
+
+    assign accepted_word = skid_word[accepted_entry];
+
+    always_comb begin
+        word_slots = '0;
+        for (int i = 0; i < 8; i++) begin
+            if ((accepted_word[63:60] == WORD_INDEX) && (4'(i) < accepted_word[59:56])) begin
+                word_slots[accepted_word[5 * i +: 5]] = 1'b1;
+            end
+        end
+    end
 
     // CONFIGURATION WRITES
     // A begin is held for three cycles after a configuration write, so that

@@ -16,6 +16,7 @@ module tfw_intake (
     output logic             bad_vertex,
     input  logic             word_accepted,
     input  logic             word_done,
+    input  logic [31:0]      word_slots,
     input  logic [2:0]       use_valid,
     input  logic [2:0][4:0]  use_slot,
     input  logic [1:0]       held_valid,
@@ -356,6 +357,46 @@ module tfw_intake (
         end
     end
 
+    // SLOTS OF UNASSEMBLED WORDS
+    // The slots named by each word that assembly has not finished, oldest
+    // first. The words ahead of a beat are the first entries up to its tag,
+    // and a beat waits only while one of them names its slot.
+    logic [2:0][31:0] word_queue;
+    logic [2:0][31:0] word_queue_next;
+    logic [1:0]       word_queue_tail;
+    logic             word_queue_clock;
+    logic [1:0]       entry_named;
+
+    assign word_queue_tail = outstanding - {1'b0, word_done};
+
+    always_comb begin
+        word_queue_next = word_done ? {32'd0, word_queue[2:1]} : word_queue;
+        if (word_accepted) begin
+            word_queue_next[word_queue_tail] = word_slots;
+        end
+    end
+
+    tfw_clock_gate u_word_queue_gate (
+        .clock      (clock),
+        .enable     (word_accepted || word_done),
+        .test_enable(scan_enable),
+        .gated_clock(word_queue_clock)
+    );
+
+    always_ff @(posedge word_queue_clock) begin
+        word_queue <= word_queue_next;
+    end
+
+    always_comb begin
+        for (int e = 0; e < 2; e++) begin
+            entry_named[e] = 1'b0;
+            for (int k = 0; k < 3; k++) begin
+                entry_named[e] = entry_named[e]
+                    || ((skid_tag[e] > 2'(k)) && word_queue[k][skid_slot[e]]);
+            end
+        end
+    end
+
     // SLOT USE COUNTS
     // Uses taken and uses returned are counted apart, each through a register
     // of the step of the last cycle, so that no adder sits behind the slot
@@ -371,6 +412,8 @@ module tfw_intake (
     logic [4:0]       head_slot;
     logic             head_held;
     logic             head_may_write;
+    logic [1:0]       held_valid_previous;
+    logic [1:0][4:0]  held_slot_previous;
 
     always_ff @(posedge clock) begin
         if (reset) begin
@@ -406,11 +449,25 @@ module tfw_intake (
         end
     end
 
+    // A held vertex that a step puts into a primitive leaves the held slots on
+    // the edge its use is sent, and the use reaches slot_idle one edge later.
+    // The held slots of the last cycle are checked too, to cover that edge.
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            held_valid_previous <= '0;
+        end else begin
+            held_valid_previous <= held_valid;
+        end
+        held_slot_previous <= held_slot;
+    end
+
     assign head_slot = skid_slot[skid_read];
     assign head_held = (held_valid[0] && (held_slot[0] == head_slot))
-        || (held_valid[1] && (held_slot[1] == head_slot));
+        || (held_valid[1] && (held_slot[1] == head_slot))
+        || (held_valid_previous[0] && (held_slot_previous[0] == head_slot))
+        || (held_valid_previous[1] && (held_slot_previous[1] == head_slot));
     assign head_may_write = head_valid
-        && (skid_tag[skid_read] == 2'd0)
+        && !entry_named[skid_read]
         && slot_idle[head_slot]
         && !head_held;
     assign head_pop = head_may_write && head_free;
