@@ -11,7 +11,7 @@ ifndef sim_netlist
 include tools/sim.mk
 endif
 
-.PHONY: checks scan-placed scan-final layout-figures checks-bad scan-check-bad layout-figures-bad
+.PHONY: checks reset-xcheck scan-placed scan-final layout-figures checks-bad reset-xcheck-bad scan-check-bad layout-figures-bad
 
 # SCAN SHIFT
 # $(call scan_shift,NETLIST,FOLDER,KEY): trace the chains, then shift through them
@@ -52,15 +52,38 @@ layout-figures: $(FINAL).odb $(FINAL).spef constraints/tfw.sdc
 	cat $(CHECKS)/layout/slow.pending $(CHECKS)/layout/fast.pending > $(CHECKS)/layout/pending.txt 2>/dev/null; \
 	exit $$status
 
+# FOUR-STATE RESET
+# The bench's xcheck runs start the RTL from X in the simulator, and fail if a
+# control output is unknown once reset has acted.
+# $(call xcheck,FILE_LIST,FOLDER): every run, then one verdict line
+xcheck = mkdir -p $(2); rm -f $(2)/summary.txt; status=0; count=0; \
+    for run in $(SIM_XCHECK_RUNS); do \
+        count=$$((count + 1)); \
+        seed=$$(echo $$run | sed 's/.*seed=\([0-9]*\).*/\1/'); \
+        log=$(2)/seed_$$seed.log; \
+        $(call sim_run,$(1),$(BENCH_TOP),$$seed,$$(echo $$run | tr ',' ' ')) > $$log 2>&1; \
+        if [ $$? -ne 0 ] || ! { $(call bench_passed,$$log); }; then \
+            status=1; \
+            echo "reset xcheck FAIL  seed $$seed: $$(grep -m 1 'BENCH FAIL\|unknown\|rror' $$log)" >> $(2)/summary.txt; \
+        fi; \
+    done; \
+    [ $$count -gt 0 ] || { status=1; echo "reset xcheck FAIL  no runs" >> $(2)/summary.txt; }; \
+    [ $$status -ne 0 ] || echo "reset xcheck pass  $$count runs from X, no control output unknown after reset" > $(2)/summary.txt; \
+    cat $(2)/summary.txt; \
+    exit $$status
+
+reset-xcheck: $(BENCH_DIR)/sim.f
+	@$(call xcheck,$(BENCH_DIR)/sim.f,$(CHECKS)/xcheck)
+
 # ALL CHECKS
 # Every check runs even when one before it fails, and the summary then lists
 # each one, with the rows that signoff/pending needs for the misses.
-CHECK_FOLDERS := scan_placed scan_final layout
+CHECK_FOLDERS := xcheck scan_placed scan_final layout
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 checks:
 	@status=0; \
-	for check in scan-placed scan-final layout-figures; do \
+	for check in reset-xcheck scan-placed scan-final layout-figures; do \
 	    $(CHECKS_MAKE) $$check || status=1; \
 	done; \
 	rm -f $(CHECKS)/summary.txt $(CHECKS)/pending.txt; \
@@ -92,4 +115,14 @@ layout-figures-bad: tests/cases/layout_bad.def tests/cases/layout_bad.spef tests
 	@! ($(call layout_figures,tests/cases/layout_bad.def,tests/cases/layout_bad.spef,tests/cases/layout_bad.sdc,$(CASES)/layout,slow))
 	test $$(grep -c ' FAIL ' $(CASES)/layout/slow.summary) -eq 2
 
-checks-bad: scan-check-bad layout-figures-bad
+# The reset case loads the write-address valid with X while reset is held.
+reset-xcheck-bad: $(BENCH_DIR)/sim.f rtl/tfw_writeout.sv
+	mkdir -p $(CASES)/xcheck
+	sed -e "s/axi_awvalid <= 1'b0;/axi_awvalid <= 1'bx;/" rtl/tfw_writeout.sv > $(CASES)/xcheck/tfw_writeout.sv
+	! cmp -s rtl/tfw_writeout.sv $(CASES)/xcheck/tfw_writeout.sv
+	sed -e 's|^rtl/tfw_writeout.sv$$|$(CASES)/xcheck/tfw_writeout.sv|' $(BENCH_DIR)/sim.f > $(CASES)/xcheck/sim.f
+	! cmp -s $(BENCH_DIR)/sim.f $(CASES)/xcheck/sim.f
+	@! ($(call xcheck,$(CASES)/xcheck/sim.f,$(CASES)/xcheck))
+	grep -q 'unknown' $(CASES)/xcheck/summary.txt
+
+checks-bad: reset-xcheck-bad scan-check-bad layout-figures-bad
