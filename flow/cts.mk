@@ -24,6 +24,11 @@ export CTS_GATE_STRONG = ICGx2_ASAP7_75t_R
 export CTS_MACRO_BUFFER = BUFx8_ASAP7_75t_L
 export CTS_MACRO_LEAD = 50
 
+# Slew at SS on placement wires. The limit is 120 ps, and sign-off read 7 ps
+# more than the flow's routed figure on the worst of these nets, so the aim
+# leaves room for routing.
+export CTS_MACRO_SLEW = 90
+
 # REPAIR
 export HOLD_SLACK_MARGIN = 10
 

@@ -118,7 +118,7 @@ proc enable_tree_level {block items master level limit span} {
     foreach group [split_by_place $items $limit $span] {
         set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
-        set buffer [odb::dbInst_create $block $master "scan_en_tree_${level}_$index"]
+        set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$index"]
         set net [odb::dbNet_create $block "scan_en_tree_${level}_$index"]
         [$buffer findITerm Y] connect $net
         foreach item $group {

@@ -12,8 +12,10 @@ estimate_parasitics -placement
 # is tried on each level of the clock path of the nearest register that feeds
 # the macro, from the leaf up, and stays where the macro is clocked nearest to
 # CTS_MACRO_LEAD ahead of its registers at the fast corner while every input
-# still meets hold with the flow's margin. The macro's 50 ps input hold is so
-# met by skew, with no hold buffer in front of it.
+# still meets hold with the flow's margin and the tapped net's slew at SS stays
+# within CTS_MACRO_SLEW. The macro's 50 ps input hold is so met by skew, with no
+# hold buffer in front of it. Without the slew aim eleven buffers took the same
+# upper tree net, whose slew then read 158 ps at sign-off.
 proc registers_behind {macro} {
     set found {}
     set seen {}
@@ -92,6 +94,7 @@ proc arrival_at {pin scene} {
     expr {($early + $late) / 2}
 }
 
+set slew_aim $::env(CTS_MACRO_SLEW)
 set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
 set macros {}
 foreach inst [$block getInsts] {
@@ -100,7 +103,7 @@ foreach inst [$block getInsts] {
     lassign [$pin getAvgXY] found x y
     set box [$inst getBBox]
     set outward [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
-    set buffer [odb::dbInst_create $block $macro_buffer "[$inst getName]_clock"]
+    set buffer [odb::dbInst_create $block $macro_buffer "[$inst getName]_clock_buffer"]
     set net [odb::dbNet_create $block "[$inst getName]_clock"]
     [$buffer findITerm Y] connect $net
     [$inst findITerm wclk] connect $net
@@ -135,6 +138,7 @@ foreach pair $macros {
     set clock_pin [get_pins "[$macro getName]/wclk"]
     set input [$buffer findITerm A]
     set choice {}
+    set fallback {}
     set level 0
     foreach net [clock_path_nets $nearest] {
         if {[$input getNet] ne "NULL"} {
@@ -144,12 +148,21 @@ foreach pair $macros {
         estimate_parasitics -placement
         set lead [expr {[dict get $mean fast] - [arrival_at $clock_pin fast]}]
         set hold [worst_input_hold $macro]
+        set slew [get_property [get_pins "[$buffer getName]/A"] slew_max]
         set miss [expr {abs($lead - $lead_wanted)}]
-        if {$hold >= $hold_margin && ([llength $choice] == 0 || $miss < [lindex $choice 0])} {
+        puts [format "  level %d: lead %.1f ps, input hold %.1f ps, slew %.1f ps" $level $lead $hold $slew]
+        if {$hold >= $hold_margin && $slew <= $slew_aim && ([llength $choice] == 0 || $miss < [lindex $choice 0])} {
             set choice [list $miss $net $level]
+        }
+        if {$hold >= $hold_margin && ([llength $fallback] == 0 || $slew < [lindex $fallback 0])} {
+            set fallback [list $slew $net $level]
         }
         if {$lead > $lead_wanted + 30} break
         incr level
+    }
+    if {![llength $choice] && [llength $fallback]} {
+        puts "Register file [$macro getName]: no level within the slew aim, the level of least slew taken"
+        set choice $fallback
     }
     if {![llength $choice]} {
         error "no level of the clock tree meets hold at [$macro getName]"
@@ -158,10 +171,11 @@ foreach pair $macros {
     $input disconnect
     $input connect $net
     estimate_parasitics -placement
-    puts [format "Register file %s: %d registers, %d levels above the leaf, lead %.1f ps (fast) %.1f ps (slow), input hold %.1f ps" \
+    puts [format "Register file %s: %d registers, %d levels above the leaf, lead %.1f ps (fast) %.1f ps (slow), input hold %.1f ps, slew %.1f ps" \
         [$macro getName] [llength $registers] $level \
         [expr {[dict get $mean fast] - [arrival_at $clock_pin fast]}] \
-        [expr {[dict get $mean slow] - [arrival_at $clock_pin slow]}] [worst_input_hold $macro]]
+        [expr {[dict get $mean slow] - [arrival_at $clock_pin slow]}] [worst_input_hold $macro] \
+        [get_property [get_pins "[$buffer getName]/A"] slew_max]]
 }
 
 # REPAIR
