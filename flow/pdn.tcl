@@ -8,7 +8,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 follow the rows. The mesh is M8 across and M9 up and down,
 # and the M9 straps are the block's supply pins. M5 straps under the mesh carry
 # the current down to the rails; the vias between M5 and M8 stand on short
-# pieces of M6 and M7.
+# pieces of M6 and M7. A piece of M6 may be at most 0.64 um tall (M6.W.2),
+# which a stack under the whole 1.6 um strap breaks, so the stacks are cut to
+# four rows of cuts.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -18,7 +20,7 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # REGISTER FILES
