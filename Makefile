@@ -15,7 +15,7 @@ include tools/tools.mk
 
 # The includes above bring rules of their own, so the default is named here.
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place cts grt route final layout-image check-floorplan check-floorplan-bad clean-flow
+.PHONY: all synth floorplan place cts grt route final layout-image check-floorplan check-floorplan-bad check-route check-route-bad clean-flow
 all: place check-floorplan
 
 # SYNTHESIS
@@ -88,6 +88,24 @@ check-floorplan: place
 
 check-floorplan-bad:
 	! $(PYTHON_EXE) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config flow/config.mk
+
+# ROUTE CHECK
+# Router violations, negative slack at either corner and unrouted nets fail
+# unless signoff/pending names them.
+REPORTS := $(BUILD)/reports/asap7/tfw/base
+ROUTE_CHECK = $(PYTHON_EXE) scripts/check_route.py --pending signoff/pending
+
+check-route: final
+	$(ROUTE_CHECK) --drc $(REPORTS)/5_route_drc.rpt --corners $(REPORTS)/6_corners.rpt
+
+check-route-bad:
+	mkdir -p build
+	! $(ROUTE_CHECK) --drc tests/cases/route_bad_drc.rpt --corners tests/cases/route_bad_corners.rpt \
+	    > build/route_check_bad.txt
+	cat build/route_check_bad.txt
+	grep -q 'FAIL  route_drc 1 ' build/route_check_bad.txt
+	grep -q 'FAIL  route_fast_hold -3.50 ' build/route_check_bad.txt
+	grep -q 'FAIL  route_unrouted 2 ' build/route_check_bad.txt
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)

@@ -3,11 +3,11 @@ SIGNOFF_CONFIG := signoff/tfw.toml
 PLACED_DEF := $(RESULTS)/3_place.def
 EQUIV_DIR := build/equiv
 
-.PHONY: test signoff-function signoff-early equiv rate-table-check
+.PHONY: test signoff-function signoff-early equiv equiv-final rate-table-check
 
 # The sign-off's lock, design and bench checks, then the project's own checks
 # that need no layout.
-test: signoff-function check-floorplan-bad rate-table-check checks-bad
+test: signoff-function check-floorplan-bad check-route-bad rate-table-check checks-bad
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
@@ -19,6 +19,10 @@ signoff-early: place
 equiv: place
 	$(call prove_equal,$(RTL_LIST),$(BUILD)/synth/stages,$(RESULTS)/3_place.odb,$(EQUIV_DIR))
 
+# The routed netlist against the RTL, with scan_en low.
+equiv-final: final
+	$(call prove_equal,$(RTL_LIST),$(BUILD)/synth/stages,$(RESULTS)/6_final.odb,build/equiv_final)
+
 # The committed rate table is the script's output, and the script refuses a
 # wrong hand-worked figure.
 rate-table-check:
@@ -26,3 +30,13 @@ rate-table-check:
 	python3 scripts/rate_table.py build/checks/rate_table.rst
 	diff -u doc/rate_table.rst build/checks/rate_table.rst
 	! python3 scripts/rate_table.py --expect 40 "triangle strip or fan" 7 build/checks/rate_table_bad.rst
+
+# WHOLE SIGN-OFF
+# Every level from a clean checkout to GDS, then the sign-off command and the
+# project's own checks. It runs outside CI.
+.PHONY: signoff
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

@@ -130,4 +130,16 @@ foreach inst [$block getInsts] {
 }
 put $report [format "cells %d, area %.1f um2, SLVT %d (%.1f%%), hold buffers %d, %.1f um2 (%.2f%% of cell area)" \
     $cells $area $super_low [expr {100.0 * $super_low / $cells}] $hold_cells $hold_area [expr {100.0 * $hold_area / $area}]]
+
+# ROUTING
+# A net with two or more pins and no wire is unrouted.
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+put $report [format "unrouted nets %d %s" [llength $unrouted] [lrange $unrouted 0 4]]
 close $report
