@@ -14,5 +14,5 @@ pnr_script = $(PNR_EXE) -exit -no_init -threads $(THREADS) $(1)
 export CTS_TOOL_ARGS = -max_skew $$(CTS_MAX_SKEW)
 
 # EQUIVALENCE
-# $(call prove_equal,FILE_LIST,STAGES,NETLIST_OR_ODB,WORK_DIR)
-prove_equal = tools/equiv.sh $(1) $(2) $(3) $(4) $(THREADS)
+# $(call prove_equal,FILE_LIST,STAGES,SYNTH_NETLIST,NETLIST_OR_ODB,WORK_DIR)
+prove_equal = tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(THREADS)
