@@ -24,7 +24,7 @@ SYNTH_SOURCES = $(shell sed -e 's/\#.*//' -e 's://.*::' $(RTL_LIST) | grep -v '^
 synth:
 	$(STAGE) synth $(STAMPS) \
 	    --input $(RTL_LIST) $(addprefix --input ,$(SYNTH_SOURCES)) \
-	    --input tools/synth.tcl --input tools/tools.mk --input constraints/tfw.sdc \
+	    --input tools/synth.tcl --input constraints/tfw.sdc \
 	    --output $(NETLIST) \
 	    -- bash -c 'set -o pipefail; mkdir -p $(BUILD)/synth; \
 	        $(call synthesize,$(RTL_LIST),constraints/tfw.sdc,$(BUILD)/synth) 2>&1 | tee $(BUILD)/synth/synth.log'

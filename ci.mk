@@ -17,11 +17,11 @@ signoff-early: place
 
 # The placed netlist, scan chains included, against the RTL with scan_en low.
 equiv: place
-	$(call prove_equal,$(RTL_LIST),$(BUILD)/synth/stages,$(RESULTS)/3_place.odb,$(EQUIV_DIR))
+	$(call prove_equal,$(RTL_LIST),$(BUILD)/synth/stages,$(NETLIST),$(RESULTS)/3_place.odb,$(EQUIV_DIR))
 
 # The routed netlist against the RTL, with scan_en low.
 equiv-final: final
-	$(call prove_equal,$(RTL_LIST),$(BUILD)/synth/stages,$(RESULTS)/6_final.odb,build/equiv_final)
+	$(call prove_equal,$(RTL_LIST),$(BUILD)/synth/stages,$(NETLIST),$(RESULTS)/6_final.odb,build/equiv_final)
 
 # The committed rate table is the script's output, and the script refuses a
 # wrong hand-worked figure.
