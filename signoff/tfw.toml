@@ -32,3 +32,14 @@ model = ["models/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_awsize", "axi_awburst", "axi_awcache", "axi_awprot"]
+reason = "every burst has the same size, type, cache and protection attributes (Catboat-TFW interface note, AXI write master)"
+
+[[allow]]
+what = "unread_input"
+names = ["topo_data[40]", "topo_data[41]", "topo_data[42]", "topo_data[43]", "topo_data[44]", "topo_data[45]", "topo_data[46]", "topo_data[47]"]
+reason = "bits 47:40 belong to no field of an index, draw, batch or query word, and no configuration register is wider than 40 bits (Catboat-TFW interface note, topology words and configuration registers)"
