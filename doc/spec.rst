@@ -716,13 +716,16 @@ macros take 6,555 um2: ten ``fakeregfile_128x64`` of 8.36 x 33.6 um (2,809
 um2) and sixteen ``fakeregfile_64x64`` of 8.36 x 28.0 um (3,745 um2). At the
 planned 80,000 cells of about 0.13 um2 the core would be (10,400 + 6,555) /
 0.57 = 29,750 um2, or 225 x 132 um. The first synthesis of the RTL gives
-87,177 cells and 20,840 um2 with the macros, so the core is 36,731 um2
-(250.1 x 146.9 um) and the die, with a 2 um pin margin, 254.2 x 151.1 um.
+87,177 cells and 20,840 um2 with the macros. The frozen RTL gives 88,628
+cells and 21,070 um2 (commit b812932), and the core then comes to 37,133 um2
+(251.42 x 147.69 um) once it is snapped to whole rows and sites. With a 2 um
+pin margin the die is 255.52 x 151.894 um. This outline was fixed at RTL
+freeze and is set as such in the flow, so later netlists no longer size it.
 
 - A band 15 um deep along the south edge holds the port registers in pin
   order and no macro.
 - The 1,045 south pins keep the tiler's order (varying, topology, response,
-  AW, B, W), each bus with bit 0 at the west end, at a pitch of 0.235 um
+  AW, B, W), each bus with bit 0 at the west end, at a pitch of 0.236 um
   alternating between M5 and M7.
 - Every signal pin of a register file is on its west edge (M4), so a macro is
   placed R0 or MY only. Two macros face each other across a 10 um channel that

@@ -30,11 +30,11 @@ export GDS_ALLOW_EMPTY = fake.*
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # FLOORPLAN
-# The core holds the standard cells and macros of the first netlist at 57%,
-# 1.7 times as wide as it is high.
-export CORE_UTILIZATION = 57
-export CORE_ASPECT_RATIO = 0.588
-export CORE_MARGIN = 2
+# The outline is fixed since RTL freeze. It is what 57% utilization of the
+# standard cells and macros of the frozen netlist gave at 1.7:1, with a 2 um
+# margin, in the first routed run.
+export DIE_AREA = 0 0 255.52 151.894
+export CORE_AREA = 2.052 2.16 253.476 149.85
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

@@ -5,7 +5,10 @@ import re
 import sys
 
 # PLAN
-UTILIZATION_SETTING = 57.0
+# The outline was fixed at RTL freeze: 57% starting utilization of the
+# netlist of that commit at 1.7:1, as the first routed run laid it out.
+FROZEN_DIE = (0.0, 0.0, 255.52, 151.894)
+FROZEN_CORE = (2.052, 2.16, 253.476, 149.85)
 UTILIZATION_RANGE = (55.0, 72.0)
 ASPECT_RANGE = (1.6, 1.8)
 MACRO_COUNT = 26
@@ -129,7 +132,7 @@ def overlaps(a, b):
 
 
 def check_utilization(report, design, settings, sizes):
-    setting = float(settings.get("CORE_UTILIZATION", "nan"))
+    given = tuple(float(value) for value in settings.get("CORE_AREA", "").split())
     left = min(row[0] for row in design["rows"])
     bottom = min(row[1] for row in design["rows"])
     right = max(row[2] for row in design["rows"])
@@ -142,18 +145,23 @@ def check_utilization(report, design, settings, sizes):
         width, height = sizes[master]
         area += width * height
     placed = 100.0 * area / core
-    report.check("utilization", setting == UTILIZATION_SETTING and UTILIZATION_RANGE[0] <= placed <= UTILIZATION_RANGE[1],
-                 "setting %.0f%%, placed %.1f%% of %.0f um2 (allowed %.0f to %.0f%%)"
-                 % (setting, placed, core, UTILIZATION_RANGE[0], UTILIZATION_RANGE[1]))
+    frozen = given == FROZEN_CORE and all(abs(a - b) < 0.001 for a, b in zip((left, bottom, right, top), FROZEN_CORE))
+    report.check("utilization", frozen and UTILIZATION_RANGE[0] <= placed <= UTILIZATION_RANGE[1],
+                 "core %.3f %.3f %.3f %.3f (frozen %s), placed %.1f%% of %.0f um2 (allowed %.0f to %.0f%%)"
+                 % (left, bottom, right, top, "kept" if frozen else "NOT kept", placed, core,
+                    UTILIZATION_RANGE[0], UTILIZATION_RANGE[1]))
     return (left, bottom, right, top)
 
 
-def check_outline(report, design):
+def check_outline(report, design, settings):
     left, bottom, right, top = design["die"]
     width, height = right - left, top - bottom
     aspect = width / height
-    report.check("outline", ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
-                 "%.1f x %.1f um, %.2f:1 with the long edge south" % (width, height, aspect))
+    given = tuple(float(value) for value in settings.get("DIE_AREA", "").split())
+    frozen = given == FROZEN_DIE and all(abs(a - b) < 0.001 for a, b in zip(design["die"], FROZEN_DIE))
+    report.check("outline", frozen and ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
+                 "%.3f x %.3f um, %.2f:1 with the long edge south (frozen %s)"
+                 % (width, height, aspect, "kept" if frozen else "NOT kept"))
 
 
 def macros_of(design, sizes):
@@ -350,7 +358,7 @@ def main():
         sizes = read_lef_sizes(args.lef_dir)
         design = read_def(args.def_file)
         core = check_utilization(report, design, settings, sizes)
-        check_outline(report, design)
+        check_outline(report, design, settings)
         macros = check_macros(report, design, sizes, core)
         if all(box is not None for *_, box in macros):
             check_keepouts(report, design, settings, macros)
