@@ -7,10 +7,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2 follow the rows. The mesh is M8 across and M9 up and down,
 # and the M9 straps are the block's supply pins. M5 straps under the mesh carry
-# the current down to the rails; the vias between M5 and M8 stand on short
+# the current down to the rails. The vias between M5 and M8 stand on short
 # pieces of M6 and M7. A piece of M6 may be at most 0.64 um tall (M6.W.2),
 # which a stack under the whole 1.6 um strap breaks, so the stacks are cut to
-# four rows of cuts.
+# seven rows of cuts, 0.52 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -20,18 +20,19 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # REGISTER FILES
 # Their supply pins are M4 bars across the full width. Straps on M5 over each
 # macro, clear of its pin edge, drop onto those bars and rise to the mesh.
-# Over a macro M6 is the only free layer across, so the stacks from these straps
-# to M8 are cut to four rows of cuts. A full stack under the 1.6 um M8 strap
-# closes every M6 track beneath it along the macro, which left the global
-# router one track per gcell there.
+# Over a macro M6 is the only free layer across, and a full stack under the
+# 1.6 um M8 strap closes every M6 track beneath it along the macro, so these
+# stacks are held to seven rows of cuts as well. The straps are 0.216 um wide,
+# which gives each stack three columns of cuts, since a register file draws
+# several times what a strap's share of cells does.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
     -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
