@@ -41,7 +41,7 @@ FINAL_INPUTS = flow/final.mk flow/final_report.tcl
 KLAYOUT_EXE ?= klayout
 
 FLOORPLAN_INPUTS = $(NETLIST) constraints/tfw.sdc flow/config.mk flow/layer_rc.tcl \
-    flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+    flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 
 floorplan: synth
 	$(STAGE) floorplan $(STAMPS) $(addprefix --input ,$(FLOORPLAN_INPUTS)) \

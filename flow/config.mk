@@ -40,6 +40,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1.0
+export POST_TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export ROW_MIN_WIDTH = 2.0
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT

@@ -6,19 +6,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2 follow the rows. The mesh is M8 across and M9 up and down,
-# and the M9 straps are the block's supply pins. M5 straps under the mesh carry
-# the current down to the rails. They are 5.4 um apart for each net, so that
-# every channel between two macros holds one of each. At 10.8 um the worst
-# drop lay in such a channel, whose rails drew from the channel's ends.
+# and the M9 straps are the block's supply pins. Neither layer carries signals,
+# so the mesh is as dense as the register files' current asks: 2.0 um M8
+# straps, and an M9 strap of each net every 10.8 um.
+#
+# M5 straps under the mesh carry the current down to the rails. They are
+# 5.4 um apart for each net, so that every channel between two macros holds one
+# of each. At 10.8 um the worst drop lay in such a channel, whose rails drew
+# from the channel's ends.
+#
 # The vias between M5 and M8 stand on short pieces of M6 and M7. A piece of M6
-# may be at most 0.64 um tall (M6.W.2), which a stack under the whole 1.6 um
-# strap breaks, so the stacks are cut to seven rows of cuts, 0.52 um.
+# may be at most 0.64 um tall (M6.W.2), which a stack under the whole M8 strap
+# breaks, so the stacks are cut to seven rows of cuts, 0.52 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
