@@ -12,7 +12,10 @@ set_max_transition $::env(CTS_CLOCK_SLEW) -clock_path [all_clocks]
 # be clocked far ahead of its registers, which takes that time off its enable
 # path. Each gate is therefore copied until every copy drives one small group
 # of nearby registers, and the tree then reaches it as a leaf. The copies share
-# the enable and test enable of the gate they come from.
+# the enable and test enable of the gate they come from. A copy with many
+# registers, or with registers spread over more than half the span, is the
+# strong gate: an ICGx1 with four registers spread within the 40 um span gave
+# them 61 ps of slew at TT, over sign-off's 60.
 proc split_by_place {sinks limit span} {
     set xs [lmap sink $sinks { lindex $sink 0 }]
     set ys [lmap sink $sinks { lindex $sink 1 }]
@@ -66,7 +69,10 @@ foreach gate $gates {
             }
             incr copies
         }
-        if {[llength $group] > $gate_limit / 2} {
+        set xs [lmap sink $group { lindex $sink 0 }]
+        set ys [lmap sink $group { lindex $sink 1 }]
+        set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $group] > $gate_limit / 2 || $extent > $gate_span / 2} {
             $copy swapMaster $strong_gate
         }
         $copy setLocation $x $y
