@@ -2,6 +2,8 @@ SHELL := bash
 THREADS ?= 8
 RTL_LIST ?= rtl/files.f
 PYTHON_EXE ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
