@@ -38,7 +38,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(THREADS)
 LAYOUT_DEF = LAYOUT_DB=$(RESULTS)/$(1).odb LAYOUT_DEF=$(RESULTS)/$(1).def $(call pnr_script,flow/write_def.tcl)
 
-GRT_INPUTS = flow/grt.mk flow/grt_prepare.tcl
+GRT_INPUTS = flow/grt.mk flow/grt_prepare.tcl flow/grt_finish.tcl
 FINAL_INPUTS = flow/final.mk flow/final_report.tcl
 KLAYOUT_EXE ?= klayout
 

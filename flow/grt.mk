@@ -8,3 +8,4 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_prepare.tcl
 # that repair on global routes had met over the limit, to 127.7 ps at sign-off
 # (S6).
 export SLEW_MARGIN = 15
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_finish.tcl
