@@ -40,7 +40,7 @@ workload             2.99       2.99        3
 ===================  =========  ==========  ======
 
 Synthesis at b812932 gives 88,628 cells (87,031 at the first synthesis,
-8760e07), and its estimate still meets 709 ps with 5 ps to spare. Three misses stay listed in ``tb/pending``. The points
-figure is a matter of where the measurement window falls: the port takes a
-beat on every cycle, and the window starts and ends part way through
-16-beat bursts.
+8760e07), and its estimate still meets 709 ps with 5 ps to spare. Three
+misses stay listed in ``signoff/pending``. The points figure is a matter of
+where the measurement window falls: the port takes a beat on every cycle, and
+the window starts and ends part way through 16-beat bursts.

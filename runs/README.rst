@@ -1,0 +1,104 @@
+Runs
+====
+
+Layout runs are at full size with the 26 register files, 8 threads, from the
+commit named. Slack is the worst setup slack at SS and the worst hold slack at
+FF, each at one corner with 5% derates and the clock uncertainty. Up to
+placement the clocks are ideal and slack comes from the placement estimate;
+after the tree it is propagated, and the final figures come from the flow's
+extraction. Overflow is the global router's count of gcell edges over their
+reduced capacity after repair. DRC is the detailed router's count. Area is the
+standard-cell area without filler, taps and decaps.
+
+======  =========  ==========  ==========  ===========  =========  ===========  =====  ===========
+Run     Commit     Stage       WNS (ps)    TNS (ps)     Hold (ps)  Overflow     DRC    Area (um2)
+======  =========  ==========  ==========  ===========  =========  ===========  =====  ===========
+P1      7a755c4    placement   -31.4       -398         n/a        n/a          n/a    n/a
+L1      c2e83b6    placement   -42.5       -1,067       n/a        n/a          n/a    n/a
+L1      c2e83b6    clock tree  +4.96       0            +9.92      n/a          n/a    n/a
+L1      c2e83b6    global rt.  +21.6       0            +10.85     5 edges      n/a    n/a
+L1      c2e83b6    final       +18.46      0            +10.40     5 edges      0      n/a
+L2      c274995    final       +9.96       0            +10.95     n/a          0      n/a
+L3      21f7ee7    clock tree  +9.08       0            +9.97      n/a          n/a    n/a
+L3      21f7ee7    final       +7.53       0            +9.42      13 edges     0      20,634
+L4      1fe330c    clock tree  +6.98       0            +9.75      n/a          n/a    n/a
+L4      1fe330c    final       +12.15      0            +8.95      6 edges      0      20,571
+L5      fa860af    placement   -41.5       -1,055       n/a        n/a          n/a    n/a
+L5      fa860af    clock tree  +13.18      0            +9.80      n/a          n/a    n/a
+L5      fa860af    global rt.  +7.74       0            n/a        7 edges      n/a    n/a
+L5      fa860af    final       +7.70       0            +7.57      7 edges      0      20,478
+L6      5f381b1    final       +15.58      0            +8.50      10 edges     0      21,092
+L7      ab344b9    final       +15.86      0            +7.53      4 edges      0      21,302
+L8      d71fc1f    final       +9.81       0            +8.81      2 edges      0      21,278
+L9      1ac226d    final       +9.08       0            +7.72      2 edges      0      21,278
+======  =========  ==========  ==========  ===========  =========  ===========  =====  ===========
+
+Every overflow above is of the reduced capacity only; the router reported free
+raw tracks on each edge. L1 was built with a scan enable walk edit that was
+committed as c2e83b6 afterwards, and L2 with the register file slew aim and
+buffer names of c274995 before the power grid change of a5bb91d. L4 to L6
+differ only in the power grid and, from L6, in the rows that are removed
+between macros. L7 adds the strong clock gate for spread register groups and
+L8 the slew margin of repair on global routes, and L9 a second design repair
+after timing repair on global routes. L7 was also built by CI from
+a clean clone, to the same DEF. Placement slack is limited by the input path from
+``axi_awready`` into the outstanding-burst counts of the write-out, timed
+from an ideal clock at placement; it closes once the tree sets the port
+budgets from the mean register arrival.
+
+Sign-off runs
+-------------
+
+======  ======  ==========================================================================
+Run     Layout  Result
+======  ======  ==========================================================================
+S1      L1      FAIL, 18 passed: gatesim, equiv, rtl, structure, crossings, power and ir
+                could not read the netlist (a cell and a net of the same name);
+                electrical 16 slew misses at SS; drc M6.W.2 and V7.M7.EN.1;
+                parasitics; record (no figures yet)
+S2      L3      FAIL, 26 passed: structure (constant outputs and unread inputs not
+                yet listed), ir 6.05% VDD and 5.18% VSS; setup +15.4 ps, hold +9.0 ps
+S3      L4      ir 4.15% VDD and 3.07% VSS; every other check that had reported
+                passed when the run was stopped for the next layout
+S4      L5      FAIL, 27 passed: ir 3.73% VDD; setup +10.8 ps, hold +7.2 ps
+S5      L6      FAIL, 26 passed: ir 3.25% VDD; clocks 61.3 ps of clock slew at TT
+                at four register clock pins, against 60 ps
+S6      L7      FAIL, 26 passed: electrical 127.7 ps at three pins of one net at SS;
+                ir 3.71% VDD, listed as open
+S7      L8      electrical 129 ps at three pins of one net at SS; ir 3.79% VDD,
+                listed as open; every other check that had reported passed when
+                the run was stopped for the next layout
+S8      L9      OPEN, 27 passed: ir 3.79% VDD, listed as open; setup +13.1 ps,
+                hold +7.9 ps
+======  ======  ==========================================================================
+
+The last run's verdict lines (S8, 26 minutes)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 84 of the die's 416 windows; --seed draws others
+    PASS  lvs          7 of 7 items passed
+    OPEN  ir           1 of 2 items passed
+            fail drop/VDD: 3.7949 % (at most 3), 23.9 mV at clkbuf_leaf_581_gpu_clk (159.408, 148.23)
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 5 of 89244 compare points rest on 20000 random cycles
+    SIGNOFF OPEN tfw (not signed off): 27 passed; open: ir; not applicable: frozen, antenna,
+        rebuilt, levels, faults, record
+
+Records
+-------
+
+- ``first_synthesis.rst``: cell counts for every lane count, and why 16 lanes
+  stay.
+- ``global_route.rst``: the overflow where the pack crosses into the queue
+  columns, and the layer reserves and via stacks that cured it.
+- ``clock_tree.rst``: clock gates at the leaves of the tree.
+- ``register_file_clocks.rst``: the level at which each register file hangs
+  on the tree, and the slew aim.
+- ``first_signoff.rst``: the first whole sign-off runs and the fixes between
+  them.
+- ``intake_order.rst``: varying beats that wait only for the words that name
+  their slot.
+- ``power_grid.rst``: the static drop at SS and the grid changes that it
+  called for.
