@@ -8,7 +8,8 @@ R1 to R11. A second review of the fixed plan found five more cases, S1 to S5.
 Every fix below is in the specification or the interface note, and every row
 names the bench run, model or flow check that covers it.
 
-The bench runs are those of the testbench (``+test=NAME``). The Murphi models
+The bench runs are those of the testbench (``+test=NAME``). Layouts L1 to L9
+and sign-off runs S1 to S8 are those of the run table in runs. The Murphi models
 ``tfw_messages`` and ``tfw_replay`` run with ``make model``, and a failure run
 is a copy of a model with one rule taken out, which must fail.
 
@@ -67,7 +68,7 @@ is a copy of a model with one rule taken out, which must fail.
        register in the same cycle through one clock gate per channel, within
        709 - 355 - 25 = 329 ps.
      - bench ``random`` (every ready toggled, each beat counted once); the
-       sign-off timing of the three ready paths
+       sign-off timing of the three ready paths in sign-off runs S2 to S8
    * - R6
      - A reset in mid-burst with L2 not reset misframes the next bursts and
        takes stale write responses, and a vertex cut by the reset is misread.
@@ -100,7 +101,8 @@ is a copy of a model with one rule taken out, which must fail.
      - None to the limit, which is kept loose against synthesis settings. The
        first synthesis count is recorded, and a design above 110,000 cells is
        reduced before layout.
-     - the first synthesis record in runs (87,031 cells at 16 lanes)
+     - the first synthesis record in runs (87,031 cells at 16 lanes), and
+       88,628 cells at the frozen RTL (b812932) in sign-off run S2
    * - R10
      - The plan put the macros' pins on a short side. They are on the west
        long edge (M4), and a queue slice turned to face south would be 28 um
@@ -108,7 +110,8 @@ is a copy of a model with one rule taken out, which must fail.
      - medium
      - Macros are placed R0 or MY only, with north-south channels beside
        their pin edges.
-     - the floorplan check (macro orientation, pin-edge channels)
+     - the floorplan check (macro orientation, pin-edge channels), in CI and
+       on layouts L3, L4, L7 (CI), L8 and L9
    * - R11
      - With ``scan_en`` held at 1 in scan shift, no edge passes a clock gate
        whose test enable is constant, so shift paths through clock gates are
@@ -116,18 +119,20 @@ is a copy of a model with one rule taken out, which must fail.
      - medium
      - Mode ``scan_shift`` leaves ``scan_en`` free with its 2 ns budget, and
        only ``func`` holds it at 0.
-     - the sign-off timing in ``scan_shift`` at FF; the scan shift simulation
-       through every chain
+     - the sign-off timing in ``scan_shift`` at FF (S8: hold +7.9 ps);
+       the scan shift simulation through every chain of the routed netlist of
+       L9 (``make checks``)
    * - S1
      - A new vertex can overwrite a slot that an index word still needs, when
        that word has been accepted but not yet assembled (a triangle list
        word (0,1,2),(3,4,5) accepted while the pack is stalled, then a new
        vertex for slot 5).
      - high
-     - The intake writes a beat only after every topology word accepted
-       before it has been assembled and the slot's count is zero (beat order
-       tags).
-     - ``tfw_messages`` and its failure run ``beat_order``; bench ``stalls``
+     - The intake writes a beat only when no topology word accepted before
+       it and not yet assembled names its slot, the slot's count is zero and
+       assembly does not hold the slot, in this cycle or the last.
+     - ``tfw_messages`` and its failure runs ``beat_order``,
+       ``head_compare`` and ``held_check``; bench ``stalls``
    * - S2
      - Queue entries are overwritten while a buffer's pending entry is still
        busy, because only a full queue stalls the pack. Four buffers of four
