@@ -102,3 +102,5 @@ Records
   their slot.
 - ``power_grid.rst``: the static drop at SS and the grid changes that it
   called for.
+- ``signoff.csv``: the main figures of S8, written by ``signoff run --record``,
+  which later whole runs are held to.
