@@ -10,3 +10,10 @@ set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
+
+# REPAIR MARGIN
+# Repair on global routes aims 15% under the 120 ps slew limit. Detailed
+# routing took one net that it had met over the limit, to 127.7 ps at sign-off
+# (S6). The margin is set here so that it holds for this stage alone and the
+# placement and clock tree stages keep their own repair.
+set ::env(SLEW_MARGIN) 15
