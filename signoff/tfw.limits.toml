@@ -58,3 +58,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_triangle_cycles"     # FIGURE triangle_cycles, 16 components per vertex, 16 lanes
 max = 3.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"              # fixed at RTL freeze: 255.52 x 151.894 um, from 57% starting utilization
+max = 38812
