@@ -17,7 +17,7 @@ include tools/tools.mk
 
 # The includes above bring rules of their own, so the default is named here.
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place cts grt route final layout-image check-floorplan check-floorplan-bad check-route check-route-bad clean-flow
+.PHONY: all synth floorplan place cts grt route final layout-image placement-image check-floorplan check-floorplan-bad check-route check-route-bad clean-flow
 all: place check-floorplan
 
 # SYNTHESIS
@@ -78,11 +78,16 @@ final: route
 	    --output $(RESULTS)/6_final.def --output $(RESULTS)/6_final.gds \
 	    -- bash -c '$(FLOW_MAKE) do-finish do-gds'
 
-# LAYOUT PICTURE
-# doc/layout.png is generated from the final DEF by flow/layout_image.py.
+# LAYOUT PICTURES
+# The pictures in doc/ are generated: layout.png from the final DEF and
+# placement.png from the placed DEF.
 layout-image: final
 	$(KLAYOUT_EXE) -zz -rd layout=$(RESULTS)/6_final.def -rd tech=$(BUILD)/objects/asap7/tfw/base/klayout.lyt \
 	    -rd image=doc/layout.png -r flow/layout_image.py
+
+placement-image: place
+	$(KLAYOUT_EXE) -zz -rd layout=$(RESULTS)/3_place.def -rd lef_folder=$(FLOW_HOME)/platforms/asap7/lef \
+	    -rd image=doc/placement.png -r flow/placement_image.py
 
 # FLOORPLAN CHECK
 check-floorplan: place
