@@ -17,7 +17,7 @@ include tools/tools.mk
 
 # The includes above bring rules of their own, so the default is named here.
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place cts grt route final layout-image placement-image check-floorplan check-floorplan-bad check-route check-route-bad clean-flow
+.PHONY: all synth floorplan place cts grt route final layout-image placement-image congestion-image check-floorplan check-floorplan-bad check-route check-route-bad clean-flow
 all: place check-floorplan
 
 # SYNTHESIS
@@ -79,8 +79,9 @@ final: route
 	    -- bash -c '$(FLOW_MAKE) do-finish do-gds'
 
 # LAYOUT PICTURES
-# The pictures in doc/ are generated: layout.png from the final DEF and
-# placement.png from the placed DEF.
+# The pictures in doc/ are generated: layout.png from the final DEF,
+# placement.png from the placed DEF and congestion.png from the gcell grid that
+# global routing leaves in its database.
 layout-image: final
 	$(KLAYOUT_EXE) -zz -rd layout=$(RESULTS)/6_final.def -rd tech=$(BUILD)/objects/asap7/tfw/base/klayout.lyt \
 	    -rd image=doc/layout.png -r flow/layout_image.py
@@ -88,6 +89,12 @@ layout-image: final
 placement-image: place
 	$(KLAYOUT_EXE) -zz -rd layout=$(RESULTS)/3_place.def -rd lef_folder=$(FLOW_HOME)/platforms/asap7/lef \
 	    -rd image=doc/placement.png -r flow/placement_image.py
+
+CONGESTION_MAP := $(BUILD)/reports/asap7/tfw/base/5_1_grt_gcells.txt
+
+congestion-image: grt
+	LAYOUT_DB=$(RESULTS)/5_1_grt.odb CONGESTION_MAP=$(CONGESTION_MAP) $(call pnr_script,flow/congestion_map.tcl)
+	$(KLAYOUT_EXE) -zz -rd congestion_map=$(CONGESTION_MAP) -rd image=doc/congestion.png -r flow/congestion_image.py
 
 # FLOORPLAN CHECK
 check-floorplan: place
