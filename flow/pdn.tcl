@@ -8,7 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 follow the rows. The mesh is M8 across and M9 up and down,
 # and the M9 straps are the block's supply pins. Neither layer carries signals,
 # so the mesh is as dense as the register files' current asks: 2.0 um M8
-# straps, and an M9 strap of each net every 10.8 um.
+# straps about 10.6 um apart for each net, and an M9 strap of each net every
+# 10.8 um.
 #
 # M5 straps under the mesh carry the current down to the rails. They are
 # 5.4 um apart for each net, so that every channel between two macros holds one
@@ -22,7 +23,26 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.0
+# The M8 pitch is set from the core's height, so that the first VSS strap and
+# the last VDD strap each stand 1 um inside the core's south and north edges
+# (flow/README.rst, power grid). The offset places a strap's center line, so
+# with width w the first VSS center stands e = 1 um + w/2 above the south
+# edge and each VDD center half a pitch above a VSS one; the center of the
+# n-th VDD strap is at e + (n - 1/2) p. With H the core height, p = (H - 2e) /
+# (n - 1/2), with n chosen for a pitch near 10.8 um and p rounded down to the
+# 0.08 um track of M8.
+set m8_width 2.0
+set m8_edge [expr {1.0 + $m8_width / 2}]
+set core_box [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set core_height [expr {double([$core_box dy]) / $dbu}]
+set m8_count [expr {int(round(($core_height - 2 * $m8_edge) / 10.8 + 0.5))}]
+set m8_pitch [expr {floor(($core_height - 2 * $m8_edge) / ($m8_count - 0.5) / 0.08) * 0.08}]
+set m8_pitch [expr {round($m8_pitch * 1000) / 1000.0}]
+set m8_spacing [expr {round(($m8_pitch / 2 - $m8_width) * 1000) / 1000.0}]
+puts "M8 straps: core height $core_height um, pitch $m8_pitch um, spacing $m8_spacing um"
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+    -offset $m8_edge
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
