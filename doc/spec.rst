@@ -748,18 +748,20 @@ freeze and is set as such in the flow, so later netlists no longer size it.
 Power grid
 ----------
 
-M1 and M2 carry the cell rails. The mesh is M8 (horizontal, 1.6 um straps at a
-10.8 um pitch per net) and M9 (vertical, 1.6 um at 21.6 um per net), fed over
-the block's M9 pins. M5 straps (0.12 um at 10.8 um per net) join the rails to
-the mesh, and M5 straps at 2.16 um cross every macro onto its M4 supply bars.
-M6 and M7 appear only as via landings at the crossings.
+M1 and M2 carry the cell rails. The mesh is M8 (horizontal, 2.0 um straps at a
+10.64 um pitch per net, set from the core height so that a strap of each net
+lies 1 um inside the north and south core edges) and M9 (vertical, 1.6 um at
+10.8 um per net), fed over the block's M9 pins. M5 straps (0.12 um at 5.4 um
+per net) join the rails to the mesh, so that every channel between two
+register files holds one of each, and M5 straps at 2.16 um cross every
+register file onto its M4 supply bars. M6 and M7 appear only as via landings
+at the crossings.
 
-At SS, 1.41 GHz and 2 mW per register file the block draws roughly 100 mW,
-4.3 uA/um2 over 36,700 um2. The drop of one rail, fed from the M9 straps, is
-then about 0.9 mV along an M1/M2 rail over 10.8 um, 2.6 mV along an M5 strap,
-0.6 mV along an M8 strap and 2.3 mV in the via stacks, 6.4 mV or 1.0% of
-0.63 V, against the 3% limit. The static analysis of sign-off gives the
-figure that counts.
+The static drop limit of 3% per rail assumes 2 mW per register file.
+Sign-off's analysis draws 9.8 mW from each (7.6 mW that its Liberty view gives
+for its two clock pins at 1.41 GHz, and the 2 mW of the limits on top), so a
+pass at that load covers the specification's case. The grid's steps and the
+drop of each layout are in the power grid run record.
 
 Model checking
 --------------

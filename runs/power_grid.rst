@@ -40,6 +40,9 @@ L6      S5        3.25%       2.04%       channel top at (135.2, 148.8)
 L7      S6        3.71%       1.95%       channel top at (159.7, 148.8)
 L8      S7        3.79%       within 3%   clock buffer at (159.4, 148.2)
 L9      S8        3.79%       1.97%       clock buffer at (159.4, 148.2)
+L10     P10       2.27%       2.23%       VDD: buffer at (159.2, 119.1);
+                                          VSS: register file clock buffer
+                                          at (165.5, 148.0)
 ======  ========  ==========  ==========  =====================================
 
 After L6 the worst cells stand at the north ends of the channels between the
@@ -50,3 +53,45 @@ how far the drop moves between layouts of the same grid. Every figure is
 sign-off's, with its stated supplies fed over the M9 pin shapes. The drop at
 the specification's 2 mW a register file was not run, so the margin that the
 7.6 mW Liberty figure adds is not measured.
+
+North edge of the mesh
+----------------------
+
+The current and voltage files of S8 put the worst VDD cell, a clock buffer at
+(159.4, 148.2), at the north end of the channel between queue slices 2 and 3.
+With 10.8 um straps from an offset of 2.0 um, the last VDD strap on M8 was
+centered at y = 139.16 um, so its top edge lay 9.7 um below the core's north
+edge at 149.85 um, while VSS had a strap up to 145.56 um. The rows above
+139 um drew their VDD current up the channel's M5 strap:
+
+===============================================  ==========
+Part of the path to the worst cell (S8)          drop
+===============================================  ==========
+M9 and M8 mesh to the last VDD strap             about 5 mV
+M5 strap from that strap to the north rows       11.2 mV
+M1 and M2 rails along the row to the cell        about 7 mV
+total                                            23.9 mV
+===============================================  ==========
+
+The channel's other VDD strap on M5 stands inside the 1.5 um row halo of the
+macro and is trimmed at the last M8 strap, so it does not help. Below
+y = 140 um the worst VDD cell read 12.3 mV (1.95%) and the worst VSS cell
+12.4 mV, so only the band along the north edge was over the limit.
+
+The M8 pitch is now derived from the core height in ``flow/pdn.tcl`` (derived
+in the layout notes, power grid), so that a strap of each net stands 1 um
+inside both core edges: 10.64 um, VSS first at 3.16 to 5.16 um and VDD last at
+146.8 to 148.8 um. A second strap script that added one VDD strap at the
+north edge alone was tried first and made no strap. Layout L10 is the layout
+of that grid, and P10 is one ``signoff run --only power,ir`` on it::
+
+    pass drop/VDD: 2.2678 % (at most 3), 14.3 mV at rebuffer16457 (159.192, 119.07)
+    pass drop/VSS: 2.2333 % (at most 3), 14.1 mV at ...gen_queue_slice[3].u_queue_slice.u_macro_clock_buffer (165.51, 147.96)
+    power_mw=334.97
+
+The worst VDD cell moved off the north edge into the middle of the same
+channel, and both rails now stand at about 14 mV. The figures still draw
+9.8 mW from each register file, the 7.6 mW of its Liberty view and the 2 mW of
+the limits on top, which is more than the 2 mW that the specification
+assumes, so the pass covers the specification's case. The limit itself is
+not eased. The whole run S9 on L10 follows in the run table.
