@@ -113,3 +113,4 @@ clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)
 -include ci.mk
 -include checks.mk
+-include views/views.mk

@@ -1,0 +1,78 @@
+# HAND-OFF VIEWS
+# A0 is the routed block of record and B0 its rev B ECO. The same rules make
+# the views of each from its own layout and constraints. Like the checks, they
+# read the layout as it stands and start no flow stage.
+VIEWS := build/views
+VIEWS_STAMPS := $(VIEWS)/stamps
+VIEWS_THREADS ?= 4
+VIEWS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+VIEWS_REVISIONS := a0 b0
+VIEWS_CORNERS := ss tt ff
+VIEWS_MODES := func scan_shift
+VIEWS_TARGETS := $(addprefix views-,$(VIEWS_REVISIONS))
+
+VIEWS_LAYOUT_a0 ?= $(RESULTS)/6_final
+VIEWS_SDC_a0 ?= constraints/tfw.sdc
+VIEWS_LAYOUT_b0 ?= build/eco/6_final
+VIEWS_SDC_b0 ?= constraints/tfw_revb.sdc
+
+.PHONY: views $(VIEWS_TARGETS)
+
+views: $(VIEWS_TARGETS)
+
+views views-%: THREADS = $(VIEWS_THREADS)
+
+# $(call views_session,SCRIPT,LOG): one session of the layout tool
+views_session = PLATFORM_DIR=$(VIEWS_PLATFORM) $(call pnr_script,$(1)) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
+
+# LAYOUT
+# The GDS, the netlist and the SPEF are handed over as the flow wrote them.
+# The kit's extraction rules hold one RC model, so SS, TT and FF share the
+# one SPEF.
+views-%-layout:
+	$(STAGE) $*_layout $(VIEWS_STAMPS) $(addprefix --input $(VIEWS_LAYOUT_$*).,odb def gds v spef) \
+	    $(foreach extension,gds v spef,--output $(VIEWS)/$*/tfw.$(extension)) \
+	    -- bash -c 'set -e; mkdir -p $(VIEWS)/$*; \
+	        $(foreach extension,gds v spef,cp $(VIEWS_LAYOUT_$*).$(extension) $(VIEWS)/$*/tfw.$(extension);)'
+
+# ABSTRACT
+views-%-abstract: views-%-layout
+	$(STAGE) $*_abstract $(VIEWS_STAMPS) --input $(VIEWS_STAMPS)/$*_layout.sha256 --input views/abstract.tcl \
+	    --output $(VIEWS)/$*/tfw.lef \
+	    -- bash -c 'mkdir -p $(VIEWS)/$*/work; VIEWS_DB=$(VIEWS_LAYOUT_$*).odb VIEWS_LEF=$(VIEWS)/$*/tfw.lef \
+	        $(call views_session,views/abstract.tcl,$(VIEWS)/$*/work/abstract.log)'
+
+# CONSTRAINTS
+# Each mode's SDC is written as sign-off reads it, with the tree built, so the
+# port budgets come out against a named reference register.
+views-%-sdc: views-%-layout
+	$(STAGE) $*_sdc $(VIEWS_STAMPS) --input $(VIEWS_STAMPS)/$*_layout.sha256 --input $(VIEWS_SDC_$*) \
+	    --input views/sdc.tcl --input views/libraries.tcl \
+	    $(foreach mode,$(VIEWS_MODES),--output $(VIEWS)/$*/tfw_$(mode).sdc) \
+	    -- bash -c 'set -e; mkdir -p $(VIEWS)/$*/work; for mode in $(VIEWS_MODES); do \
+	        SIGNOFF_MODE=$$mode VIEWS_DB=$(VIEWS_LAYOUT_$*).odb VIEWS_SPEF=$(VIEWS_LAYOUT_$*).spef \
+	        VIEWS_SDC=$(VIEWS_SDC_$*) VIEWS_OUTPUT=$(VIEWS)/$*/tfw_$$mode.sdc \
+	        $(call views_session,views/sdc.tcl,$(VIEWS)/$*/work/sdc_$$mode.log); done'
+
+# TIMING MODELS
+# One session for each corner, since a session with several corners gives
+# every model the slow clock-to-output. The model's SDC drops the driving
+# cell, which would otherwise be counted into every arc.
+VIEWS_MODEL_SDC = $(VIEWS)/$(1)/work/model.sdc
+
+views-%-liberty: views-%-layout
+	$(STAGE) $*_liberty $(VIEWS_STAMPS) --input $(VIEWS_STAMPS)/$*_layout.sha256 --input $(VIEWS_SDC_$*) \
+	    --input views/liberty.tcl --input views/libraries.tcl \
+	    $(foreach corner,$(VIEWS_CORNERS),--output $(VIEWS)/$*/tfw_$(corner).lib) \
+	    -- bash -c 'set -e; mkdir -p $(VIEWS)/$*/work; \
+	        sed -e "/^ *set_driving_cell /d" $(VIEWS_SDC_$*) > $(call VIEWS_MODEL_SDC,$*); \
+	        if grep -q set_driving_cell $(call VIEWS_MODEL_SDC,$*); then \
+	            echo "$(VIEWS_SDC_$*): a driving cell is left in $(call VIEWS_MODEL_SDC,$*)"; exit 1; fi; \
+	        for corner in $(VIEWS_CORNERS); do \
+	            VIEWS_CORNER=$$corner VIEWS_DB=$(VIEWS_LAYOUT_$*).odb VIEWS_SPEF=$(VIEWS_LAYOUT_$*).spef \
+	            VIEWS_SDC=$(call VIEWS_MODEL_SDC,$*) VIEWS_LIBERTY=$(VIEWS)/$*/tfw_$$corner.lib \
+	            VIEWS_FIGURES=$(VIEWS)/$*/work/clock_$$corner.txt \
+	            $(call views_session,views/liberty.tcl,$(VIEWS)/$*/work/liberty_$$corner.log); done'
+
+$(VIEWS_TARGETS): views-%: views-%-layout views-%-abstract views-%-sdc views-%-liberty
+	cat $(VIEWS)/$*/work/clock_*.txt
