@@ -16,7 +16,7 @@ VIEWS_SDC_a0 ?= constraints/tfw.sdc
 VIEWS_LAYOUT_b0 ?= build/eco/6_final
 VIEWS_SDC_b0 ?= constraints/tfw_revb.sdc
 
-.PHONY: views $(VIEWS_TARGETS)
+.PHONY: views views-pins-bad $(VIEWS_TARGETS)
 
 views: $(VIEWS_TARGETS)
 
@@ -74,5 +74,64 @@ views-%-liberty: views-%-layout
 	            VIEWS_FIGURES=$(VIEWS)/$*/work/clock_$$corner.txt \
 	            $(call views_session,views/liberty.tcl,$(VIEWS)/$*/work/liberty_$$corner.log); done'
 
+# READ-BACK
+# Each view is read by what would use it: the abstract and the timing models
+# by the timer around a wrapper, the GDS by KLayout, the abstract's pins
+# against the DEF's, and the netlist, SPEF and SDC by the timer on the flat
+# block. Every check runs even when one before it fails.
+VIEWS_CHECK_INPUTS := views/check_gds.py views/check_pins.py views/check_wrapper.tcl \
+    views/check_netlist.tcl views/libraries.tcl tests/cases/tfw_wrapper.v
+
+# $(call views_tool_check,NAME,SCRIPT,FOLDER): a check in the layout tool,
+# which fails if the session stops early or leaves no summary
+views_tool_check = PLATFORM_DIR=$(VIEWS_PLATFORM) VIEWS_OUTPUT=$(3)/$(1) \
+        $(call pnr_script,$(2)) > $(3)/$(1).log 2>&1; \
+    if [ $$? -ne 0 ] || [ ! -s $(3)/$(1).summary ]; then \
+        status=1; \
+        grep -q " FAIL " $(3)/$(1).summary 2>/dev/null || \
+            echo "views $(1) FAIL  the session stopped, see $(3)/$(1).log" >> $(3)/$(1).summary; \
+    fi
+
+views_check = folder=$(VIEWS)/$(1)/check; rm -rf $$folder; mkdir -p $$folder; status=0; \
+    $(PYTHON_EXE) views/check_gds.py --gds $(VIEWS)/$(1)/tfw.gds --def $(VIEWS_LAYOUT_$(1)).def \
+        > $$folder/gds.summary 2>&1 || status=1; \
+    $(PYTHON_EXE) views/check_pins.py --lef $(VIEWS)/$(1)/tfw.lef --def $(VIEWS_LAYOUT_$(1)).def \
+        --figures $$folder/pins.txt > $$folder/pins.summary 2>&1 || status=1; \
+    for corner in $(VIEWS_CORNERS); do \
+        export VIEWS_CORNER=$$corner VIEWS_LEF=$(VIEWS)/$(1)/tfw.lef VIEWS_LIBERTY=$(VIEWS)/$(1)/tfw_$$corner.lib \
+            VIEWS_WRAPPER=tests/cases/tfw_wrapper.v; \
+        $(call views_tool_check,wrapper_$$corner,views/check_wrapper.tcl,$$folder); \
+    done; \
+    for mode in $(VIEWS_MODES); do \
+        export VIEWS_MODE=$$mode VIEWS_NETLIST=$(VIEWS)/$(1)/tfw.v VIEWS_SPEF=$(VIEWS)/$(1)/tfw.spef \
+            VIEWS_SDC=$(VIEWS)/$(1)/tfw_$$mode.sdc; \
+        $(call views_tool_check,netlist_$$mode,views/check_netlist.tcl,$$folder); \
+    done; \
+    cat $$folder/gds.summary $$folder/pins.summary $$folder/wrapper_*.summary $$folder/netlist_*.summary \
+        > $$folder/summary.txt; \
+    grep -h "WARNING" $$folder/*.log | sed -e "s/ line [0-9]*,/,/" | sort | uniq -c > $$folder/warnings.txt || true; \
+    cat $$folder/summary.txt; \
+    echo "warnings on read-back:"; cat $$folder/warnings.txt; \
+    exit $$status
+
 $(VIEWS_TARGETS): views-%: views-%-layout views-%-abstract views-%-sdc views-%-liberty
-	cat $(VIEWS)/$*/work/clock_*.txt
+	$(STAGE) $*_check $(VIEWS_STAMPS) \
+	    $(foreach stage,layout abstract sdc liberty,--input $(VIEWS_STAMPS)/$*_$(stage).sha256) \
+	    $(addprefix --input ,$(VIEWS_CHECK_INPUTS)) \
+	    --output $(VIEWS)/$*/check/summary.txt \
+	    -- bash -c '$(call views_check,$*)'
+	cat $(VIEWS)/$*/work/clock_*.txt $(VIEWS)/$*/check/pins.txt
+
+# FAILING CASE
+# The abstract of the case has pin topo_valid moved by one pitch along the
+# south edge, and must fail for that pin alone.
+views-pins-bad: tests/cases/views_pins.def tests/cases/views_pins_bad.lef
+	mkdir -p $(VIEWS)/cases
+	$(PYTHON_EXE) views/check_pins.py --lef tests/cases/views_pins_bad.lef --def tests/cases/views_pins.def \
+	    > $(VIEWS)/cases/pins.txt; test $$? -eq 1
+	cat $(VIEWS)/cases/pins.txt
+	grep -q '^views pins FAIL  2 differences' $(VIEWS)/cases/pins.txt
+	test $$(grep -c '^  pin topo_valid: ' $(VIEWS)/cases/pins.txt) -eq 2
+
+# The case needs no layout, so it runs with the other failing cases.
+test: views-pins-bad
