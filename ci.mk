@@ -7,7 +7,7 @@ EQUIV_DIR := build/equiv
 
 # The sign-off's lock, design and bench checks, then the project's own checks
 # that need no layout.
-test: signoff-function check-floorplan-bad check-route-bad rate-table-check checks-bad
+test: signoff-function check-floorplan-bad check-route-bad rate-table-check checks-bad bench-miss
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants

@@ -18,7 +18,7 @@ MODEL_FILES := models/ICGx1_ASAP7_75t_R.v models/fakeregfile_128x64.v models/fak
 
 bench_passed = tail -n 20 $(1) | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL\|%Error' $(1)
 
-.PHONY: bench bench-sim
+.PHONY: bench bench-sim bench-miss
 
 # BENCH IN VERILATOR
 # Built and run as the sign-off builds and runs it.
@@ -37,6 +37,21 @@ bench: $(BENCH_DIR)/verilator/tb
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	    if $(call bench_passed,$$log); then verdict=pass; else verdict=FAIL; status=1; fi; \
 	    printf '%-24s %-5s %5.1f s  %s\n' $$name $$verdict $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; exit $$status
+
+# RATE GOALS CUT TO 90%
+# Every rate figure must then come with its MISS line.
+RATE_RUNS := +test=workload,+seed=1 +test=rates,+seed=2 +test=pressure,+seed=11
+
+bench-miss: $(BENCH_DIR)/verilator/tb
+	@status=0; for run in $(RATE_RUNS); do \
+	    name=miss_$$(echo $$run | tr -d '+' | tr ',=' '__'); \
+	    log=$(BENCH_DIR)/$$name.log; \
+	    $(BENCH_DIR)/verilator/tb $$(echo $$run | tr ',' ' ') +goal_percent=90 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    figures=$$(grep -c '^FIGURE \(rate_\|triangle_cycles\)' $$log); \
+	    misses=$$(grep -c '^MISS ' $$log); \
+	    if [ $$figures -gt 0 ] && [ $$figures -eq $$misses ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	    printf '%-28s %-5s %s figures, %s miss lines\n' $$name $$verdict $$figures $$misses; \
 	done; exit $$status
 
 # BENCH IN THE SIMULATOR

@@ -149,29 +149,45 @@ module tfw_tb;
         $display("MISS %s %0.2f cycles against the goal of %0.2f", name, measured, goal);
     endfunction
 
+    // +goal_percent below 100 tightens every goal, so that the miss lines can
+    // be seen to appear.
     function automatic void report_rate(string name, real measured, real goal);
+        int percent = 100;
+        void'($value$plusargs("goal_percent=%d", percent));
+        goal = goal * percent / 100.0;
         $display("FIGURE %s %0.3f", name, measured);
         if (measured > goal * 1.02)
             miss(name, measured, goal);
     endfunction
 
-    // Cycles per primitive between the a-th and b-th written primitive of a
-    // capture, each taken when it and every earlier one are fully in L2.
-    function automatic real rate(int capture, int first, int last);
+    // Cycle at which primitive `index` of a capture and every earlier one are
+    // fully in L2.
+    function automatic int completed(int capture, int index);
         int base_serial = model.capture_first[capture];
         int latest = 0;
-        int at_first = 0;
-        for (int s = base_serial; s <= base_serial + last; s++) begin
+        for (int s = base_serial; s <= base_serial + index; s++) begin
             if (!model.primitive_done.exists(s)) begin
                 fail($sformatf("rate: primitive %0d of capture %0d was not written", s - base_serial, capture));
-                return 0.0;
+                return 0;
             end
             if (model.primitive_done[s] > latest)
                 latest = model.primitive_done[s];
-            if (s == base_serial + first)
-                at_first = latest;
         end
-        return real'(latest - at_first) / real'(last - first);
+        return latest;
+    endfunction
+
+    // Cycles per primitive over whole burst periods, from the end of the first
+    // fifth of the run and within its first four fifths.
+    function automatic real rate(int capture, int primitives, int period);
+        int first = primitives / 5;
+        int periods = period > 0 ? (primitives - 2 * first) / period : 0;
+        if (periods < 1) begin
+            fail($sformatf("rate: %0d primitives hold no whole burst period of %0d in their middle three fifths",
+                           primitives, period));
+            return 0.0;
+        end
+        return real'(completed(capture, first + periods * period) - completed(capture, first))
+               / real'(periods * period);
     endfunction
 
     // CYCLE STEP
@@ -438,7 +454,8 @@ module tfw_tb;
         cycle_limit = 8000;
         apply_reset(plan, 8);
         wait_done();
-        $display("FIGURE triangle_cycles %0.3f", rate(1, 150, 1050));
+        report_rate("triangle_cycles",
+                    rate(1, WORKLOAD_VERTICES - 2, burst_period(3, '{4, 4, 4, 4}, '{16, 16, 16, 16})), 3.0);
     endtask
 
     // RATE CASES
@@ -450,12 +467,28 @@ module tfw_tb;
     typedef struct {
         string name;
         int    capture;
-        int    first;
-        int    last;
+        int    primitives;
+        int    period;
         real   goal;
     } rate_case_t;
 
     rate_case_t rate_cases[$];
+
+    // Primitives after which every used buffer has moved by whole 16-beat
+    // bursts (1 KB) and a topology word of eight indices has ended, so that
+    // the pattern of bursts starts again.
+    function automatic int burst_period(int corners, counts_t counts, int strides[4]);
+        for (int period = 8; period <= 2048; period += 8) begin
+            bit whole = 1;
+            for (int b = 0; b < 4; b++)
+                if (counts[b] > 0 && (period * corners * strides[b]) % 1024 != 0)
+                    whole = 0;
+            if (whole)
+                return period;
+        end
+        fail("rate: no burst period up to 2048 primitives");
+        return 0;
+    endfunction
 
     function automatic void rate_case(tiler_plan plan, string name, int topology, bit [63:0] mask, counts_t counts,
                                       int strides[4], bit [39:0] base, int primitives);
@@ -478,8 +511,8 @@ module tfw_tb;
         plan.close();
         entry.name = name;
         entry.capture = rate_cases.size() + 1;
-        entry.first = primitives / 5;
-        entry.last = primitives - primitives / 5;
+        entry.primitives = primitives;
+        entry.period = burst_period(corners, counts, strides);
         entry.goal = pack > port ? pack : port;
         entry.goal = beats > entry.goal ? beats : entry.goal;
         rate_cases.push_back(entry);
@@ -487,7 +520,7 @@ module tfw_tb;
 
     function automatic void report_rates();
         foreach (rate_cases[i])
-            report_rate(rate_cases[i].name, rate(rate_cases[i].capture, rate_cases[i].first, rate_cases[i].last),
+            report_rate(rate_cases[i].name, rate(rate_cases[i].capture, rate_cases[i].primitives, rate_cases[i].period),
                         rate_cases[i].goal);
     endfunction
 
@@ -495,11 +528,11 @@ module tfw_tb;
     task automatic run_rates();
         tiler_plan plan = new_plan();
         rate_case(plan, "rate_strip_n16_gaps", TRIANGLE_STRIP, 64'h0000_0000_00FF_FF00, '{5, 3, 6, 2},
-                  '{20, 16, 24, 40}, 40'h20_0000_0000, 160);
+                  '{20, 16, 24, 40}, 40'h20_0000_0000, 440);
         rate_case(plan, "rate_strip_n40", TRIANGLE_STRIP, low_mask(40), '{16, 8, 8, 8}, '{64, 32, 40, 32},
-                  40'h21_0000_0000, 120);
+                  40'h21_0000_0000, 216);
         rate_case(plan, "rate_list_n16", TRIANGLE_LIST, low_mask(16), '{4, 4, 4, 4}, '{16, 16, 16, 16},
-                  40'h22_0000_0000, 120);
+                  40'h22_0000_0000, 240);
         rate_case(plan, "rate_points_n8", POINTS, low_mask(8), '{8, 0, 0, 0}, '{32, 0, 0, 0}, 40'h23_0000_0000,
                   240);
         rate_case(plan, "rate_line_strip_n24", LINE_STRIP, low_mask(24), '{8, 8, 8, 0}, '{32, 32, 32, 0},
@@ -1104,10 +1137,10 @@ module tfw_tb;
         rate_case(plan, "rate_strip_stride64", TRIANGLE_STRIP, low_mask(16), '{4, 4, 4, 4}, '{64, 64, 64, 64},
                   40'hB1_0000_0000, 100);
         rate_case(plan, "rate_strip_13_1_1_1", TRIANGLE_STRIP, low_mask(16), '{13, 1, 1, 1}, '{52, 4, 4, 4},
-                  40'hB2_0000_0000, 200);
+                  40'hB2_0000_0000, 432);
         void'(rate_cases.pop_front());
 
-        cycle_limit = 9000;
+        cycle_limit = 12000;
         l2.latency_low = 2;
         l2.latency_high = 4;
         l2.w_hold = 1;
