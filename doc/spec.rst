@@ -653,6 +653,46 @@ Boundary signals of the back half
      - top -> write-out
      - holds the AW, W, B and response ready and valid outputs low
 
+Throughput
+----------
+
+The pack moves ``LANES`` components a cycle, so a primitive of V vertices and
+n captured components takes ceil(V n / LANES) cycles, one triangle every three
+cycles at 16 components. A primitive may also wait for the varying port, which
+takes one beat a cycle and ceil(n/8) beats for each new vertex, or for the W
+channel, which writes one 64-byte block a cycle. A buffer of c components at a
+stride of s bytes needs V s / 64 blocks a primitive where s is under 64, and V
+ceil(4c/64) otherwise. The goal of a rate run is the slowest of these three,
+and a figure more than 2% above its goal is a miss. The rate table (Throughput
+by topology) gives the rate reached for every n and topology.
+
+Measuring a rate
+~~~~~~~~~~~~~~~~
+
+A primitive counts as written on the cycle at which it and every earlier
+primitive of its capture are in L2. The W channel writes each buffer in bursts
+of up to 16 beats, so primitives are written in groups, and the cycles at
+which they are written repeat only once every used buffer has moved by whole
+bursts. The testbench therefore measures every rate over whole periods of
+that pattern:
+
+- The burst period P is the smallest multiple of 8 primitives (the indices of
+  one topology word) for which P V s is a multiple of 1,024 bytes for the
+  stride s of every used buffer. The buffer bases of the rate runs are
+  page-aligned, so every burst of adjacent blocks starts on a 1 KB boundary.
+- For a run of N primitives, the window opens on the cycle at which primitive
+  N/5 is written and spans the largest whole number of periods that ends by
+  primitive 4N/5. The rate is the window's cycles over its primitives.
+- The first fifth covers the fill of the pipeline and the write queues, and
+  the last fifth the end, whose flush sends short bursts. A run must hold at
+  least 5P/3 primitives, and a shorter one fails.
+
+A window that is not a whole number of periods is wrong by up to a burst of
+each buffer over its length. Points of 8 components, for example, are written
+32 at a time, one burst every 32 cycles, and a window from point 48 to point
+192 gives 1.06 cycles a point while the varying port takes a beat on every
+cycle.
+
 Clocks and reset
 ----------------
 
