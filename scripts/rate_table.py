@@ -196,6 +196,90 @@ def ranges(values):
     return ", ".join(text)
 
 
+# BENCH RUNS
+# The testbench's rate runs: figure, run, topology, capture mask, components
+# and strides of buffers 0 to 3, primitives, and the figure that the run
+# printed (make bench at 8e43f75).
+BENCH_COMMIT = "8e43f75"
+BENCH_RUNS = [
+    ("triangle_cycles", "test=workload,seed=1", "triangle strip or fan", 0xFFFF,
+     (4, 4, 4, 4), (16, 16, 16, 16), 1200, "3.000"),
+    ("rate_strip_n16_gaps", "test=rates,seed=2", "triangle strip or fan", 0x00FFFF00,
+     (5, 3, 6, 2), (20, 16, 24, 40), 440, "4.688"),
+    ("rate_strip_n40", "test=rates,seed=2", "triangle strip or fan", (1 << 40) - 1,
+     (16, 8, 8, 8), (64, 32, 40, 32), 216, "8.000"),
+    ("rate_list_n16", "test=rates,seed=2", "triangle list", 0xFFFF,
+     (4, 4, 4, 4), (16, 16, 16, 16), 240, "6.047"),
+    ("rate_points_n8", "test=rates,seed=2", "points", 0xFF,
+     (8, 0, 0, 0), (32, 0, 0, 0), 240, "1.000"),
+    ("rate_line_strip_n24", "test=rates,seed=2", "line strip", (1 << 24) - 1,
+     (8, 8, 8, 0), (32, 32, 32, 0), 160, "3.000"),
+    ("rate_strip_n4", "test=rates,seed=2", "triangle strip or fan", 0xF,
+     (0, 0, 4, 0), (0, 0, 16, 0), 240, "1.000"),
+    ("rate_strip_stride64", "test=pressure,seed=11", "triangle strip or fan", 0xFFFF,
+     (4, 4, 4, 4), (64, 64, 64, 64), 100, "12.000"),
+    ("rate_strip_13_1_1_1", "test=pressure,seed=11", "triangle strip or fan", 0xFFFF,
+     (13, 1, 1, 1), (52, 4, 4, 4), 432, "3.762"),
+]
+
+BENCH_MISSES = {
+    "rate_strip_13_1_1_1": "the pack waits on the write queues for 65 of every 321 cycles, 35 of them while "
+                           "buffer 0's queue is full as W carries the 16-beat bursts of buffers 1 to 3 "
+                           "(which form together every 85 triangles), and 30 in stalls of 2 cycles when "
+                           "buffers 1 to 3 close an entry in the same step as buffer 0",
+}
+
+MISS_MARGIN = Fraction(102, 100)
+
+
+def burst_period(vertices, counts, strides):
+    period = 8
+    while any(count and period * vertices * stride % 1024 for count, stride in zip(counts, strides)):
+        period += 8
+    return period
+
+
+def bench_goal(vertices, new, mask, counts, strides):
+    n = bin(mask).count("1")
+    beats = (mask.bit_length() - 1) // 8 + 1
+    blocks = Fraction(0)
+    for count, stride in zip(counts, strides):
+        if count:
+            blocks += Fraction(vertices * stride, 64) if stride < 64 else vertices * math.ceil(4 * count / 64)
+    figures = {
+        "pack": Fraction(math.ceil(vertices * n / LANES)),
+        "varying port": new * beats,
+        "write-out": blocks,
+    }
+    goal = max(figures.values())
+    return n, goal, [name for name, value in figures.items() if value == goal]
+
+
+def bench_rows():
+    by_name = {name: (vertices, new) for name, vertices, new in TOPOLOGIES}
+    rows = []
+    misses = []
+    for figure, run, name, mask, counts, strides, primitives, measured in BENCH_RUNS:
+        vertices, new = by_name[name]
+        n, goal, limiters = bench_goal(vertices, new, mask, counts, strides)
+        period = burst_period(vertices, counts, strides)
+        first = primitives // 5
+        periods = (primitives - 2 * first) // period
+        if periods < 1:
+            fail(f"{figure}: {primitives} primitives hold no whole burst period of {period}")
+        missed = Fraction(measured) > goal * MISS_MARGIN
+        if missed != (figure in BENCH_MISSES):
+            fail(f"{figure}: {measured} against a goal of {cycles_text(goal)}, "
+                 + ("but no cause is given" if missed else "but a miss cause is given"))
+        rows.append([f"``{figure}``", f"``{run}``", name, str(n), str(period),
+                     f"{first} to {first + periods * period}",
+                     f"{cycles_text(goal)} " + ", ".join(SHORT[limit] for limit in limiters),
+                     measured, "miss" if missed else "met"])
+        if missed:
+            misses.append([f"``{figure}``", BENCH_MISSES[figure]])
+    return rows, misses
+
+
 # DOCUMENT
 
 def table(rows, header, widths):
@@ -283,6 +367,27 @@ def document():
     miss_rows = [[name, ranges(counts), reason]
                  for (name, reason), counts in sorted(misses.items(), key=lambda item: order.index(item[0][0]))]
     lines += table(miss_rows, ["topology", "n", "cause"], [22, 20, 58])
+
+    run_rows, run_misses = bench_rows()
+    lines += [
+        "",
+        "Testbench runs",
+        "--------------",
+        "",
+        "The rate runs of the testbench use declarations with stride gaps and unequal",
+        "buffers as well. Their goal is the slowest of the pack, the varying port (one",
+        "beat a cycle up to the highest exported component) and the write-out with the",
+        "gaps of every buffer. Each figure is measured over the window of whole burst",
+        "periods P that the specification gives (Throughput, Measuring a rate), and is",
+        f"the one that ``make bench`` printed at commit {BENCH_COMMIT}. A figure more than 2%",
+        "above its goal is a miss.",
+        "",
+    ]
+    lines += table(run_rows, ["figure", "run", "topology", "n", "P", "window", "goal", "reached", "status"],
+                   [16, 14, 12, 4, 5, 10, 13, 8, 6])
+    if run_misses:
+        lines += ["", "Runs that miss their goal:", ""]
+        lines += table(run_misses, ["figure", "cause"], [24, 76])
     return "\n".join(lines) + "\n"
 
 
