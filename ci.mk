@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/tfw.toml
 PLACED_DEF := $(RESULTS)/3_place.def
 EQUIV_DIR := build/equiv
 
-.PHONY: test signoff-function signoff-early equiv equiv-final rate-table rate-table-check
+.PHONY: test signoff-function signoff-early equiv equiv-final rate-table-check
 
 # The sign-off's lock, design and bench checks, then the project's own checks
 # that need no layout.
@@ -22,10 +22,6 @@ equiv: place
 # The routed netlist against the RTL, with scan_en low.
 equiv-final: final
 	$(call prove_equal,$(RTL_LIST),$(BUILD)/synth/stages,$(NETLIST),$(RESULTS)/6_final.odb,build/equiv_final)
-
-# The rate table and the bench's rate figures that the script holds.
-rate-table:
-	python3 scripts/rate_table.py doc/rate_table.rst
 
 # The committed rate table is the script's output, and the script refuses a
 # wrong hand-worked figure.

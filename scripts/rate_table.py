@@ -223,10 +223,10 @@ BENCH_RUNS = [
 ]
 
 BENCH_MISSES = {
-    "rate_strip_13_1_1_1": "the pack waits on the write queues for 65 of every 321 cycles, 35 of them while "
-                           "buffer 0's queue is full as W carries the 16-beat bursts of buffers 1 to 3 "
-                           "(which form together every 85 triangles), and 30 in stalls of 2 cycles when "
-                           "buffers 1 to 3 close an entry in the same step as buffer 0",
+    "rate_strip_13_1_1_1": "the pack is held on 65 of every 321 cycles, 35 of them while buffer 0's queue "
+                           "is full as W carries the 16-beat bursts of buffers 1 to 3 (which form together "
+                           "every 85 triangles), and 30 in stalls of 2 cycles when buffers 1 to 3 close an "
+                           "entry of the same parity as buffer 0's next one, so that all four wait for one bank",
 }
 
 MISS_MARGIN = Fraction(102, 100)
