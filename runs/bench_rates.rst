@@ -1,0 +1,122 @@
+Bench rates: whole burst periods
+================================
+
+Sign-off run S8 left three rate runs of the bench above their goal: points at
+n = 8 (1.056 against 1), strips with stride gaps (5.115 against 4.69) and
+strips at a stride of 64 bytes (12.600 against 12). We dumped the waveform of
+the ``rates`` and ``pressure`` runs from Verilator and read the varying port,
+the AW and W channels, the burst order list, the read credits, the
+outstanding bursts and the queue occupancy of each buffer around each window.
+None of the three has an idle cycle that the design could have used.
+
+- Stride 64. W valid and ready are high on every cycle from the capture's
+  first beat to its last (cycles 5038 to 6237, 1,200 beats in 1,200 cycles).
+  Every burst has 16 beats, the buffers take turns in the order 1, 2, 3, 0,
+  AW is taken on the cycle it is offered, the order list holds three or four
+  bursts on all but 37 of those cycles, and no buffer has more than two
+  bursts outstanding. A triangle is
+  done when buffer 0 has written it, and the window ran from beat 14 of
+  buffer 0's fourth burst (triangle 20) to beat 2 of its sixteenth (triangle
+  80), 12 rounds of 64 cycles less 12, so 756 cycles for 60 triangles. No RTL
+  change was needed.
+- Points, n = 8. The varying port takes a beat on every cycle of the capture
+  (240 beats in cycles 3018 to 3257). W writes a 16-beat burst of 32 points
+  every 32 cycles, so points are written 32 at a time, and the window from
+  beat 8 of one burst to beat 0 of another gave 152 cycles for 144 points.
+- Strips with gaps (strides 20, 16, 24 and 40 bytes). W is busy from cycle
+  277 to 1010 (750 beats in 752 cycles, two idle cycles at the start). The
+  four buffers return to the same burst positions only every 256 triangles.
+  In a run of 800 triangles every span of 256 triangles took exactly 1,200
+  cycles (4.6875 a triangle), while spans of 100 triangles took 4.33 to 4.95.
+  The run had 160 triangles, less than one period.
+
+The bench now measures every rate as the specification states (Throughput,
+Measuring a rate). The window opens when primitive N/5 is written and spans
+whole burst periods up to primitive 4N/5, and a run that holds no whole period
+fails. Four runs were lengthened to hold one: strips with gaps from 160 to
+440 triangles, strips at n = 40 from 120 to 216, lists from 120 to 240 and
+strips of 13, 1, 1 and 1 components from 200 to 432. The ``pressure`` run now
+takes 8,009 cycles, and its watchdog was raised from 9,000 to 12,000 cycles.
+The workload's figure is taken the same way and is now checked against its
+goal of 3. Figure names are unchanged.
+
+============================  ======================  =======  =======  ======  ===========
+Figure                        Run                     S8       New      Goal    Primitives
+============================  ======================  =======  =======  ======  ===========
+``triangle_cycles``           test=workload,seed=1    2.990    3.000    3       1200
+``rate_strip_n16_gaps``       test=rates,seed=2       5.115    4.688    4.6875  160 to 440
+``rate_strip_n40``            test=rates,seed=2       8.097    8.000    8       120 to 216
+``rate_list_n16``             test=rates,seed=2       5.347    6.047    6       120 to 240
+``rate_points_n8``            test=rates,seed=2       1.056    1.000    1       240
+``rate_line_strip_n24``       test=rates,seed=2       3.000    3.000    3       160
+``rate_strip_n4``             test=rates,seed=2       1.014    1.000    1       240
+``rate_strip_stride64``       test=pressure,seed=11   12.600   12.000   12      100
+``rate_strip_13_1_1_1``       test=pressure,seed=11   2.733    3.762    3       200 to 432
+============================  ======================  =======  =======  ======  ===========
+
+The new figures come from ``make bench THREADS=2`` at 8e43f75::
+
+    test_rates_seed_2        pass    0.2 s  FIGURE rate_strip_n16_gaps 4.688 FIGURE rate_strip_n40 8.000
+        FIGURE rate_list_n16 6.047 FIGURE rate_points_n8 1.000 FIGURE rate_line_strip_n24 3.000
+        FIGURE rate_strip_n4 1.000
+    test_pressure_seed_11    pass    0.1 s  FIGURE rate_strip_stride64 12.000 FIGURE rate_strip_13_1_1_1 3.762
+    MISS rate_strip_13_1_1_1 3.76 cycles against the goal of 3.00
+
+Lists take their indices in words of three to six at random, so their pattern
+does not repeat exactly. In a run of the list case alone, spans of 64
+triangles took 382 to 386 cycles, and the figure of 6.047 lies within 2% of
+the varying port's 6.
+
+A new miss
+----------
+
+The old window had hidden a miss of the strips of 13, 1, 1 and 1 components
+(52, 4, 4 and 4 bytes a vertex), which now read 3.762 against 3. This
+declaration puts the pack (three read steps a triangle) and the W channel
+(three beats a triangle) both at their limit, so every idle cycle of either is
+lost. The waveform repeats every 321 cycles (85.3 triangles), and in each
+period the pack is held for 65 cycles:
+
+- 35 cycles while buffer 0's queue holds all 32 entries. Buffers 1 to 3 fill
+  a 16-beat burst every 85 triangles, all in the same cycles, and W carries
+  their 48 beats in one stretch while buffer 0 goes on filling.
+- 30 cycles in stalls of two, every 16th vertex. Buffers 1 to 3 then close an
+  entry of the same parity as buffer 0's next one, so all four wait for one
+  bank while the other is idle. Buffer 0 loses the bank three cycles running
+  and its pending entries pass two::
+
+      cycle  hold  pending  winning  grant pointers
+        509     0  2,1,1,1        2  28,16,16,16
+        510     0  1,1,1,1        4  28,17,16,16
+        511     1  2,0,1,1        8  28,17,17,16
+
+W idles for the same 65 cycles, about five after each of buffer 0's 13
+bursts. The last entry of buffer 0's next burst arrives only as the previous
+burst ends, or a cycle or two later, and the burst's address and queue reads
+then take six cycles to its first beat. Every idle cycle of W falls before the
+next burst is complete or within those six cycles. The fix would
+need deeper queues or another bank arbitration, and the arbiter feeds the
+one-cycle queue-full stall, so the frozen RTL was left as it is and the miss
+is listed in ``signoff/pending``.
+
+Checks of the check
+-------------------
+
+- ``make bench-miss`` runs the workload, ``rates`` and ``pressure`` runs with
+  every goal cut to 90% and passes only when each rate figure has its
+  ``MISS`` line. It gave 1, 6 and 2 figures with as many miss lines, for
+  example ``MISS rate_points_n8 1.00 cycles against the goal of 0.90``.
+- A throwaway copy of the bench with the gapped strips back at 160 triangles
+  failed, as it must::
+
+      BENCH FAIL: test rates seed 2 cycle 5807: rate: 160 primitives hold no
+      whole burst period of 256 in their middle three fifths
+
+- A throwaway copy of ``scripts/rate_table.py`` with the old gapped-strip
+  figure stopped with ``rate_strip_n16_gaps: 5.115 against a goal of 4.6875,
+  but no cause is given``.
+
+The sign-off's design, bench, coverage and mutant checks passed on the branch
+(lock was not compared, as noted in the status). The bench was not run on the
+netlists, where the longer runs add about 3,700 cycles to the 40,000 of the
+eleven runs. A fix of the 13, 1, 1 and 1 miss was not tried.
