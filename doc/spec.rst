@@ -411,7 +411,8 @@ ready, which depends on the token it is offered, stops at replay. The depth
 lets assembly finish a topology word while the pack still works on earlier
 primitives, because the intake writes a beat for a slot that a word names
 only once that word is assembled. With two entries the strip workload of the bench took
-3.74 cycles a triangle, and with four it takes 2.99.
+3.74 cycles a triangle, and with four it took 2.99, both over the bench's earlier
+window of triangles 150 to 1050.
 
 The word cache holds the replay word of the current primitive IDs and the
 prefetch register the next word. A primitive whose ID falls in the next word
@@ -659,12 +660,14 @@ Throughput
 The pack moves ``LANES`` components a cycle, so a primitive of V vertices and
 n captured components takes ceil(V n / LANES) cycles, one triangle every three
 cycles at 16 components. A primitive may also wait for the varying port, which
-takes one beat a cycle and ceil(n/8) beats for each new vertex, or for the W
-channel, which writes one 64-byte block a cycle. A buffer of c components at a
-stride of s bytes needs V s / 64 blocks a primitive where s is under 64, and V
-ceil(4c/64) otherwise. The goal of a rate run is the slowest of these three,
-and a figure more than 2% above its goal is a miss. The rate table (Throughput
-by topology) gives the rate reached for every n and topology.
+takes one beat a cycle, and each new vertex brings the beats up to the one
+that holds its highest captured component (ceil(n/8) when every exported
+component is captured). It may also wait for the W channel, which writes one
+64-byte block a cycle. A buffer of c components at a stride of s bytes needs V
+s / 64 blocks a primitive where s is under 64, and V ceil(4c/64) otherwise.
+The goal of a rate run is the slowest of these three, and a figure more than
+2% above its goal is a miss. The rate table (Throughput by topology) gives the
+rate reached for every n and topology.
 
 Measuring a rate
 ~~~~~~~~~~~~~~~~
