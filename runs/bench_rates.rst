@@ -116,7 +116,15 @@ Checks of the check
   figure stopped with ``rate_strip_n16_gaps: 5.115 against a goal of 4.6875,
   but no cause is given``.
 
-The sign-off's design, bench, coverage and mutant checks passed on the branch
-(lock was not compared, as noted in the status). The bench was not run on the
-netlists, where the longer runs add about 3,700 cycles to the 40,000 of the
-eleven runs. A fix of the 13, 1, 1 and 1 miss was not tried.
+The sign-off's function checks passed on these bench changes, with the same
+three surviving control mutants as before::
+
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  bench        14 of 14 items passed, 86 s
+    PASS  coverage     3 of 3 items passed, 90 s
+    PASS  mutants      2 of 2 items passed, 544 s
+
+The lock check had no locked copy to compare with from the checkout it ran in,
+so it reported N/A and was not run. The bench was not run on the netlists,
+where the longer runs add about 3,700 cycles to the 40,000 of the eleven runs.
+A fix of the 13, 1, 1 and 1 miss was not tried.
