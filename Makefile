@@ -14,6 +14,7 @@ STAGE := scripts/stage.sh
 include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
+-include tb/mutants.mk
 
 # The includes above bring rules of their own, so the default is named here.
 .DEFAULT_GOAL := all

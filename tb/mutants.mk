@@ -1,0 +1,106 @@
+MUTANT_BUILD ?= build/mutants
+MUTANT_THREADS ?= 2
+MUTANT_PROOF_TIMEOUT ?= 900
+
+# The three control mutants that the sign-off's mutant check leaves alive.
+# The observable one serves the failing case.
+MUTANTS := writeout_drained config_step9_gate intake_head_free
+MUTANT_OBSERVABLE := writeout_drained_early
+
+# Each bench run again with these seed offsets, on top of its own seed.
+MUTANT_SEED_OFFSETS := 0 100 200 300
+
+.PHONY: mutant-proofs mutant-side-by-side mutant-formal mutant-proofs-bad
+
+mutant-proofs: mutant-side-by-side mutant-formal
+
+# SIDE-BY-SIDE BUILDS
+# The design's top becomes tfw_design. The mutant's top becomes tfw_mutant
+# and instantiates the patched unit under the name UNIT_mutant, while every
+# other unit is shared. tb/mutants/tfw_side_by_side.sv stands in for tfw.
+mutant_unit = $(shell sed -n 's|^--- a/rtl/\(.*\)\.sv$$|\1|p' tb/mutants/$(1).patch)
+SIDE_RTL = $(filter-out rtl/tfw.sv,$(RTL_FILES))
+
+$(MUTANT_BUILD)/%/tb: tb/mutants/%.patch tb/mutants/tfw_side_by_side.sv $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) design.json
+	rm -rf $(MUTANT_BUILD)/$* && mkdir -p $(MUTANT_BUILD)/$*/rtl
+	sed 's/^module tfw (/module tfw_design (/' rtl/tfw.sv > $(MUTANT_BUILD)/$*/rtl/tfw_design.sv
+	set -e; unit=$(call mutant_unit,$*); \
+	test -n "$$unit" || { echo "$*: the patch names no unit of rtl/"; exit 1; }; \
+	patch -s -p1 -o - -i tb/mutants/$*.patch | sed "s/^module $$unit (/module $${unit}_mutant (/" \
+	    > $(MUTANT_BUILD)/$*/rtl/$${unit}_mutant.sv; \
+	sed -e 's/^module tfw (/module tfw_mutant (/' -e "s/^\( *\)$$unit u_/\1$${unit}_mutant u_/" rtl/tfw.sv \
+	    > $(MUTANT_BUILD)/$*/rtl/tfw_mutant.sv; \
+	grep -q "^module $${unit}_mutant (" $(MUTANT_BUILD)/$*/rtl/$${unit}_mutant.sv \
+	    && grep -q "^ *$${unit}_mutant u_" $(MUTANT_BUILD)/$*/rtl/tfw_mutant.sv \
+	    || { echo "$*: the mutant unit was not renamed"; exit 1; }
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
+	    -Mdir $(MUTANT_BUILD)/$*/verilator -o ../tb -j $(MUTANT_THREADS) \
+	    $(MODEL_FILES) $(SIDE_RTL) $(MUTANT_BUILD)/$*/rtl/*_mutant.sv $(MUTANT_BUILD)/$*/rtl/tfw_design.sv \
+	    tb/mutants/tfw_side_by_side.sv $(BENCH_FILES) \
+	    > $(MUTANT_BUILD)/$*/build.log 2>&1 || (tail -n 30 $(MUTANT_BUILD)/$*/build.log; exit 1)
+
+# SIDE-BY-SIDE RUNS
+# Every bench run with each seed offset. A run passes when the bench passes,
+# the comparison has counted its cycles and no output differed.
+# $(call side_by_side,MUTANT): one line a run, then the verdict
+side_by_side = status=0; count=0; \
+    for run in $(BENCH_RUNS); do \
+        for offset in $(MUTANT_SEED_OFFSETS); do \
+            seed=$$(echo $$run | sed 's/.*seed=\([0-9]*\).*/\1/'); \
+            args=$$(echo $$run | sed "s/seed=$$seed/seed=$$((seed + offset))/" | tr ',' ' '); \
+            name=$$(echo $$args | tr -d '+' | tr ' =' '__'); \
+            log=$(MUTANT_BUILD)/$(1)/$$name.log; \
+            $(MUTANT_BUILD)/$(1)/tb +verilator+seed+1 +verilator+rand+reset+1 $$args \
+                +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+            count=$$((count + 1)); \
+            if grep -q '^MUTANT DIFFERS' $$log; then \
+                echo "$(1) $$name: $$(grep -m 1 '^MUTANT DIFFERS' $$log)"; status=1; break 2; \
+            elif ! { $(call bench_passed,$$log); } || ! grep -q '^SIDE BY SIDE [1-9]' $$log; then \
+                echo "$(1) $$name: no verdict, see $$log"; status=1; break 2; \
+            fi; \
+        done; \
+    done; \
+    [ $$status -ne 0 ] || echo "$(1): no difference in $$count runs"; \
+    exit $$status
+
+.PRECIOUS: $(MUTANT_BUILD)/%/tb
+
+mutant-side-by-side-%: $(MUTANT_BUILD)/%/tb
+	@$(call side_by_side,$*)
+
+mutant-side-by-side: $(addprefix mutant-side-by-side-,$(MUTANTS))
+
+# PROOFS
+# Each survivor has its own proof in tb/mutants/NAME.sby: task proof is a
+# k-induction that must pass, and the other task drops an assumption or
+# narrows the property and must end in a counterexample. Only sby's PASS
+# passes, so a time-out or an undecided induction fails.
+PROOF_DIR := $(MUTANT_BUILD)/proofs
+
+writeout_drained_BAD_TASK := without_response_rule
+config_step9_gate_BAD_TASK := two_cycles_before
+intake_head_free_BAD_TASK := write_last_always
+
+# $(call proof_run,PROOF,TASK,FOLDER): run one task, then print its status line
+proof_run = rm -rf $(3); mkdir -p $(dir $(3)); \
+    timeout $(MUTANT_PROOF_TIMEOUT) sby -f tb/mutants/$(1).sby -d $(3) $(2) > $(3).log 2>&1; \
+    echo "$$?" > $(3).rc; \
+    echo "$(1) $(2): $$(cat $(3)/status 2>/dev/null || echo 'no status, see $(3).log'), exit $$(cat $(3).rc)"
+
+mutant-proof-%: tb/mutants/%.sby
+	@$(call proof_run,$*,proof,$(PROOF_DIR)/$*)
+	@grep -q '^PASS ' $(PROOF_DIR)/$*/status && [ "$$(cat $(PROOF_DIR)/$*.rc)" = 0 ]
+
+mutant-proof-bad-%: tb/mutants/%.sby
+	@test -n "$($*_BAD_TASK)" || { echo "$*: no failing task"; exit 1; }
+	@$(call proof_run,$*,$($*_BAD_TASK),$(PROOF_DIR)/$*_bad)
+	@grep -q '^FAIL ' $(PROOF_DIR)/$*_bad/status && grep -q 'failed assertion' $(PROOF_DIR)/$*_bad.log
+
+mutant-formal: $(addprefix mutant-proof-,$(MUTANTS))
+
+# FAILING CASES
+# The comparison must stop on an observable mutant, and each proof must find
+# the counterexample of its failing task.
+mutant-proofs-bad: $(MUTANT_BUILD)/$(MUTANT_OBSERVABLE)/tb $(addprefix mutant-proof-bad-,$(MUTANTS))
+	@! ($(call side_by_side,$(MUTANT_OBSERVABLE)))
+	@grep -l '^MUTANT DIFFERS' $(MUTANT_BUILD)/$(MUTANT_OBSERVABLE)/*.log > /dev/null
