@@ -1,4 +1,4 @@
-MUTANT_BUILD ?= build/mutants
+MUTANT_BUILD := build/mutants
 MUTANT_THREADS ?= 2
 MUTANT_PROOF_TIMEOUT ?= 900
 
@@ -71,36 +71,48 @@ mutant-side-by-side-%: $(MUTANT_BUILD)/%/tb
 mutant-side-by-side: $(addprefix mutant-side-by-side-,$(MUTANTS))
 
 # PROOFS
-# Each survivor has its own proof in tb/mutants/NAME.sby: task proof is a
-# k-induction that must pass, and the other task drops an assumption or
-# narrows the property and must end in a counterexample. Only sby's PASS
-# passes, so a time-out or an undecided induction fails.
+# tb/mutants/NAME.sby holds one proof. Its task proof is a k-induction that
+# must end in PASS, so a time-out or an undecided induction fails. Its other
+# task drops an assumption or narrows the property, and must end in a
+# counterexample: from reset (FAIL) for the unit proofs, and in the induction
+# (UNKNOWN) for config_step9_read, whose environment needs 128 cycles of
+# replay clear after reset before a topology word is taken.
 PROOF_DIR := $(MUTANT_BUILD)/proofs
+MUTANT_PROOFS := writeout_drained config_step9_gate config_step9_read intake_head_free
 
-writeout_drained_BAD_TASK := without_response_rule
-config_step9_gate_BAD_TASK := two_cycles_before
-intake_head_free_BAD_TASK := write_last_always
+writeout_drained_BAD := without_response_rule FAIL
+config_step9_gate_BAD := two_cycles_before FAIL
+config_step9_read_BAD := without_end_rule UNKNOWN
+intake_head_free_BAD := write_last_always FAIL
+
+# The block proof reads tfw without its latency assertion, whose nested
+# $$past the formal front end does not take.
+$(MUTANT_BUILD)/formal/tfw.sv: rtl/tfw.sv
+	mkdir -p $(dir $@)
+	sed '/LATENCY CHECK/,/^endmodule/{/^endmodule/!d}' $< > $@
+	! grep -q 'assert property' $@ && grep -q '^endmodule' $@
 
 # $(call proof_run,PROOF,TASK,FOLDER): run one task, then print its status line
 proof_run = rm -rf $(3); mkdir -p $(dir $(3)); \
     timeout $(MUTANT_PROOF_TIMEOUT) sby -f tb/mutants/$(1).sby -d $(3) $(2) > $(3).log 2>&1; \
     echo "$$?" > $(3).rc; \
-    echo "$(1) $(2): $$(cat $(3)/status 2>/dev/null || echo 'no status, see $(3).log'), exit $$(cat $(3).rc)"
+    set -- $$(cat $(3)/status 2>/dev/null); \
+    echo "$(1) $(2): $${1:-no status} after $${3:-?} s, exit $$(cat $(3).rc), log $(3).log"
 
-mutant-proof-%: tb/mutants/%.sby
+mutant-proof-%: tb/mutants/%.sby $(MUTANT_BUILD)/formal/tfw.sv
 	@$(call proof_run,$*,proof,$(PROOF_DIR)/$*)
 	@grep -q '^PASS ' $(PROOF_DIR)/$*/status && [ "$$(cat $(PROOF_DIR)/$*.rc)" = 0 ]
 
-mutant-proof-bad-%: tb/mutants/%.sby
-	@test -n "$($*_BAD_TASK)" || { echo "$*: no failing task"; exit 1; }
-	@$(call proof_run,$*,$($*_BAD_TASK),$(PROOF_DIR)/$*_bad)
-	@grep -q '^FAIL ' $(PROOF_DIR)/$*_bad/status && grep -q 'failed assertion' $(PROOF_DIR)/$*_bad.log
+mutant-proof-bad-%: tb/mutants/%.sby $(MUTANT_BUILD)/formal/tfw.sv
+	@test -n "$(word 2,$($*_BAD))" || { echo "$*: no failing task"; exit 1; }
+	@$(call proof_run,$*,$(word 1,$($*_BAD)),$(PROOF_DIR)/$*_bad)
+	@grep -q '^$(word 2,$($*_BAD)) ' $(PROOF_DIR)/$*_bad/status && grep -q 'failed assertion' $(PROOF_DIR)/$*_bad.log
 
-mutant-formal: $(addprefix mutant-proof-,$(MUTANTS))
+mutant-formal: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 
 # FAILING CASES
 # The comparison must stop on an observable mutant, and each proof must find
 # the counterexample of its failing task.
-mutant-proofs-bad: $(MUTANT_BUILD)/$(MUTANT_OBSERVABLE)/tb $(addprefix mutant-proof-bad-,$(MUTANTS))
+mutant-proofs-bad: $(MUTANT_BUILD)/$(MUTANT_OBSERVABLE)/tb $(addprefix mutant-proof-bad-,$(MUTANT_PROOFS))
 	@! ($(call side_by_side,$(MUTANT_OBSERVABLE)))
 	@grep -l '^MUTANT DIFFERS' $(MUTANT_BUILD)/$(MUTANT_OBSERVABLE)/*.log > /dev/null
