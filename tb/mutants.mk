@@ -82,7 +82,7 @@ MUTANT_PROOFS := writeout_drained config_step9_gate config_step9_read intake_hea
 
 writeout_drained_BAD := without_response_rule FAIL
 config_step9_gate_BAD := two_cycles_before FAIL
-config_step9_read_BAD := without_end_rule UNKNOWN
+config_step9_read_BAD := eight_cycles UNKNOWN
 intake_head_free_BAD := write_last_always FAIL
 
 # The block proof reads tfw without its latency assertion, whose nested

@@ -97,12 +97,11 @@ module config_step9_read
 
     assign started = edges == 2'd3;
 
-    // END RULE
-    // The write-out acknowledges an end only after the end's marker has left
-    // the pack, through the queue and the write-out's marker list in order.
-    // That path is not proved here. end_done is assumed only while an end
-    // taken by the pack is unanswered, which is weaker, because the pack
-    // takes the end before its marker leaves.
+    // END ORDER
+    // An end leaves the pack as a marker, passes the queue and waits in the
+    // write-out's marker list, and end_done follows its acknowledgement.
+    // end_at_pack marks an end that the pack has taken and end_done has not
+    // yet answered, and end_decoded one that assembly has decoded.
     logic reset_units;
     logic end_at_pack;
     logic end_decoded;
@@ -125,20 +124,43 @@ module config_step9_read
         end
     end
 
-`ifndef WITHOUT_END_RULE
-    always_comb
-        if (u_tfw.end_done)
-            assume (end_at_pack);
-`endif
+    // MARKERS PAST THE PACK'S INPUT
+    logic [3:0] stage_marker;       // pack stages a and c1 to c4, and its output
+    logic [5:0] stage_end;
+    logic [3:0] list_end;           // write-out marker list
+    logic [3:0] end_markers;
+
+    always_comb begin
+        stage_end[0] = u_tfw.u_pack.a_valid && u_tfw.u_pack.a_marker && u_tfw.u_pack.a_kind == TOKEN_END;
+        stage_end[1] = u_tfw.u_pack.c1_valid && u_tfw.u_pack.c1_marker && u_tfw.u_pack.c1_kind == TOKEN_END;
+        stage_end[2] = u_tfw.u_pack.c2_valid && u_tfw.u_pack.c2_marker && u_tfw.u_pack.c2_kind == TOKEN_END;
+        stage_end[3] = u_tfw.u_pack.c3_valid && u_tfw.u_pack.c3_marker && u_tfw.u_pack.c3_kind == TOKEN_END;
+        stage_end[4] = u_tfw.u_pack.c4_valid && u_tfw.u_pack.c4_marker && u_tfw.u_pack.c4_kind == TOKEN_END;
+        stage_end[5] = u_tfw.pack_valid && u_tfw.pack_marker && u_tfw.pack_marker_kind == TOKEN_END;
+        stage_marker = 4'(u_tfw.u_pack.a_valid && u_tfw.u_pack.a_marker)
+                       + 4'(u_tfw.u_pack.c1_valid && u_tfw.u_pack.c1_marker)
+                       + 4'(u_tfw.u_pack.c2_valid && u_tfw.u_pack.c2_marker)
+                       + 4'(u_tfw.u_pack.c3_valid && u_tfw.u_pack.c3_marker)
+                       + 4'(u_tfw.u_pack.c4_valid && u_tfw.u_pack.c4_marker)
+                       + 4'(u_tfw.pack_valid && u_tfw.pack_marker);
+        for (int i = 0; i < 4; i++)
+            list_end[i] = {1'b0, 2'(i) - u_tfw.u_writeout.marker_read} < u_tfw.u_writeout.marker_count
+                          && u_tfw.u_writeout.marker_fifo_kind[i] == TOKEN_END;
+        end_markers = 4'(stage_end[0]) + 4'(stage_end[1]) + 4'(stage_end[2]) + 4'(stage_end[3])
+                      + 4'(stage_end[4]) + 4'(stage_end[5])
+                      + 4'(list_end[0]) + 4'(list_end[1]) + 4'(list_end[2]) + 4'(list_end[3])
+                      + 4'(u_tfw.resp_valid && u_tfw.u_writeout.response_end) + 4'(u_tfw.end_done);
+    end
 
     // READY HISTORY
-    logic [2:0] ready_before;
+    // layout_ready in each of the last seven cycles, since reset.
+    logic [6:0] ready_before;
 
     always_ff @(posedge clock) begin
         if (u_tfw.reset_config)
             ready_before <= '0;
         else
-            ready_before <= {ready_before[1:0], u_tfw.layout_ready};
+            ready_before <= {ready_before[5:0], u_tfw.layout_ready};
     end
 
     // TOKENS IN FLIGHT
@@ -201,8 +223,12 @@ module config_step9_read
             assert (u_tfw.reset_replay == reset_units && u_tfw.reset_pack == reset_units
                     && u_tfw.reset_config == reset_units);
         if (started && !reset_units) begin
+`ifdef EIGHT_CYCLES
+            assert (!u_tfw.u_pack.busy || (u_tfw.layout_ready && (&ready_before)));
+`else
             assert (!(u_tfw.u_pack.busy && u_tfw.u_pack.fetch_step == 4'd9)
-                    || (u_tfw.layout_ready && (&ready_before)));
+                    || (u_tfw.layout_ready && (&ready_before[2:0])));
+`endif
             assert (u_tfw.u_pack.busy || u_tfw.u_pack.fetch_step == 4'd1);
 
             // primitives
@@ -226,6 +252,15 @@ module config_step9_read
             for (int e = 0; e < 4; e++)
                 assert (!queue_end[e] || (u_tfw.u_replay.queue_write == 2'(e + 1) && !assembly_primitive));
             assert (!end_at_pack || (end_decoded && !any_primitive));
+            assert (!u_tfw.end_done || end_at_pack);
+
+            // markers
+            assert (end_markers <= 4'd1 && end_at_pack == (end_markers != 4'd0));
+            assert (u_tfw.u_writeout.marker_count <= 3'd4);
+            assert (2'(u_tfw.u_writeout.marker_write - u_tfw.u_writeout.marker_read)
+                    == u_tfw.u_writeout.marker_count[1:0]);
+            assert (4'(u_tfw.u_pack.credits) + stage_marker + 4'(u_tfw.u_writeout.marker_count)
+                    + 4'(u_tfw.marker_credit_return) == 4'd4);
 
             // topology skid
             assert (u_tfw.u_assembly.skid_valid == 2'b00 || u_tfw.u_assembly.head_valid);
