@@ -123,5 +123,6 @@ check-route-bad:
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)
+-include eco/eco.mk
 -include ci.mk
 -include checks.mk
