@@ -38,3 +38,28 @@ eco: final
 eco-sizing: final
 	mkdir -p $(ECO_WORK)/sizing
 	$(call corner_timing,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,$(ECO_WORK)/sizing/a0_timing,a0_timing)
+
+# ECO CHECK
+# B0 against A0: frozen cells, pins and clock nets unchanged, the share of
+# instances touched, slack and slew in both modes, and router violations.
+ECO_CHECK = $(PYTHON_EXE) scripts/check_eco.py --pending signoff/pending
+
+check-eco: eco
+	$(ECO_CHECK) --before $(RESULTS)/6_final.def --after $(ECO_WORK)/6_final.def \
+	    $(foreach mode,$(MODES),--timing $(ECO_REPORTS)/6_timing_$(mode).rpt) \
+	    --drc $(ECO_REPORTS)/5_route_drc.rpt
+
+check-eco-bad:
+	mkdir -p build
+	! $(ECO_CHECK) --before tests/cases/eco_bad_before.def --after tests/cases/eco_bad_after.def \
+	    --timing tests/cases/eco_bad_timing_func.rpt --timing tests/cases/eco_bad_timing_scan_shift.rpt \
+	    --drc tests/cases/eco_bad_drc.rpt > build/eco_check_bad.txt
+	cat build/eco_check_bad.txt
+	grep -q 'FAIL  no typical slew line' build/eco_check_bad.txt
+	grep -q 'FAIL  eco_frozen 1 ' build/eco_check_bad.txt
+	grep -q 'FAIL  eco_pins ' build/eco_check_bad.txt
+	grep -q 'FAIL  eco_clock_nets 2 ' build/eco_check_bad.txt
+	grep -q 'FAIL  eco_touched 75.00% ' build/eco_check_bad.txt
+	grep -q 'FAIL  eco_hold func fast -1.50 ' build/eco_check_bad.txt
+	grep -q 'FAIL  eco_data_slew func slow 3 ' build/eco_check_bad.txt
+	grep -q 'FAIL  eco_drc 1 ' build/eco_check_bad.txt
