@@ -763,6 +763,30 @@ for its two clock pins at 1.41 GHz, and the 2 mW of the limits on top), so a
 pass at that load covers the specification's case. The grid's steps and the
 drop of each layout are in the power grid run record.
 
+Revision B
+----------
+
+B0 is the same block on the same outline and pins, signed off on the SoC's
+revised rules: 10 ps of hold uncertainty at both corners and in both modes,
+and a transition limit of 80 ps. Setup keeps 25 ps of uncertainty.
+``constraints/tfw_revb.sdc`` reads the A0 constraints and changes these two
+settings only. B0 is made by an ECO on the routed A0 database, which leaves
+the function, the clock tree, the macros, the pins and the register placement
+as they are. It may add buffers and resize or move combinational cells.
+
+The ECO may touch at most 4% of the instances. We count them on the A0
+netlist without filler, tap and decap cells, macros included, and count each
+added, resized, moved or removed instance once:
+
+======  ==========  ==========
+Layout  N           4% of N
+======  ==========  ==========
+L9      133,255     5,330
+L10     131,243     5,249
+======  ==========  ==========
+
+The sizing of the ECO and its margins are in the revision B run records.
+
 Model checking
 --------------
 
