@@ -11,7 +11,8 @@ ifndef sim_netlist
 include tools/sim.mk
 endif
 
-.PHONY: checks reset-xcheck scan-placed scan-final layout-figures checks-bad reset-xcheck-bad scan-check-bad layout-figures-bad
+.PHONY: checks reset-xcheck scan-placed scan-final layout-figures frozen-places checks-bad reset-xcheck-bad scan-check-bad layout-figures-bad \
+    frozen-places-bad
 
 # SCAN SHIFT
 # $(call scan_shift,NETLIST,FOLDER,KEY): trace the chains, then shift through them
@@ -75,6 +76,21 @@ xcheck = mkdir -p $(2); rm -f $(2)/summary.txt; status=0; count=0; \
 reset-xcheck: $(BENCH_DIR)/sim.f
 	@$(call xcheck,$(BENCH_DIR)/sim.f,$(CHECKS)/xcheck)
 
+# FROZEN PLACES
+# Rev B keeps every flop, clock gate and macro where A0 placed it. The frozen
+# check of sign-off cannot single them out, so this comparison covers them.
+REVB := build/eco
+LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+PLACE_LEFS = $(foreach flavour,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(LEF_DIR)/fakeregfile_128x64.lef $(LEF_DIR)/fakeregfile_64x64.lef
+
+# $(call frozen_places,START_DEF,FINAL_DEF)
+frozen_places = $(PYTHON_EXE) scripts/check_frozen_places.py --start $(1) --final $(2) $(addprefix --lef ,$(PLACE_LEFS))
+
+frozen-places: $(FINAL).def $(REVB)/6_final.def
+	@mkdir -p $(CHECKS)/frozen_places
+	@set -o pipefail; $(call frozen_places,$(FINAL).def,$(REVB)/6_final.def) | tee $(CHECKS)/frozen_places/summary.txt
+
 # ALL CHECKS
 # Every check runs even when one before it fails, and the summary then lists
 # each one, with the rows that signoff/pending needs for the misses.
@@ -125,4 +141,19 @@ reset-xcheck-bad: $(BENCH_DIR)/sim.f rtl/tfw_writeout.sv
 	@! ($(call xcheck,$(CASES)/xcheck/sim.f,$(CASES)/xcheck))
 	grep -q 'unknown' $(CASES)/xcheck/summary.txt
 
-checks-bad: reset-xcheck-bad scan-check-bad layout-figures-bad
+# The frozen places case keeps every register and macro but one moved flop, one
+# mirrored macro and one missing flop, beside changes that rev B allows.
+frozen-places-bad: tests/cases/frozen_places_start.def tests/cases/frozen_places_eco.def tests/cases/frozen_places_bad.def
+	mkdir -p $(CASES)/frozen_places
+	$(call frozen_places,tests/cases/frozen_places_start.def,tests/cases/frozen_places_eco.def)
+	! $(call frozen_places,tests/cases/frozen_places_start.def,tests/cases/frozen_places_bad.def) \
+	    > $(CASES)/frozen_places/bad.txt
+	cat $(CASES)/frozen_places/bad.txt
+	grep -q 'FAIL  1 missing, 2 moved;' $(CASES)/frozen_places/bad.txt
+	grep -q 'moved  u_port.data\[1\]\$$_DFF_P_ ' $(CASES)/frozen_places/bad.txt
+	head -n 12 tests/cases/frozen_places_start.def > $(CASES)/frozen_places/cut.def
+	! $(call frozen_places,tests/cases/frozen_places_start.def,$(CASES)/frozen_places/cut.def) \
+	    > $(CASES)/frozen_places/cut.txt
+	grep -q 'no complete COMPONENTS section' $(CASES)/frozen_places/cut.txt
+
+checks-bad: reset-xcheck-bad scan-check-bad layout-figures-bad frozen-places-bad
