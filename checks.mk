@@ -11,8 +11,8 @@ ifndef sim_netlist
 include tools/sim.mk
 endif
 
-.PHONY: checks reset-xcheck scan-placed scan-final layout-figures frozen-places checks-bad reset-xcheck-bad scan-check-bad layout-figures-bad \
-    frozen-places-bad
+.PHONY: checks checks-revb reset-xcheck scan-placed scan-final layout-figures frozen-places scan-revb layout-figures-revb \
+    checks-bad reset-xcheck-bad scan-check-bad layout-figures-bad frozen-places-bad
 
 # SCAN SHIFT
 # $(call scan_shift,NETLIST,FOLDER,KEY): trace the chains, then shift through them
@@ -89,31 +89,62 @@ frozen_places = $(PYTHON_EXE) scripts/check_frozen_places.py --start $(1) --fina
 
 frozen-places: $(FINAL).def $(REVB)/6_final.def
 	@mkdir -p $(CHECKS)/frozen_places
-	@set -o pipefail; $(call frozen_places,$(FINAL).def,$(REVB)/6_final.def) | tee $(CHECKS)/frozen_places/summary.txt
+	@rm -f $(CHECKS)/frozen_places/summary.txt $(CHECKS)/frozen_places/pending.txt
+	@set -o pipefail; $(call frozen_places,$(FINAL).def,$(REVB)/6_final.def) > $(CHECKS)/frozen_places/report.txt; \
+	status=$$?; \
+	cat $(CHECKS)/frozen_places/report.txt; \
+	tail -n 1 $(CHECKS)/frozen_places/report.txt > $(CHECKS)/frozen_places/summary.txt; \
+	grep ' FAIL  ' $(CHECKS)/frozen_places/summary.txt | sed 's/ FAIL  /  /' > $(CHECKS)/frozen_places/pending.txt; \
+	exit $$status
+
+# REV B SCAN AND LAYOUT FIGURES
+# The ECO's netlist and layout get the same scan shift and layout figures as
+# A0, timed with the rev B constraints.
+scan-revb: $(REVB)/6_final.v
+	@$(call scan_shift,$(REVB)/6_final.v,$(CHECKS)/scan_revb,tfw_revb_scan_shift)
+
+layout-figures-revb: THREADS = $(CHECK_THREADS)
+layout-figures-revb: export CHECK_KEY = tfw_revb
+layout-figures-revb: $(REVB)/6_final.odb $(REVB)/6_final.spef constraints/tfw_revb.sdc
+	@status=0; \
+	for corner in slow fast; do \
+	    ($(call layout_figures,$(REVB)/6_final.odb,$(REVB)/6_final.spef,constraints/tfw_revb.sdc,$(CHECKS)/layout_revb,$$corner)) || status=1; \
+	done; \
+	cat $(CHECKS)/layout_revb/slow.summary $(CHECKS)/layout_revb/fast.summary > $(CHECKS)/layout_revb/summary.txt 2>/dev/null; \
+	cat $(CHECKS)/layout_revb/slow.pending $(CHECKS)/layout_revb/fast.pending > $(CHECKS)/layout_revb/pending.txt 2>/dev/null; \
+	exit $$status
 
 # ALL CHECKS
 # Every check runs even when one before it fails, and the summary then lists
 # each one, with the rows that signoff/pending needs for the misses.
 CHECK_FOLDERS := xcheck scan_placed scan_final layout
+REVB_CHECK_FOLDERS := frozen_places scan_revb layout_revb
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
+# $(call run_checks,TARGETS,FOLDERS,SUMMARY_FOLDER)
+run_checks = status=0; \
+    for check in $(1); do \
+        $(CHECKS_MAKE) $$check || status=1; \
+    done; \
+    mkdir -p $(3); rm -f $(3)/summary.txt $(3)/pending.txt; \
+    for folder in $(2); do \
+        if [ -s $(CHECKS)/$$folder/summary.txt ]; then \
+            cat $(CHECKS)/$$folder/summary.txt >> $(3)/summary.txt; \
+        else \
+            echo "$$folder FAIL  no result" >> $(3)/summary.txt; status=1; \
+        fi; \
+        cat $(CHECKS)/$$folder/pending.txt >> $(3)/pending.txt 2>/dev/null; \
+    done; \
+    echo; cat $(3)/summary.txt; \
+    if [ -s $(3)/pending.txt ]; then echo; echo "rows for signoff/pending:"; cat $(3)/pending.txt; fi; \
+    exit $$status
+
 checks:
-	@status=0; \
-	for check in reset-xcheck scan-placed scan-final layout-figures; do \
-	    $(CHECKS_MAKE) $$check || status=1; \
-	done; \
-	rm -f $(CHECKS)/summary.txt $(CHECKS)/pending.txt; \
-	for folder in $(CHECK_FOLDERS); do \
-	    if [ -s $(CHECKS)/$$folder/summary.txt ]; then \
-	        cat $(CHECKS)/$$folder/summary.txt >> $(CHECKS)/summary.txt; \
-	    else \
-	        echo "$$folder FAIL  no result" >> $(CHECKS)/summary.txt; status=1; \
-	    fi; \
-	    cat $(CHECKS)/$$folder/pending.txt >> $(CHECKS)/pending.txt 2>/dev/null; \
-	done; \
-	echo; cat $(CHECKS)/summary.txt; \
-	if [ -s $(CHECKS)/pending.txt ]; then echo; echo "rows for signoff/pending:"; cat $(CHECKS)/pending.txt; fi; \
-	exit $$status
+	@$(call run_checks,reset-xcheck scan-placed scan-final layout-figures,$(CHECK_FOLDERS),$(CHECKS))
+
+# The RTL is A0's, so the four-state reset check is not repeated for rev B.
+checks-revb:
+	@$(call run_checks,frozen-places scan-revb layout-figures-revb,$(REVB_CHECK_FOLDERS),$(CHECKS)/revb)
 
 # FAILING CASES
 # Each check must fail on its case in tests/cases, and for the reason the case

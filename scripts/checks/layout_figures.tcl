@@ -1,6 +1,10 @@
 set corner $::env(CHECK_CORNER)
 set output_base $::env(CHECK_OUTPUT)
 set clock_name gpu_clk
+set key tfw
+if {[info exists ::env(CHECK_KEY)]} {
+    set key $::env(CHECK_KEY)
+}
 
 # LIMITS
 set slvt_limit 35.0             ;# percent of standard cells by count
@@ -96,7 +100,7 @@ if {$corner eq "slow"} {
     set slvt_share [expr {100.0 * $slvt / $cells}]
     judge slvt_share $slvt_share % $slvt_limit [expr {$slvt_share <= $slvt_limit}] \
         "$slvt of $cells standard cells" \
-        [format "tfw_slvt_share  %.1f%% of cells against %.0f%%" $slvt_share $slvt_limit]
+        [format "${key}_slvt_share  %.1f%% of cells against %.0f%%" $slvt_share $slvt_limit]
 
     # Hold repair names its buffers hold<N>. A cell of that name that is no
     # buffer, or no such cell at all, means the naming has changed.
@@ -107,7 +111,7 @@ if {$corner eq "slow"} {
         set detail "hold buffers not found by name ($hold_count named hold, [llength $hold_odd] of them no buffer)"
     }
     judge hold_share $hold_share % $hold_limit [expr {$named && $hold_share < $hold_limit}] $detail \
-        [format "tfw_hold_buffer_area  %.1f%% of cell area against under %.0f%%" $hold_share $hold_limit]
+        [format "${key}_hold_buffer_area  %.1f%% of cell area against under %.0f%%" $hold_share $hold_limit]
 }
 
 # CLOCK TREE
