@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/tfw.toml
 PLACED_DEF := $(RESULTS)/3_place.def
 EQUIV_DIR := build/equiv
 
-.PHONY: test signoff-function signoff-early equiv equiv-final rate-table-check
+.PHONY: test signoff-function signoff-early equiv equiv-final equiv-revb rate-table-check
 
 # The sign-off's lock, design and bench checks, then the project's own checks
 # that need no layout.
@@ -23,6 +23,13 @@ equiv: place
 equiv-final: final
 	$(call prove_equal,$(RTL_LIST),$(BUILD)/synth/stages,$(NETLIST),$(RESULTS)/6_final.odb,build/equiv_final)
 
+# The rev B ECO's netlist against the unchanged RTL, in the same two steps.
+REVB_CONFIG := signoff/tfw_revb.toml
+EQUIV_REVB = $(call prove_equal,$(RTL_LIST),$(BUILD)/synth/stages,$(NETLIST),build/eco/6_final.odb,build/equiv_revb)
+
+equiv-revb: eco
+	$(EQUIV_REVB)
+
 # The committed rate table is the script's output, and the script refuses a
 # wrong hand-worked figure.
 rate-table-check:
@@ -32,11 +39,14 @@ rate-table-check:
 	! python3 scripts/rate_table.py --expect 40 "triangle strip or fan" 7 build/checks/rate_table_bad.rst
 
 # WHOLE SIGN-OFF
-# Every level from a clean checkout to GDS, then the sign-off command and the
-# project's own checks. It runs outside CI.
+# A0 from a clean checkout to GDS and the rev B ECO on it, then the sign-off
+# command and the project's own checks on each. It runs outside CI.
 .PHONY: signoff
-signoff: final
+signoff: final eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	signoff run $(REVB_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory checks-revb || status=1; \
+	$(EQUIV_REVB) || status=1; \
 	exit $$status
