@@ -59,15 +59,21 @@ views-%-sdc: views-%-layout
 # every model the slow clock-to-output. The model's SDC drops the driving
 # cell, which would otherwise be counted into every arc.
 VIEWS_MODEL_SDC = $(VIEWS)/$(1)/work/model.sdc
+# A file that a mode's constraints source by a path beside their own (the rev B
+# file reads the A0 file so) is copied beside the model's copy without its
+# driving cell too, so that no set_driving_cell reaches a model.
+VIEWS_SDC_SOURCED := constraints/tfw.sdc
 
 views-%-liberty: views-%-layout
-	$(STAGE) $*_liberty $(VIEWS_STAMPS) --input $(VIEWS_STAMPS)/$*_layout.sha256 --input $(VIEWS_SDC_$*) \
+	$(STAGE) $*_liberty $(VIEWS_STAMPS) --input $(VIEWS_STAMPS)/$*_layout.sha256 --input $(VIEWS_SDC_$*) $(addprefix --input ,$(VIEWS_SDC_SOURCED)) \
 	    --input views/liberty.tcl --input views/libraries.tcl \
 	    $(foreach corner,$(VIEWS_CORNERS),--output $(VIEWS)/$*/tfw_$(corner).lib) \
 	    -- bash -c 'set -e; mkdir -p $(VIEWS)/$*/work; \
-	        sed -e "/^ *set_driving_cell /d" $(VIEWS_SDC_$*) > $(call VIEWS_MODEL_SDC,$*); \
-	        if grep -q set_driving_cell $(call VIEWS_MODEL_SDC,$*); then \
-	            echo "$(VIEWS_SDC_$*): a driving cell is left in $(call VIEWS_MODEL_SDC,$*)"; exit 1; fi; \
+	        for sdc in $(sort $(VIEWS_SDC_$*) $(VIEWS_SDC_SOURCED)); do \
+	            sed -e "/^ *set_driving_cell /d" $$sdc > $(VIEWS)/$*/work/$$(basename $$sdc); done; \
+	        cp $(VIEWS)/$*/work/$$(basename $(VIEWS_SDC_$*)) $(call VIEWS_MODEL_SDC,$*); \
+	        if grep -q set_driving_cell $(VIEWS)/$*/work/*.sdc; then \
+	            echo "$(VIEWS_SDC_$*): a driving cell is left in $(VIEWS)/$*/work"; exit 1; fi; \
 	        for corner in $(VIEWS_CORNERS); do \
 	            VIEWS_CORNER=$$corner VIEWS_DB=$(VIEWS_LAYOUT_$*).odb VIEWS_SPEF=$(VIEWS_LAYOUT_$*).spef \
 	            VIEWS_SDC=$(call VIEWS_MODEL_SDC,$*) VIEWS_LIBERTY=$(VIEWS)/$*/tfw_$$corner.lib \
