@@ -801,8 +801,9 @@ register file onto its M4 supply bars. M6 and M7 appear only as via landings
 at the crossings.
 
 The static drop limit of 3% per rail assumes 2 mW per register file.
-Sign-off's analysis draws 9.8 mW from each (7.6 mW that its Liberty view gives
-for its two clock pins at 1.41 GHz, and the 2 mW of the limits on top), so a
+Sign-off's analysis draws 9.8 mW from each on average (what its Liberty view
+gives for its two clock pins at 1.41 GHz, about 7.8 mW, and the 2 mW of the
+limits on top), so a
 pass at that load covers the specification's case. The grid's steps and the
 drop of each layout are in the power grid run record.
 

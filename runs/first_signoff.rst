@@ -51,8 +51,9 @@ and the unread inputs are topology bits 47:40, which no word type or register
 uses. Both are listed with their reasons in the sign-off configuration.
 
 The drop is worst at the queue macros. Sign-off took 330 mW, of which 254 mW
-are the 26 register files: each gets the 2 mW of the limits on top of the
-7.6 mW that its Liberty view gives for the two clock pins at 1.41 GHz. The
+are the 26 register files: each gets the 2 mW of the limits on top of what
+its Liberty view gives for the two clock pins at 1.41 GHz (about 7.8 mW on
+average). The
 register files' current reaches their M4 bars through 0.12 um M5 straps and
 stacks of four cuts (about 7 ohms a stack with the kit's via resistances),
 and the stacks of the core grid had also just been cut to four rows. The

@@ -8,9 +8,9 @@ static drop limit of 3% per rail::
     fail drop/VSS: 5.1754 % (at most 3), 32.6 mV at u_queue.gen_queue_bank[1].gen_queue_slice[6]...u_macro
 
 Sign-off took 330 mW at SS, and 254 mW of it in the 26 register files. Each
-register file gets the 2 mW of the limits on top of the 7.6 mW that its
-Liberty view gives for the internal energy of its two clock pins at 1.41 GHz,
-so the analysis draws 9.8 mW a macro where the specification assumes 2 mW.
+register file gets the 2 mW of the limits on top of what its Liberty view
+gives for the internal energy of its two clock pins at 1.41 GHz (about
+7.8 mW on average), so the analysis draws 9.8 mW a macro where the specification assumes 2 mW.
 We took that figure as it stands and sized the grid for it. Each step below
 was one layout and one whole sign-off run, and each took the place of the
 worst drop of the run before:
@@ -52,7 +52,7 @@ and repair, and are listed for their figures, which show
 how far the drop moves between layouts of the same grid. Every figure is
 sign-off's, with its stated supplies fed over the M9 pin shapes. The drop at
 the specification's 2 mW a register file was not run, so the margin that the
-7.6 mW Liberty figure adds is not measured.
+Liberty figure adds is not measured.
 
 North edge of the mesh
 ----------------------
@@ -91,7 +91,7 @@ of that grid, and P10 is one ``signoff run --only power,ir`` on it::
 
 The worst VDD cell moved off the north edge into the middle of the same
 channel, and both rails now stand at about 14 mV. The figures still draw
-9.8 mW from each register file, the 7.6 mW of its Liberty view and the 2 mW of
-the limits on top, which is more than the 2 mW that the specification
+9.8 mW from each register file on average (253.9 mW over 26 in S10), about
+7.8 mW from its Liberty view and the 2 mW of the limits on top, which is more than the 2 mW that the specification
 assumes, so the pass covers the specification's case. The limit itself is
 not eased. The whole run S9 on L10 follows in the run table.
