@@ -48,5 +48,6 @@ signoff: final eco
 	$(MAKE) --no-print-directory checks || status=1; \
 	signoff run $(REVB_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks-revb || status=1; \
+	$(MAKE) --no-print-directory check-eco || status=1; \
 	$(EQUIV_REVB) || status=1; \
 	exit $$status

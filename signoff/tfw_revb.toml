@@ -40,11 +40,12 @@ start = "build/flow/results/asap7/tfw/base/6_final.def"
 keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
 # ECO SIZE
-# At most 4% of A0's instances may be touched. A0's final DEF holds 133,255
-# instances once filler, tap and decap cells are left out (26 of them macros).
+# At most 4% of A0's instances may be touched. A0's final DEF (layout L10)
+# holds 131,243 instances once filler, tap and decap cells are left out (26 of
+# them macros).
 [[goal]]
 figure = "eco_touched_pct"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 133255"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 131243"
 max = 4.0
 
 # SCAN
