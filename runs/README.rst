@@ -31,6 +31,7 @@ L6      5f381b1    final       +15.58      0            +8.50      10 edges     
 L7      ab344b9    final       +15.86      0            +7.53      4 edges      0      21,302
 L8      d71fc1f    final       +9.81       0            +8.81      2 edges      0      21,278
 L9      1ac226d    final       +9.08       0            +7.72      2 edges      0      21,278
+L10     7362d35    final       +12.70      0            +9.55      8 edges      0      21,063
 ======  =========  ==========  ==========  ===========  =========  ===========  =====  ===========
 
 Every overflow above is of the reduced capacity only; the router reported free
@@ -40,7 +41,11 @@ buffer names of c274995 before the power grid change of a5bb91d. L4 to L6
 differ only in the power grid and, from L6, in the rows that are removed
 between macros. L7 adds the strong clock gate for spread register groups and
 L8 the slew margin of repair on global routes, and L9 a second design repair
-after timing repair on global routes. L7 was also built by CI from
+after timing repair on global routes. L10 changes only the M8 pitch of the
+power grid (power grid run record); its eight edges are over by one track
+each. L10 was built again on a new machine from an empty build folder at
+fe214f2, to the same DEF, byte for byte, in 7 minutes 40 seconds at 8
+threads. L7 was also built by CI from
 a clean clone, to the same DEF. Placement slack is limited by the input path from
 ``axi_awready`` into the outstanding-burst counts of the write-out, timed
 from an ideal clock at placement; it closes once the tree sets the port
@@ -70,21 +75,35 @@ S7      L8      electrical 129 ps at three pins of one net at SS; ir 3.79% VDD,
                 the run was stopped for the next layout
 S8      L9      OPEN, 27 passed: ir 3.79% VDD, listed as open; setup +13.1 ps,
                 hold +7.9 ps
+P10     L10     ``--only power,ir``: ir passes, 2.27% VDD and 2.23% VSS at SS
+S9      L10     every check that had reported passed (setup +14.0 ps); the
+                machine was shut down before the verdict
+S10     L10     PASS, 28 passed: ir 2.27% VDD and 2.23% VSS; setup +14.0 ps,
+                hold +9.6 ps; 335 mW; 47 minutes, recorded
 ======  ======  ==========================================================================
 
-The last run's verdict lines (S8, 26 minutes)::
+S10 ran at 8 cores while the flow was rebuilt beside it at another thread
+count, which rewrote the layout files under it with the same content (the
+final DEF's digest was the same before and after). Its verdict lines::
 
-    PASS  electrical   13 of 13 items passed
-    PASS  slack        36 of 36 items passed
-    PASS  drc          3 of 3 items passed
+    PASS  slack        36 of 36 items passed, 655 s
+    PASS  electrical   13 of 13 items passed, 639 s
+    PASS  ir           2 of 2 items passed, 2047 s
+    PASS  drc          3 of 3 items passed, 2393 s
             note: the deck ran on 84 of the die's 416 windows; --seed draws others
-    PASS  lvs          7 of 7 items passed
-    OPEN  ir           1 of 2 items passed
-            fail drop/VDD: 3.7949 % (at most 3), 23.9 mV at clkbuf_leaf_581_gpu_clk (159.408, 148.23)
-    PASS  rtl          7 of 7 items passed
-            note: not a full proof: 5 of 89244 compare points rest on 20000 random cycles
-    SIGNOFF OPEN tfw (not signed off): 27 passed; open: ir; not applicable: frozen, antenna,
-        rebuilt, levels, faults, record
+    PASS  mutants      2 of 2 items passed, 2487 s
+            note: survivor 93 (control): rtl/tfw_writeout.sv:560: '!axi_awvalid' stuck at 1, in the logic of u_writeout.drained
+            note: survivor 97 (control): rtl/tfw_config.sv:372: u_config.place_valid inverted in 'place_valid && place_step == 4'(t)', in the logic of u_config.gen_step[9].u_gate.enable
+            note: survivor 101 (control): rtl/tfw_intake.sv:594: '!write_valid' stuck at 0, in the logic of u_intake.head_free
+    PASS  rtl          7 of 7 items passed, 2820 s
+            note: not a full proof: 5 of 89244 compare points rest on 20000 random cycles (u_config.captured[2], u_config.captured[3], u_config.captured[4] and 2 more)
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tfw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The items of ``ir``::
+
+    drop/VDD: 2.2678 % (at most 3), 14.3 mV at rebuffer16457 (159.192, 119.07)
+    drop/VSS: 2.2333 % (at most 3), 14.1 mV at u_queue.gen_queue_bank[0].gen_queue_slice[3].u_queue_slice.u_macro_clock_buffer (165.51, 147.96)
 
 Records
 -------
@@ -102,5 +121,12 @@ Records
   their slot.
 - ``power_grid.rst``: the static drop at SS and the grid changes that it
   called for.
-- ``signoff.csv``: the main figures of S8, written by ``signoff run --record``,
+- ``timing_paths.rst``: the worst setup paths at SS of S8 and S10, and the
+  ``axi_awready`` input against the mean clock arrival.
+- ``bench_rates.rst``: how the bench measures a rate, the three old misses
+  that were the measuring window's, and the miss of the strips of 13, 1, 1
+  and 1 components.
+- ``eco_sizing.rst``: the rev B misses on the routed A0 layouts before the
+  ECO, the budget and the repair order.
+- ``signoff.csv``: the main figures of S10, written by ``signoff run --record``,
   which later whole runs are held to.
