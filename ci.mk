@@ -40,13 +40,16 @@ rate-table-check:
 
 # WHOLE SIGN-OFF
 # A0 from a clean checkout to GDS and the rev B ECO on it, then the sign-off
-# command and the project's own checks on each. It runs outside CI.
+# command and the project's own checks on each. It runs outside CI. A release
+# passes SIGNOFF_FLAGS=--release.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: final eco
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	signoff run $(REVB_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_FLAGS) $(REVB_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks-revb || status=1; \
 	$(MAKE) --no-print-directory check-eco || status=1; \
 	$(EQUIV_REVB) || status=1; \
