@@ -1,0 +1,68 @@
+Revision B ECO
+==============
+
+Run E1 is ``make eco`` at 8 threads on a copy of layout L10 at commit
+333b261, with the rev B constraints. It took 137 s after the A0 stages, in
+two rounds, and left B0 in ``build/eco/6_final.*``. Sizing and repair order
+are in the ECO sizing record.
+
+Each round repairs slew, then setup and hold, routes the touched nets again
+and extracts the whole block. The first round's repair met every data net on
+estimated wires; extraction then found one net over the limit, which the second
+round mended by resizing its driver::
+
+    A0: setup 12.70 ps, hold 4.55 ps, data nets over the slew limit 39, clock nets 28
+    Round 1: 24 buffers beside frozen registers
+    round 1, repaired: setup 12.70 ps, hold 4.55 ps, data nets over the slew limit 0, clock nets 28
+    Round 1: 382 nets touched, 322 wires taken up
+    round 1, extracted: setup 12.76 ps, hold 3.89 ps, data nets over the slew limit 1, clock nets 28
+    round 2, repaired: setup 12.76 ps, hold 3.89 ps, data nets over the slew limit 0, clock nets 28
+    Round 2: 2 nets touched, 2 wires taken up
+    round 2, extracted: setup 12.76 ps, hold 3.89 ps, data nets over the slew limit 0, clock nets 28
+    Instances added 30, resized 16, moved 141
+
+No endpoint failed hold with 10 ps of uncertainty, so the hold repair added
+nothing. The 30 buffers (24 ``BUFx4``, 4 ``BUFx2``, 2 ``BUFx3``) all mend
+slew, 24 of them beside the registers whose outputs they now drive.
+
+What the ECO touched
+--------------------
+
+``make check-eco`` compares B0 with A0:
+
+======================================  ==================================
+Figure                                  B0 (E1 on L10)
+======================================  ==================================
+instances added                         30
+instances resized                       16
+instances moved                         141
+instances removed                       0
+touched                                 187 of 131,243, 0.14% (limit 4%)
+nets new                                30
+nets rerouted                           421, of them 5 clock nets
+frozen cells (registers, clock cells,   33,907, none changed
+macros)
+pins                                    unchanged
+router violations                       0
+======================================  ==================================
+
+Five clock nets are routed differently from A0, with their pins and
+drivers unchanged. Why the router took them up was not traced.
+
+Timing of B0
+------------
+
+From the ECO's own timing at every corner in both modes (``eco/corners.tcl``)
+with the rev B constraints:
+
+=========  ==============  ===========  =============================
+Corner     Setup           Hold         Nets over 80 ps
+=========  ==============  ===========  =============================
+SS         +12.70 ps       +20.25 ps    0 data, 28 clock (95.2 ps)
+TT         +99.22 ps       +11.28 ps    0 data, 1 clock (89.7 ps)
+FF         +146.67 ps      +3.89 ps     0 data, 1 clock (88.9 ps)
+=========  ==============  ===========  =============================
+
+The clock nets are open, as the sizing record foresaw: the rev B rules freeze
+the clock tree, and the nets' drivers are tree cells. Sign-off reads the same
+nets pin by pin (``signoff/pending``).
