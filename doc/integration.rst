@@ -1,0 +1,361 @@
+Catboat-TFW integration notes
+=============================
+
+The TFW is one flat hard block, ``tfw``, with 26 register-file macros inside.
+Its die is 255.52 x 151.894 um and its core 251.424 x 147.69 um, fixed at RTL
+freeze. Every wide interface leaves the south (long) edge towards the tiler,
+and the clock, reset and scan pins are on the north edge. The block runs on
+``gpu_clk`` at 1.41 GHz (709 ps) and is closed at SS (0.63 V, 100 C) for setup
+and at FF for hold. These notes give what chip integration needs to place,
+supply, clock and connect it. What the ports do is in the Catboat-TFW
+interface note.
+
+Figures name the layout and the run that gave them. Layouts, sign-off runs
+and the stand-alone power run P10 are those of the run table and the run
+records. Figures that rest on the register files' typical-only views are
+estimates.
+
+Two instances
+-------------
+
+The GPU has two geometry front ends, and each gets one instance of the same
+block. Both instances use the same GDS, abstract, timing models and netlist
+of one revision. The block has no instance number, strap pin or parameter,
+and nothing inside tells the two apart.
+
+Shared by the two instances:
+
+- ``gpu_clk``, from the chip's clock tree.
+- ``gpu_rst_n``, the reset of the whole ``gpu_clk`` domain. The same reset
+  holds both tilers and the L2 write ports.
+- The supplies VDD and VSS.
+
+Per instance:
+
+- The varying, topology and response channels to its own front end's tiler.
+- One AXI4 write master into L2. ``axi_awid`` is the buffer number (0 to 3)
+  in both instances, so the interconnect must keep the two masters apart by
+  port and not by ID.
+- The configuration (buffer bases, sizes, strides and declarations), the
+  replay bits and the counters, all set through the instance's topology
+  channel. The two instances must be given separate buffers in memory,
+  because nothing keeps their writes apart.
+- Sixteen scan chains.
+
+Each instance is placed in orientation R0 with its south edge towards its
+tiler. The tiler's pins keep bit 0 of every bus at the west end and the
+channel between them has no room for crossings. A mirrored instance (MY)
+would reverse every bus, and any other orientation would turn the pins away
+from the tiler. The abstract blocks M1 to M9 over the whole die, so the top
+routes no signal or power across an instance.
+
+Pins against the tiler
+----------------------
+
+The block has 1,082 pins in the abstract of layout L9 (``make views``):
+1,080 signal pins and the two supply pins.
+
+=====  ======  =======  ======================================
+Layer  Inputs  Outputs  Supply
+=====  ======  =======  ======================================
+M5     187     370
+M7     168     355
+M9                      VDD and VSS (next section)
+=====  ======  =======  ======================================
+
+The 1,045 south pins follow the tiler's order from west to east. Within an
+interface the valid comes first, then its buses with bit 0 at the west end,
+and the ready closes it. Four empty slots separate two interfaces.
+
+=========  =====================================================  =====
+Interface  Order west to east                                     Pins
+=========  =====================================================  =====
+varying    valid, data[255:0], slot[4:0], last, ready             264
+topology   valid, data[63:0], ready                               66
+response   valid, data[63:0], ready                               66
+AXI AW     valid, addr, len, size, burst, id, cache, prot, ready  64
+AXI B      valid, resp, id, ready                                 6
+AXI W      valid, data[511:0], strb[63:0], last, ready            579
+=========  =====================================================  =====
+
+The south pins stand 2 um in from each corner of the die, at an even pitch of
+0.236 um. Counted west to east over the pins alone, even pins are on M5 and
+odd pins on M7, starting with ``vary_valid`` on M5, so each layer has a pin
+every 0.47 um. Each pin sits on a track of its layer (M5 0.024 x 0.240 um,
+M7 0.032 x 0.240 um).
+
+The north edge holds 35 pins. ``gpu_clk`` is at the middle on M7, with
+``gpu_rst_n`` 1 um west and ``scan_en`` 1 um east of it on M5. For the scan
+pins the die width is cut into 16 equal stripes, and ``scan_in[i]`` and
+``scan_out[i]`` sit at the west and east quarter of stripe i on M5.
+
+Every output is driven from a flip-flop, and no path runs from an input port
+to an output port. The ready outputs of the inbound channels (``vary_ready``,
+``topo_ready``, ``axi_bready``) are registered. The ready inputs of the
+outbound channels (``axi_awready``, ``axi_wready``, ``resp_ready``) reach one
+clock-gate enable each in the same cycle and have the full input budget of
+their channel.
+
+Supplies and power grid
+-----------------------
+
+The supply pins VDD and VSS are the M9 straps of the block's mesh, 1.6 um
+wide, with a strap of each net every 10.8 um and the two nets alternating.
+The number of straps is read from the abstract that ``make views`` writes.
+The top must land its supplies on these straps, since every layer up to M9 is
+blocked over the die.
+
+=====  ============  =====================  ====================================
+Layer  Direction     Width and pitch        Use
+=====  ============  =====================  ====================================
+M1/M2  across        0.018 um, 0.54 um      rails along the rows
+M5     up and down   0.12 um, 5.4 um        from the rails to the mesh
+M5     up and down   0.216 um, 2.16 um      over each macro, onto its M4 bars
+M8     across        2.0 um, 10.64 um       mesh
+M9     up and down   1.6 um, 10.8 um        mesh and the supply pins
+=====  ============  =====================  ====================================
+
+Pitches are per net. M6 and M7 carry power only as via landings at the
+crossings.
+
+The limit is a static drop of 3% per rail at SS, with 2 mW drawn by each
+register file. Sign-off feeds the supplies at the M9 pin shapes, so the
+figures below are the block's own share. The top's drop to the M9 pins adds
+to them, and the chip's budget must leave the block its part.
+
+=============================================  ===============================  ============
+Figure at SS                                   Value                            Source
+=============================================  ===============================  ============
+static drop on VDD                             2.27% (14.3 mV)                  P10 on L10
+static drop on VSS                             2.23% (14.1 mV)                  P10 on L10
+power                                          334.97 mW                        P10 on L10
+power in the register files, clock, leakage    253.9 mW, 24.8 mW, 4.5 mW        S8 on L9
+power drawn by each register file              9.8 mW                           P10 on L10
+=============================================  ===============================  ============
+
+P10 is ``signoff run --only power,ir`` on layout L10, whose M8 pitch is set
+from the core height. Its report gives the total power alone, and ``make
+signoff`` gives the split for L10. The analysis charges each register file
+with the 2 mW of the limits on top of what its Liberty view gives for its two
+clock pins at 1.41 GHz. That is more than the limit's case of 2 mW, and the
+pass covers that case.
+
+Clock
+-----
+
+``gpu_clk`` enters at the middle of the north edge on M7. There is no clock
+mux, divider or second clock inside the block, and the scan shift clock comes
+in on the same pin. The tree places the register files ahead of the registers
+that feed them, so that their 50 ps input hold is met by skew. The earliest
+path in the tree therefore ends at a register file and not at a flip-flop.
+
+The figures below come from the timing models of layout L9 written by ``make
+views``. The model's tree paths are at zero input slew and without derate.
+The flip-flop skew is the spread of the late clock arrivals over the 28,257
+flip-flops, with extracted parasitics and the 5% late derate.
+
+=====================================  ========  ========  ========
+``gpu_clk``                            SS        TT        FF
+=====================================  ========  ========  ========
+clock tree path in the model, early    104.8 ps  78.4 ps   63.4 ps
+clock tree path in the model, late     343.6 ps  261.2 ps  215.2 ps
+flip-flop skew (late arrivals)         76.9 ps   59.3 ps   51.7 ps
+=====================================  ========  ========  ========
+
+Hold at the boundary needs the top's help. We timed the block's abstract and
+models inside a wrapper whose registers are clocked with no delay. With a
+propagated clock, hold into ``topo_valid`` then fails by about 95 ps (95.9 ps
+at SS, 94.4 ps at FF, views of L9). The top's tree must therefore clock the
+registers that feed the block about as late as the block's early insertion
+above, or the top must add that much delay on every input path. With an ideal
+clock the timer takes the block's tree delay off both edges, as a top sees the
+block before its own tree is built.
+
+Reset
+-----
+
+``gpu_rst_n`` is synchronous and active low. It resets the whole ``gpu_clk``
+domain, and it comes from the SoC's reset controller, which holds the tilers
+and the L2 ports in the same reset so that both ends of every channel reset
+together, as AXI requires. No flip-flop has an asynchronous reset. The pin is
+timed as a functional input (Port budgets), so it must be driven from a
+register on ``gpu_clk``, and the clock must run while reset is low.
+
+The testbench holds the reset low for 5 to 8 cycles, and no shorter reset has
+been verified. The reset controller should hold it low for at least 5 cycles
+of ``gpu_clk``.
+
+=================================================  ==========================================
+Event                                              Edge of ``gpu_clk``
+=================================================  ==========================================
+every ready and valid output low                   from the second edge after the pin falls
+every unit in reset or out of it                   two edges after the pin changes
+``axi_bready`` high                                by edge 4, where edge 1 is the first that
+                                                   samples the pin high
+``topo_ready`` high                                by edge 140, after the 128-cycle clear of
+                                                   the replay bits
+``vary_ready`` high                                only once a begin has been decoded
+=================================================  ==========================================
+
+A transfer offered in the first cycle after the reset is held by its source
+until the block is ready, and then completes. Nothing accepted before a reset
+appears at a port after it.
+
+Scan
+----
+
+Every flip-flop is a scan flop in one of 16 chains. The flip-flops are cut
+into 16 vertical stripes of equal count, and chain i runs from ``scan_in[i]``
+to ``scan_out[i]`` through stripe i. On layout L9 the chains hold 1,766 to
+1,767 flops each (scan shift check of ``make checks``). The register files
+are not on the chains. The scan flops
+have an inverted output only, so every chain inverts at each stage, and the
+test program must take each chain's polarity from the netlist.
+
+Mode ``scan_shift`` clocks the chains with ``scan_clk`` at 5 ns (200 MHz) on
+the ``gpu_clk`` pin and leaves ``scan_en`` free. Every input and output,
+``scan_en`` included, then has a 2 ns budget, so the fall of ``scan_en`` is
+timed as well as the shift. ``scan_en`` is the test enable of every clock
+gate, so all gated registers shift while it is high. In mode ``func``
+``scan_en`` must be held at 0, and ``scan_out`` carries no meaning.
+
+Port budgets
+------------
+
+The block's constraints give each port an external delay measured from the
+mean clock arrival at the block's registers, not from the ``gpu_clk`` pin. A
+maximum delay is the part of the cycle left to the top's side of the path,
+and the minimum delay is 0 for every port. Sign-off holds every register on a
+port path to within 35.4 ps (5% of the period) of that mean at each corner.
+
+The block's flip-flops are clocked 283.9 to 360.8 ps after the pin at SS
+(late arrivals, views of L9). A top whose registers are clocked earlier than
+that sees the block's outputs leave later, and its inputs captured later,
+than the budgets suggest, by the difference. The timing models carry the tree paths,
+and the top must close the boundary with them and a propagated clock.
+
+==============================================================  =========  ==========
+Ports in ``func``                                               Direction  Max delay
+==============================================================  =========  ==========
+``vary_valid``, ``vary_data``, ``vary_slot``, ``vary_last``     in         280 ps
+``topo_valid``, ``topo_data``, ``resp_ready``                   in         280 ps
+``gpu_rst_n``, ``scan_en``, ``scan_in``                         in         280 ps
+``vary_ready``, ``topo_ready``, ``resp_valid``, ``resp_data``   out        280 ps
+``scan_out``                                                    out        280 ps
+``axi_awready``, ``axi_wready``                                 in         355 ps
+``axi_bvalid``, ``axi_bresp``, ``axi_bid``                      in         355 ps
+``axi_aw*`` outputs, ``axi_w*`` outputs, ``axi_bready``         out        355 ps
+==============================================================  =========  ==========
+
+The budgets of ``scan_shift`` are given under Scan. The block was closed
+with a ``BUFx4_ASAP7_75t_R`` driving every input and a load of 10 fF on every
+output, and with 5% early and late derates on cells and nets.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of A0 into ``build/views/a0`` and those of B0
+into ``build/views/b0``. It reads the routed layout as it stands and starts no
+flow stage, and each view is read back once by what would use it.
+
+====================================  ===========================================================
+File                                  View
+====================================  ===========================================================
+``tfw.gds``                           layout, the flow's merged GDS
+``tfw.lef``                           abstract, every layer from M1 to M9 blocked over the die
+``tfw_ss.lib``, ``tfw_tt.lib``,       timing models of mode ``func`` at SS, TT and FF
+``tfw_ff.lib``
+``tfw.v``                             netlist, without taps or filler
+``tfw.spef``                          parasitics, one file for SS, TT and FF
+``tfw_func.sdc``,                     constraints of each mode
+``tfw_scan_shift.sdc``
+====================================  ===========================================================
+
+Notes for their use:
+
+- Each timing model is written in a session of its own corner, because a
+  session with several corners gives every model the slow clock-to-output.
+  The models are written with the tree built and without the driving cell of
+  the constraints, which would otherwise be counted into every arc. The top
+  supplies its own drivers.
+- The setup and hold arcs carry the block's derates. The delay arcs (clock
+  to output and the tree paths) do not, and take the top's own cell derate.
+  Clock uncertainty is not in the models.
+- The models have no arc on ``scan_en``, on the twelve constant AXI outputs
+  (``axi_awsize``, ``axi_awburst``, ``axi_awcache``, ``axi_awprot``) or on the
+  unread ``topo_data[47:40]``. The timer notes the constant outputs when it
+  reads a model. Scan shift is timed from ``tfw_scan_shift.sdc`` on the
+  netlist.
+- The kit's extraction rules hold one RC model, so one SPEF serves every
+  corner, as in sign-off.
+- The written SDC sets its budgets against one reference register
+  (``-reference_pin``), the one nearest the mean clock arrival at SS and FF
+  together, so that it stands without the sign-off command's SDC procedures.
+- The register files have a typical view only, which the block times with a
+  derate of 10% (0.90 early, 1.10 late on their cells) at every corner. Every
+  path through a register file starts or ends at a register inside the block,
+  so the derate does not reach the arcs at the ports.
+- The register files have no layout of their own, and the GDS holds them as
+  empty cells. The chip's merge must supply their layout. Simulation of the
+  netlist must use the block's own register-file models, because the kit's
+  Verilog has the wrong ports.
+
+Read back through the written SDC, the flat block of L9 has a worst setup
+slack of +7.6 ps and a worst hold slack of +22.9 ps at SS in ``func``. The
+read-back is no sign-off. Sign-off run S8 on L9 gives +13.1 ps of setup at SS
+and +7.9 ps of hold at FF over both modes.
+
+Revisions A0 and B0
+-------------------
+
+A0 tapes out on the base rules. B0 is a hold and slew ECO on the routed A0
+database and is signed off on the SoC's revised rules. Both use the same
+outline, pins, pin order, macros, clock tree and register placement, so a top
+built around A0 takes B0 without a change of floorplan, supply or clock.
+
+====================================  ==============================  ==============================
+Rule or property                      A0                              B0
+====================================  ==============================  ==============================
+hold uncertainty, both modes          5 ps                            10 ps
+setup uncertainty                     25 ps                           25 ps
+maximum transition                    120 ps                          80 ps
+constraints                           ``constraints/tfw.sdc``         ``constraints/tfw_revb.sdc``
+layout                                routed block of record          ECO on a copy of A0
+instances the ECO may touch           none                            4% of A0's (5,330 on L9,
+                                                                      5,249 on L10)
+====================================  ==============================  ==============================
+
+The ECO may add buffers and resize or move combinational cells. We count the
+4% on A0's netlist without filler, tap and decap cells, macros included, and
+count each added, resized, moved or removed instance once. The instances that
+the ECO touched are not yet recorded from a run, and ``make check-eco``
+reports them. B0's own views and their figures come from ``make views`` once
+the ECO database is built. So far the B0 rules of ``make views`` have run only
+on a copy of A0 with the rev B constraints.
+
+Open items
+----------
+
+The block is not signed off. The last whole sign-off, S8 on L9, ended in
+SIGNOFF OPEN with 27 checks passed and the static drop open at 3.79% on VDD.
+P10 passes the drop on L10 (Supplies and power grid), and a whole sign-off
+run of L10 is still to be recorded (``make signoff``).
+
+The miss that ``signoff/pending`` lists:
+
+- Strips of 13, 1, 1 and 1 components per buffer run at 3.76 cycles a
+  triangle against a goal of 3 (bench run ``test=pressure,seed=11``). The pack
+  and the W channel are both at their limit there, and the fix would need
+  deeper queues or another bank arbitration in frozen RTL. Every other rate
+  run of the bench meets its goal over whole burst periods (Bench rates:
+  whole burst periods).
+
+Other limits of what was checked:
+
+- The DRC deck of sign-off ran on 84 of the die's 416 windows (S8).
+- The kit has no LVS deck, so LVS traces the GDS's metal and vias to the
+  cells' pins (S8).
+- For B0, 27 clock nets on L9 and 28 on L10 read over 80 ps at SS
+  (Revision B: sizing the ECO, ``make eco-sizing``). Their drivers are cells
+  of the frozen clock tree, and the ECO cannot repair them. The ECO's own
+  sign-off has not been run.
