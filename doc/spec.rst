@@ -510,9 +510,12 @@ pending entries. A step can close the collecting entry, because its run
 starts in another block, and also close the entry that its run fills, so the
 pending entries take entries by parity, as the banks do. Each bank takes one
 whole entry a cycle, round robin among the buffers whose oldest entry not yet
-granted has the bank's parity. The grant is registered, so the macro's write
-inputs come from flops, and the entry is written and shown to the write-out
-on the next edge. On an end, every collecting entry that holds a dword
+granted has the bank's parity. A buffer that holds two pending entries is put
+first on both banks for the next cycle, because one more loss would stall the
+pack. The round-robin pointer carries this choice and is set from registers
+alone, so the arbiter and the stall sum behind it keep their depth. The grant
+is registered, so the macro's write inputs come from flops, and the entry is
+written and shown to the write-out on the next edge. On an end, every collecting entry that holds a dword
 closes.
 
 The pack is stalled on the next edge when, for some buffer, the entries
