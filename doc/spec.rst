@@ -560,9 +560,14 @@ are adjacent, the burst stays within one 4 KB page and it has fewer than 16
 beats. A burst leaves when it is full, reaches the end of a page or meets a
 skip, or, after an end, when every entry of the buffer has been written. Up
 to two finished bursts of each buffer wait for the address channel, so a
-buffer can start a burst every cycle. The address channel takes them round
-robin while the buffer has fewer than 8 bursts outstanding and the burst
-order list has room for four.
+buffer can start a burst every cycle. The address channel takes a burst
+while its buffer has fewer than 8 bursts outstanding, the burst order list
+has room for four and at most four beats of earlier bursts are still to be
+read. Of the buffers with a burst ready it takes the one with the most written
+entries not yet read, the lower buffer first on a tie, from a ranking
+registered a cycle earlier. The burst is therefore chosen shortly before W
+needs it, so that a buffer whose queue is filling is not held behind bursts
+that other buffers finished in the same cycles.
 
 A burst joins the order list when its address transfer completes, and queue
 reads follow the list at one beat a cycle. A read reaches the five-beat
