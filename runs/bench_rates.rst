@@ -128,3 +128,147 @@ The lock check had no locked copy to compare with from the checkout it ran in,
 so it reported N/A and was not run. The bench was not run on the netlists,
 where the longer runs add about 3,700 cycles to the 40,000 of the eleven runs.
 A fix of the 13, 1, 1 and 1 miss was not tried.
+
+Attempts at the 13, 1, 1 and 1 miss
+-----------------------------------
+
+We read the waveform of ``test=pressure,seed=11`` again from Verilator,
+cycle by cycle over the window (cycles 6600 to 7563), with the queue's pending
+and allocated counts, the bank grants, the builders' burst lists, the order
+list and the W handshake. It repeats every 321 cycles as recorded above. The
+pack is held for 195 cycles of the window, in 48 stalls of two cycles and
+three of 33 cycles at a full queue of buffer 0, and W idles for 195 cycles,
+five to eight after each of buffer 0's bursts. In every two-cycle stall buffer
+0 holds two pending entries while buffers 1 to 3, each with one pending entry
+of the same parity, win the bank ahead of it::
+
+    cycle  hold  pending  allocated      winning
+     6675     0  2,1,1,1  24,3,3,3       buffer 1
+     6676     0  1,1,1,1  23,3,3,3       buffer 2    stall predicted
+     6677     1  2,0,1,1  23,3,3,3       buffer 3
+     6678     1  2,0,0,1  22,3,3,3       buffer 0
+
+The long stalls start when the bursts of buffers 1 to 3 complete together.
+The round-robin address channel then puts all three into the order list at
+once, W carries their 48 beats in one stretch, and buffer 0 reaches 32
+allocated entries before W returns to it.
+
+Attempt 1, bank order (3fda094)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A buffer that holds two pending entries is put first on both banks for the
+next cycle. The choice is written into the round-robin pointer, so the
+arbiter and the stall sum behind it keep their logic. A first form took the
+pending count after the edge (with this cycle's closes and writes) and gave
+3.387, but those terms are the inputs of the stall sum. Its placement put the
+stall path from ``u_pack.c4_valid`` to ``u_pack.hold_bank[6]`` at -120.8 ps
+through the adders of that sum, against +50.9 ps for the worst stall path of
+the baseline, so we kept the form that reads only the registered count. In
+the same window that form leaves 50 one-cycle stalls, because the count is a
+cycle late, besides the stalls of 30 cycles at a full queue, and the figure is
+3.539.
+
+Attempt 2, address order (547115f)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This builds on attempt 1. The address channel takes a burst only when at most
+four beats of earlier bursts are left to read, and then from the buffer with
+the most written entries not yet read, the lower buffer first on a tie. The
+ranking is registered a cycle earlier from the committed and read pointers
+that the write-out already holds. A burst of buffers 1 to 3 now goes out only
+when buffer 0 has no burst ready, so the address order in each period becomes
+1, 0, 2, 0, 3 followed by buffer 0's other bursts, and the bursts of buffers 1
+to 3 fill the idle cycles of W. Four beats still cover
+the two cycles from the choice to the first read of the burst when the address
+is taken at once. No boundary signal was added.
+
+In the same window the pack is now held for 89 cycles, in 54 one-cycle stalls
+and 7 stalls of five cycles at a full queue of buffer 0, and W idles for 85
+cycles. Buffer 0 still gets only one burst between those of buffers 1 to 3,
+which is what fills its queue. The figure is 3.055, within the
+2% of its goal, so the miss is closed. ``signoff/pending`` no longer lists it,
+and the rate table gives the new figure.
+
+Results
+~~~~~~~
+
+All eleven bench runs passed after each attempt (``make bench THREADS=2``),
+and the sign-off's design, bench and coverage checks passed on each.
+
+============================  ======================  ========  =========  =========  ======
+Figure                        Run                     Before    Attempt 1  Attempt 2  Goal
+============================  ======================  ========  =========  =========  ======
+``triangle_cycles``           test=workload,seed=1    3.000     3.000      3.000      3
+``rate_strip_n16_gaps``       test=rates,seed=2       4.688     4.688      4.688      4.6875
+``rate_strip_n40``            test=rates,seed=2       8.000     8.000      8.000      8
+``rate_list_n16``             test=rates,seed=2       6.047     6.047      6.047      6
+``rate_points_n8``            test=rates,seed=2       1.000     1.000      1.000      1
+``rate_line_strip_n24``       test=rates,seed=2       3.000     3.000      3.000      3
+``rate_strip_n4``             test=rates,seed=2       1.000     1.000      1.000      1
+``rate_strip_stride64``       test=pressure,seed=11   12.000    12.000     12.000     12
+``rate_strip_13_1_1_1``       test=pressure,seed=11   3.762     3.539      3.055      3
+============================  ======================  ========  =========  =========  ======
+
+The latency figures stayed at 16 and 22 cycles (``test=latency,seed=10``).
+
+Timing at placement
+~~~~~~~~~~~~~~~~~~~
+
+We judged timing on ``make place THREADS=4`` alone, at SS with ideal clocks,
+from the flow's detailed placement report and from the worst path into each
+group of registers on the placed database. The unchanged RTL (ece6f53) was
+placed first as the baseline. The attempt 2 database was placed before the
+order of two declarations in the write-out was changed (see below), which
+changes no logic.
+
+=====================================================  ========  =========  =========
+Worst setup slack at placement (ps)                    Baseline  Attempt 1  Attempt 2
+=====================================================  ========  =========  =========
+whole block (WNS)                                      -123.40   -92.90     -63.36
+whole block (TNS)                                      -931.2    -2437.1    -1222.1
+endpoints failing                                      23        70         71
+queue to the pack's read enables (stall)               +35.28    -38.02     -63.36
+queue to the pack's stall copies                       +50.93    -37.15     -15.56
+queue to its own stall copies                          +104.10   -92.90     +122.06
+``axi_awready`` to the builders' burst lists           -28.37    -68.99     -2.31
+``axi_awready`` to the order list                      +54.70    +1.93      +44.97
+address register (``axi_awaddr``, ``axi_awvalid``)     +42.85    +26.01     +70.27
+``axi_wready`` to the beat counts                      +8.47     +20.22     -0.44
+=====================================================  ========  =========  =========
+
+The worst path of the block stays in the pack's read enables in all three,
+but the stall paths from the queue into the pack got longer by 73 to 99 ps in
+both attempts. Neither attempt adds logic to those paths: attempt 1 reads only
+the registered pending counts for its pointer, and attempt 2 changes only the
+write-out. The same placement moved the write-out's own paths by 40 to 60 ps
+in attempt 1, where the write-out was not changed, so at this stage a change
+of the netlist moves these paths by more than the 13 ps of slack that the
+routed block has at SS. Attempt 2 is therefore not shown to keep timing. It
+needs the routed flow and the sign-off's timing before it can replace the
+frozen RTL.
+
+Mutants
+~~~~~~~
+
+On attempt 2 the sign-off's mutant check passed (``PASS mutants 2 of 2 items
+passed, 820 s``) with four survivors. Survivors 93, 97 and 101 are the three
+that ``tb/mutants`` already proves. Survivor 90 is new to the draw: the clock
+gate enable of entry 16's details of buffer 2 stuck at 1 (``tfw_queue``, the
+``slot_load`` and ``slot_entry`` compare). It is neither proved nor answered
+by a test yet.
+
+``make mutant-proofs MUTANT_THREADS=2`` applied all patches and passed the
+side-by-side runs (44 runs each, no difference), but the first run failed at
+the ``writeout_drained`` proof: the formal front end stopped on ``issue``,
+which the new ``beats_listed`` update used before its declaration. Verilator
+and synthesis had accepted it. The update now follows the declaration (same
+commit, 13fdf15), and the bench gave the same figures again.
+
+Outcome
+~~~~~~~
+
+Attempt 2, with attempt 1 under it, brings the figure to 3.055, within 2% of
+3, with every bench run passing. The remaining stalls come from buffer 0
+getting only one burst between those of buffers 1 to 3. A third attempt was
+not made. Sharing queue entries between buffers by demand was not tried, and
+nothing here was routed, timed by the sign-off or proved equal to a netlist.
