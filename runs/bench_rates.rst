@@ -262,7 +262,11 @@ side-by-side runs (44 runs each, no difference), but the first run failed at
 the ``writeout_drained`` proof: the formal front end stopped on ``issue``,
 which the new ``beats_listed`` update used before its declaration. Verilator
 and synthesis had accepted it. The update now follows the declaration (same
-commit, 13fdf15), and the bench gave the same figures again.
+commit, 13fdf15), and the bench gave the same figures again. On 13fdf15
+``make mutant-proofs`` passed: no difference in 44 runs for each mutant, and
+the four proofs in 1, 116, 70 and 2 s. The two write-out patches now apply 25
+lines lower, at an offset that ``patch`` accepts. The sign-off's design, bench
+and coverage checks passed again on 13fdf15.
 
 Outcome
 ~~~~~~~
