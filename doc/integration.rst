@@ -52,8 +52,8 @@ routes no signal or power across an instance.
 Pins against the tiler
 ----------------------
 
-The block has 1,082 pins in the abstract of layout L9 (``make views``):
-1,080 signal pins and the two supply pins.
+The block has 1,082 pins in the abstract of layout L10 and of B0 (``make
+views`` at 333b261): 1,080 signal pins and the two supply pins.
 
 =====  ======  =======  ======================================
 Layer  Inputs  Outputs  Supply
@@ -126,16 +126,15 @@ to them, and the chip's budget must leave the block its part.
 =============================================  ===============================  ============
 Figure at SS                                   Value                            Source
 =============================================  ===============================  ============
-static drop on VDD                             2.27% (14.3 mV)                  P10 on L10
-static drop on VSS                             2.23% (14.1 mV)                  P10 on L10
-power                                          334.97 mW                        P10 on L10
-power in the register files, clock, leakage    253.9 mW, 24.8 mW, 4.5 mW        S8 on L9
-power drawn by each register file              9.8 mW                           P10 on L10
+static drop on VDD                             2.27% (14.3 mV)                  S10 on L10
+static drop on VSS                             2.23% (14.1 mV)                  S10 on L10
+power                                          335.0 mW                         S10 on L10
+power in the register files, clock, leakage    253.9 mW, 23.4 mW, 4.55 mW       S10 on L10
+power drawn by each register file              9.8 mW on average                S10 on L10
 =============================================  ===============================  ============
 
-P10 is ``signoff run --only power,ir`` on layout L10, whose M8 pitch is set
-from the core height. Its report gives the total power alone, and ``make
-signoff`` gives the split for L10. The analysis charges each register file
+S10 is the whole sign-off of layout L10, whose M8 pitch is set from the core
+height. The analysis charges each register file
 with the 2 mW of the limits on top of what its Liberty view gives for its two
 clock pins at 1.41 GHz. That is more than the limit's case of 2 mW, and the
 pass covers that case.
@@ -149,27 +148,31 @@ in on the same pin. The tree places the register files ahead of the registers
 that feed them, so that their 50 ps input hold is met by skew. The earliest
 path in the tree therefore ends at a register file and not at a flip-flop.
 
-The figures below come from the timing models of layout L9 written by ``make
-views``. The model's tree paths are at zero input slew and without derate.
-The flip-flop skew is the spread of the late clock arrivals over the 28,257
-flip-flops, with extracted parasitics and the 5% late derate.
+The figures below come from ``make views`` on layout L10 (333b261), with
+extracted parasitics and the 5% derates. The latest arrival is at the
+flip-flops, and the earliest early arrival at a flip-flop is given beside it.
+The register files' clock pins are clocked earlier, from the early tree.
 
-=====================================  ========  ========  ========
-``gpu_clk``                            SS        TT        FF
-=====================================  ========  ========  ========
-clock tree path in the model, early    104.8 ps  78.4 ps   63.4 ps
-clock tree path in the model, late     343.6 ps  261.2 ps  215.2 ps
-flip-flop skew (late arrivals)         76.9 ps   59.3 ps   51.7 ps
-=====================================  ========  ========  ========
+=====================================  ==============  ==============  ==============
+``gpu_clk``                            SS              TT              FF
+=====================================  ==============  ==============  ==============
+flip-flops, late arrival               300.9-341.1 ps  222.0-254.8 ps  177.6-212.3 ps
+flip-flop skew (late arrivals)         40.2 ps         32.8 ps         34.8 ps
+flip-flops, earliest early arrival     255.4 ps        190.6 ps        153.0 ps
+register file clock pins               124.9-252.8 ps  96.5-192.6 ps   79.8-158.9 ps
+late insertion in the timing model     324.9 ps        242.6 ps        202.2 ps
+=====================================  ==============  ==============  ==============
+
+B0 has the same tree, and its figures differ from these by 0.1 ps at most.
 
 Hold at the boundary needs the top's help. We timed the block's abstract and
 models inside a wrapper whose registers are clocked with no delay. With a
-propagated clock, hold into ``topo_valid`` then fails by about 95 ps (95.9 ps
-at SS, 94.4 ps at FF, views of L9). The top's tree must therefore clock the
-registers that feed the block about as late as the block's early insertion
-above, or the top must add that much delay on every input path. With an ideal
-clock the timer takes the block's tree delay off both edges, as a top sees the
-block before its own tree is built.
+propagated clock, hold into the block then fails by 117.6 ps at SS, 104.1 ps
+at TT and 97.8 ps at FF (views of L10). The top's tree must therefore clock
+the registers that feed the block about as late as the block's early
+insertion at its registers, or the top must add that much delay on every
+input path. With an ideal clock the timer takes the block's tree delay off
+both edges, as a top sees the block before its own tree is built.
 
 Reset
 -----
@@ -206,8 +209,10 @@ Scan
 
 Every flip-flop is a scan flop in one of 16 chains. The flip-flops are cut
 into 16 vertical stripes of equal count, and chain i runs from ``scan_in[i]``
-to ``scan_out[i]`` through stripe i. On layout L9 the chains hold 1,766 to
-1,767 flops each (scan shift check of ``make checks``). The register files
+to ``scan_out[i]`` through stripe i. On layout L10 and on B0 the chains
+hold 1,766 to 1,767 flops each, and 30,351 bits shift through B0's netlist
+with none wrong (scan shift check of ``make checks`` and ``make
+checks-revb``). The register files
 are not on the chains. The scan flops
 have an inverted output only, so every chain inverts at each stage, and the
 test program must take each chain's polarity from the netlist.
@@ -228,8 +233,8 @@ maximum delay is the part of the cycle left to the top's side of the path,
 and the minimum delay is 0 for every port. Sign-off holds every register on a
 port path to within 35.4 ps (5% of the period) of that mean at each corner.
 
-The block's flip-flops are clocked 283.9 to 360.8 ps after the pin at SS
-(late arrivals, views of L9). A top whose registers are clocked earlier than
+The block's flip-flops are clocked 300.9 to 341.1 ps after the pin at SS
+(late arrivals, views of L10). A top whose registers are clocked earlier than
 that sees the block's outputs leave later, and its inputs captured later,
 than the budgets suggest, by the difference. The timing models carry the tree paths,
 and the top must close the boundary with them and a propagated clock.
@@ -300,10 +305,10 @@ Notes for their use:
   netlist must use the block's own register-file models, because the kit's
   Verilog has the wrong ports.
 
-Read back through the written SDC, the flat block of L9 has a worst setup
-slack of +7.6 ps and a worst hold slack of +22.9 ps at SS in ``func``. The
-read-back is no sign-off. Sign-off run S8 on L9 gives +13.1 ps of setup at SS
-and +7.9 ps of hold at FF over both modes.
+Read back through the written SDC, the flat block of L10 has a worst setup
+slack of +12.7 ps and a worst hold slack of +25.2 ps at SS in ``func``. The
+read-back is no sign-off. Sign-off run S10 on L10 gives +14.0 ps of setup at
+SS and +9.6 ps of hold at FF over both modes.
 
 Revisions A0 and B0
 -------------------
@@ -321,8 +326,8 @@ setup uncertainty                     25 ps                           25 ps
 maximum transition                    120 ps                          80 ps
 constraints                           ``constraints/tfw.sdc``         ``constraints/tfw_revb.sdc``
 layout                                routed block of record          ECO on a copy of A0
-instances the ECO may touch           none                            4% of A0's (5,330 on L9,
-                                                                      5,249 on L10)
+instances the ECO may touch           none                            4% of A0's, 5,249 on L10
+instances the ECO touched             none                            187 (0.14%), run E1 on L10
 ====================================  ==============================  ==============================
 
 The ECO may add buffers and resize or move combinational cells. We count the
