@@ -32,6 +32,7 @@ L7      ab344b9    final       +15.86      0            +7.53      4 edges      
 L8      d71fc1f    final       +9.81       0            +8.81      2 edges      0      21,278
 L9      1ac226d    final       +9.08       0            +7.72      2 edges      0      21,278
 L10     7362d35    final       +12.70      0            +9.55      8 edges      0      21,063
+L11     e52e3a3    final       +3.02       0            +9.08      1 edge       0      20,591
 ======  =========  ==========  ==========  ===========  =========  ===========  =====  ===========
 
 Every overflow above is of the reduced capacity only; the router reported free
@@ -45,7 +46,11 @@ after timing repair on global routes. L10 changes only the M8 pitch of the
 power grid (power grid run record); its eight edges are over by one track
 each. L10 was built again on a new machine from an empty build folder at
 fe214f2, to the same DEF, byte for byte, in 7 minutes 40 seconds at 8
-threads. L7 was also built by CI from
+threads. L11 carries the RTL change that closes the rate of strips of 13, 1,
+1 and 1 components; its worst setup paths end in the intake
+(``u_intake.port_tag[0]`` at +3.02 ps, ``u_intake.beat_index[3]`` at
++6.63 ps), which the change did not touch, and the next ones are in the pack
+and write-out from +14.9 ps. L7 was also built by CI from
 a clean clone, to the same DEF. Placement slack is limited by the input path from
 ``axi_awready`` into the outstanding-burst counts of the write-out, timed
 from an ideal clock at placement; it closes once the tree sets the port
