@@ -332,35 +332,37 @@ instances the ECO touched             none                            187 (0.14%
 
 The ECO may add buffers and resize or move combinational cells. We count the
 4% on A0's netlist without filler, tap and decap cells, macros included, and
-count each added, resized, moved or removed instance once. The instances that
-the ECO touched are not yet recorded from a run, and ``make check-eco``
-reports them. B0's own views and their figures come from ``make views`` once
-the ECO database is built. So far the B0 rules of ``make views`` have run only
-on a copy of A0 with the rev B constraints.
+count each added, resized, moved or removed instance once. On L10 the ECO
+(run E1) added 30 buffers, resized 16 cells and moved 141, and routed 421
+nets again; registers, clock cells, macros and pins kept A0's places and
+masters (``make check-eco``, sign-off ``frozen`` in B2). Its views come from
+the same ``make views``, and their clock and pin figures equal A0's to
+0.1 ps.
 
 Open items
 ----------
 
-The block is not signed off. The last whole sign-off, S8 on L9, ended in
-SIGNOFF OPEN with 27 checks passed and the static drop open at 3.79% on VDD.
-P10 passes the drop on L10 (Supplies and power grid), and a whole sign-off
-run of L10 is still to be recorded (``make signoff``).
+A0 on layout L10 gave SIGNOFF PASS in S10 (28 checks). B0 gave
+SIGNOFF OPEN in B2, for one reason: with the clock tree frozen, 38 clock pins
+read over the 80 ps rule at SS (worst 99.2 ps, at the inputs of the window
+banks' register-file clock buffers) and 4 at TT and FF. The top must accept
+these slews on B0 or allow a change of the block's clock tree.
 
-The miss that ``signoff/pending`` lists:
+The A0 miss that ``signoff/pending`` lists:
 
-- Strips of 13, 1, 1 and 1 components per buffer run at 3.76 cycles a
+- Strips of 13, 1, 1 and 1 components per buffer run at 3.762 cycles a
   triangle against a goal of 3 (bench run ``test=pressure,seed=11``). The pack
-  and the W channel are both at their limit there, and the fix would need
-  deeper queues or another bank arbitration in frozen RTL. Every other rate
-  run of the bench meets its goal over whole burst periods (Bench rates:
-  whole burst periods).
+  and the W channel are both at their limit there. An RTL change met the
+  goal in the bench but missed setup at sign-off on its layout, so A0 keeps
+  the frozen RTL (Bench rates, attempts at the 13, 1, 1 and 1 miss). Every
+  other rate run of the bench meets its goal over whole burst periods.
 
 Other limits of what was checked:
 
-- The DRC deck of sign-off ran on 84 of the die's 416 windows (S8).
+- The DRC deck of sign-off ran on 84 of the die's 416 windows in each run,
+  and on three other draws of each released GDS (release 1.0 record).
 - The kit has no LVS deck, so LVS traces the GDS's metal and vias to the
-  cells' pins (S8).
-- For B0, 27 clock nets on L9 and 28 on L10 read over 80 ps at SS
-  (Revision B: sizing the ECO, ``make eco-sizing``). Their drivers are cells
-  of the frozen clock tree, and the ECO cannot repair them. The ECO's own
-  sign-off has not been run.
+  cells' pins.
+- The register files' timing is from typical-only views with a 10% derate,
+  and their power from their Liberty view and the limits' 2 mW, so paths
+  through them and the drop are estimates.

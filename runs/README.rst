@@ -85,6 +85,15 @@ S9      L10     every check that had reported passed (setup +14.0 ps); the
                 machine was shut down before the verdict
 S10     L10     PASS, 28 passed: ir 2.27% VDD and 2.23% VSS; setup +14.0 ps,
                 hold +9.6 ps; 335 mW; 47 minutes, recorded
+S11     L11     stopped after the timing checks: slack fails, setup -18.1 ps at
+                SS on vary_valid to u_intake.port_tag[0]; every other check
+                that had reported passed; the RTL change was taken out
+B1      E1      stopped after 2,133 s for the RTL trial of L11: electrical
+                fails (clock pins over 80 ps, not yet listed); frozen, slack,
+                equiv and 14 others passed
+B2      E1      OPEN, 28 passed: electrical, 38 clock pins over 80 ps at SS
+                and 4 at TT and FF, listed; setup +14.5 ps, hold +3.9 ps with
+                10 ps; 0.14% touched; 55 minutes, recorded
 ======  ======  ==========================================================================
 
 S10 ran at 8 cores while the flow was rebuilt beside it at another thread
