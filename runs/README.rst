@@ -142,5 +142,8 @@ Records
   and 1 components.
 - ``eco_sizing.rst``: the rev B misses on the routed A0 layouts before the
   ECO, the budget and the repair order.
-- ``signoff.csv``: the main figures of S10, written by ``signoff run --record``,
+- ``eco.rst``: the rev B ECO E1 on L10, what it touched and its timing.
+- ``release_1_0.rst``: the release runs of A0 and B0 from a clean checkout,
+  and the DRC deck on three other draws of each released GDS.
+- ``signoff.csv``: the main figures of S10 and B2, written by ``signoff run --record``,
   which later whole runs are held to.

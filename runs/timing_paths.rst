@@ -12,18 +12,15 @@ none comes from a register file. The S10 lines are printed by
 L9 (S8, T8)
 -----------
 
-=========  ===========================  =======================================  =========================================
-Slack      Start                        End                                      What limits it
-=========  ===========================  =======================================  =========================================
-+13.1 ps   ``topo_data[60]``            ``u_assembly.capture_open``              280 ps port budget; two hold buffers take
-                                                                                 82 ps of it ahead of about seven cells
-+13.6 ps   ``vary_valid``               ``u_intake.pending_slots[90]``           280 ps port budget into the slot decode
-+14.7 ps   ``axi_wready``               ``u_writeout.axi_wvalid``                355 ps AXI budget; two hold buffers
-+16.0 ps   ``u_pack.a_address[22]``     ``u_pack.c1_vertex_address[87]``         17 cells of address arithmetic in one
-                                                                                 pack stage
-+17.5 ps   ``u_pack.u_fit``             ``u_pack.u_fit``                         the fit's comparison chain
-           ``.remaining_high_less[56]`` ``.remaining_high_less[71]``
-=========  ===========================  =======================================  =========================================
+=========  ==========================================  ==========================================  ==================================================================================
+Slack      Start                                       End                                         What limits it
+=========  ==========================================  ==========================================  ==================================================================================
++13.1 ps   ``topo_data[60]``                           ``u_assembly.capture_open``                 280 ps port budget; two hold buffers take 82 ps of it ahead of about seven cells
++13.6 ps   ``vary_valid``                              ``u_intake.pending_slots[90]``              280 ps port budget into the slot decode
++14.7 ps   ``axi_wready``                              ``u_writeout.axi_wvalid``                   355 ps AXI budget; two hold buffers
++16.0 ps   ``u_pack.a_address[22]``                    ``u_pack.c1_vertex_address[87]``            17 cells of address arithmetic in one pack stage
++17.5 ps   ``u_pack.u_fit.remaining_high_less[56]``    ``u_pack.u_fit.remaining_high_less[71]``    the fit's comparison chain
+=========  ==========================================  ==========================================  ==================================================================================
 
 L10 (S10)
 ---------
