@@ -55,15 +55,15 @@ its budget is timed from an ideal clock. After the tree, the budget counts
 from the mean register arrival, and the path closes by as much as the capture
 registers' clock stands near that mean:
 
-======  ======  ==========  ==========================================  ==============  ===========
-Run     Layout  Slack       Capture register                            Clock arrival   From mean
-======  ======  ==========  ==========================================  ==============  ===========
-T8      L9      +23.6 ps    ``u_writeout.outstanding[15]``              308.8 ps        +0.5 ps
-T8      L9      +24.0 ps    ``u_writeout.outstanding[14]``              n/a             n/a
-S10     L10     +28.9 ps    ``u_writeout.gen_builder[0].list_count[1]`` 301.8 ps        -4.2 ps
-S10     L10     +35.6 ps    ``u_writeout.gen_builder[2].list_count[1]`` 301.7 ps        -4.2 ps
-S10     L10     +35.9 ps    ``u_writeout.u_address_gate.u_icg`` (enable)  n/a           clock gate
-======  ======  ==========  ==========================================  ==============  ===========
+======  ======  ==========  ===============================================  ==============  ===========
+Run     Layout  Slack       Capture register                                 Clock arrival   From mean
+======  ======  ==========  ===============================================  ==============  ===========
+T8      L9      +23.6 ps    ``u_writeout.outstanding[15]``                   308.8 ps        +0.5 ps
+T8      L9      +24.0 ps    ``u_writeout.outstanding[14]``                   n/a             n/a
+S10     L10     +28.9 ps    ``u_writeout.gen_builder[0].list_count[1]``      301.8 ps        -4.2 ps
+S10     L10     +35.6 ps    ``u_writeout.gen_builder[2].list_count[1]``      301.7 ps        -4.2 ps
+S10     L10     +35.9 ps    ``u_writeout.u_address_gate.u_icg`` (enable)     n/a             clock gate
+======  ======  ==========  ===============================================  ==============  ===========
 
 The mean register arrival was 308.3 ps on L9 and is 306.0 ps on L10, at SS.
 The T8 run's own folder was not kept, so its figures are those noted from it
