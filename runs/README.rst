@@ -94,6 +94,9 @@ B1      E1      stopped after 2,133 s for the RTL trial of L11: electrical
 B2      E1      OPEN, 28 passed: electrical, 38 clock pins over 80 ps at SS
                 and 4 at TT and FF, listed; setup +14.5 ps, hold +3.9 ps with
                 10 ps; 0.14% touched; 55 minutes, recorded
+R1      L10     release 1.0, A0 from a clean checkout of 8f0fe9f with the
+                release bars: PASS, 29 passed, record compared; 51 minutes
+R2      E1      release 1.0, B0 with the release bars (release record)
 ======  ======  ==========================================================================
 
 S10 ran at 8 cores while the flow was rebuilt beside it at another thread
