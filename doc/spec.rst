@@ -510,9 +510,12 @@ pending entries. A step can close the collecting entry, because its run
 starts in another block, and also close the entry that its run fills, so the
 pending entries take entries by parity, as the banks do. Each bank takes one
 whole entry a cycle, round robin among the buffers whose oldest entry not yet
-granted has the bank's parity. The grant is registered, so the macro's write
-inputs come from flops, and the entry is written and shown to the write-out
-on the next edge. On an end, every collecting entry that holds a dword
+granted has the bank's parity. A buffer that holds two pending entries is put
+first on both banks for the next cycle, because one more loss would stall the
+pack. The round-robin pointer carries this choice and is set from registers
+alone, so the arbiter and the stall sum behind it keep their depth. The grant
+is registered, so the macro's write inputs come from flops, and the entry is
+written and shown to the write-out on the next edge. On an end, every collecting entry that holds a dword
 closes.
 
 The pack is stalled on the next edge when, for some buffer, the entries
@@ -557,9 +560,14 @@ are adjacent, the burst stays within one 4 KB page and it has fewer than 16
 beats. A burst leaves when it is full, reaches the end of a page or meets a
 skip, or, after an end, when every entry of the buffer has been written. Up
 to two finished bursts of each buffer wait for the address channel, so a
-buffer can start a burst every cycle. The address channel takes them round
-robin while the buffer has fewer than 8 bursts outstanding and the burst
-order list has room for four.
+buffer can start a burst every cycle. The address channel takes a burst
+while its buffer has fewer than 8 bursts outstanding, the burst order list
+has room for four and at most four beats of earlier bursts are still to be
+read. Of the buffers with a burst ready it takes the one with the most written
+entries not yet read, the lower buffer first on a tie, from a ranking
+registered a cycle earlier. The burst is therefore chosen shortly before W
+needs it, so that a buffer whose queue is filling is not held behind bursts
+that other buffers finished in the same cycles.
 
 A burst joins the order list when its address transfer completes, and queue
 reads follow the list at one beat a cycle. A read reaches the five-beat

@@ -304,6 +304,24 @@ module tfw_queue (
             winning[b] = (bank_found[0] && bank_winner[0] == 2'(b)) || (bank_found[1] && bank_winner[1] == 2'(b));
     end
 
+    // A buffer that holds two pending entries goes first on both banks in the
+    // next cycle, because one more loss stalls the pack. The choice is made in
+    // the round-robin pointer from registers alone, so that the arbiter and
+    // the stall sum behind it keep their depth.
+    logic       urgent_found;
+    logic [1:0] urgent_buffer;
+
+    always_comb begin
+        urgent_found = 1'b0;
+        urgent_buffer = '0;
+        for (int b = 0; b < 4; b++) begin
+            if (!urgent_found && pending_count[b] == 2'd2) begin
+                urgent_found = 1'b1;
+                urgent_buffer = 2'(b);
+            end
+        end
+    end
+
     always_ff @(posedge clock) begin
         if (reset) begin
             grant_valid <= '0;
@@ -313,8 +331,11 @@ module tfw_queue (
         end else begin
             grant_valid <= bank_found;
             for (int q = 0; q < 2; q++) begin
-                if (bank_found[q]) begin
+                if (urgent_found)
+                    last_winner[q] <= urgent_buffer - 2'd1;
+                else if (bank_found[q])
                     last_winner[q] <= bank_winner[q];
+                if (bank_found[q]) begin
                     grant_buffer[q] <= bank_winner[q];
                     grant_entry[q] <= grant_pointer[bank_winner[q]][4:0];
                 end

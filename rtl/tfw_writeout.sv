@@ -65,6 +65,7 @@ module tfw_writeout (
     localparam int ORDER_DEPTH = 4;
     localparam int BEAT_DEPTH = 5;                   // covers the read latency at one beat a cycle
     localparam logic [3:0] MAX_OUTSTANDING = 4'd8;
+    localparam logic [6:0] BEATS_AHEAD = 7'd4;       // reads left when the next burst is chosen
 
     assign axi_awsize = 3'b110;
     assign axi_awburst = 2'b01;
@@ -267,8 +268,11 @@ module tfw_writeout (
     // AXI WRITE ADDRESS
     // The slice's ready drives its clock gate directly.
     logic [3:0][3:0]             outstanding;
-    logic [1:0]                  last_issued;
+    logic [3:0][3:0]             outranks;           // [b][c]: b goes before c
     logic [3:0]                  burst_ready;
+    logic [3:0]                  burst_chosen;
+    logic [6:0]                  beats_listed;       // beats in the order list not yet read
+    logic [6:0]                  beats_ahead;
     logic                        address_found;
     logic [1:0]                  address_buffer;
     logic                        address_load;
@@ -280,20 +284,39 @@ module tfw_writeout (
     logic [2:0]                  order_count;
     logic                        order_pop;
 
+    // BURST CHOICE
+    // A burst is chosen only when few beats are left ahead of it, and from the
+    // buffer with the most written entries not yet read, so that a filling
+    // queue is not held behind bursts that other buffers finished together.
+    always_ff @(posedge clock) begin
+        for (int b = 0; b < 4; b++) begin
+            for (int c = 0; c < 4; c++) begin
+                logic [5:0] waiting_b;
+                logic [5:0] waiting_c;
+                waiting_b = entry_committed[b] - read_pointer[b];
+                waiting_c = entry_committed[c] - read_pointer[c];
+                outranks[b][c] <= waiting_b > waiting_c || (waiting_b == waiting_c && b < c);
+            end
+        end
+    end
+
+    assign beats_ahead = beats_listed + (axi_awvalid ? 7'(axi_awlen[3:0]) + 7'd1 : 7'd0);
+
     always_comb begin
         for (int b = 0; b < 4; b++)
             burst_ready[b] = burst_valid[b] && outstanding[b] != MAX_OUTSTANDING;
-        address_found = 1'b0;
-        address_buffer = '0;
-        for (int i = 1; i <= 4; i++) begin
-            logic [1:0] candidate;
-            candidate = last_issued + 2'(i);
-            if (!address_found && burst_ready[candidate]) begin
-                address_found = 1'b1;
-                address_buffer = candidate;
-            end
+        for (int b = 0; b < 4; b++) begin
+            burst_chosen[b] = burst_ready[b];
+            for (int c = 0; c < 4; c++)
+                if (c != b && burst_ready[c] && outranks[c][b])
+                    burst_chosen[b] = 1'b0;
         end
-        if (3'(order_count) + 3'(axi_awvalid) >= 3'(ORDER_DEPTH))
+        address_found = burst_ready != 4'b0000;
+        address_buffer = '0;
+        for (int b = 0; b < 4; b++)
+            if (burst_chosen[b])
+                address_buffer = 2'(b);
+        if (3'(order_count) + 3'(axi_awvalid) >= 3'(ORDER_DEPTH) || beats_ahead > BEATS_AHEAD)
             address_found = 1'b0;
     end
 
@@ -322,13 +345,6 @@ module tfw_writeout (
             axi_awvalid <= 1'b0;
         else if (!axi_awvalid || axi_awready)
             axi_awvalid <= address_found;
-    end
-
-    always_ff @(posedge clock) begin
-        if (reset)
-            last_issued <= '0;
-        else if (address_load)
-            last_issued <= address_buffer;
     end
 
     // BURST ORDER
@@ -365,6 +381,15 @@ module tfw_writeout (
     assign issue_last = beat == order_last_beat[order_read];
     assign issue = order_count != 3'd0 && beats_owed != 3'(BEAT_DEPTH);
     assign order_pop = issue && issue_last;
+
+    always_ff @(posedge clock) begin
+        if (reset)
+            beats_listed <= '0;
+        else if (axi_awvalid && axi_awready)
+            beats_listed <= beats_listed + 7'(axi_awlen[3:0]) + 7'd1 - 7'(issue);
+        else
+            beats_listed <= beats_listed - 7'(issue);
+    end
 
     logic read_last;
 

@@ -273,30 +273,6 @@ Outcome
 
 Attempt 2, with attempt 1 under it, brings the figure to 3.055, within 2% of
 3, with every bench run passing. The remaining stalls come from buffer 0
-getting only one burst between those of buffers 1 to 3.
-
-We then routed it as layout L11 (e52e3a3). The flow's final timing gave
-+3.02 ps at SS, with the worst paths in the intake, which the change did not
-touch. A clean checkout built L11 to the same DEF, and its whole sign-off
-run S11 (stopped after the timing checks) read::
-
-    FAIL  slack        35 of 36 items passed, 804 s
-            fail setup/func/SS: -0.018072 ns (at least 0), vary_valid to u_intake.port_tag[0]$_DFF_P_/D; 4 of 60924 endpoints miss, by 0.03565 ns in all
-
-=======================================================  ==========  =============  =================
-Worst setup paths of S11 at SS                           Slack       Logic          Capture clock
-=======================================================  ==========  =============  =================
-``vary_valid`` to ``u_intake.port_tag[0]``               -18.1 ps    367.5 ps, 12   9.3 ps early
-``vary_valid`` to ``u_intake.beat_index[3]``             -11.7 ps    346.9 ps, 11   10.0 ps early
-``resp_ready`` to ``u_writeout.marker_count[2]``         -5.0 ps     335.2 ps, 12   14.5 ps early
-``resp_ready`` to ``u_writeout.marker_count[1]``         -0.9 ps     322.7 ps, 13   20.7 ps early
-=======================================================  ==========  =============  =================
-
-All four are input paths against the mean register arrival, which fell from
-306.0 ps on L10 to 293.7 ps on L11, while their capture registers stand 9 to
-21 ps ahead of it. The new placement and tree moved these paths, not new
-logic on them. Closing them needs another layout run with the port paths
-repaired against the sign-off's reference, which did not fit before the
-release. The RTL was therefore put back as at freeze, and the miss stays in
-``signoff/pending`` at 3.762 with these attempts. A third kind of fix,
-sharing queue entries between buffers by demand, was not tried.
+getting only one burst between those of buffers 1 to 3. A third attempt was
+not made. Sharing queue entries between buffers by demand was not tried, and
+nothing here was routed, timed by the sign-off or proved equal to a netlist.

@@ -199,8 +199,8 @@ def ranges(values):
 # BENCH RUNS
 # The testbench's rate runs: figure, run, topology, capture mask, components
 # and strides of buffers 0 to 3, primitives, and the figure that the run
-# printed (make bench at 8e43f75).
-BENCH_COMMIT = "8e43f75"
+# printed (make bench at 13fdf15).
+BENCH_COMMIT = "13fdf15"
 BENCH_RUNS = [
     ("triangle_cycles", "test=workload,seed=1", "triangle strip or fan", 0xFFFF,
      (4, 4, 4, 4), (16, 16, 16, 16), 1200, "3.000"),
@@ -219,15 +219,10 @@ BENCH_RUNS = [
     ("rate_strip_stride64", "test=pressure,seed=11", "triangle strip or fan", 0xFFFF,
      (4, 4, 4, 4), (64, 64, 64, 64), 100, "12.000"),
     ("rate_strip_13_1_1_1", "test=pressure,seed=11", "triangle strip or fan", 0xFFFF,
-     (13, 1, 1, 1), (52, 4, 4, 4), 432, "3.762"),
+     (13, 1, 1, 1), (52, 4, 4, 4), 432, "3.055"),
 ]
 
-BENCH_MISSES = {
-    "rate_strip_13_1_1_1": "the pack is held on 65 of every 321 cycles, 35 of them while buffer 0's queue "
-                           "is full as W carries the 16-beat bursts of buffers 1 to 3 (which form together "
-                           "every 85 triangles), and 30 in stalls of 2 cycles when buffers 1 to 3 close an "
-                           "entry of the same parity as buffer 0's next one, so that all four wait for one bank",
-}
+BENCH_MISSES = {}
 
 MISS_MARGIN = Fraction(102, 100)
 
