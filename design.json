@@ -56,7 +56,8 @@
       "+test=captures +seed=8",
       "+test=reset +seed=9",
       "+test=latency +seed=10",
-      "+test=pressure +seed=11"
+      "+test=pressure +seed=11",
+      "+test=wrap +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1167,6 +1167,54 @@ module tfw_tb;
         report_rates();
     endtask
 
+    // Buffer 2's queue full while its write pointer stands at entry 16, so
+    // that the entry about to close shares its place and number with the
+    // oldest one not yet read. The first capture moves the pointer by 16
+    // entries of one point each. The second one packs points of four
+    // components at a stride of 48 bytes, whose entries take three dword
+    // masks in turn, so the entry about to close differs from the oldest.
+    task automatic run_wrap();
+        tiler_plan plan = new_plan();
+        int quiet = 0;
+        int seen = 0;
+
+        plan.declare(low_mask(4), '{0, 0, 4, 0}, bases_from(40'hD0_0000_0000, 40'h1_0000),
+                        sizes_all(32'h8000), '{0, 0, 64, 0});
+        plan.open();
+        plan.draw(POINTS, 1);
+        plan.stream(16);
+        plan.close();
+
+        plan.declare(low_mask(4), '{0, 0, 4, 0}, bases_from(40'hD1_0000_0000, 40'h1_0000),
+                        sizes_all(32'h8000), '{0, 0, 48, 0});
+        plan.open();
+        plan.draw(POINTS, 2);
+        plan.stream(60);
+        plan.query(COUNTER_WRITTEN);
+        plan.close();
+
+        l2.latency_low = 1;
+        l2.latency_high = 4;
+        cycle_limit = 3000;
+        apply_reset(plan, 8);
+
+        // hold AW and W from the second begin until the inbound channels stop
+        wait_capture(2);
+        l2.aw_hold = 1;
+        l2.w_hold = 1;
+        while (quiet < 60) begin
+            wait_cycles(1);
+            quiet = inbound == seen ? quiet + 1 : 0;
+            seen = inbound;
+            if (cycle > 2000)
+                fail("wrap: the inbound channels never stopped with W held");
+        end
+        $display("INFO queue of buffer 2 full at cycle %0d, %0d words accepted", cycle, tiler_agent.words_accepted);
+        l2.aw_hold = 0;
+        l2.w_hold = 0;
+        wait_done();
+    endtask
+
     // Four-state check that no control output is unknown once reset has acted.
     task automatic run_xcheck();
         tiler_plan plan = new_plan();
@@ -1209,6 +1257,7 @@ module tfw_tb;
             "reset":      run_reset();
             "latency":    run_latency();
             "pressure":   run_pressure();
+            "wrap":       run_wrap();
             "xcheck":     run_xcheck();
             default:      fail($sformatf("unknown test %s", test));
         endcase
