@@ -3,9 +3,9 @@ MUTANT_THREADS ?= 2
 MUTANT_PROOF_TIMEOUT ?= 900
 
 # The three control mutants that the sign-off's mutant check leaves alive.
-# The observable one serves the failing case.
+# The observable ones serve the failing cases.
 MUTANTS := writeout_drained config_step9_gate intake_head_free
-MUTANT_OBSERVABLE := writeout_drained_early
+MUTANT_OBSERVABLE := writeout_drained_early queue_entry_gate
 
 # Each bench run again with these seed offsets, on top of its own seed.
 MUTANT_SEED_OFFSETS := 0 100 200 300
@@ -111,8 +111,10 @@ mutant-proof-bad-%: tb/mutants/%.sby $(MUTANT_BUILD)/formal/tfw.sv
 mutant-formal: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 
 # FAILING CASES
-# The comparison must stop on an observable mutant, and each proof must find
-# the counterexample of its failing task.
-mutant-proofs-bad: $(MUTANT_BUILD)/$(MUTANT_OBSERVABLE)/tb $(addprefix mutant-proof-bad-,$(MUTANT_PROOFS))
-	@! ($(call side_by_side,$(MUTANT_OBSERVABLE)))
-	@grep -l '^MUTANT DIFFERS' $(MUTANT_BUILD)/$(MUTANT_OBSERVABLE)/*.log > /dev/null
+# The comparison must stop on each observable mutant, and each proof must
+# find the counterexample of its failing task.
+mutant-differs-%: $(MUTANT_BUILD)/%/tb
+	@! ($(call side_by_side,$*))
+	@grep -l '^MUTANT DIFFERS' $(MUTANT_BUILD)/$*/*.log > /dev/null
+
+mutant-proofs-bad: $(addprefix mutant-differs-,$(MUTANT_OBSERVABLE)) $(addprefix mutant-proof-bad-,$(MUTANT_PROOFS))
