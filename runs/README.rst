@@ -126,6 +126,8 @@ Records
 - ``bench_rates.rst``: how the bench measures a rate, the three old misses
   that were the measuring window's, and the miss of the strips of 13, 1, 1
   and 1 components.
+- ``queue_entry_mutant.rst``: survivor 90 of the mutant check, why the
+  bench missed it and the run that catches it.
 - ``eco_sizing.rst``: the rev B misses on the routed A0 layouts before the
   ECO, the budget and the repair order.
 - ``signoff.csv``: the main figures of S10, written by ``signoff run --record``,

@@ -255,7 +255,8 @@ passed, 820 s``) with four survivors. Survivors 93, 97 and 101 are the three
 that ``tb/mutants`` already proves. Survivor 90 is new to the draw: the clock
 gate enable of entry 16's details of buffer 2 stuck at 1 (``tfw_queue``, the
 ``slot_load`` and ``slot_entry`` compare). It is neither proved nor answered
-by a test yet.
+by a test yet. A later bench run catches it, as the record "Queue entry
+details: survivor 90 of the mutant check" describes.
 
 ``make mutant-proofs MUTANT_THREADS=2`` applied all patches and passed the
 side-by-side runs (44 runs each, no difference), but the first run failed at
