@@ -41,13 +41,14 @@ same run side by side                  none                         differs at c
 =====================================  ===========================  ============================
 
 The mutant's failure is an unexpected write at ``0xd100020010``, dword 4 of
-the second capture's first block, whose strobes came from the mask of a
-later entry. The run gives the same outcome at seeds 112, 212 and 312. With
-it the sign-off's design, bench and coverage checks passed (bench 193 s,
-coverage 200 s), and the mutant check passed in 746 s with survivor 90
-caught by ``test=wrap,seed=12``. ``make mutant-proofs`` passed with twelve
-bench runs in 653 s on one thread, and ``make mutant-proofs-bad`` failed in
-every expected way, now including the side-by-side build of survivor 90.
+the second capture's first block, whose strobes came from the mask of a later
+entry. The run gives the same outcome at seeds 112, 212 and 312. With it the
+sign-off's design, bench and coverage checks passed (bench 193 s, coverage 200
+s), the run passed in the four-state simulator as well, and the mutant check
+passed in 746 s with survivor 90 caught by ``test=wrap,seed=12``. ``make
+mutant-proofs`` passed with twelve bench runs in 653 s on one thread, and
+``make mutant-proofs-bad`` failed in every expected way, now including the
+side-by-side build of survivor 90.
 
 Nothing here was synthesized, routed or run at gate level, because only the
 bench changed. The gate-level simulation of the sign-off, which repeats
