@@ -40,6 +40,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_DEF = LAYOUT_DB=$(RESULTS)/$(1).odb LAYOUT_DEF=$(RESULTS)/$(1).def $(call pnr_script,flow/write_def.tcl)
 
 GRT_INPUTS = flow/grt.mk flow/grt_prepare.tcl flow/grt_finish.tcl
+ROUTE_INPUTS = flow/route.mk flow/route_repair.tcl
 FINAL_INPUTS = flow/final.mk flow/final_report.tcl
 KLAYOUT_EXE ?= klayout
 
@@ -68,9 +69,11 @@ grt: cts
 	    -- bash -c '$(FLOW_MAKE) do-5_1_grt && $(call LAYOUT_DEF,5_1_grt)'
 
 route: grt
-	$(STAGE) route $(STAMPS) --input $(STAMPS)/grt.sha256 \
+	$(STAGE) route $(STAMPS) --input $(STAMPS)/grt.sha256 $(addprefix --input ,$(ROUTE_INPUTS)) \
 	    --output $(RESULTS)/5_route.def \
-	    -- bash -c '$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && $(call LAYOUT_DEF,5_route)'
+	    -- bash -c '$(FLOW_MAKE) do-5_2_route && \
+	        $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair && \
+	        $(FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc && $(call LAYOUT_DEF,5_route)'
 
 # The sign-off configuration reads 6_final.def, 6_final.gds and the netlist of
 # the synthesis step.

@@ -61,4 +61,5 @@ export MAX_ROUTING_LAYER = M7
 # own, so that a change there reruns that stage and the ones after it alone.
 include $(FLOW_DIR)/cts.mk
 include $(FLOW_DIR)/grt.mk
+include $(FLOW_DIR)/route.mk
 include $(FLOW_DIR)/final.mk
