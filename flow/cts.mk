@@ -21,13 +21,15 @@ export CTS_GATE_SPAN = 40
 export CTS_GATE_STRONG = ICGx2_ASAP7_75t_R
 
 # Register files
-export CTS_MACRO_BUFFER = BUFx8_ASAP7_75t_L
+# Rev B holds every net to 80 ps on the same tree. A BUFx8 read 83 to 90.5 ps
+# at its register file's clock pins at SS (B2), so one size up is taken.
+export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_MACRO_LEAD = 50
 
-# Slew at SS on placement wires. The limit is 120 ps, and sign-off read 7 ps
-# more than the flow's routed figure on the worst of these nets, so the aim
-# leaves room for routing.
-export CTS_MACRO_SLEW = 90
+# Slew at SS on placement wires of the net that a register file's buffer taps.
+# Rev B's limit is 80 ps, and an upper tree net tapped at an aim of 90 read
+# 99.2 ps at sign-off, so the aim leaves 15 ps for routing.
+export CTS_MACRO_SLEW = 65
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 10

@@ -8,12 +8,14 @@ read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 
 # REGISTER FILE CLOCKS
-# Each register file gets a buffer of its own beside its clock pins. The buffer
+# Each register file gets a buffer of its own for its clock pins. The buffer
 # is tried on each level of the clock path of the nearest register that feeds
-# the macro, from the leaf up, and stays where the macro is clocked nearest to
+# the macro, from the leaf up, both beside the clock pins and where that path
+# meets the level's net, and stays where the macro is clocked nearest to
 # CTS_MACRO_LEAD ahead of its registers at the fast corner while every input
-# still meets hold with the flow's margin and the tapped net's slew at SS stays
-# within CTS_MACRO_SLEW. The macro's 50 ps input hold is so met by skew, with no
+# still meets hold with the flow's margin and the slew at SS at the buffer's
+# input and at the clock pins stays within CTS_MACRO_SLEW. At the tap the long
+# wire hangs on the buffer rather than on the tree net. The macro's 50 ps input hold is so met by skew, with no
 # hold buffer in front of it. Without the slew aim eleven buffers took the same
 # upper tree net, whose slew then read 158 ps at sign-off.
 proc registers_behind {macro} {
@@ -49,11 +51,13 @@ proc registers_behind {macro} {
     dict values $found
 }
 
-# Nets on the way from a register up to the clock port, leaf first. Nets behind
-# a clock gate are passed over, because a register file must not be gated.
+# Nets on the way from a register up to the clock port, leaf first, each with
+# the place where that path's pin sits on it. Nets behind a clock gate are
+# passed over, because a register file must not be gated.
 proc clock_path_nets {register} {
     set path {}
-    set net [[$register findITerm CLK] getNet]
+    set pin [$register findITerm CLK]
+    set net [$pin getNet]
     while {$net ne "NULL"} {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -63,16 +67,20 @@ proc clock_path_nets {register} {
         }
         if {$driver eq ""} break
         if {[string match ICG* [[$driver getMaster] getName]]} {
-            set net [[$driver findITerm CLK] getNet]
+            set pin [$driver findITerm CLK]
+            set net [$pin getNet]
             continue
         }
-        lappend path $net
+        lassign [$pin getAvgXY] found x y
+        lappend path [list $net $x $y]
         set inputs [lmap iterm [$driver getITerms] {
             if {[$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL"} { set iterm } else continue
         }]
-        set net [[lindex $inputs 0] getNet]
+        set pin [lindex $inputs 0]
+        set net [$pin getNet]
     }
-    lappend path $net
+    lassign [$pin getAvgXY] found x y
+    lappend path [list $net $x $y]
 }
 
 proc worst_input_hold {macro} {
@@ -135,29 +143,41 @@ foreach pair $macros {
         dict set mean $scene [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     }
 
+    set clock_pins [get_pins -of_objects [get_cells [$macro getName]] -filter "name == wclk || name == rclk"]
     set clock_pin [get_pins "[$macro getName]/wclk"]
     set input [$buffer findITerm A]
+    set beside [$buffer getLocation]
     set choice {}
     set fallback {}
     set level 0
-    foreach net [clock_path_nets $nearest] {
+    foreach tap [clock_path_nets $nearest] {
+        lassign $tap net tap_x tap_y
         if {[$input getNet] ne "NULL"} {
             $input disconnect
         }
         $input connect $net
-        estimate_parasitics -placement
-        set lead [expr {[dict get $mean fast] - [arrival_at $clock_pin fast]}]
-        set hold [worst_input_hold $macro]
-        set slew [get_property [get_pins "[$buffer getName]/A"] slew_max]
-        set miss [expr {abs($lead - $lead_wanted)}]
-        puts [format "  level %d: lead %.1f ps, input hold %.1f ps, slew %.1f ps" $level $lead $hold $slew]
-        if {$hold >= $hold_margin && $slew <= $slew_aim && ([llength $choice] == 0 || $miss < [lindex $choice 0])} {
-            set choice [list $miss $net $level]
+        set reached 0
+        foreach place [list $beside [list $tap_x $tap_y]] {
+            $buffer setLocation {*}$place
+            estimate_parasitics -placement
+            set lead [expr {[dict get $mean fast] - [arrival_at $clock_pin fast]}]
+            set hold [worst_input_hold $macro]
+            set slew [tcl::mathfunc::max [get_property [get_pins "[$buffer getName]/A"] slew_max] \
+                {*}[lmap pin $clock_pins { get_property $pin slew_max }]]
+            set miss [expr {abs($lead - $lead_wanted)}]
+            puts [format "  level %d, buffer %s: lead %.1f ps, input hold %.1f ps, slew %.1f ps" $level \
+                [expr {$place eq $beside ? "beside the register file" : "at the tap"}] $lead $hold $slew]
+            if {$hold >= $hold_margin && $slew <= $slew_aim && ([llength $choice] == 0 || $miss < [lindex $choice 0])} {
+                set choice [list $miss $net $level $place]
+            }
+            if {$hold >= $hold_margin && ([llength $fallback] == 0 || $slew < [lindex $fallback 0])} {
+                set fallback [list $slew $net $level $place]
+            }
+            if {$lead > $lead_wanted + 30} {
+                set reached 1
+            }
         }
-        if {$hold >= $hold_margin && ([llength $fallback] == 0 || $slew < [lindex $fallback 0])} {
-            set fallback [list $slew $net $level]
-        }
-        if {$lead > $lead_wanted + 30} break
+        if {$reached} break
         incr level
     }
     if {![llength $choice] && [llength $fallback]} {
@@ -167,16 +187,21 @@ foreach pair $macros {
     if {![llength $choice]} {
         error "no level of the clock tree meets hold at [$macro getName]"
     }
-    lassign $choice miss net level
+    lassign $choice miss net level place
     $input disconnect
     $input connect $net
+    $buffer setLocation {*}$place
     estimate_parasitics -placement
-    puts [format "Register file %s: %d registers, %d levels above the leaf, lead %.1f ps (fast) %.1f ps (slow), input hold %.1f ps, slew %.1f ps" \
+    puts [format "Register file %s: %d registers, %d levels above the leaf, buffer %s, lead %.1f ps (fast) %.1f ps (slow), input hold %.1f ps, slew %.1f ps" \
         [$macro getName] [llength $registers] $level \
+        [expr {$place eq $beside ? "beside the register file" : "at the tap"}] \
         [expr {[dict get $mean fast] - [arrival_at $clock_pin fast]}] \
         [expr {[dict get $mean slow] - [arrival_at $clock_pin slow]}] [worst_input_hold $macro] \
-        [get_property [get_pins "[$buffer getName]/A"] slew_max]]
+        [tcl::mathfunc::max [get_property [get_pins "[$buffer getName]/A"] slew_max] \
+            {*}[lmap pin $clock_pins { get_property $pin slew_max }]]]
 }
+detailed_placement
+estimate_parasitics -placement
 
 # REPAIR
 # Slew and fanout first, since the enables of the copied clock gates carry more
