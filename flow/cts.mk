@@ -24,6 +24,7 @@ export CTS_GATE_STRONG = ICGx2_ASAP7_75t_R
 # Rev B holds every net to 80 ps on the same tree. A BUFx8 read 83 to 90.5 ps
 # at its register file's clock pins at SS (B2), so one size up is taken.
 export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_MACRO_REPEATER = BUFx8_ASAP7_75t_L
 export CTS_MACRO_LEAD = 50
 
 # Slew at SS on placement wires of the net that a register file's buffer taps.

@@ -8,14 +8,15 @@ read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 
 # REGISTER FILE CLOCKS
-# Each register file gets a buffer of its own for its clock pins. The buffer
+# Each register file gets a buffer of its own beside its clock pins. The buffer
 # is tried on each level of the clock path of the nearest register that feeds
-# the macro, from the leaf up, both beside the clock pins and where that path
-# meets the level's net, and stays where the macro is clocked nearest to
-# CTS_MACRO_LEAD ahead of its registers at the fast corner while every input
-# still meets hold with the flow's margin and the slew at SS at the buffer's
-# input and at the clock pins stays within CTS_MACRO_SLEW. At the tap the long
-# wire hangs on the buffer rather than on the tree net. The macro's 50 ps input hold is so met by skew, with no
+# the macro, from the leaf up, fed either from that level's net or through a
+# repeater halfway to where the path meets the net, and stays where the macro
+# is clocked nearest to CTS_MACRO_LEAD ahead of its registers at the fast
+# corner while every input still meets hold with the flow's margin and the
+# slew at SS on the buffer's input, the repeater's and the clock pins stays
+# within CTS_MACRO_SLEW. The repeater halves the long wire that a window bank
+# far from its registers would hang on the tree net. The macro's 50 ps input hold is so met by skew, with no
 # hold buffer in front of it. Without the slew aim eleven buffers took the same
 # upper tree net, whose slew then read 158 ps at sign-off.
 proc registers_behind {macro} {
@@ -104,6 +105,7 @@ proc arrival_at {pin scene} {
 
 set slew_aim $::env(CTS_MACRO_SLEW)
 set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+set repeater_master [[ord::get_db] findMaster $::env(CTS_MACRO_REPEATER)]
 set macros {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -146,32 +148,47 @@ foreach pair $macros {
     set clock_pins [get_pins -of_objects [get_cells [$macro getName]] -filter "name == wclk || name == rclk"]
     set clock_pin [get_pins "[$macro getName]/wclk"]
     set input [$buffer findITerm A]
-    set beside [$buffer getLocation]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set repeater [odb::dbInst_create $block $repeater_master "[$macro getName]_clock_repeater"]
+    set feed [odb::dbNet_create $block "[$macro getName]_clock_feed"]
+    [$repeater findITerm Y] connect $feed
+    $repeater setPlacementStatus PLACED
     set choice {}
     set fallback {}
     set level 0
     foreach tap [clock_path_nets $nearest] {
         lassign $tap net tap_x tap_y
-        if {[$input getNet] ne "NULL"} {
-            $input disconnect
-        }
-        $input connect $net
         set reached 0
-        foreach place [list $beside [list $tap_x $tap_y]] {
-            $buffer setLocation {*}$place
+        foreach repeated {0 1} {
+            foreach iterm [list $input [$repeater findITerm A]] {
+                if {[$iterm getNet] ne "NULL"} {
+                    $iterm disconnect
+                }
+            }
+            if {$repeated} {
+                [$repeater findITerm A] connect $net
+                $input connect $feed
+                $repeater setLocation [expr {($tap_x + $buffer_x) / 2}] [expr {($tap_y + $buffer_y) / 2}]
+            } else {
+                $input connect $net
+            }
             estimate_parasitics -placement
             set lead [expr {[dict get $mean fast] - [arrival_at $clock_pin fast]}]
             set hold [worst_input_hold $macro]
-            set slew [tcl::mathfunc::max [get_property [get_pins "[$buffer getName]/A"] slew_max] \
+            set slews [list [get_property [get_pins "[$buffer getName]/A"] slew_max] \
                 {*}[lmap pin $clock_pins { get_property $pin slew_max }]]
+            if {$repeated} {
+                lappend slews [get_property [get_pins "[$repeater getName]/A"] slew_max]
+            }
+            set slew [tcl::mathfunc::max {*}$slews]
             set miss [expr {abs($lead - $lead_wanted)}]
-            puts [format "  level %d, buffer %s: lead %.1f ps, input hold %.1f ps, slew %.1f ps" $level \
-                [expr {$place eq $beside ? "beside the register file" : "at the tap"}] $lead $hold $slew]
+            puts [format "  level %d%s: lead %.1f ps, input hold %.1f ps, slew %.1f ps" $level \
+                [expr {$repeated ? " with a repeater" : ""}] $lead $hold $slew]
             if {$hold >= $hold_margin && $slew <= $slew_aim && ([llength $choice] == 0 || $miss < [lindex $choice 0])} {
-                set choice [list $miss $net $level $place]
+                set choice [list $miss $net $level $repeated]
             }
             if {$hold >= $hold_margin && ([llength $fallback] == 0 || $slew < [lindex $fallback 0])} {
-                set fallback [list $slew $net $level $place]
+                set fallback [list $slew $net $level $repeated]
             }
             if {$lead > $lead_wanted + 30} {
                 set reached 1
@@ -187,18 +204,33 @@ foreach pair $macros {
     if {![llength $choice]} {
         error "no level of the clock tree meets hold at [$macro getName]"
     }
-    lassign $choice miss net level place
-    $input disconnect
-    $input connect $net
-    $buffer setLocation {*}$place
+    lassign $choice miss net level repeated
+    foreach iterm [list $input [$repeater findITerm A]] {
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+    }
+    if {$repeated} {
+        lassign [lindex [clock_path_nets $nearest] $level] - tap_x tap_y
+        [$repeater findITerm A] connect $net
+        $input connect $feed
+        $repeater setLocation [expr {($tap_x + $buffer_x) / 2}] [expr {($tap_y + $buffer_y) / 2}]
+    } else {
+        $input connect $net
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $feed
+    }
     estimate_parasitics -placement
-    puts [format "Register file %s: %d registers, %d levels above the leaf, buffer %s, lead %.1f ps (fast) %.1f ps (slow), input hold %.1f ps, slew %.1f ps" \
-        [$macro getName] [llength $registers] $level \
-        [expr {$place eq $beside ? "beside the register file" : "at the tap"}] \
+    set slews [list [get_property [get_pins "[$buffer getName]/A"] slew_max] \
+        {*}[lmap pin $clock_pins { get_property $pin slew_max }]]
+    if {$repeated} {
+        lappend slews [get_property [get_pins "[$repeater getName]/A"] slew_max]
+    }
+    puts [format "Register file %s: %d registers, %d levels above the leaf%s, lead %.1f ps (fast) %.1f ps (slow), input hold %.1f ps, slew %.1f ps" \
+        [$macro getName] [llength $registers] $level [expr {$repeated ? ", with a repeater" : ""}] \
         [expr {[dict get $mean fast] - [arrival_at $clock_pin fast]}] \
         [expr {[dict get $mean slow] - [arrival_at $clock_pin slow]}] [worst_input_hold $macro] \
-        [tcl::mathfunc::max [get_property [get_pins "[$buffer getName]/A"] slew_max] \
-            {*}[lmap pin $clock_pins { get_property $pin slew_max }]]]
+        [tcl::mathfunc::max {*}$slews]]
 }
 detailed_placement
 estimate_parasitics -placement
