@@ -33,6 +33,8 @@ L8      d71fc1f    final       +9.81       0            +8.81      2 edges      
 L9      1ac226d    final       +9.08       0            +7.72      2 edges      0      21,278
 L10     7362d35    final       +12.70      0            +9.55      8 edges      0      21,063
 L11     e52e3a3    final       +3.02       0            +9.08      1 edge       0      20,591
+L12     1fb2752    final       +9.40       0            +10.54     n/a          n/a    n/a
+L13     333b5c2    final       +7.76       0            +8.45      1 edge       0      20,487
 ======  =========  ==========  ==========  ===========  =========  ===========  =====  ===========
 
 Every overflow above is of the reduced capacity only; the router reported free
@@ -50,7 +52,17 @@ threads. L11 carries the RTL change that closes the rate of strips of 13, 1,
 1 and 1 components; its worst setup paths end in the intake
 (``u_intake.port_tag[0]`` at +3.02 ps, ``u_intake.beat_index[3]`` at
 +6.63 ps), which the change did not touch, and the next ones are in the pack
-and write-out from +14.9 ps. L7 was also built by CI from
+and write-out from +14.9 ps. L12 and L13 carry
+the same RTL with a route stage that times and repairs the routed design
+against the SDC read after extraction, and register file clock buffers made
+for rev B's 80 ps (``runs/register_file_clocks.rst``). L12 has the larger
+buffers beside the macros only; its final report was read, and the rest of
+its figures were lost when L13 was built in the same folder. L13 adds the
+halfway repeaters and is the layout of record: its flow figures are taken
+against the routed reference, and a separate session read +8.25 ps at SS.
+L13 was built twice in the same folder, the second time after a change of a
+log line only, to the same final figures, and its final DEF's digest begins
+919820ce8e909a92. L7 was also built by CI from
 a clean clone, to the same DEF. Placement slack is limited by the input path from
 ``axi_awready`` into the outstanding-burst counts of the write-out, timed
 from an ideal clock at placement; it closes once the tree sets the port

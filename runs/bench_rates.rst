@@ -274,6 +274,58 @@ Outcome
 
 Attempt 2, with attempt 1 under it, brings the figure to 3.055, within 2% of
 3, with every bench run passing. The remaining stalls come from buffer 0
-getting only one burst between those of buffers 1 to 3. A third attempt was
-not made. Sharing queue entries between buffers by demand was not tried, and
-nothing here was routed, timed by the sign-off or proved equal to a netlist.
+getting only one burst between those of buffers 1 to 3.
+
+We then routed it as layout L11 (e52e3a3). The flow's final timing gave
++3.02 ps at SS, with the worst paths in the intake, which the change did not
+touch. A clean checkout built L11 to the same DEF, and its whole sign-off
+run S11 (stopped after the timing checks) read::
+
+    FAIL  slack        35 of 36 items passed, 804 s
+            fail setup/func/SS: -0.018072 ns (at least 0), vary_valid to u_intake.port_tag[0]$_DFF_P_/D; 4 of 60924 endpoints miss, by 0.03565 ns in all
+
+=======================================================  ==========  =============  =================
+Worst setup paths of S11 at SS                           Slack       Logic          Capture clock
+=======================================================  ==========  =============  =================
+``vary_valid`` to ``u_intake.port_tag[0]``               -18.1 ps    367.5 ps, 12   9.3 ps early
+``vary_valid`` to ``u_intake.beat_index[3]``             -11.7 ps    346.9 ps, 11   10.0 ps early
+``resp_ready`` to ``u_writeout.marker_count[2]``         -5.0 ps     335.2 ps, 12   14.5 ps early
+``resp_ready`` to ``u_writeout.marker_count[1]``         -0.9 ps     322.7 ps, 13   20.7 ps early
+=======================================================  ==========  =============  =================
+
+All four are input paths against the mean register arrival, which fell from
+306.0 ps on L10 to 293.7 ps on L11, while their capture registers stand 9 to
+21 ps ahead of it. The new placement and tree moved these paths, not new
+logic on them. The RTL was put back as at freeze (0e9a572) for release 1.0,
+with the miss listed at 3.762.
+
+Attempt 3, layout (a27dde4, 333b5c2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third attempt keeps the RTL of attempt 2 and closes its layout. We timed
+L11's final database again in a session that reads the SDC after the
+parasitics, as sign-off does, and got -20.9 ps on the same path. The flow's
+own SDC, written after the tree, counted the port budgets from
+``u_writeout.axi_wdata[311]``, which was nearest the mean on placement wires
+but sat 23 ps ahead of the routed mean at SS and 15 ps at FF. The flow had
+therefore read these input paths 23 ps better than sign-off, and had padded
+their hold against the early reference: the path into
+``u_intake.port_tag[0]`` carried four hold buffers (143 ps at SS) where
+sign-off read 48 ps of hold to spare.
+
+Two changes went into the flow (``flow/README.rst``):
+
+- The route stage times the routed database in a session of its own that
+  reads the SDC after extraction, and repairs setup to 5 ps and hold misses
+  there before the filler cells, so that every later figure of the flow uses
+  the routed reference.
+- The register files' clock buffers moved to ``BUFx12f`` fed through a
+  halfway repeater where the wire is long, for rev B's 80 ps limit. This took
+  the register skew at SS from 70.7 ps on L11 to 42.8 ps, and the port
+  registers to within 15.1 ps of the mean.
+
+The new layout L13 (333b5c2) reads +7.76 ps of setup at SS in the flow and
++8.25 ps in a separate session, both against the routed reference, so the
+repair had nothing to do; the worst paths are listed in the run table.
+Its sign-off figures are in ``runs/README.rst`` (run S12). Sharing queue
+entries between buffers by demand was not tried.

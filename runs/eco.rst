@@ -66,3 +66,36 @@ FF         +146.67 ps      +3.89 ps     0 data, 1 clock (88.9 ps)
 The clock nets are open, as the sizing record foresaw: the rev B rules freeze
 the clock tree, and the nets' drivers are tree cells. Sign-off reads the same
 nets pin by pin (``signoff/pending``).
+
+Run E2 on layout L13
+--------------------
+
+Run E2 is ``make eco`` at 8 threads on layout L13 at commit 333b5c2, whose
+register files take their clocks through larger buffers and halfway repeaters
+built for rev B's 80 ps (``runs/register_file_clocks.rst``). One round met
+every limit::
+
+    A0: setup 7.76 ps, hold 3.45 ps, data nets over the slew limit 46, clock nets 0
+    Round 1: 32 buffers beside frozen registers
+    round 1, repaired: setup 7.76 ps, hold 3.45 ps, data nets over the slew limit 0, clock nets 0
+    Round 1: 116 nets touched, 48 wires taken up
+    round 1, extracted: setup 7.78 ps, hold 3.45 ps, data nets over the slew limit 0, clock nets 0
+    Instances added 34, resized 13, moved 8
+
+======================================  ==================================  ==================================
+Figure                                  B0 (E1 on L10)                      B0 (E2 on L13)
+======================================  ==================================  ==================================
+instances added                         30                                  34 (32 ``BUFx4``, 2 ``BUFx2``)
+instances resized                       16                                  13
+instances moved                         141                                 8
+touched                                 187 of 131,243, 0.14%               55 of 125,519, 0.04%
+nets new, rerouted                      30, 421 (5 clock nets)              34, 70 (no clock net)
+frozen cells, none changed              33,907                              32,961
+clock nets over 80 ps at SS             28 (worst 95.2 ps)                  0
+worst setup at SS, hold at FF           +12.70 ps, +3.89 ps                 +8.25 ps, +3.45 ps
+router violations                       0                                   0
+======================================  ==================================  ==================================
+
+The worst clock pin of B0 reads under 70 ps at every corner in the same
+timing, and the worst data net 79.97 ps at SS, which slew repair without a
+margin leaves just under the limit as it did on E1.

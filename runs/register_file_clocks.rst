@@ -73,3 +73,42 @@ The clock tree figures come from the tree step's log of each layout, the
 slews from sign-off runs S1 and S2. On the final database of L3 the leads are
 18 to 74 ps at the fast corner and the worst register file input hold is
 17.9 ps, with no hold buffer in front of any register file.
+
+Rev B slew
+----------
+
+Rev B keeps the A0 tree and holds every net to 80 ps. On the ECO of L10 the
+sign-off run B2 read 83 to 90.5 ps at the outputs of the 26 ``BUFx8`` and up
+to 99.2 ps at the inputs of the window banks' buffers, which hang on the upper
+tree net ``clknet_2_0_0_gpu_clk`` through wires of 30 um and more. The flow's
+timer read 95.2 ps at the worst of those inputs, so sign-off reads about 4 ps
+more on such a wire. We took three steps, each on the RTL of attempt 2 of the
+rate record and judged after ``make eco`` on the rev B ECO's own timing.
+
+- L12: ``BUFx12f`` beside each macro and an aim of 65 ps. No level of a window
+  bank met the aim with hold, because the larger buffer loads the tree net
+  more (bank 1: 54.7 ps at level 2 with 2.2 ps of hold, 71.0 ps at level 3).
+  The least slew was taken, and the worst clock pin of B0 read 76.1 ps at SS,
+  too close to the limit. The same run also tried each buffer where the path
+  meets the tapped net, which drove the macro pins at 195 to 693 ps, as the
+  ``BUFx8`` had in the first try above, so that form went out again.
+- L13: a ``BUFx8`` repeater halfway between the tapped net and the macro's
+  buffer, tried at each level beside the direct feed. It takes half the long
+  wire off the tree net. Bank 1 now takes level 5 through a repeater at
+  63.3 ps and 44.2 ps of lead.
+
+==========================================  ============  ============  ============
+                                            L10 (E1)      L12           L13
+==========================================  ============  ============  ============
+register files fed through a repeater       0             0             20
+lead at the fast corner, final database     15 to 114 ps  19 to 119 ps  19 to 65 ps
+register skew at SS, final database         37.3 ps       74.9 ps       42.8 ps
+worst clock pin slew of B0 at SS, flow      95.2 ps       76.1 ps       under 70 ps
+==========================================  ============  ============  ============
+
+The register skew of L12 came from the tree nets that the larger buffers
+loaded; with the repeaters the tree keeps its own balance. The L12 figures
+come from a run with the settings of 1fb2752 but the buffer beside the macro
+only, made before that commit. The run of 1fb2752 chose the place beside the macro for every
+register file and gave the same slack after the tree and at global route,
+and it was not taken through the ECO.
