@@ -52,8 +52,8 @@ routes no signal or power across an instance.
 Pins against the tiler
 ----------------------
 
-The block has 1,082 pins in the abstract of layout L10 and of B0 (``make
-views`` at 333b261): 1,080 signal pins and the two supply pins.
+The block has 1,082 pins in the abstract of layout L13 and of B0 (``make
+views`` at 333b5c2): 1,080 signal pins and the two supply pins.
 
 =====  ======  =======  ======================================
 Layer  Inputs  Outputs  Supply
@@ -148,7 +148,7 @@ in on the same pin. The tree places the register files ahead of the registers
 that feed them, so that their 50 ps input hold is met by skew. The earliest
 path in the tree therefore ends at a register file and not at a flip-flop.
 
-The figures below come from ``make views`` on layout L10 (333b261), with
+The figures below come from ``make views`` on layout L13 (333b5c2), with
 extracted parasitics and the 5% derates. The latest arrival is at the
 flip-flops, and the earliest early arrival at a flip-flop is given beside it.
 The register files' clock pins are clocked earlier, from the early tree.
@@ -156,19 +156,19 @@ The register files' clock pins are clocked earlier, from the early tree.
 =====================================  ==============  ==============  ==============
 ``gpu_clk``                            SS              TT              FF
 =====================================  ==============  ==============  ==============
-flip-flops, late arrival               300.9-341.1 ps  222.0-254.8 ps  177.6-212.3 ps
-flip-flop skew (late arrivals)         40.2 ps         32.8 ps         34.8 ps
-flip-flops, earliest early arrival     255.4 ps        190.6 ps        153.0 ps
-register file clock pins               124.9-252.8 ps  96.5-192.6 ps   79.8-158.9 ps
-late insertion in the timing model     324.9 ps        242.6 ps        202.2 ps
+flip-flops, late arrival               270.3-315.2 ps  206.0-241.5 ps  169.0-200.5 ps
+flip-flop skew (late arrivals)         44.9 ps         35.4 ps         31.5 ps
+flip-flops, earliest early arrival     229.2 ps        175.2 ps        144.3 ps
+register file clock pins               167.9-248.3 ps  131.2-191.6 ps  110.2-160.0 ps
+late insertion in the timing model     300.2 ps        230.0 ps        191.0 ps
 =====================================  ==============  ==============  ==============
 
 B0 has the same tree, and its figures differ from these by 0.1 ps at most.
 
 Hold at the boundary needs the top's help. We timed the block's abstract and
 models inside a wrapper whose registers are clocked with no delay. With a
-propagated clock, hold into the block then fails by 117.6 ps at SS, 104.1 ps
-at TT and 97.8 ps at FF (views of L10). The top's tree must therefore clock
+propagated clock, hold into the block then fails by 101.9 ps at SS, 96.1 ps
+at TT and 92.0 ps at FF (views of L13). The top's tree must therefore clock
 the registers that feed the block about as late as the block's early
 insertion at its registers, or the top must add that much delay on every
 input path. With an ideal clock the timer takes the block's tree delay off
@@ -209,8 +209,8 @@ Scan
 
 Every flip-flop is a scan flop in one of 16 chains. The flip-flops are cut
 into 16 vertical stripes of equal count, and chain i runs from ``scan_in[i]``
-to ``scan_out[i]`` through stripe i. On layout L10 and on B0 the chains
-hold 1,766 to 1,767 flops each, and 30,351 bits shift through B0's netlist
+to ``scan_out[i]`` through stripe i. On layout L13 and on B0 the chains
+hold 1,766 to 1,767 flops each, and 30,337 bits shift through B0's netlist
 with none wrong (scan shift check of ``make checks`` and ``make
 checks-revb``). The register files
 are not on the chains. The scan flops
@@ -233,8 +233,8 @@ maximum delay is the part of the cycle left to the top's side of the path,
 and the minimum delay is 0 for every port. Sign-off holds every register on a
 port path to within 35.4 ps (5% of the period) of that mean at each corner.
 
-The block's flip-flops are clocked 300.9 to 341.1 ps after the pin at SS
-(late arrivals, views of L10). A top whose registers are clocked earlier than
+The block's flip-flops are clocked 270.3 to 315.2 ps after the pin at SS
+(late arrivals, views of L13). A top whose registers are clocked earlier than
 that sees the block's outputs leave later, and its inputs captured later,
 than the budgets suggest, by the difference. The timing models carry the tree paths,
 and the top must close the boundary with them and a propagated clock.
@@ -305,8 +305,8 @@ Notes for their use:
   netlist must use the block's own register-file models, because the kit's
   Verilog has the wrong ports.
 
-Read back through the written SDC, the flat block of L10 has a worst setup
-slack of +12.7 ps and a worst hold slack of +25.2 ps at SS in ``func``. The
+Read back through the written SDC, the flat block of L13 has a worst setup
+slack of +7.8 ps and a worst hold slack of +23.9 ps at SS in ``func``. The
 read-back is no sign-off. Sign-off run S10 on L10 gives +14.0 ps of setup at
 SS and +9.6 ps of hold at FF over both modes.
 
@@ -326,16 +326,16 @@ setup uncertainty                     25 ps                           25 ps
 maximum transition                    120 ps                          80 ps
 constraints                           ``constraints/tfw.sdc``         ``constraints/tfw_revb.sdc``
 layout                                routed block of record          ECO on a copy of A0
-instances the ECO may touch           none                            4% of A0's, 5,249 on L10
-instances the ECO touched             none                            187 (0.14%), run E1 on L10
+instances the ECO may touch           none                            4% of A0's, 5,020 on L13
+instances the ECO touched             none                            55 (0.04%), run E2 on L13
 ====================================  ==============================  ==============================
 
 The ECO may add buffers and resize or move combinational cells. We count the
 4% on A0's netlist without filler, tap and decap cells, macros included, and
-count each added, resized, moved or removed instance once. On L10 the ECO
-(run E1) added 30 buffers, resized 16 cells and moved 141, and routed 421
+count each added, resized, moved or removed instance once. On L13 the ECO
+(run E2) added 34 buffers, resized 13 cells and moved 8, and routed 70
 nets again; registers, clock cells, macros and pins kept A0's places and
-masters (``make check-eco``, sign-off ``frozen`` in B2). Its views come from
+masters (``make check-eco``, sign-off ``frozen`` in B3). Its views come from
 the same ``make views``, and their clock and pin figures equal A0's to
 0.1 ps.
 

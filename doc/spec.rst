@@ -835,6 +835,7 @@ Layout  N           4% of N
 ======  ==========  ==========
 L9      133,255     5,330
 L10     131,243     5,249
+L13     125,519     5,020
 ======  ==========  ==========
 
 The sizing of the ECO and its margins are in the revision B run records.

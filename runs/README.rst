@@ -108,7 +108,12 @@ B2      E1      OPEN, 28 passed: electrical, 38 clock pins over 80 ps at SS
                 10 ps; 0.14% touched; 55 minutes, recorded
 R1      L10     release 1.0, A0 from a clean checkout of 8f0fe9f with the
                 release bars: PASS, 29 passed, record compared; 51 minutes
-R2      E1      release 1.0, B0 with the release bars (release record)
+R2      E1      release 1.0, B0 with the release bars: electrical fails on the
+                listed clock slew; stopped after 66 minutes (release record)
+S12     L13     PASS, 27 passed (lock not compared: the run stood outside the
+                project's usual folder); setup +9.6 ps at SS on resp_ready to
+                u_writeout.marker_count[2], hold +9.0 ps at FF; ir 2.26% VDD
+                and 2.44% VSS; 329.8 mW; 46 minutes, recorded
 ======  ======  ==========================================================================
 
 S10 ran at 8 cores while the flow was rebuilt beside it at another thread

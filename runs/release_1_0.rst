@@ -64,9 +64,28 @@ record; the own checks of B0, the ECO check and its equivalence proof, which
 own checks of B0 passed before (``make check-eco``, ``make checks-revb``),
 and the sign-off's equivalence checks passed in B2 and R2. The two-step proof
 of ``make equiv-revb`` passed on the ECO of L11 in the first try and was not
-run on E1. B0 is
-therefore not released: its release verdict can only be a failure while the
-clock slew stays open.
+run on E1.
+
+The B0 part was started again on the same checkout at 23:50, as ``signoff
+run --release -j 6 signoff/tfw_revb.toml`` followed by the rest of the
+``make signoff`` recipe. It was stopped at 00:56, after 66 minutes, to free
+the machine for the sign-off of layout L13, which mends the clock slew. By
+then it had reported::
+
+    FAIL  electrical   7 of 13 items passed, 1607 s
+            fail slew/func/SS: 38 pins over; worst u_intake.gen_window_bank[0].u_window_bank.u_macro_clock_buffer/A 0.09921 ns (at most 0.08)
+    PASS  slack        36 of 36 items passed, 1636 s
+    PASS  power        3 of 3 items passed, 2396 s
+    PASS  ir           2 of 2 items passed, 2974 s
+    PASS  routing      5 of 5 items passed, 3221 s
+    PASS  gatesim      22 of 22 items passed, 3510 s
+
+with lock, placement, size, design, structure, bench, grid, coverage,
+crossings, frozen, lvs, parasitics, corners, equiv and macros passing as
+well. Not reported: drc, mutants, rtl, exceptions, constrained, clocks, sdc,
+goals and record, and the own checks, ECO check and proof after it did not
+run. B0 of 8f0fe9f is therefore not released: its release verdict can only
+be a failure while the clock slew stays open.
 
 DRC on other draws
 ------------------

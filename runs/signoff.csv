@@ -4,24 +4,24 @@ tfw,bench_latency_index_to_wvalid,22
 tfw,bench_rate_line_strip_n24,3
 tfw,bench_rate_list_n16,6.047
 tfw,bench_rate_points_n8,1
-tfw,bench_rate_strip_13_1_1_1,3.762
+tfw,bench_rate_strip_13_1_1_1,3.055
 tfw,bench_rate_strip_n16_gaps,4.688
 tfw,bench_rate_strip_n4,1
 tfw,bench_rate_strip_n40,8
 tfw,bench_rate_strip_stride64,12
 tfw,bench_triangle_cycles,3
-tfw,cell_area_um2,21062.6
+tfw,cell_area_um2,20487.3
 tfw,core_area_um2,37132.8
 tfw,die_area_um2,38812
 tfw,excepted_endpoints,0
 tfw,exceptions,1
-tfw,hold_slack_ns,0.00963
+tfw,hold_slack_ns,0.008963
 tfw,period_ns,0.709
-tfw,power_mw,334.968
-tfw,setup_slack_ns,0.013976
-tfw,synth_cells,88602
-tfw,timed_endpoints,156213
-tfw,wire_length_um,1.11997e+06
+tfw,power_mw,329.819
+tfw,setup_slack_ns,0.00957
+tfw,synth_cells,88864
+tfw,timed_endpoints,153415
+tfw,wire_length_um,999416
 tfw_revb,bench_latency_index_to_awvalid,16
 tfw_revb,bench_latency_index_to_wvalid,22
 tfw_revb,bench_rate_line_strip_n24,3
