@@ -15,6 +15,11 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # REPAIR
 # Margins and the number of rounds are derived in the ECO's run record.
 export SLEW_MARGIN = 0
+
+# Slew aim under the 80 ps limit. Sign-off read 82.2 ps at SS on nets that
+# this session had repaired to 79.3 ps (run B3 on E2), 3.7% more, so the aim
+# of 75 ps leaves 6%.
+export ECO_SLEW_AIM = 75
 export SETUP_SLACK_MARGIN = 3
 export HOLD_SLACK_MARGIN = 3
 export ECO_ROUNDS = 3

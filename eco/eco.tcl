@@ -56,6 +56,10 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 
+# Sign-off reads long data nets a few percent slower than this session, so the
+# repair aims under the rev B limit (ECO_SLEW_AIM) for every net.
+set_max_transition $::env(ECO_SLEW_AIM) [current_design]
+
 # Data nets over the transition limit, each with its driver pin (empty for a
 # port). Clock nets are frozen and only counted.
 proc slew_misses {} {
