@@ -126,14 +126,14 @@ to them, and the chip's budget must leave the block its part.
 =============================================  ===============================  ============
 Figure at SS                                   Value                            Source
 =============================================  ===============================  ============
-static drop on VDD                             2.27% (14.3 mV)                  S10 on L10
-static drop on VSS                             2.23% (14.1 mV)                  S10 on L10
-power                                          335.0 mW                         S10 on L10
-power in the register files, clock, leakage    253.9 mW, 23.4 mW, 4.55 mW       S10 on L10
-power drawn by each register file              9.8 mW on average                S10 on L10
+static drop on VDD                             2.26% (14.3 mV)                  S12 on L13
+static drop on VSS                             2.44% (15.4 mV)                  S12 on L13
+power                                          329.8 mW                         S12 on L13
+power in the register files, clock, leakage    253.8 mW, 21.2 mW, 4.39 mW       S12 on L13
+power drawn by each register file              9.8 mW on average                S12 on L13
 =============================================  ===============================  ============
 
-S10 is the whole sign-off of layout L10, whose M8 pitch is set from the core
+S12 is the whole sign-off of layout L13, whose M8 pitch is set from the core
 height. The analysis charges each register file
 with the 2 mW of the limits on top of what its Liberty view gives for its two
 clock pins at 1.41 GHz. That is more than the limit's case of 2 mW, and the
@@ -307,8 +307,8 @@ Notes for their use:
 
 Read back through the written SDC, the flat block of L13 has a worst setup
 slack of +7.8 ps and a worst hold slack of +23.9 ps at SS in ``func``. The
-read-back is no sign-off. Sign-off run S10 on L10 gives +14.0 ps of setup at
-SS and +9.6 ps of hold at FF over both modes.
+read-back is no sign-off. Sign-off run S12 on L13 gives +9.6 ps of setup at
+SS and +9.0 ps of hold at FF over both modes.
 
 Revisions A0 and B0
 -------------------
@@ -327,15 +327,15 @@ maximum transition                    120 ps                          80 ps
 constraints                           ``constraints/tfw.sdc``         ``constraints/tfw_revb.sdc``
 layout                                routed block of record          ECO on a copy of A0
 instances the ECO may touch           none                            4% of A0's, 5,020 on L13
-instances the ECO touched             none                            55 (0.04%), run E2 on L13
+instances the ECO touched             none                            206 (0.16%), run E3 on L13
 ====================================  ==============================  ==============================
 
 The ECO may add buffers and resize or move combinational cells. We count the
 4% on A0's netlist without filler, tap and decap cells, macros included, and
 count each added, resized, moved or removed instance once. On L13 the ECO
-(run E2) added 34 buffers, resized 13 cells and moved 8, and routed 70
+(run E3) added 132 buffers, resized 48 cells and moved 26, and routed 280
 nets again; registers, clock cells, macros and pins kept A0's places and
-masters (``make check-eco``, sign-off ``frozen`` in B3). Its views come from
+masters (``make check-eco``, sign-off ``frozen`` in B4). Its views come from
 the same ``make views``, and their clock and pin figures equal A0's to
 0.1 ps.
 

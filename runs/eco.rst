@@ -99,3 +99,45 @@ router violations                       0                                   0
 The worst clock pin of B0 reads under 70 ps at every corner in the same
 timing, and the worst data net 79.97 ps at SS, which slew repair without a
 margin leaves just under the limit as it did on E1.
+
+The rev B sign-off run B3 on E2 was stopped after 2,266 s, with every check
+that had reported passing except electrical, which read three data pins over
+the limit at SS in each mode::
+
+    OPEN  electrical   11 of 13 items passed, 836 s
+            fail slew/func/SS: 3 pins over; worst rebuffer28596/A 0.08222 ns (at most 0.08), u_config.schedule_vertex[127]$_DFF_P_/SI 0.08221 ns (at most 0.08)
+
+The ECO's own timing had read 79.26 ps on the same pins, so sign-off reads
+such nets 3.7% slower. No clock pin was over. The verdict showed OPEN only
+because the old pending row for the clock pins matched the item by its key.
+
+Run E3 on layout L13
+--------------------
+
+E3 repairs every net to 75 ps in the ECO session (``ECO_SLEW_AIM``), which
+leaves 6% for the difference. It took two rounds::
+
+    A0: setup 7.76 ps, hold 3.45 ps, data nets over the slew limit 166, clock nets 0
+    Round 1: 116 buffers beside frozen registers
+    round 1, extracted: setup 7.77 ps, hold 3.46 ps, data nets over the slew limit 1, clock nets 0
+    Round 2: 1 buffers beside frozen registers
+    round 2, extracted: setup 7.77 ps, hold 3.46 ps, data nets over the slew limit 0, clock nets 0
+    Instances added 132, resized 48, moved 26
+
+======================================  ==================================
+Figure                                  B0 (E3 on L13)
+======================================  ==================================
+instances added                         132 (117 ``BUFx4``, 10 ``BUFx2``,
+                                        5 ``BUFx3``)
+instances resized                       48
+instances moved                         26
+touched                                 206 of 125,519, 0.16% (limit 4%)
+nets new, rerouted                      132, 280 (1 clock net, pins
+                                        unchanged)
+frozen cells, none changed              32,961
+worst slew at SS, FF, TT                75.01, 58.23, 59.75 ps
+worst setup at SS, hold at FF           +8.25 ps, +3.45 ps
+router violations                       0
+======================================  ==================================
+
+A clean checkout built E3 to the same DEF (digest 792b2fdb1ea28fa8).
