@@ -27,22 +27,22 @@ tfw_revb,bench_latency_index_to_wvalid,22
 tfw_revb,bench_rate_line_strip_n24,3
 tfw_revb,bench_rate_list_n16,6.047
 tfw_revb,bench_rate_points_n8,1
-tfw_revb,bench_rate_strip_13_1_1_1,3.762
+tfw_revb,bench_rate_strip_13_1_1_1,3.055
 tfw_revb,bench_rate_strip_n16_gaps,4.688
 tfw_revb,bench_rate_strip_n4,1
 tfw_revb,bench_rate_strip_n40,8
 tfw_revb,bench_rate_strip_stride64,12
 tfw_revb,bench_triangle_cycles,3
-tfw_revb,cell_area_um2,21065.4
+tfw_revb,cell_area_um2,20500.3
 tfw_revb,core_area_um2,37132.8
 tfw_revb,die_area_um2,38812
-tfw_revb,eco_touched_pct,0.142484
+tfw_revb,eco_touched_pct,0.157723
 tfw_revb,excepted_endpoints,0
 tfw_revb,exceptions,1
-tfw_revb,hold_slack_ns,0.003937
+tfw_revb,hold_slack_ns,0.003952
 tfw_revb,period_ns,0.709
-tfw_revb,power_mw,334.973
-tfw_revb,setup_slack_ns,0.014469
-tfw_revb,synth_cells,88602
-tfw_revb,timed_endpoints,156213
-tfw_revb,wire_length_um,1.12017e+06
+tfw_revb,power_mw,329.848
+tfw_revb,setup_slack_ns,0.009231
+tfw_revb,synth_cells,88864
+tfw_revb,timed_endpoints,153415
+tfw_revb,wire_length_um,999542
