@@ -326,6 +326,8 @@ Two changes went into the flow (``flow/README.rst``):
 
 The new layout L13 (333b5c2) reads +7.76 ps of setup at SS in the flow and
 +8.25 ps in a separate session, both against the routed reference, so the
-repair had nothing to do; the worst paths are listed in the run table.
+repair had nothing to do. The input paths close because the new register
+file clocks keep the port registers within 15.1 ps of the mean at SS, against
+30.3 ps on L11; the worst paths are in the timing paths record.
 Its sign-off figures are in ``runs/README.rst`` (run S12). Sharing queue
 entries between buffers by demand was not tried.

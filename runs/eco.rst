@@ -141,3 +141,10 @@ router violations                       0
 ======================================  ==================================
 
 A clean checkout built E3 to the same DEF (digest 792b2fdb1ea28fa8).
+
+The whole rev B sign-off of E3, run B4 from the clean checkout of release
+1.1, gave SIGNOFF PASS with 29 checks. Its electrical check read no pin over
+80 ps at any corner, with the worst at 78.9 ps on the output port
+``axi_awsize[1]`` at SS, and its setup and hold were +9.2 ps and +4.0 ps with
+10 ps of hold uncertainty. The two-step proof of ``make equiv-revb`` passed on
+E3 (8 minutes 42 seconds at 4 threads).
