@@ -342,25 +342,14 @@ the same ``make views``, and their clock and pin figures equal A0's to
 Open items
 ----------
 
-A0 on layout L10 gave SIGNOFF PASS in S10 (28 checks). B0 gave
-SIGNOFF OPEN in B2, for one reason: with the clock tree frozen, 38 clock pins
-read over the 80 ps rule at SS (worst 99.2 ps, at the inputs of the window
-banks' register-file clock buffers) and 4 at TT and FF. The top must accept
-these slews on B0 or allow a change of the block's clock tree.
-
-The A0 miss that ``signoff/pending`` lists:
-
-- Strips of 13, 1, 1 and 1 components per buffer run at 3.762 cycles a
-  triangle against a goal of 3 (bench run ``test=pressure,seed=11``). The pack
-  and the W channel are both at their limit there. An RTL change met the
-  goal in the bench but missed setup at sign-off on its layout, so A0 keeps
-  the frozen RTL (Bench rates, attempts at the 13, 1, 1 and 1 miss). Every
-  other rate run of the bench meets its goal over whole burst periods.
+A0 on layout L13 gave SIGNOFF PASS in S12 and in the release run R3.
+B0, the ECO E3 on it, gave SIGNOFF PASS in B4
+and in the release run R4, with no pin over the 80 ps rule. ``signoff/pending`` lists nothing.
 
 Other limits of what was checked:
 
 - The DRC deck of sign-off ran on 84 of the die's 416 windows in each run,
-  and on three other draws of each released GDS (release 1.0 record).
+  and on other draws of each GDS of L13 (release 1.1 record).
 - The kit has no LVS deck, so LVS traces the GDS's metal and vias to the
   cells' pins.
 - The register files' timing is from typical-only views with a 10% derate,

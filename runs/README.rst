@@ -114,6 +114,16 @@ S12     L13     PASS, 27 passed (lock not compared: the run stood outside the
                 project's usual folder); setup +9.6 ps at SS on resp_ready to
                 u_writeout.marker_count[2], hold +9.0 ps at FF; ir 2.26% VDD
                 and 2.44% VSS; 329.8 mW; 46 minutes, recorded
+B3      E2      stopped after 2,266 s: electrical open, three data pins at
+                82.2 ps at SS; no clock pin over 80 ps; every other check that
+                had reported passed (ECO run record)
+R3      L13     release 1.1, A0 from a clean checkout with the release bars:
+                PASS, 29 passed, record compared; 49 minutes
+B4      E3      PASS, 29 passed, from the clean checkout of the release: setup
+                +9.2 ps, hold +4.0 ps with 10 ps, worst slew 78.9 ps at SS, no
+                clock pin over 80 ps; 0.16% touched; 50 minutes, recorded
+R4      E3      release 1.1, B0 from the same checkout with the release bars:
+                PASS, 30 passed, record compared; 46 minutes
 ======  ======  ==========================================================================
 
 S10 ran at 8 cores while the flow was rebuilt beside it at another thread
@@ -148,7 +158,7 @@ Records
   columns, and the layer reserves and via stacks that cured it.
 - ``clock_tree.rst``: clock gates at the leaves of the tree.
 - ``register_file_clocks.rst``: the level at which each register file hangs
-  on the tree, and the slew aim.
+  on the tree, the slew aim, and the buffers and repeaters for rev B.
 - ``first_signoff.rst``: the first whole sign-off runs and the fixes between
   them.
 - ``intake_order.rst``: varying beats that wait only for the words that name
@@ -159,13 +169,16 @@ Records
   ``axi_awready`` input against the mean clock arrival.
 - ``bench_rates.rst``: how the bench measures a rate, the three old misses
   that were the measuring window's, and the miss of the strips of 13, 1, 1
-  and 1 components.
+  and 1 components with the three attempts that closed it.
 - ``queue_entry_mutant.rst``: survivor 90 of the mutant check, why the
   bench missed it and the run that catches it.
 - ``eco_sizing.rst``: the rev B misses on the routed A0 layouts before the
   ECO, the budget and the repair order.
-- ``eco.rst``: the rev B ECO E1 on L10, what it touched and its timing.
-- ``release_1_0.rst``: the release runs of A0 and B0 from a clean checkout,
-  and the DRC deck on three other draws of each released GDS.
-- ``signoff.csv``: the main figures of S10 and B2, written by ``signoff run --record``,
+- ``eco.rst``: the rev B ECOs E1 on L10 and E2 and E3 on L13, what they
+  touched and their timing.
+- ``release_1_0.rst``: the release runs of A0 and B0 of L10 from a clean
+  checkout, and the DRC deck on another draw of each GDS.
+- ``release_1_1.rst``: the same for A0 and B0 of L13, with three other draws
+  of each GDS.
+- ``signoff.csv``: the main figures of S12 and B4, written by ``signoff run --record``,
   which later whole runs are held to.
