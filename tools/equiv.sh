@@ -46,8 +46,9 @@ python3 "$root/tools/drop_port.py" "$work/netlist.v" "$work/in/net.v" tfw scan_o
 python3 "$root/tools/drop_port.py" "$root/$synth_netlist" "$work/in/synth.v" tfw scan_out
 
 # REFERENCE
-sources=$(sed -e 's/#.*//' -e 's://.*::' "$file_list" | sed "s#^#$root/#" | tr '\n' ' ')
-gatesyn ref --top tfw -o "$work/in/ref.v" --remove-port scan_out --findings "$work/in/findings.txt" \
+sources=$(sed -e 's/#.*//' -e 's://.*::' "$file_list" | grep -v '^ *+' | sed "s#^#$root/#" | tr '\n' ' ')
+defines=$(sed -n 's/^ *+define+\(.*\)/-D \1/p' "$file_list" | tr '\n' ' ')
+gatesyn ref --top tfw $defines -o "$work/in/ref.v" --remove-port scan_out --findings "$work/in/findings.txt" \
     --lib "$work/libs/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
     --lib "$work/libs/fakeregfile_128x64.lib" --lib "$work/libs/fakeregfile_64x64.lib" \
     $sources > "$work/ref.log" 2>&1

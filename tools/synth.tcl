@@ -36,6 +36,8 @@ set channel [open $file_list]
 foreach word [regsub -all {(#|//)[^\n]*} [read $channel] {}] {
     if {[string match +incdir+* $word]} {
         lappend includes -include [string range $word 8 end]
+    } elseif {[string match +define+* $word]} {
+        lappend includes -define [string range $word 8 end]
     } else {
         lappend sources $word
     }
