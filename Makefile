@@ -5,7 +5,24 @@ PYTHON_EXE ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+# PARTS
+# PART=tfw builds the 1.41 GHz block (A0, and B0 by its ECO); PART=tfw_1g5 the
+# 1.5 GHz grade, with its own file list, constraints, flow settings and build
+# folder.
+PART ?= tfw
+ifeq ($(PART),tfw_1g5)
+RTL_LIST := rtl/files_1g5.f
+SDC := constraints/tfw_1g5.sdc
+FLOW_CONFIG := flow/tfw_1g5.mk
+BUILD := build/tfw_1g5
+else ifeq ($(PART),tfw)
+SDC := constraints/tfw.sdc
+FLOW_CONFIG := flow/config.mk
 BUILD := build/flow
+else
+$(error PART is tfw or tfw_1g5)
+endif
+
 STAMPS := $(BUILD)/stamps
 NETLIST := $(BUILD)/synth/tfw.v
 RESULTS := $(BUILD)/results/asap7/tfw/base
@@ -27,16 +44,16 @@ SYNTH_SOURCES = $(shell sed -e 's/\#.*//' -e 's://.*::' $(RTL_LIST) | grep -v '^
 synth:
 	$(STAGE) synth $(STAMPS) \
 	    --input $(RTL_LIST) $(addprefix --input ,$(SYNTH_SOURCES)) \
-	    --input tools/synth.tcl --input constraints/tfw.sdc \
+	    --input tools/synth.tcl --input $(SDC) \
 	    --output $(NETLIST) \
 	    -- bash -c 'set -o pipefail; mkdir -p $(BUILD)/synth; \
-	        $(call synthesize,$(RTL_LIST),constraints/tfw.sdc,$(BUILD)/synth) 2>&1 | tee $(BUILD)/synth/synth.log'
+	        $(call synthesize,$(RTL_LIST),$(SDC),$(BUILD)/synth) 2>&1 | tee $(BUILD)/synth/synth.log'
 
 # LAYOUT
 # The stock flow's own make file runs each step; the stamps here decide which
 # steps run again.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(THREADS)
+    DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(THREADS)
 LAYOUT_DEF = LAYOUT_DB=$(RESULTS)/$(1).odb LAYOUT_DEF=$(RESULTS)/$(1).def $(call pnr_script,flow/write_def.tcl)
 
 GRT_INPUTS = flow/grt.mk flow/grt_prepare.tcl flow/grt_finish.tcl
@@ -44,7 +61,7 @@ ROUTE_INPUTS = flow/route.mk flow/route_repair.tcl
 FINAL_INPUTS = flow/final.mk flow/final_report.tcl
 KLAYOUT_EXE ?= klayout
 
-FLOORPLAN_INPUTS = $(NETLIST) constraints/tfw.sdc flow/config.mk flow/layer_rc.tcl \
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC) $(sort flow/config.mk $(FLOW_CONFIG)) flow/layer_rc.tcl \
     flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 
 floorplan: synth

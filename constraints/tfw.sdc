@@ -12,7 +12,10 @@ if {$mode eq "scan_shift"} {
     create_clock -name scan_clk -period 5000 [get_ports gpu_clk]
     set clock scan_clk
 } else {
-    create_clock -name gpu_clk -period 709 [get_ports gpu_clk]
+    if {![info exists tfw_period]} {
+        set tfw_period 709
+    }
+    create_clock -name gpu_clk -period $tfw_period [get_ports gpu_clk]
     set clock gpu_clk
 }
 set_clock_uncertainty -setup 25 [get_clocks $clock]

@@ -1,0 +1,46 @@
+include = "signoff/tfw_1g5.limits.toml"
+design = "design_1g5.json"
+
+# FILES
+[files]
+synth = "build/tfw_1g5/synth/tfw.v"
+def = "build/tfw_1g5/results/asap7/tfw/base/6_final.def"
+gds = "build/tfw_1g5/results/asap7/tfw/base/6_final.gds"
+
+# MODES
+# One constraint file serves both modes; it reads the mode from SIGNOFF_MODE.
+# The grade's file sets the period and revision B's rules over the block's.
+[[mode]]
+name = "func"
+sdc = ["constraints/tfw_1g5.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/tfw_1g5.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement"
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_awsize", "axi_awburst", "axi_awcache", "axi_awprot"]
+reason = "every burst has the same size, type, cache and protection attributes (Catboat-TFW interface note, AXI write master)"
+
+[[allow]]
+what = "unread_input"
+names = ["topo_data[40]", "topo_data[41]", "topo_data[42]", "topo_data[43]", "topo_data[44]", "topo_data[45]", "topo_data[46]", "topo_data[47]"]
+reason = "bits 47:40 belong to no field of an index, draw, batch or query word, and no configuration register is wider than 40 bits (Catboat-TFW interface note, topology words and configuration registers)"
