@@ -162,12 +162,13 @@ def main():
              if name not in before_cells and not physical(master, patterns)]
     removed = [name for name in counted if name not in after_cells]
     resized = [name for name in counted if name in after_cells and after_cells[name][0] != before_cells[name][0]]
-    moved = [name for name in counted if name in after_cells and after_cells[name][0] == before_cells[name][0]
-             and after_cells[name][1] != before_cells[name][1]]
+    # A cell that was resized and also moved counts under both, as in the
+    # sign-off's ECO share.
+    moved = [name for name in counted if name in after_cells and after_cells[name][1] != before_cells[name][1]]
     touched = len(added) + len(removed) + len(resized) + len(moved)
     share = 100.0 * touched / len(counted) if counted else 100.0
     print("eco cells    %d in the starting layout without %s" % (len(counted), ", ".join(patterns)))
-    print("eco touched  %d added, %d resized, %d moved, %d removed: %d, %.2f%% (at most %.1f%%)"
+    print("eco touched  %d added, %d resized, %d moved, %d removed: %d, %.3f%% (at most %.1f%%)"
           % (len(added), len(resized), len(moved), len(removed), touched, share, args.limit))
     if share > args.limit:
         misses.append(("eco_touched", "%.2f%% of instances touched" % share))
