@@ -1,10 +1,12 @@
 Catboat-TFW design review
 =========================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and who had only the requirements and the plan. They worked concrete cases
-through it and reported only faults that they could show. Their findings are
-R1 to R11. A second review of the fixed plan found five more cases, S1 to S5.
+Before any design work, concrete cases were worked through the plan against
+the requirements in one round, with only the requirements and the plan at
+hand, and only faults that a case could show were kept. These are R1 to R11.
+Working cases through the fixed plan later gave five more, S1 to S5, and
+working the plan of the 1.5 GHz grade against the records of release 1.1
+gave P1 to P5.
 Every fix below is in the specification or the interface note, and every row
 names the bench run, model or flow check that covers it.
 
