@@ -3,7 +3,7 @@ Release 1.1
 
 Release 1.1 is commit 908e962: A0 is layout L13, with the RTL change for
 the rate of strips of 13, 1, 1 and 1 components, and B0 is the rev B ECO E3
-on it. Release 1.0 (``runs/release_1_0.rst``) had released A0 of layout L10
+on it. Release 1.0 (its own release record) had released A0 of layout L10
 only, since its B0 could not meet the 80 ps rule on the frozen clock tree.
 
 A clean checkout of e45f60a into an empty build folder built L13 and the ECO
@@ -102,3 +102,19 @@ The draws ran at 2 or 3 cores beside the sign-off runs. The A0 draws read
 the GDS of the layout run in the build folder of L13, and the B0 draws the
 GDS of E3 in the clean checkout. A draw of the ECO E2, started before E3
 replaced it, was stopped and is not counted.
+
+No run folder names the windows that its deck read, but each keeps the clip
+of every window, so ``scripts/drc_windows.py`` finds each window from the box
+that the clip's cut and local layers share. Over the four folders of each
+GDS, the default draw of the release run (R3, R4) and seeds 11 to 13, the
+draws overlap::
+
+    rel2-build/signoff/tfw        84 clips,  84 windows,  84 not read before
+    closure-build/drc-tfw-11      84 clips,  84 windows,  68 not read before
+    closure-build/drc-tfw-12      84 clips,  84 windows,  49 not read before
+    closure-build/drc-tfw-13      84 clips,  84 windows,  39 not read before
+    together 240 of 416 windows (57.7%)
+
+B0's four folders give the same counts, draw by draw, so each GDS has been
+read by the deck in 240 of its 416 windows, and 176 windows of each are
+unread.
