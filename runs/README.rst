@@ -124,6 +124,13 @@ B4      E3      PASS, 29 passed, from the clean checkout of the release: setup
                 clock pin over 80 ps; 0.16% touched; 50 minutes, recorded
 R4      E3      release 1.1, B0 from the same checkout with the release bars:
                 PASS, 30 passed, record compared; 46 minutes
+SG0     G0      grade, ``--only slack,clocks,electrical,sdc``: electrical fails
+                on two ports without a buffer; setup +3.4 ps at SS, hold
+                +8.1 ps at FF (grade run record)
+B5      E3      PASS, 29 passed, at cd54a1c from a clean checkout that rebuilt
+                L13 and E3 to the release digests: the ECO share counted over
+                L13's 125,519 instances, 0.165% (207 touched); other figures
+                as B4; 66 minutes at 6 cores, recorded
 ======  ======  ==========================================================================
 
 S10 ran at 8 cores while the flow was rebuilt beside it at another thread

@@ -130,8 +130,8 @@ Figure                                  B0 (E3 on L13)
 instances added                         132 (117 ``BUFx4``, 10 ``BUFx2``,
                                         5 ``BUFx3``)
 instances resized                       48
-instances moved                         26
-touched                                 206 of 125,519, 0.16% (limit 4%)
+instances moved                         27 (one of them also resized)
+touched                                 207 of 125,519, 0.165% (limit 4%)
 nets new, rerouted                      132, 280 (1 clock net, pins
                                         unchanged)
 frozen cells, none changed              32,961
@@ -148,3 +148,19 @@ The whole rev B sign-off of E3, run B4 from the clean checkout of release
 ``axi_awsize[1]`` at SS, and its setup and hold were +9.2 ps and +4.0 ps with
 10 ps of hold uncertainty. The two-step proof of ``make equiv-revb`` passed on
 E3 (8 minutes 42 seconds at 4 threads).
+
+ECO share
+---------
+
+Sign-off's share sums the cells added, removed, resized and moved, and B4 read
+0.1577%, 207 over A0's 131,243 instances of layout L10. The own check had
+counted 206 over L13's 125,519. Comparing the two lists of E3 found the one
+cell that only sign-off counted, ``rebuffer25766``, which the ECO resized from
+``INVx1`` to ``INVx2`` and moved by one row; the check took a resized cell as
+not moved. Both now count by one rule on the pair of L13 and E3 DEFs: a cell
+counts under each of added, removed, resized and moved that is true of it,
+and the base is L13's 125,519 instances without filler, decap and tap cells,
+as ``make check-eco`` prints it (the goal in ``signoff/tfw_revb.toml`` names
+the same figure). Both give 207 touched, 0.165%, and B5, the whole rev B
+sign-off recorded again at cd54a1c from a clean checkout, gave SIGNOFF PASS
+with ``eco_touched_pct`` at 0.164915.

@@ -36,7 +36,7 @@ tfw_revb,bench_triangle_cycles,3
 tfw_revb,cell_area_um2,20500.3
 tfw_revb,core_area_um2,37132.8
 tfw_revb,die_area_um2,38812
-tfw_revb,eco_touched_pct,0.157723
+tfw_revb,eco_touched_pct,0.164915
 tfw_revb,excepted_endpoints,0
 tfw_revb,exceptions,1
 tfw_revb,hold_slack_ns,0.003952
