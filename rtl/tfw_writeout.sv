@@ -266,7 +266,12 @@ module tfw_writeout (
     end
 
     // AXI WRITE ADDRESS
+`ifdef TFW_GRADE_1G5
+    // The gate opens on a burst found and the slice's ready selects the load at
+    // each flop, because a gate's enable is due a tree level early.
+`else
     // The slice's ready drives its clock gate directly.
+`endif
     logic [3:0][3:0]             outstanding;
     logic [3:0][3:0]             outranks;           // [b][c]: b goes before c
     logic [3:0]                  burst_ready;
@@ -327,6 +332,22 @@ module tfw_writeout (
             burst_taken[b] = address_load && address_buffer == 2'(b);
     end
 
+`ifdef TFW_GRADE_1G5
+    tfw_clock_gate u_address_gate (
+        .clock      (clock),
+        .enable     (address_found),
+        .test_enable(scan_enable),
+        .gated_clock(address_clock)
+    );
+
+    always_ff @(posedge address_clock) begin
+        if (!axi_awvalid || axi_awready) begin
+            axi_awaddr <= {burst_block[address_buffer], 6'b000000};
+            axi_awlen <= {4'b0000, burst_last_beat[address_buffer]};
+            axi_awid <= address_buffer;
+        end
+    end
+`else
     tfw_clock_gate u_address_gate (
         .clock      (clock),
         .enable     (address_found && (!axi_awvalid || axi_awready)),
@@ -339,6 +360,7 @@ module tfw_writeout (
         axi_awlen <= {4'b0000, burst_last_beat[address_buffer]};
         axi_awid <= address_buffer;
     end
+`endif
 
     always_ff @(posedge clock) begin
         if (reset || port_reset)
@@ -489,19 +511,33 @@ module tfw_writeout (
     end
 
     // AXI WRITE DATA
+`ifdef TFW_GRADE_1G5
+    // The gate opens while a beat waits and the slice's ready selects the load
+    // at each flop, because a gate's enable is due a tree level early.
+`else
     // The slice's ready drives its clock gate directly.
+`endif
     logic data_clock;
     logic data_load;
 
     assign data_load = beat_count != 3'd0;
     assign beat_pop = data_load && (!axi_wvalid || axi_wready);
 
+`ifdef TFW_GRADE_1G5
+    tfw_clock_gate u_data_gate (
+        .clock      (clock),
+        .enable     (data_load),
+        .test_enable(scan_enable),
+        .gated_clock(data_clock)
+    );
+`else
     tfw_clock_gate u_data_gate (
         .clock      (clock),
         .enable     (data_load && (!axi_wvalid || axi_wready)),
         .test_enable(scan_enable),
         .gated_clock(data_clock)
     );
+`endif
 
     logic [511:0] beat_head_data;
     logic [15:0]  beat_head_dwords;
@@ -520,12 +556,23 @@ module tfw_writeout (
         end
     end
 
+`ifdef TFW_GRADE_1G5
+    always_ff @(posedge data_clock) begin
+        if (!axi_wvalid || axi_wready) begin
+            axi_wdata <= beat_head_data;
+            for (int d = 0; d < 16; d++)
+                axi_wstrb[4*d +: 4] <= {4{beat_head_dwords[d]}};
+            axi_wlast <= beat_head_last;
+        end
+    end
+`else
     always_ff @(posedge data_clock) begin
         axi_wdata <= beat_head_data;
         for (int d = 0; d < 16; d++)
             axi_wstrb[4*d +: 4] <= {4{beat_head_dwords[d]}};
         axi_wlast <= beat_head_last;
     end
+`endif
 
     always_ff @(posedge clock) begin
         if (reset || port_reset)
@@ -589,7 +636,12 @@ module tfw_writeout (
     end
 
     // RESPONSES
+`ifdef TFW_GRADE_1G5
+    // The gate opens on a response to send and the slice's ready selects the
+    // load at each flop, as on AW and W.
+`else
     // The slice's ready drives its clock gate directly.
+`endif
     logic        response_send;
     logic        response_load;
     logic        response_clock;
@@ -604,6 +656,26 @@ module tfw_writeout (
     assign response_load = response_send && (!resp_valid || resp_ready);
     assign marker_pop = response_load || (marker_count != 3'd0 && head_kind == TOKEN_BEGIN);
 
+`ifdef TFW_GRADE_1G5
+    tfw_clock_gate u_response_gate (
+        .clock      (clock),
+        .enable     (response_send),
+        .test_enable(scan_enable),
+        .gated_clock(response_clock)
+    );
+
+    always_ff @(posedge response_clock) begin
+        if (!resp_valid || resp_ready) begin
+            if (head_kind == TOKEN_END) begin
+                resp_data <= {RESPONSE_END, 12'h000, head_value};
+                resp_data[40 + STATUS_AXI_ERROR] <= head_value[40 + STATUS_AXI_ERROR] || axi_error;
+            end else begin
+                resp_data <= {RESPONSE_QUERY, 4'h0, marker_fifo_counter[marker_read], head_value};
+            end
+            response_end <= head_kind == TOKEN_END;
+        end
+    end
+`else
     tfw_clock_gate u_response_gate (
         .clock      (clock),
         .enable     (response_send && (!resp_valid || resp_ready)),
@@ -620,6 +692,7 @@ module tfw_writeout (
         end
         response_end <= head_kind == TOKEN_END;
     end
+`endif
 
     always_ff @(posedge clock) begin
         if (reset || port_reset)
