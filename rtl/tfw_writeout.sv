@@ -81,7 +81,13 @@ module tfw_writeout (
     logic [1:0]                    marker_write;
     logic [1:0]                    marker_read;
     logic [2:0]                    marker_count;
+`ifdef TFW_GRADE_1G5
+    logic                          marker_pop_held;   // pops whether or not the response register loads
+    logic                          marker_pop_open;   // pops when it loads
+    logic                          response_open;
+`else
     logic                          marker_pop;
+`endif
     logic                          axi_error;
     logic [47:0]                   arrival_value;
     logic                          capture_begin;
@@ -127,10 +133,22 @@ module tfw_writeout (
         end else begin
             if (marker_valid)
                 marker_write <= marker_write + 2'd1;
+`ifdef TFW_GRADE_1G5
+            if (response_open) begin
+                marker_read <= marker_read + 2'(marker_pop_open);
+                marker_count <= marker_count + 3'(marker_valid) - 3'(marker_pop_open);
+                marker_credit_return <= marker_pop_open;
+            end else begin
+                marker_read <= marker_read + 2'(marker_pop_held);
+                marker_count <= marker_count + 3'(marker_valid) - 3'(marker_pop_held);
+                marker_credit_return <= marker_pop_held;
+            end
+`else
             if (marker_pop)
                 marker_read <= marker_read + 2'd1;
             marker_count <= marker_count + 3'(marker_valid) - 3'(marker_pop);
             marker_credit_return <= marker_pop;
+`endif
         end
     end
 
@@ -142,7 +160,12 @@ module tfw_writeout (
     logic [3:0]        burst_valid;
     logic [3:0][39:6]  burst_block;
     logic [3:0][3:0]   burst_last_beat;
+`ifdef TFW_GRADE_1G5
+    logic [3:0]        burst_offered;     // taken if the address register loads
+    logic              address_open;
+`else
     logic [3:0]        burst_taken;
+`endif
     logic [3:0]        buffer_idle;
     logic [3:0][5:0]   read_pointer;
     logic              draining;
@@ -210,9 +233,18 @@ module tfw_writeout (
                     forming <= 1'b0;
                 if (finish)
                     list_write <= !list_write;
+`ifdef TFW_GRADE_1G5
+                if (address_open) begin
+                    list_read <= list_read ^ burst_offered[b];
+                    list_count <= list_count + 2'(finish) - 2'(burst_offered[b]);
+                end else begin
+                    list_count <= list_count + 2'(finish);
+                end
+`else
                 if (burst_taken[b])
                     list_read <= !list_read;
                 list_count <= list_count + 2'(finish) - 2'(burst_taken[b]);
+`endif
             end
         end
 
@@ -280,7 +312,9 @@ module tfw_writeout (
     logic [6:0]                  beats_ahead;
     logic                        address_found;
     logic [1:0]                  address_buffer;
+`ifndef TFW_GRADE_1G5
     logic                        address_load;
+`endif
     logic                        address_clock;
     logic [ORDER_DEPTH-1:0][1:0] order_buffer;
     logic [ORDER_DEPTH-1:0][3:0] order_last_beat;
@@ -325,14 +359,14 @@ module tfw_writeout (
             address_found = 1'b0;
     end
 
-    assign address_load = address_found && (!axi_awvalid || axi_awready);
+`ifdef TFW_GRADE_1G5
+    assign address_open = !axi_awvalid || axi_awready;
 
     always_comb begin
         for (int b = 0; b < 4; b++)
-            burst_taken[b] = address_load && address_buffer == 2'(b);
+            burst_offered[b] = address_found && address_buffer == 2'(b);
     end
 
-`ifdef TFW_GRADE_1G5
     tfw_clock_gate u_address_gate (
         .clock      (clock),
         .enable     (address_found),
@@ -341,13 +375,20 @@ module tfw_writeout (
     );
 
     always_ff @(posedge address_clock) begin
-        if (!axi_awvalid || axi_awready) begin
+        if (address_open) begin
             axi_awaddr <= {burst_block[address_buffer], 6'b000000};
             axi_awlen <= {4'b0000, burst_last_beat[address_buffer]};
             axi_awid <= address_buffer;
         end
     end
 `else
+    assign address_load = address_found && (!axi_awvalid || axi_awready);
+
+    always_comb begin
+        for (int b = 0; b < 4; b++)
+            burst_taken[b] = address_load && address_buffer == 2'(b);
+    end
+
     tfw_clock_gate u_address_gate (
         .clock      (clock),
         .enable     (address_found && (!axi_awvalid || axi_awready)),
@@ -385,7 +426,14 @@ module tfw_writeout (
             end
             if (order_pop)
                 order_read <= order_read + 2'd1;
+`ifdef TFW_GRADE_1G5
+            if (axi_awvalid && axi_awready)
+                order_count <= order_count + 3'd1 - 3'(order_pop);
+            else
+                order_count <= order_count - 3'(order_pop);
+`else
             order_count <= order_count + 3'(axi_awvalid && axi_awready) - 3'(order_pop);
+`endif
         end
     end
 
@@ -398,12 +446,31 @@ module tfw_writeout (
     logic       issue_last;
     logic [1:0] issue_buffer;
     logic       beat_pop;
+`ifdef TFW_GRADE_1G5
+    logic       data_open;
+`endif
 
     assign issue_buffer = order_buffer[order_read];
     assign issue_last = beat == order_last_beat[order_read];
     assign issue = order_count != 3'd0 && beats_owed != 3'(BEAT_DEPTH);
     assign order_pop = issue && issue_last;
 
+`ifdef TFW_GRADE_1G5
+    logic [6:0] beats_kept;
+    logic [6:0] beats_added;
+
+    assign beats_kept = beats_listed - 7'(issue);
+    assign beats_added = beats_kept + 7'(axi_awlen[3:0]) + 7'd1;
+
+    always_ff @(posedge clock) begin
+        if (reset)
+            beats_listed <= '0;
+        else if (axi_awvalid && axi_awready)
+            beats_listed <= beats_added;
+        else
+            beats_listed <= beats_kept;
+    end
+`else
     always_ff @(posedge clock) begin
         if (reset)
             beats_listed <= '0;
@@ -412,6 +479,7 @@ module tfw_writeout (
         else
             beats_listed <= beats_listed - 7'(issue);
     end
+`endif
 
     logic read_last;
 
@@ -419,7 +487,9 @@ module tfw_writeout (
         if (reset) begin
             read_valid <= 1'b0;
             beat <= '0;
+`ifndef TFW_GRADE_1G5
             beats_owed <= '0;
+`endif
             for (int b = 0; b < 4; b++)
                 read_pointer[b] <= '0;
         end else begin
@@ -431,7 +501,9 @@ module tfw_writeout (
                 read_pointer[issue_buffer] <= read_pointer[issue_buffer] + 6'd1;
                 beat <= issue_last ? 4'd0 : beat + 4'd1;
             end
+`ifndef TFW_GRADE_1G5
             beats_owed <= beats_owed + 3'(issue) - 3'(beat_pop);
+`endif
         end
     end
 
@@ -501,12 +573,25 @@ module tfw_writeout (
             beat_write <= '0;
             beat_read <= '0;
             beat_count <= '0;
+`ifdef TFW_GRADE_1G5
+            beats_owed <= '0;
+`endif
         end else begin
             if (arrive_valid)
                 beat_write <= (beat_write == 3'(BEAT_DEPTH - 1)) ? 3'd0 : beat_write + 3'd1;
             if (beat_pop)
                 beat_read <= (beat_read == 3'(BEAT_DEPTH - 1)) ? 3'd0 : beat_read + 3'd1;
+`ifdef TFW_GRADE_1G5
+            if (data_open) begin
+                beat_count <= beat_count + 3'(arrive_valid) - 3'(beat_count != 3'd0);
+                beats_owed <= beats_owed + 3'(issue) - 3'(beat_count != 3'd0);
+            end else begin
+                beat_count <= beat_count + 3'(arrive_valid);
+                beats_owed <= beats_owed + 3'(issue);
+            end
+`else
             beat_count <= beat_count + 3'(arrive_valid) - 3'(beat_pop);
+`endif
         end
     end
 
@@ -524,6 +609,8 @@ module tfw_writeout (
     assign beat_pop = data_load && (!axi_wvalid || axi_wready);
 
 `ifdef TFW_GRADE_1G5
+    assign data_open = !axi_wvalid || axi_wready;
+
     tfw_clock_gate u_data_gate (
         .clock      (clock),
         .enable     (data_load),
@@ -558,7 +645,7 @@ module tfw_writeout (
 
 `ifdef TFW_GRADE_1G5
     always_ff @(posedge data_clock) begin
-        if (!axi_wvalid || axi_wready) begin
+        if (data_open) begin
             axi_wdata <= beat_head_data;
             for (int d = 0; d < 16; d++)
                 axi_wstrb[4*d +: 4] <= {4{beat_head_dwords[d]}};
@@ -610,9 +697,19 @@ module tfw_writeout (
             for (int b = 0; b < 4; b++)
                 outstanding[b] <= '0;
         end else begin
+`ifdef TFW_GRADE_1G5
+            for (int b = 0; b < 4; b++) begin
+                if (address_open)
+                    outstanding[b] <= outstanding[b] + 4'(burst_offered[b])
+                                      - 4'(response_valid && response_buffer == 2'(b));
+                else
+                    outstanding[b] <= outstanding[b] - 4'(response_valid && response_buffer == 2'(b));
+            end
+`else
             for (int b = 0; b < 4; b++)
                 outstanding[b] <= outstanding[b] + 4'(burst_taken[b])
                                   - 4'(response_valid && response_buffer == 2'(b));
+`endif
             if (capture_begin)
                 axi_error <= 1'b0;
             else if (response_valid && response_error)
@@ -643,7 +740,9 @@ module tfw_writeout (
     // The slice's ready drives its clock gate directly.
 `endif
     logic        response_send;
+`ifndef TFW_GRADE_1G5
     logic        response_load;
+`endif
     logic        response_clock;
     logic        response_end;
     logic [2:0]  head_kind;
@@ -653,10 +752,11 @@ module tfw_writeout (
     assign head_value = marker_fifo_value[marker_read];
     assign response_send = marker_count != 3'd0
                            && (head_kind == TOKEN_QUERY || (head_kind == TOKEN_END && drained));
-    assign response_load = response_send && (!resp_valid || resp_ready);
-    assign marker_pop = response_load || (marker_count != 3'd0 && head_kind == TOKEN_BEGIN);
-
 `ifdef TFW_GRADE_1G5
+    assign response_open = !resp_valid || resp_ready;
+    assign marker_pop_held = marker_count != 3'd0 && head_kind == TOKEN_BEGIN;
+    assign marker_pop_open = response_send || marker_pop_held;
+
     tfw_clock_gate u_response_gate (
         .clock      (clock),
         .enable     (response_send),
@@ -665,7 +765,7 @@ module tfw_writeout (
     );
 
     always_ff @(posedge response_clock) begin
-        if (!resp_valid || resp_ready) begin
+        if (response_open) begin
             if (head_kind == TOKEN_END) begin
                 resp_data <= {RESPONSE_END, 12'h000, head_value};
                 resp_data[40 + STATUS_AXI_ERROR] <= head_value[40 + STATUS_AXI_ERROR] || axi_error;
@@ -676,6 +776,9 @@ module tfw_writeout (
         end
     end
 `else
+    assign response_load = response_send && (!resp_valid || resp_ready);
+    assign marker_pop = response_load || (marker_count != 3'd0 && head_kind == TOKEN_BEGIN);
+
     tfw_clock_gate u_response_gate (
         .clock      (clock),
         .enable     (response_send && (!resp_valid || resp_ready)),
