@@ -363,6 +363,43 @@ module tfw_pack #(
             end
         end
     end else begin : gen_one_pass
+`ifdef TFW_GRADE_1G5
+        // The entry of the next step is read a cycle ahead into registers,
+        // so that the lanes start from flops. This relies on the table
+        // holding still while the sequencer is busy. An idle sequencer
+        // reloads step 1 on every edge, which picks up a new declaration
+        // long before its first primitive arrives.
+        logic entry_clock;
+
+        tfw_clock_gate u_entry_gate (
+            .clock      (clock),
+            .enable     (!hold_issue || !busy),
+            .test_enable(scan_enable),
+            .gated_clock(entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            if (!reset && !hold_issue && busy_next) begin
+                fetch_valid <= table_valid[fetch_step + 4'd1];
+                fetch_vertex <= table_vertex[fetch_step + 4'd1];
+                fetch_word <= table_word[fetch_step + 4'd1];
+                fetch_high <= table_high[fetch_step + 4'd1];
+                fetch_rotation <= table_rotation[fetch_step + 4'd1];
+            end else begin
+                fetch_valid <= table_valid[1];
+                fetch_vertex <= table_vertex[1];
+                fetch_word <= table_word[1];
+                fetch_high <= table_high[1];
+                fetch_rotation <= table_rotation[1];
+            end
+        end
+
+        fetch_entry_current: assert property (@(posedge clock) disable iff (reset)
+            !hold_issue && (busy || accept_written)
+            |-> fetch_valid == table_valid[fetch_step] && fetch_vertex == table_vertex[fetch_step]
+                && fetch_word == table_word[fetch_step] && fetch_high == table_high[fetch_step]
+                && fetch_rotation == table_rotation[fetch_step]);
+`else
         always_comb begin
             fetch_valid = table_valid[fetch_step];
             fetch_vertex = table_vertex[fetch_step];
@@ -370,6 +407,7 @@ module tfw_pack #(
             fetch_high = table_high[fetch_step];
             fetch_rotation = table_rotation[fetch_step];
         end
+`endif
     end
 
     always_comb begin

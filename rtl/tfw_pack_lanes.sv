@@ -31,17 +31,28 @@ module tfw_pack_lanes #(
                 logic [5:0] component;
                 logic [2:0] word;
                 logic [1:0] buffer;
+`ifdef TFW_GRADE_1G5
+                logic [3:0] opens;          // the component is the first of buffer k
+`endif
                 word = 3'((p * LANES + i) / 2);
                 component = {word_index[word], 1'(p * LANES + i)};
                 buffer = 2'({1'b0, component} >= component_start[1])
                          + 2'({1'b0, component} >= component_start[2])
                          + 2'({1'b0, component} >= component_start[3]);
+`ifdef TFW_GRADE_1G5
+                for (int k = 0; k < 4; k++)
+                    opens[k] = {1'b0, component} == buffer_start[k];
+`endif
                 if (p * LANES + i < 16 && pass == p[0]) begin
                     lane_valid[i] = word_valid[word] && word_vertex[word] < vertex_count
                                     && {1'b0, component} < component_count;
                     lane_buffer[i] = buffer;
                     lane_vertex[i] = word_vertex[word];
+`ifdef TFW_GRADE_1G5
+                    lane_starts[i] = opens[buffer];
+`else
                     lane_starts[i] = {1'b0, component} == buffer_start[buffer];
+`endif
                 end
             end
         end
