@@ -840,6 +840,39 @@ L13     125,519     5,020
 
 The sizing of the ECO and its margins are in the revision B run records.
 
+1.5 GHz grade
+-------------
+
+The grade ``tfw_1g5`` is the same block at 666 ps, with the same function,
+ports, outline and port budgets in picoseconds. Its RTL differs from A0's only
+where the define ``TFW_GRADE_1G5`` of its file list selects, so A0's netlist
+does not change. The ports behave exactly as A0's, cycle for cycle, and the
+latency and rates are those of A0.
+
+At 666 ps an AXI ready has 666 - 355 - 25 = 286 ps and ``resp_ready`` has
+361 ps, counted from the mean register arrival. A clock gate is clocked a
+tree level ahead of its registers, about 130 ps before the mean on the grade's
+first layout, and needs about 68 ps of enable setup, so a ready that drives a
+gate enable keeps under 90 ps for its logic. The grade therefore differs from
+A0 as follows:
+
+- The gates of the AW, W and response output registers open on a registered
+  condition (a burst found, a beat waiting, a response to send), and the ready
+  selects between hold and load at each flop of the register. A register
+  behind one of these three gates therefore has an enable mux.
+- The counters that the outbound readies change (``marker_count``,
+  ``marker_read``, ``outstanding``, ``beats_listed``, the builders'
+  ``list_count`` and ``list_read``, ``order_count``, ``beat_count`` and
+  ``beats_owed``) work out both next values from registered state, and the
+  ready picks one at the flop. No stage is added, so the credit loops keep
+  their length.
+- The pack reads the schedule entry of the step after the one issued a cycle
+  ahead into a register, in place of a 16-way select on ``fetch_step``. The
+  table does not change while the sequencer is busy, and an idle sequencer
+  reloads step 1 on every edge. An assertion checks the entry against the
+  table whenever the sequencer takes it. A lane's start flag selects one of
+  four compares by the lane's buffer.
+
 Model checking
 --------------
 
