@@ -14,5 +14,9 @@ pnr_script = $(PNR_EXE) -exit -no_init -threads $(THREADS) $(1)
 export CTS_TOOL_ARGS = -max_skew $$(CTS_MAX_SKEW)
 
 # EQUIVALENCE
+# EQUIV_THREADS caps eqcheck beside other work. THREADS is part of every
+# layout stage's command line, so changing it for a proof would rebuild the
+# layout.
+EQUIV_THREADS ?= $(THREADS)
 # $(call prove_equal,FILE_LIST,STAGES,SYNTH_NETLIST,NETLIST_OR_ODB,WORK_DIR)
-prove_equal = tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(THREADS)
+prove_equal = tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(EQUIV_THREADS)
