@@ -1,4 +1,4 @@
-MUTANT_BUILD := build/mutants
+MUTANT_BUILD := $(PART_BUILD)/mutants
 MUTANT_THREADS ?= 2
 MUTANT_PROOF_TIMEOUT ?= 900
 
@@ -21,7 +21,7 @@ mutant-proofs: mutant-side-by-side mutant-formal
 mutant_unit = $(shell sed -n 's|^--- a/rtl/\(.*\)\.sv$$|\1|p' tb/mutants/$(1).patch)
 SIDE_RTL = $(filter-out rtl/tfw.sv,$(RTL_FILES))
 
-$(MUTANT_BUILD)/%/tb: tb/mutants/%.patch tb/mutants/tfw_side_by_side.sv $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) design.json
+$(MUTANT_BUILD)/%/tb: tb/mutants/%.patch tb/mutants/tfw_side_by_side.sv $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) $(DESIGN_FILE)
 	rm -rf $(MUTANT_BUILD)/$* && mkdir -p $(MUTANT_BUILD)/$*/rtl
 	sed 's/^module tfw (/module tfw_design (/' rtl/tfw.sv > $(MUTANT_BUILD)/$*/rtl/tfw_design.sv
 	set -e; unit=$(call mutant_unit,$*); \
@@ -33,7 +33,7 @@ $(MUTANT_BUILD)/%/tb: tb/mutants/%.patch tb/mutants/tfw_side_by_side.sv $(MODEL_
 	grep -q "^module $${unit}_mutant (" $(MUTANT_BUILD)/$*/rtl/$${unit}_mutant.sv \
 	    && grep -q "^ *$${unit}_mutant u_" $(MUTANT_BUILD)/$*/rtl/tfw_mutant.sv \
 	    || { echo "$*: the mutant unit was not renamed"; exit 1; }
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) $(BENCH_DEFINES) \
 	    -Mdir $(MUTANT_BUILD)/$*/verilator -o ../tb -j $(MUTANT_THREADS) \
 	    $(MODEL_FILES) $(SIDE_RTL) $(MUTANT_BUILD)/$*/rtl/*_mutant.sv $(MUTANT_BUILD)/$*/rtl/tfw_design.sv \
 	    tb/mutants/tfw_side_by_side.sv $(BENCH_FILES) \
@@ -77,7 +77,10 @@ mutant-side-by-side: $(addprefix mutant-side-by-side-,$(MUTANTS))
 # counterexample: from reset (FAIL) for the unit proofs, and in the induction
 # (UNKNOWN) for config_step9_read, whose environment needs 128 cycles of
 # replay clear after reset before a topology word is taken.
+# The .sby files name the sources and build/mutants/formal/tfw.sv without a
+# part's defines, so the proofs serve the block alone.
 PROOF_DIR := $(MUTANT_BUILD)/proofs
+FORMAL_TOP := build/mutants/formal/tfw.sv
 MUTANT_PROOFS := writeout_drained config_step9_gate config_step9_read intake_head_free
 
 writeout_drained_BAD := without_response_rule FAIL
@@ -87,23 +90,24 @@ intake_head_free_BAD := write_last_always FAIL
 
 # The block proof reads tfw without its latency assertion, whose nested
 # $$past the formal front end does not take.
-$(MUTANT_BUILD)/formal/tfw.sv: rtl/tfw.sv
+$(FORMAL_TOP): rtl/tfw.sv
 	mkdir -p $(dir $@)
 	sed '/LATENCY CHECK/,/^endmodule/{/^endmodule/!d}' $< > $@
 	! grep -q 'assert property' $@ && grep -q '^endmodule' $@
 
 # $(call proof_run,PROOF,TASK,FOLDER): run one task, then print its status line
-proof_run = rm -rf $(3); mkdir -p $(dir $(3)); \
+proof_run = test "$(PART)" = tfw || { echo "$(1): the proofs serve PART=tfw alone"; exit 1; }; \
+    rm -rf $(3); mkdir -p $(dir $(3)); \
     timeout $(MUTANT_PROOF_TIMEOUT) sby -f tb/mutants/$(1).sby -d $(3) $(2) > $(3).log 2>&1; \
     echo "$$?" > $(3).rc; \
     set -- $$(cat $(3)/status 2>/dev/null); \
     echo "$(1) $(2): $${1:-no status} after $${3:-?} s, exit $$(cat $(3).rc), log $(3).log"
 
-mutant-proof-%: tb/mutants/%.sby $(MUTANT_BUILD)/formal/tfw.sv
+mutant-proof-%: tb/mutants/%.sby $(FORMAL_TOP)
 	@$(call proof_run,$*,proof,$(PROOF_DIR)/$*)
 	@grep -q '^PASS ' $(PROOF_DIR)/$*/status && [ "$$(cat $(PROOF_DIR)/$*.rc)" = 0 ]
 
-mutant-proof-bad-%: tb/mutants/%.sby $(MUTANT_BUILD)/formal/tfw.sv
+mutant-proof-bad-%: tb/mutants/%.sby $(FORMAL_TOP)
 	@test -n "$(word 2,$($*_BAD))" || { echo "$*: no failing task"; exit 1; }
 	@$(call proof_run,$*,$(word 1,$($*_BAD)),$(PROOF_DIR)/$*_bad)
 	@grep -q '^$(word 2,$($*_BAD)) ' $(PROOF_DIR)/$*_bad/status && grep -q 'failed assertion' $(PROOF_DIR)/$*_bad.log

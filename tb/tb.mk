@@ -3,13 +3,16 @@ include tools/sim.mk
 endif
 
 # BENCH SOURCES
-# design.json holds the file lists and the runs, so the sign-off and these
-# targets never differ.
-BENCH_DIR ?= build/tb
+# The design file holds the file lists, the defines and the runs, so the
+# sign-off and these targets never differ.
+DESIGN_FILE ?= design.json
+PART_BUILD ?= build
+BENCH_DIR ?= $(PART_BUILD)/tb
 THREADS ?= 2
 comma := ,
-design_field = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(x.replace(' ', ',') for x in $(1)))")
+design_field = $(shell python3 -c "import json; d = json.load(open('$(DESIGN_FILE)')); print(' '.join(x.replace(' ', ',') for x in $(1)))")
 RTL_FILES := $(call design_field,d['files'])
+BENCH_DEFINES := $(call design_field,['+define+' + name + ('' if value is None else '=' + str(value)) for name$(comma) value in (d.get('defines') or {}).items()])
 BENCH_FILES := $(call design_field,d['bench']['files'])
 BENCH_TOP := $(call design_field,[d['bench']['top']])
 BENCH_RUNS := $(call design_field,d['bench']['plusargs'])
@@ -22,9 +25,9 @@ bench_passed = tail -n 20 $(1) | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL\
 
 # BENCH IN VERILATOR
 # Built and run as the sign-off builds and runs it.
-$(BENCH_DIR)/verilator/tb: $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) design.json
+$(BENCH_DIR)/verilator/tb: $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) $(DESIGN_FILE)
 	mkdir -p $(BENCH_DIR)/verilator
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) $(BENCH_DEFINES) \
 	    -Mdir $(BENCH_DIR)/verilator -o tb -j $(THREADS) $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) \
 	    > $(BENCH_DIR)/verilator/build.log 2>&1 || (tail -n 30 $(BENCH_DIR)/verilator/build.log; exit 1)
 
@@ -56,9 +59,9 @@ bench-miss: $(BENCH_DIR)/verilator/tb
 
 # BENCH IN THE SIMULATOR
 # Four states, with the reset check added to the sign-off runs.
-$(BENCH_DIR)/sim.f: design.json
+$(BENCH_DIR)/sim.f: $(DESIGN_FILE)
 	mkdir -p $(BENCH_DIR)
-	printf '%s\n' $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) > $@
+	printf '%s\n' $(BENCH_DEFINES) $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) > $@
 
 bench-sim: $(BENCH_DIR)/sim.f
 	@status=0; for run in $(BENCH_RUNS) $(SIM_XCHECK_RUNS); do \
