@@ -7,18 +7,25 @@ export FLOW_HOME
 
 # PARTS
 # PART=tfw builds the 1.41 GHz block (A0, and B0 by its ECO); PART=tfw_1g5 the
-# 1.5 GHz grade, with its own file list, constraints, flow settings and build
-# folder.
+# 1.5 GHz grade, with its own file list, design file, constraints, sign-off
+# configuration, flow settings and build folder. The bench, the own checks and
+# the proofs of a part write under PART_BUILD, which stays build/ for the block.
 PART ?= tfw
 ifeq ($(PART),tfw_1g5)
 RTL_LIST := rtl/files_1g5.f
 SDC := constraints/tfw_1g5.sdc
 FLOW_CONFIG := flow/tfw_1g5.mk
 BUILD := build/tfw_1g5
+DESIGN_FILE := design_1g5.json
+SIGNOFF_CONFIG := signoff/tfw_1g5.toml
+PART_BUILD := $(BUILD)
 else ifeq ($(PART),tfw)
 SDC := constraints/tfw.sdc
 FLOW_CONFIG := flow/config.mk
 BUILD := build/flow
+DESIGN_FILE := design.json
+SIGNOFF_CONFIG := signoff/tfw.toml
+PART_BUILD := build
 else
 $(error PART is tfw or tfw_1g5)
 endif
@@ -118,8 +125,11 @@ congestion-image: grt
 	$(KLAYOUT_EXE) -zz -rd congestion_map=$(CONGESTION_MAP) -rd image=doc/congestion.png -r flow/congestion_image.py
 
 # FLOORPLAN CHECK
+# A part's settings are read over the block's, which they include.
+FLOORPLAN_CONFIGS = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
+
 check-floorplan: place
-	$(PYTHON_EXE) scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk
+	$(PYTHON_EXE) scripts/check_floorplan.py --def $(RESULTS)/3_place.def $(addprefix --config ,$(FLOORPLAN_CONFIGS))
 
 check-floorplan-bad:
 	! $(PYTHON_EXE) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config flow/config.mk
@@ -128,19 +138,23 @@ check-floorplan-bad:
 # Router violations, negative slack at either corner and unrouted nets fail
 # unless signoff/pending names them.
 REPORTS := $(BUILD)/reports/asap7/tfw/base
-ROUTE_CHECK = $(PYTHON_EXE) scripts/check_route.py --pending signoff/pending
+# The grade's misses are listed under keys of its own.
+ROUTE_KEY_PREFIX := $(if $(filter tfw_1g5,$(PART)),tfw_1g5_)
+ROUTE_CHECK = $(PYTHON_EXE) scripts/check_route.py --pending signoff/pending $(if $(ROUTE_KEY_PREFIX),--prefix $(ROUTE_KEY_PREFIX))
 
 check-route: final
 	$(ROUTE_CHECK) --drc $(REPORTS)/5_route_drc.rpt --corners $(REPORTS)/6_corners.rpt
 
+ROUTE_CASE := $(PART_BUILD)/route_check_bad.txt
+
 check-route-bad:
-	mkdir -p build
+	mkdir -p $(PART_BUILD)
 	! $(ROUTE_CHECK) --drc tests/cases/route_bad_drc.rpt --corners tests/cases/route_bad_corners.rpt \
-	    > build/route_check_bad.txt
-	cat build/route_check_bad.txt
-	grep -q 'FAIL  route_drc 1 ' build/route_check_bad.txt
-	grep -q 'FAIL  route_fast_hold -3.50 ' build/route_check_bad.txt
-	grep -q 'FAIL  route_unrouted 2 ' build/route_check_bad.txt
+	    > $(ROUTE_CASE)
+	cat $(ROUTE_CASE)
+	grep -q 'FAIL  $(ROUTE_KEY_PREFIX)route_drc 1 ' $(ROUTE_CASE)
+	grep -q 'FAIL  $(ROUTE_KEY_PREFIX)route_fast_hold -3.50 ' $(ROUTE_CASE)
+	grep -q 'FAIL  $(ROUTE_KEY_PREFIX)route_unrouted 2 ' $(ROUTE_CASE)
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)

@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 # These read the flow's results as they stand and start no flow stage, so a
 # missing database or netlist stops them with make's own error.
-CHECKS := build/checks
+CHECKS := $(PART_BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_MODELS := models/fakeregfile_128x64.v models/fakeregfile_64x64.v
 CHECK_SCRIPTS := scripts/checks
@@ -11,7 +11,7 @@ ifndef sim_netlist
 include tools/sim.mk
 endif
 
-.PHONY: checks checks-revb reset-xcheck scan-placed scan-final layout-figures frozen-places scan-revb layout-figures-revb \
+.PHONY: checks checks-revb require-block reset-xcheck scan-placed scan-final layout-figures frozen-places scan-revb layout-figures-revb \
     checks-bad reset-xcheck-bad scan-check-bad layout-figures-bad frozen-places-bad
 
 # SCAN SHIFT
@@ -29,10 +29,10 @@ scan-placed: $(RESULTS)/3_place.odb $(CHECK_SCRIPTS)/write_netlist.tcl
 	rm -f $(CHECKS)/scan_placed/summary.txt $(CHECKS)/scan_placed/3_place.v
 	LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_NETLIST=$(CHECKS)/scan_placed/3_place.v \
 	    $(call pnr_script,$(CHECK_SCRIPTS)/write_netlist.tcl) > $(CHECKS)/scan_placed/netlist.log 2>&1
-	@$(call scan_shift,$(CHECKS)/scan_placed/3_place.v,$(CHECKS)/scan_placed,tfw_scan_shift_placed)
+	@$(call scan_shift,$(CHECKS)/scan_placed/3_place.v,$(CHECKS)/scan_placed,$(PART)_scan_shift_placed)
 
 scan-final: $(FINAL).v
-	@$(call scan_shift,$(FINAL).v,$(CHECKS)/scan_final,tfw_scan_shift_final)
+	@$(call scan_shift,$(FINAL).v,$(CHECKS)/scan_final,$(PART)_scan_shift_final)
 
 # LAYOUT FIGURES
 # $(call layout_figures,LAYOUT,SPEF,SDC,FOLDER,CORNER): one corner a session
@@ -43,15 +43,19 @@ layout_figures = mkdir -p $(4); rm -f $(4)/$(5).summary $(4)/$(5).pending; \
     cat $(4)/$(5).summary; \
     exit $$status
 
+# $(call layout_corners,LAYOUT,SPEF,SDC,FOLDER): both corners, then the summary
+layout_corners = status=0; \
+    for corner in slow fast; do \
+        ($(call layout_figures,$(1),$(2),$(3),$(4),$$corner)) || status=1; \
+    done; \
+    cat $(4)/slow.summary $(4)/fast.summary > $(4)/summary.txt 2>/dev/null; \
+    cat $(4)/slow.pending $(4)/fast.pending > $(4)/pending.txt 2>/dev/null; \
+    exit $$status
+
 layout-figures: THREADS = $(CHECK_THREADS)
-layout-figures: $(FINAL).odb $(FINAL).spef constraints/tfw.sdc
-	@status=0; \
-	for corner in slow fast; do \
-	    ($(call layout_figures,$(FINAL).odb,$(FINAL).spef,constraints/tfw.sdc,$(CHECKS)/layout,$$corner)) || status=1; \
-	done; \
-	cat $(CHECKS)/layout/slow.summary $(CHECKS)/layout/fast.summary > $(CHECKS)/layout/summary.txt 2>/dev/null; \
-	cat $(CHECKS)/layout/slow.pending $(CHECKS)/layout/fast.pending > $(CHECKS)/layout/pending.txt 2>/dev/null; \
-	exit $$status
+layout-figures: export CHECK_KEY = $(PART)
+layout-figures: $(FINAL).odb $(FINAL).spef $(SDC)
+	@$(call layout_corners,$(FINAL).odb,$(FINAL).spef,$(SDC),$(CHECKS)/layout)
 
 # FOUR-STATE RESET
 # The bench's xcheck runs start the RTL from X in the simulator, and fail if a
@@ -87,7 +91,12 @@ PLACE_LEFS = $(foreach flavour,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_22
 # $(call frozen_places,START_DEF,FINAL_DEF)
 frozen_places = $(PYTHON_EXE) scripts/check_frozen_places.py --start $(1) --final $(2) $(addprefix --lef ,$(PLACE_LEFS))
 
-frozen-places: $(FINAL).def $(REVB)/6_final.def
+# Rev B is an ECO of A0, so its checks, like A0's release digest and the whole
+# sign-off, run with PART=tfw alone.
+require-block:
+	@test "$(PART)" = tfw || { echo "$(MAKECMDGOALS): run with PART=tfw, as it starts from A0"; exit 1; }
+
+frozen-places: require-block $(FINAL).def $(REVB)/6_final.def
 	@mkdir -p $(CHECKS)/frozen_places
 	@rm -f $(CHECKS)/frozen_places/summary.txt $(CHECKS)/frozen_places/pending.txt
 	@set -o pipefail; $(call frozen_places,$(FINAL).def,$(REVB)/6_final.def) > $(CHECKS)/frozen_places/report.txt; \
@@ -100,19 +109,13 @@ frozen-places: $(FINAL).def $(REVB)/6_final.def
 # REV B SCAN AND LAYOUT FIGURES
 # The ECO's netlist and layout get the same scan shift and layout figures as
 # A0, timed with the rev B constraints.
-scan-revb: $(REVB)/6_final.v
+scan-revb: require-block $(REVB)/6_final.v
 	@$(call scan_shift,$(REVB)/6_final.v,$(CHECKS)/scan_revb,tfw_revb_scan_shift)
 
 layout-figures-revb: THREADS = $(CHECK_THREADS)
 layout-figures-revb: export CHECK_KEY = tfw_revb
-layout-figures-revb: $(REVB)/6_final.odb $(REVB)/6_final.spef constraints/tfw_revb.sdc
-	@status=0; \
-	for corner in slow fast; do \
-	    ($(call layout_figures,$(REVB)/6_final.odb,$(REVB)/6_final.spef,constraints/tfw_revb.sdc,$(CHECKS)/layout_revb,$$corner)) || status=1; \
-	done; \
-	cat $(CHECKS)/layout_revb/slow.summary $(CHECKS)/layout_revb/fast.summary > $(CHECKS)/layout_revb/summary.txt 2>/dev/null; \
-	cat $(CHECKS)/layout_revb/slow.pending $(CHECKS)/layout_revb/fast.pending > $(CHECKS)/layout_revb/pending.txt 2>/dev/null; \
-	exit $$status
+layout-figures-revb: require-block $(REVB)/6_final.odb $(REVB)/6_final.spef constraints/tfw_revb.sdc
+	@$(call layout_corners,$(REVB)/6_final.odb,$(REVB)/6_final.spef,constraints/tfw_revb.sdc,$(CHECKS)/layout_revb)
 
 # ALL CHECKS
 # Every check runs even when one before it fails, and the summary then lists
@@ -143,7 +146,7 @@ checks:
 	@$(call run_checks,reset-xcheck scan-placed scan-final layout-figures,$(CHECK_FOLDERS),$(CHECKS))
 
 # The RTL is A0's, so the four-state reset check is not repeated for rev B.
-checks-revb:
+checks-revb: require-block
 	@$(call run_checks,frozen-places scan-revb layout-figures-revb,$(REVB_CHECK_FOLDERS),$(CHECKS)/revb)
 
 # FAILING CASES

@@ -347,14 +347,16 @@ def check_routing_layers(report, settings):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, action="append", help="flow settings, later files over earlier ones")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7", "lef"))
     args = parser.parse_args()
 
     report = Report()
     try:
-        settings = read_settings(args.config)
+        settings = {}
+        for path in args.config:
+            settings.update(read_settings(path))
         sizes = read_lef_sizes(args.lef_dir)
         design = read_def(args.def_file)
         core = check_utilization(report, design, settings, sizes)

@@ -26,6 +26,7 @@ def main():
     parser.add_argument("--drc", required=True, help="the detailed router's violation report")
     parser.add_argument("--corners", required=True, help="the final report's slack per corner")
     parser.add_argument("--pending", action="append", default=[])
+    parser.add_argument("--prefix", default="", help="put before every key, for a part's own rows")
     args = parser.parse_args()
     keys = pending_keys(args.pending)
     errors = []
@@ -73,6 +74,7 @@ def main():
         print("route check FAIL  %s" % error)
         status = 1
     for key, figure in misses:
+        key = args.prefix + key
         if key in keys:
             print("route check listed  %s %s" % (key, figure))
         else:
