@@ -16,7 +16,7 @@ link_design tfw_wrapper
 # edges, as a top before its tree would see it. With a propagated clock the
 # wrapper's registers are clocked with no delay at all, so hold into the
 # block shows what the top's tree must add.
-create_clock -name gpu_clk -period 709 [get_ports gpu_clk]
+create_clock -name gpu_clk -period $::env(VIEWS_PERIOD) [get_ports gpu_clk]
 set failed 0
 foreach clocking {ideal propagated} {
     if {$clocking eq "propagated"} {

@@ -1,20 +1,29 @@
 # HAND-OFF VIEWS
-# A0 is the routed block of record and B0 its rev B ECO. The same rules make
-# the views of each from its own layout and constraints. Like the checks, they
-# read the layout as it stands and start no flow stage.
+# A0 is the routed block of record, B0 its rev B ECO and tfw_1g5 the 1.5 GHz
+# grade. The same rules make the views of each from its own layout and
+# constraints. Like the checks, they read the layout as it stands and start no
+# flow stage.
 VIEWS := build/views
 VIEWS_STAMPS := $(VIEWS)/stamps
 VIEWS_THREADS ?= 4
 VIEWS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-VIEWS_REVISIONS := a0 b0
+VIEWS_REVISIONS := a0 b0 tfw_1g5
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func scan_shift
 VIEWS_TARGETS := $(addprefix views-,$(VIEWS_REVISIONS))
 
-VIEWS_LAYOUT_a0 ?= $(RESULTS)/6_final
+VIEWS_LAYOUT_a0 ?= build/flow/results/asap7/tfw/base/6_final
 VIEWS_SDC_a0 ?= constraints/tfw.sdc
 VIEWS_LAYOUT_b0 ?= build/eco/6_final
 VIEWS_SDC_b0 ?= constraints/tfw_revb.sdc
+VIEWS_LAYOUT_tfw_1g5 ?= build/tfw_1g5/results/asap7/tfw/base/6_final
+VIEWS_SDC_tfw_1g5 ?= constraints/tfw_1g5.sdc
+
+# The wrapper of the read-back is clocked at the period of each design file.
+views_period = $(shell python3 -c "import json; print(round(1000 * json.load(open('$(1)'))['clocks'][0]['period_ns']))")
+VIEWS_PERIOD_a0 = $(call views_period,design.json)
+VIEWS_PERIOD_b0 = $(call views_period,design.json)
+VIEWS_PERIOD_tfw_1g5 = $(call views_period,design_1g5.json)
 
 .PHONY: views views-pins-bad $(VIEWS_TARGETS)
 
@@ -60,8 +69,8 @@ views-%-sdc: views-%-layout
 # cell, which would otherwise be counted into every arc.
 VIEWS_MODEL_SDC = $(VIEWS)/$(1)/work/model.sdc
 # A file that a mode's constraints source by a path beside their own (the rev B
-# file reads the A0 file so) is copied beside the model's copy without its
-# driving cell too, so that no set_driving_cell reaches a model.
+# and grade files read the A0 file so) is copied beside the model's copy
+# without its driving cell too, so that no set_driving_cell reaches a model.
 VIEWS_SDC_SOURCED := constraints/tfw.sdc
 
 views-%-liberty: views-%-layout
@@ -105,7 +114,7 @@ views_check = folder=$(VIEWS)/$(1)/check; rm -rf $$folder; mkdir -p $$folder; st
         --figures $$folder/pins.txt > $$folder/pins.summary 2>&1 || status=1; \
     for corner in $(VIEWS_CORNERS); do \
         export VIEWS_CORNER=$$corner VIEWS_LEF=$(VIEWS)/$(1)/tfw.lef VIEWS_LIBERTY=$(VIEWS)/$(1)/tfw_$$corner.lib \
-            VIEWS_WRAPPER=tests/cases/tfw_wrapper.v; \
+            VIEWS_WRAPPER=tests/cases/tfw_wrapper.v VIEWS_PERIOD=$(VIEWS_PERIOD_$(1)); \
         $(call views_tool_check,wrapper_$$corner,views/check_wrapper.tcl,$$folder); \
     done; \
     for mode in $(VIEWS_MODES); do \
