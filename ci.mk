@@ -1,19 +1,30 @@
 # CHECKS RUN ON EVERY LANDING
-SIGNOFF_CONFIG := signoff/tfw.toml
 PLACED_DEF := $(RESULTS)/3_place.def
-EQUIV_DIR := build/equiv
+EQUIV_DIR := $(PART_BUILD)/equiv
 
-.PHONY: test signoff-function signoff-early equiv equiv-final equiv-revb rate-table-check
+.PHONY: test signoff-function signoff-early equiv equiv-final equiv-revb rate-table-check \
+    check-release-def check-release-def-bad check-sources check-sources-bad
 
 # The sign-off's lock, design and bench checks, then the project's own checks
 # that need no layout.
-test: signoff-function check-floorplan-bad check-route-bad rate-table-check checks-bad bench-miss
+test: check-sources signoff-function check-floorplan-bad check-route-bad check-eco-bad check-release-def-bad \
+    check-sources-bad rate-table-check checks-bad bench-miss
+
+# SIGNOFF_CORES caps the sign-off's cores where other work runs beside it. The
+# grade's function run keeps a folder of its own, so that it never empties the
+# reports of the grade's whole run.
+SIGNOFF_CORES ?=
+SIGNOFF_JOBS = $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
+ifeq ($(PART),tfw_1g5)
+SIGNOFF_FUNCTION_OUT ?= build/signoff/tfw_1g5.function
+endif
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	    $(if $(SIGNOFF_FUNCTION_OUT),--out $(SIGNOFF_FUNCTION_OUT))
 
 signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) $(if $(SIGNOFF_EARLY_OUT),--out $(SIGNOFF_EARLY_OUT))
 
 # The placed netlist, scan chains included, against the RTL with scan_en low.
 equiv: place
@@ -21,13 +32,13 @@ equiv: place
 
 # The routed netlist against the RTL, with scan_en low.
 equiv-final: final
-	$(call prove_equal,$(RTL_LIST),$(BUILD)/synth/stages,$(NETLIST),$(RESULTS)/6_final.odb,build/equiv_final)
+	$(call prove_equal,$(RTL_LIST),$(BUILD)/synth/stages,$(NETLIST),$(RESULTS)/6_final.odb,$(PART_BUILD)/equiv_final)
 
 # The rev B ECO's netlist against the unchanged RTL, in the same two steps.
 REVB_CONFIG := signoff/tfw_revb.toml
 EQUIV_REVB = $(call prove_equal,$(RTL_LIST),$(BUILD)/synth/stages,$(NETLIST),build/eco/6_final.odb,build/equiv_revb)
 
-equiv-revb: eco
+equiv-revb: require-block eco
 	$(EQUIV_REVB)
 
 # The committed rate table is the script's output, and the script refuses a
@@ -38,14 +49,64 @@ rate-table-check:
 	diff -u doc/rate_table.rst build/checks/rate_table.rst
 	! python3 scripts/rate_table.py --expect 40 "triangle strip or fan" 7 build/checks/rate_table_bad.rst
 
+# SOURCES
+# Synthesis and the equivalence check read a part's file list, the bench and
+# sign-off its design file, so both must name the same files and defines.
+SOURCE_CHECK = $(PYTHON_EXE) scripts/check_sources.py
+
+check-sources:
+	$(SOURCE_CHECK) --file-list rtl/files.f --design design.json
+	$(SOURCE_CHECK) --file-list rtl/files_1g5.f --design design_1g5.json
+
+# The case drops the grade's define and one source from the grade's list.
+SOURCE_CASES := $(PART_BUILD)/checks/cases/sources
+
+check-sources-bad:
+	mkdir -p $(SOURCE_CASES)
+	sed -e '/^+define+/d' -e '/tfw_queue.sv/d' rtl/files_1g5.f > $(SOURCE_CASES)/files.f
+	! $(SOURCE_CHECK) --file-list $(SOURCE_CASES)/files.f --design design_1g5.json > $(SOURCE_CASES)/report.txt
+	cat $(SOURCE_CASES)/report.txt
+	grep -q '^sources FAIL  sources differ (only in .*: none; only in design_1g5.json: rtl/tfw_queue.sv)' $(SOURCE_CASES)/report.txt
+	grep -q '^sources FAIL  defines differ ' $(SOURCE_CASES)/report.txt
+
+# RELEASE DIGEST
+# CI rebuilds A0 and holds its routed DEF to the one of release 1.1 (Release
+# 1.1 record), byte for byte.
+RELEASE_DEF_SHA256 := 919820ce8e909a9287b816aa89082e14551bf2981a00935491a1a28d02e53e3e
+
+# $(call release_digest,DEF): one verdict line
+release_digest = if [ ! -s $(1) ]; then echo "release def FAIL  no DEF at $(1)"; exit 1; fi; \
+    digest=$$(sha256sum $(1) | cut -d ' ' -f 1); \
+    if [ "$$digest" = $(RELEASE_DEF_SHA256) ]; then \
+        echo "release def pass  $(1) is the DEF of release 1.1, sha256 $$digest"; \
+    else \
+        echo "release def FAIL  $(1) has sha256 $$digest, release 1.1 has $(RELEASE_DEF_SHA256)"; exit 1; \
+    fi
+
+check-release-def: require-block final
+	@$(call release_digest,$(RESULTS)/6_final.def)
+
+# Another DEF and a missing one must both fail.
+RELEASE_CASES := $(PART_BUILD)/checks/cases/release_def
+
+check-release-def-bad:
+	mkdir -p $(RELEASE_CASES)
+	@! ($(call release_digest,tests/cases/floorplan_bad.def)) > $(RELEASE_CASES)/other.txt
+	@! ($(call release_digest,$(RELEASE_CASES)/missing.def)) > $(RELEASE_CASES)/missing.txt
+	cat $(RELEASE_CASES)/other.txt $(RELEASE_CASES)/missing.txt
+	grep -q '^release def FAIL  tests/cases/floorplan_bad.def has sha256 ' $(RELEASE_CASES)/other.txt
+	grep -q '^release def FAIL  no DEF at ' $(RELEASE_CASES)/missing.txt
+
 # WHOLE SIGN-OFF
-# A0 from a clean checkout to GDS and the rev B ECO on it, then the sign-off
-# command and the project's own checks on each. It runs outside CI. A release
-# passes SIGNOFF_FLAGS=--release.
+# A0 from a clean checkout to GDS and the rev B ECO on it, and the grade, then
+# the sign-off command and the project's own checks on each. It runs outside
+# CI. A release passes SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
+GRADE_CONFIG := signoff/tfw_1g5.toml
+GRADE_MAKE = $(MAKE) --no-print-directory PART=tfw_1g5
 
 .PHONY: signoff
-signoff: final eco
+signoff: require-block final eco
 	status=0; \
 	signoff run $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -53,4 +114,11 @@ signoff: final eco
 	$(MAKE) --no-print-directory checks-revb || status=1; \
 	$(MAKE) --no-print-directory check-eco || status=1; \
 	$(EQUIV_REVB) || status=1; \
+	if $(GRADE_MAKE) final; then \
+	    signoff run $(SIGNOFF_FLAGS) $(GRADE_CONFIG) || status=1; \
+	    $(GRADE_MAKE) checks || status=1; \
+	    $(GRADE_MAKE) equiv-final || status=1; \
+	else \
+	    status=1; \
+	fi; \
 	exit $$status
