@@ -16,7 +16,7 @@ test: check-sources signoff-function check-floorplan-bad check-route-bad check-e
 SIGNOFF_CORES ?=
 SIGNOFF_JOBS = $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 ifeq ($(PART),tfw_1g5)
-SIGNOFF_FUNCTION_OUT ?= build/signoff/tfw_1g5.function
+SIGNOFF_FUNCTION_OUT ?= build/so_tfw_1g5_function
 endif
 
 signoff-function:
