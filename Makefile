@@ -125,22 +125,36 @@ congestion-image: grt
 	$(KLAYOUT_EXE) -zz -rd congestion_map=$(CONGESTION_MAP) -rd image=doc/congestion.png -r flow/congestion_image.py
 
 # FLOORPLAN CHECK
-# A part's settings are read over the block's, which they include.
+# A part's settings are read over the block's, which they include. The
+# grade's misses are listed in signoff/pending under keys of its own, in this
+# check and in the route check.
 FLOORPLAN_CONFIGS = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
+PENDING_PREFIX := $(if $(filter tfw_1g5,$(PART)),tfw_1g5_)
+PENDING_ARGUMENTS = --pending signoff/pending $(if $(PENDING_PREFIX),--prefix $(PENDING_PREFIX))
 
 check-floorplan: place
-	$(PYTHON_EXE) scripts/check_floorplan.py --def $(RESULTS)/3_place.def $(addprefix --config ,$(FLOORPLAN_CONFIGS))
+	$(PYTHON_EXE) scripts/check_floorplan.py --def $(RESULTS)/3_place.def $(addprefix --config ,$(FLOORPLAN_CONFIGS)) \
+	    $(PENDING_ARGUMENTS)
+
+# The case breaks every rule but the routing layers. With its utilization
+# listed as pending, that miss is OPEN and the other eight still fail.
+FLOORPLAN_CASES := $(PART_BUILD)/checks/cases/floorplan
 
 check-floorplan-bad:
 	! $(PYTHON_EXE) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config flow/config.mk
+	mkdir -p $(FLOORPLAN_CASES)
+	echo "floorplan_utilization  the case's own miss, listed" > $(FLOORPLAN_CASES)/pending
+	! $(PYTHON_EXE) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config flow/config.mk \
+	    --pending $(FLOORPLAN_CASES)/pending > $(FLOORPLAN_CASES)/listed.txt
+	cat $(FLOORPLAN_CASES)/listed.txt
+	grep -q '^OPEN utilization .*, listed as floorplan_utilization$$' $(FLOORPLAN_CASES)/listed.txt
+	grep -q '^8 failed$$' $(FLOORPLAN_CASES)/listed.txt
 
 # ROUTE CHECK
 # Router violations, negative slack at either corner and unrouted nets fail
 # unless signoff/pending names them.
 REPORTS := $(BUILD)/reports/asap7/tfw/base
-# The grade's misses are listed under keys of its own.
-ROUTE_KEY_PREFIX := $(if $(filter tfw_1g5,$(PART)),tfw_1g5_)
-ROUTE_CHECK = $(PYTHON_EXE) scripts/check_route.py --pending signoff/pending $(if $(ROUTE_KEY_PREFIX),--prefix $(ROUTE_KEY_PREFIX))
+ROUTE_CHECK = $(PYTHON_EXE) scripts/check_route.py $(PENDING_ARGUMENTS)
 
 check-route: final
 	$(ROUTE_CHECK) --drc $(REPORTS)/5_route_drc.rpt --corners $(REPORTS)/6_corners.rpt
@@ -152,9 +166,9 @@ check-route-bad:
 	! $(ROUTE_CHECK) --drc tests/cases/route_bad_drc.rpt --corners tests/cases/route_bad_corners.rpt \
 	    > $(ROUTE_CASE)
 	cat $(ROUTE_CASE)
-	grep -q 'FAIL  $(ROUTE_KEY_PREFIX)route_drc 1 ' $(ROUTE_CASE)
-	grep -q 'FAIL  $(ROUTE_KEY_PREFIX)route_fast_hold -3.50 ' $(ROUTE_CASE)
-	grep -q 'FAIL  $(ROUTE_KEY_PREFIX)route_unrouted 2 ' $(ROUTE_CASE)
+	grep -q 'FAIL  $(PENDING_PREFIX)route_drc 1 ' $(ROUTE_CASE)
+	grep -q 'FAIL  $(PENDING_PREFIX)route_fast_hold -3.50 ' $(ROUTE_CASE)
+	grep -q 'FAIL  $(PENDING_PREFIX)route_unrouted 2 ' $(ROUTE_CASE)
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)

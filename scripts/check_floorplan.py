@@ -4,6 +4,8 @@ import os
 import re
 import sys
 
+from check_route import pending_keys
+
 # PLAN
 # The outline was fixed at RTL freeze: 57% starting utilization of the
 # netlist of that commit at 1.7:1, as the first routed run laid it out.
@@ -118,13 +120,25 @@ def read_def(path):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, listed=(), prefix=""):
         self.failed = 0
+        self.open = 0
+        self.listed = listed
+        self.prefix = prefix
 
+    # A miss that the pending list names under its key is printed as OPEN and
+    # does not fail the check. A file that cannot be read always fails.
     def check(self, name, good, detail):
-        print("%s %-22s %s" % ("PASS" if good else "FAIL", name, detail))
-        if not good:
+        key = self.prefix + "floorplan_" + re.sub(r"\W+", "_", name)
+        verdict = "PASS"
+        if not good and name != "read" and key in self.listed:
+            verdict = "OPEN"
+            detail += ", listed as %s" % key
+            self.open += 1
+        elif not good:
+            verdict = "FAIL"
             self.failed += 1
+        print("%s %-22s %s" % (verdict, name, detail))
 
 
 def overlaps(a, b):
@@ -350,9 +364,11 @@ def main():
     parser.add_argument("--config", required=True, action="append", help="flow settings, later files over earlier ones")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7", "lef"))
+    parser.add_argument("--pending", action="append", default=[])
+    parser.add_argument("--prefix", default="", help="put before every key, for a part's own rows")
     args = parser.parse_args()
 
-    report = Report()
+    report = Report(pending_keys(args.pending), args.prefix)
     try:
         settings = {}
         for path in args.config:
@@ -372,7 +388,12 @@ def main():
     except (OSError, ValueError, KeyError, AttributeError) as error:
         report.check("read", False, "%s: %s" % (type(error).__name__, error))
 
-    print("%d failed" % report.failed if report.failed else "floorplan as planned")
+    if report.failed:
+        print("%d failed" % report.failed)
+    elif report.open:
+        print("floorplan as planned but for %d listed miss%s" % (report.open, "" if report.open == 1 else "es"))
+    else:
+        print("floorplan as planned")
     return 1 if report.failed else 0
 
 
