@@ -5,8 +5,8 @@ EQUIV_DIR := $(PART_BUILD)/equiv
 .PHONY: test signoff-function signoff-early equiv equiv-final equiv-revb rate-table-check \
     check-release-def check-release-def-bad check-sources check-sources-bad
 
-# The sign-off's lock, design and bench checks, then the project's own checks
-# that need no layout.
+# The sources check, the sign-off's function checks and the failing cases of
+# the project's own checks, none of which needs a layout.
 test: check-sources signoff-function check-floorplan-bad check-route-bad check-eco-bad check-release-def-bad \
     check-sources-bad rate-table-check checks-bad bench-miss
 
