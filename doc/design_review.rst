@@ -171,3 +171,55 @@ is a copy of a model with one rule taken out, which must fail.
      - Copy only the head words that share a read cycle with the previous
        vertex (specification, Vertex window).
      - bench ``rates`` (``rate_strip_n40``); Throughput by topology
+   * - P1
+     - Slack on placement with an ideal clock is no guide for the port paths
+       of the 1.5 GHz grade: L13's RTL placed at -63.4 ps and signed off at
+       +9.6 ps, and placement moved unchanged write-out paths by 40 to 60 ps.
+     - high
+     - Each change of the grade is judged after the tree and at global
+       routing, where the budgets count from the mean register arrival. A
+       layout is routed in detail when its SS slack there is within about
+       5% of the period (33 ps), with no gcell edge over its raw capacity and
+       overflow no worse than L13's.
+     - the slack after the tree and at global routing of each layout of the
+       grade, in its run record (G0 onward)
+   * - P2
+     - The outbound readies (``resp_ready``, ``axi_awready``,
+       ``axi_wready``) load register slices (R5) and cannot simply be
+       registered. A late ``resp_ready`` offers a response twice, a late
+       ``axi_awready`` loads a ninth burst, and a late W credit turns the
+       five-cycle credit loop into six (about 3.6 cycles a triangle).
+     - high
+     - The counters are taken off the ports: both next values are formed
+       from registered state and the ready selects between them at the flop.
+       No stage is added, so the credit loops and the latency stay as they
+       are.
+     - bench ``random``, ``pressure`` and ``workload`` on the grade's RTL;
+       the timing of the ready paths in the grade's run record
+   * - P3
+     - The W ready into its output register's clock gate has 123.4 ps on
+       L10's figures against 137 to 153 ps of logic, because the gate is
+       clocked one level above its registers (87 ps against 106 ps at global
+       routing of G0).
+     - high
+     - In the grade the gates of the W, AW and response output registers
+       open on a registered condition (a beat waiting, a burst found, a
+       response to send), and the ready selects hold or load at each flop
+       (specification, The 1.5 GHz grade).
+     - the timing of the W ready paths in the grade's closing run
+   * - P4
+     - CI cannot hold 30 minutes with a second set of function checks and a
+       second layout (A0's function checks take 12 to 14 minutes, its layout
+       about 8, its proof up to 9).
+     - medium
+     - CI is planned from the measured time of each step, with independent
+       steps side by side at pinned thread counts.
+     - the measured time of each CI step in the README
+   * - P5
+     - The ECO share was computed over L10's 131,243 instances for an ECO
+       on L13 (125,519), and sign-off counted 207 touched cells where the own
+       check counted 206 (one cell was resized and moved).
+     - medium
+     - One counting rule on the same pair of DEFs, with the base from L13,
+       and B0 recorded again.
+     - B0's recorded sign-off run B5; ``make check-eco``

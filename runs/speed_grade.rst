@@ -93,7 +93,7 @@ from ``axi_wready``, and the buffers that fan it out to 36 leaf gates::
 Detailed routing and the route stage's repair then brought G0 to +4.37 ps in
 the flow, with the same W gate paths at the top of the list. The margin is
 thin and rests on repair at the last stage, so the grade's RTL takes the
-port inputs off the gates and counters below.
+port inputs off the gates and counters (next section).
 
 Sign-off of G0 (run SG0, ``--only slack,clocks,electrical,sdc``) agreed
 with the flow: setup +3.4 ps at SS on the same W gate paths, each with a
@@ -111,3 +111,101 @@ routing on (``PORT_NETS_FIXED`` in ``flow/tfw_1g5.mk``, read by the global
 route's first hook). On G0's tree that run left only tie cells of the
 constant AW attributes on port nets, and read -16.7 ps at global routing
 against -18.9 ps. A0's flow does not set it, so A0's layout is unchanged.
+
+RTL changes
+-----------
+
+Every change stands under the grade's define (``TFW_GRADE_1G5``, set by
+``rtl/files_1g5.f`` and ``design_1g5.json``), so A0's synthesis gives its
+netlist of record, byte for byte (sha256 f7037acb...). The specification's
+section on the grade describes them.
+
+1. **Outbound slices (P3, 84a6e5f).** The gates of the AW, W and response
+   output registers open on a registered condition (a burst found, a beat
+   waiting, a response to send), and the ready selects hold or load at each
+   flop. The ready now meets one mux at the register, which is clocked at
+   about the mean, in place of a gate clocked 131 ps early with 68 ps of
+   setup.
+2. **Counters off the ports (P2, ac32fb2).** ``marker_count`` with its read
+   pointer and credit, ``outstanding``, ``beats_listed``, ``list_count`` and
+   ``list_read``, ``order_count``, ``beat_count`` and ``beats_owed`` each form
+   both next values from registers, and the ready picks one. No stage is
+   added, so the credit loops and the latency stay as they were.
+3. **Pack schedule a cycle ahead (a7748af).** The pack loads the schedule
+   entry of its next step into a register a cycle early (an assertion holds
+   it to the table), and a lane's start flag picks one of four compares. The
+   ``fetch_step`` to ``current_lane_starts`` chain is gone.
+
+Worst slack at global routing at SS, each step built through global routing
+from the same flow settings at e60616e (the baseline there is G0's RTL
+rebuilt the same way, whose figures differ from G0's by the held port nets):
+
+=========================================================  ========  =========  =========  =========
+Path                                                       Baseline  After 1    After 2    After 3
+=========================================================  ========  =========  =========  =========
+``axi_wready`` into the W gate or register                 -18.5     +2.4       +1.1       +3.9
+``axi_awready`` into the AW gate or register               -0.8      +2.1       +5.2       +3.6
+``resp_ready`` into the response gate or register          +59.2     +9.8       +18.6      +9.1
+``axi_wready`` into ``beat_count``                         -0.1      +3.4       +33.2      +22.6
+``axi_awready`` into ``outstanding``                       +14.4     +1.4       +4.9       +2.5
+``resp_ready`` into ``marker_count``                       +21.0     +12.7      +25.7      +46.3
+``fetch_step`` into ``current_lane_starts``                +4.8      +1.1       +1.1       gone
+WNS (ps)                                                   -18.5     -6.3       -2.6       -0.4
+TNS (ps)                                                   -271.1    -15.6      -5.6       -0.4
+failing endpoints                                          30        10         3          1
+=========================================================  ========  =========  =========  =========
+
+The one endpoint left after step 3 was ``vary_valid`` into
+``u_intake.next_position[4]``, which no change touched. Single layouts move
+by about 20 ps on unchanged paths (a trial with the schedule register alone
+read -45.7 ps on a queue path), so each figure was read from the whole list
+and not from the worst path alone.
+
+The twelve bench runs pass on the grade's RTL with the same figures as A0:
+3.0 cycles a triangle, every rate of the rate table unchanged (strips of 13,
+1, 1 and 1 components at 3.055, lists of 16 components at 6.047), 16 cycles
+from an index word to ``axi_awvalid`` and 22 to ``axi_wvalid``, and the
+11-cycle latency assertion in ``tfw`` unchanged and holding. Compiled side by
+side with A0 (the mutant harness's comparison), the grade matched A0 at every
+port in every cycle over 48 runs (twelve tests, four seeds). Coverage reads
+99.70% of lines and 99.02% of branches; the response register's hold branch
+is not reached, since no run offers a response while the previous one waits
+for ``resp_ready``. The mutant check catches 29 of 30 and 17 of 20 (control).
+Survivors 93, 98 and 102 are the three known survivors of A0 under new
+numbers. Survivor 9 is new: one of the pack's new per-buffer compares
+(``tfw_pack_lanes.sv`` line 44, lane 11 against buffer 2's start) inverted in
+the first step's lanes, which shows only when buffer 2 starts at component
+11 of step 0 and the previous run did not end where the next vertex begins.
+No bench run sets that up, and the bench is locked, so the survivor stands
+as a weakness of the bench, not answered by a test here.
+
+Layout G1
+---------
+
+G1 is the grade's RTL at 0ff4a95 with the grade's flow, built from synthesis
+to GDS in 9.5 minutes at 8 threads. Figures at SS (hold at FF) in the flow:
+
+==========================  ==========  ===========  =========  ==========  ===========================
+Stage                       WNS (ps)    TNS (ps)     Hold (ps)  Failing     Overflow
+==========================  ==========  ===========  =========  ==========  ===========================
+after the tree              -3.9        -11.9        +9.4       5           n/a
+global routing (flow)       +0.6        0            +10.0      0           5 edges over the reduced
+                                                                            capacity, none over the raw
+detailed routing            -13.3       n/a          +8.9       n/a         router violations 0
+after the route repair      +5.05       0            +8.93      0
+==========================  ==========  ===========  =========  ==========  ===========================
+
+After the tree the five failing endpoints were W data registers into
+``axi_wdata`` and ``axi_wready`` into one of them (-3.9 ps). At global
+routing a session of its own, which picks the budgets' reference register
+afresh, read -7.85 ps where the flow read +0.6 ps, on port inputs into the
+intake (``vary_valid``, ``vary_slot``) and the write-out: the reference moved
+between the two readings, as P1 says. Detailed routing left -13.3 ps, and
+the route stage's repair (one round, 60 cells, 139 nets routed again) took
+it to +5.05 ps, with 0 router violations. The global router's five edges
+over the reduced capacity are more than L13's one and G0's none; every one
+had free tracks.
+
+The own floorplan check finds the grade's cells and macros at 72.9% of the
+frozen core after placement, over the check's 72% (A0: 68.1%), since repair
+at 666 ps adds about 1,750 um2 of cells. It is listed in ``signoff/pending``.
