@@ -259,8 +259,9 @@ output, and with 5% early and late derates on cells and nets.
 Hand-off views
 --------------
 
-``make views`` writes the views of A0 into ``build/views/a0`` and those of B0
-into ``build/views/b0``. It reads the routed layout as it stands and starts no
+``make views`` writes the views of A0 into ``build/views/a0``, those of B0
+into ``build/views/b0`` and those of the 1.5 GHz grade into
+``build/views/tfw_1g5``. It reads the routed layout as it stands and starts no
 flow stage, and each view is read back once by what would use it.
 
 ====================================  ===========================================================
@@ -327,13 +328,15 @@ maximum transition                    120 ps                          80 ps
 constraints                           ``constraints/tfw.sdc``         ``constraints/tfw_revb.sdc``
 layout                                routed block of record          ECO on a copy of A0
 instances the ECO may touch           none                            4% of A0's, 5,020 on L13
-instances the ECO touched             none                            206 (0.16%), run E3 on L13
+instances the ECO touched             none                            207 (0.165%), run E3 on L13
 ====================================  ==============================  ==============================
 
 The ECO may add buffers and resize or move combinational cells. We count the
-4% on A0's netlist without filler, tap and decap cells, macros included, and
-count each added, resized, moved or removed instance once. On L13 the ECO
-(run E3) added 132 buffers, resized 48 cells and moved 26, and routed 280
+4% on A0's netlist without filler, tap and decap cells, macros included
+(125,519 instances on L13), and count an instance under each of added,
+resized, moved and removed that is true of it, as sign-off does. On L13 the
+ECO (run E3) added 132 buffers, resized 48 cells and moved 27 (one of them
+also resized), and routed 280
 nets again; registers, clock cells, macros and pins kept A0's places and
 masters (``make check-eco``, sign-off ``frozen`` in B4). Its views come from
 the same ``make views``, and their clock and pin figures equal A0's to

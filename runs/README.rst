@@ -35,8 +35,16 @@ L10     7362d35    final       +12.70      0            +9.55      8 edges      
 L11     e52e3a3    final       +3.02       0            +9.08      1 edge       0      20,591
 L12     1fb2752    final       +9.40       0            +10.54     n/a          n/a    n/a
 L13     333b5c2    final       +7.76       0            +8.45      1 edge       0      20,487
+G0      465f068    clock tree  -47.5       -3,040       +8.7       n/a          n/a    n/a
+G0      465f068    global rt.  -18.87      -277         +10.07     0 edges      n/a    n/a
+G0      465f068    final       +4.37       0            +8.83      n/a          0      n/a
+G1      0ff4a95    clock tree  -3.92       -11.9        +9.38      n/a          n/a    n/a
+G1      0ff4a95    global rt.  +0.60       0            +10.03     5 edges      n/a    n/a
+G1      0ff4a95    final       +5.05       0            +8.93      5 edges      0      n/a
+G2      3fa6316    final       +5.05       0            +8.93      5 edges      0      n/a
 ======  =========  ==========  ==========  ===========  =========  ===========  =====  ===========
 
+G0 to G2 are layouts of the 1.5 GHz grade at 666 ps (the grade's run record).
 Every overflow above is of the reduced capacity only; the router reported free
 raw tracks on each edge. L1 was built with a scan enable walk edit that was
 committed as c2e83b6 afterwards, and L2 with the register file slew aim and

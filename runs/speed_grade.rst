@@ -206,6 +206,14 @@ it to +5.05 ps, with 0 router violations. The global router's five edges
 over the reduced capacity are more than L13's one and G0's none; every one
 had free tracks.
 
+G1's port nets were held from global routing on with the supply nets among
+them, so the filler placed at the end stayed off the grid. A sign-off run
+started on G1 failed its grid check on 173,684 supply pins and was stopped.
+The hold now covers signal port nets alone, and G2, G1 rebuilt from global
+routing at 3fa6316, has the same timing in the flow (+5.05 ps setup, +8.93 ps
+hold, the repair round as above), the supply nets on every cell, no port net
+on logic but the constant outputs' tie cells, and 0 router violations.
+
 The own floorplan check finds the grade's cells and macros at 72.9% of the
 frozen core after placement, over the check's 72% (A0: 68.1%), since repair
 at 666 ps adds about 1,750 um2 of cells. It is listed in ``signoff/pending``.
