@@ -342,6 +342,42 @@ masters (``make check-eco``, sign-off ``frozen`` in B4). Its views come from
 the same ``make views``, and their clock and pin figures equal A0's to
 0.1 ps.
 
+The 1.5 GHz grade
+-----------------
+
+The grade ``tfw_1g5`` fits the same slot: the same die, core, pins and pin
+order, the same function at every port, the same supply pins and the same
+port budgets in picoseconds, at 666 ps in place of 709 ps, held to revision
+B's rules (10 ps hold uncertainty, 80 ps transition). Its RTL differs inside
+the write-out and the pack only (specification, The 1.5 GHz grade), and the
+bench matched A0 at every port in every cycle over 48 runs. What differs for
+integration is the timing views, the clock arrivals and the power.
+
+=====================================  ==============  ==============  ==============
+``gpu_clk`` (grade, views of G2)       SS              TT              FF
+=====================================  ==============  ==============  ==============
+flip-flops, late arrival               279.1-327.7 ps  211.3-250.2 ps  173.7-207.4 ps
+flip-flop skew (late arrivals)         48.6 ps         38.9 ps         33.7 ps
+flip-flops, earliest early arrival     233.8 ps        179.0 ps        147.8 ps
+register file clock pins               169.9-230.4 ps  133.0-180.5 ps  111.5-152.9 ps
+=====================================  ==============  ==============  ==============
+
+Its views are written by the same ``make views`` into
+``build/views/tfw_1g5``, from the grade's constraints. The abstract has the
+same 1,082 pins on the same layers and places as A0's. With a propagated
+clock and no delay in the wrapper's tree, hold into the block fails by
+71.5 ps at FF, so the top must clock the registers that feed the grade about
+as late as its early insertion, as for A0.
+
+A GDS tells which part it is only by its contents, since every part has the
+top cell ``tfw`` and the same outline and pins. The grade's GDS is the one
+that ``make final PART=tfw_1g5`` writes into ``build/tfw_1g5``, and its
+release record gives the digest of its DEF; A0's and B0's digests are in
+the release 1.1 record. A top should record the digest of the GDS it takes.
+
+The grade's power at 1.5 GHz and its static drop come from its whole
+sign-off run, which is recorded in the grade's run record.
+
 Open items
 ----------
 

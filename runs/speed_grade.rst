@@ -217,3 +217,27 @@ on logic but the constant outputs' tie cells, and 0 router violations.
 The own floorplan check finds the grade's cells and macros at 72.9% of the
 frozen core after placement, over the check's 72% (A0: 68.1%), since repair
 at 666 ps adds about 1,750 um2 of cells. It is listed in ``signoff/pending``.
+
+Sign-off of G2 (SG2) and G3
+---------------------------
+
+SG2, the whole sign-off of G2 with ``--record``, was stopped after 11
+minutes, once its electrical check had failed: the twelve constant AXI
+outputs (``axi_awsize``, ``axi_awburst``, ``axi_awcache``, ``axi_awprot``)
+hang on one tie cell, whose net the held port nets had kept from repair, and
+read 333.6 ps against 80 ps at every corner. The checks that had reported
+passed (lock, size, placement, design, bench, structure, grid, coverage,
+crossings, macros, equiv, parasitics, slack, corners, lvs). Its timing, at
+SS with the budgets against a mean register arrival of 295.9 ps::
+
+    +5.0 ps  axi_awready -> u_writeout.gen_builder[2].list_read$_DFFE_PP_  logic 206.9 ps in 10 cells, capture clock 264.8 ps (-31.1 from mean)
+    +6.7 ps  axi_wready -> u_writeout.axi_wdata[3]$_DFFE_PP_  logic 180.9 ps in 9 cells, capture clock 257.0 ps (-38.9 from mean)
+    +7.3 ps  axi_wready -> u_writeout.axi_wdata[18]$_DFFE_PP_  logic 180.3 ps in 9 cells, capture clock 256.8 ps (-39.1 from mean)
+
+The W ready now ends at the W data registers' load select (+6.7 ps, 181 ps
+of logic in 9 cells), where G0 ended at the leaf gates' enables (+3.4 ps,
+106 ps of logic with a capture clock 80 to 86 ps before the mean). Hold at FF
+was +117.8 ps on the same paths and +8.9 ps at worst in the flow.
+
+The flow now holds only the input port nets, and G3 is G2 rebuilt with that
+from a clean checkout at 86adb31.
