@@ -42,6 +42,7 @@ G1      0ff4a95    clock tree  -3.92       -11.9        +9.38      n/a          
 G1      0ff4a95    global rt.  +0.60       0            +10.03     5 edges      n/a    n/a
 G1      0ff4a95    final       +5.05       0            +8.93      5 edges      0      n/a
 G2      3fa6316    final       +5.05       0            +8.93      5 edges      0      n/a
+G3      86adb31    final       +5.19       0            +8.76      n/a          0      n/a
 ======  =========  ==========  ==========  ===========  =========  ===========  =====  ===========
 
 G0 to G2 are layouts of the 1.5 GHz grade at 666 ps (the grade's run record).
@@ -139,6 +140,12 @@ B5      E3      PASS, 29 passed, at cd54a1c from a clean checkout that rebuilt
                 L13 and E3 to the release digests: the ECO share counted over
                 L13's 125,519 instances, 0.165% (207 touched); other figures
                 as B4; 66 minutes at 6 cores, recorded
+SG2     G2      grade, whole run with ``--record``, stopped after 11 minutes:
+                electrical fails on the twelve constant AXI outputs at
+                333.6 ps; setup +5.0 ps at SS; 15 checks passed
+SG3     G3      grade, whole run with ``--record`` from a clean checkout at
+                86adb31: electrical fails on eight constant AXI outputs at
+                108.2 ps at SS (listed); figures in the grade's run record
 ======  ======  ==========================================================================
 
 S10 ran at 8 cores while the flow was rebuilt beside it at another thread

@@ -241,3 +241,16 @@ was +117.8 ps on the same paths and +8.9 ps at worst in the flow.
 
 The flow now holds only the input port nets, and G3 is G2 rebuilt with that
 from a clean checkout at 86adb31.
+
+SG3, the whole sign-off of G3 with ``--record`` from that clean checkout,
+again failed electrical, now on eight pins at 108.2 ps at SS (worst
+``axi_awsize[0]`` and ``axi_awburst[1]``). Synthesis gives the twelve
+constant AXI outputs two port nets, and the flow drives each with one
+``BUFx12f`` from a tie cell along the south edge, so seven and five ports
+share a driver. Repair sizes that driver but does not split the net, and
+rev B's ECO had met this only by aiming its repair at 75 ps. The miss is
+listed in ``signoff/pending`` with these figures, and giving each of these
+ports a driver of its own is the next step. G3's own checks pass as G2's did
+(SLVT 11.2%, hold buffers 3.5%, 30,446 scan bits through the routed netlist,
+the four-state reset, the routed netlist proved equal to the grade's RTL),
+with the floorplan's utilization listed.
