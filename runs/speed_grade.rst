@@ -254,3 +254,12 @@ ports a driver of its own is the next step. G3's own checks pass as G2's did
 (SLVT 11.2%, hold buffers 3.5%, 30,446 scan bits through the routed netlist,
 the four-state reset, the routed netlist proved equal to the grade's RTL),
 with the floorplan's utilization listed.
+
+SG3 also failed ``ir`` on VDD: 3.46% (21.8 mV) at SS against 3%, worst at
+``rebuffer26534`` (159.3, 119.6 um), which is the place where A0's VDD drop
+also peaks (2.27%, 14.3 mV, S10). VSS passed. A0's grid carries the grade's
+higher current at 666 ps, so the grade needs a denser grid or fewer cells
+under that place; the miss is listed with its figures. Every other check
+that had reported at landing passed, among them slack, drc, lvs, power,
+gatesim, rtl, equiv, mutants (survivor 9 among the survivors, as above) and
+coverage.
