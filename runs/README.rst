@@ -145,8 +145,9 @@ SG2     G2      grade, whole run with ``--record``, stopped after 11 minutes:
                 333.6 ps; setup +5.0 ps at SS; 15 checks passed
 SG3     G3      grade, whole run with ``--record`` from a clean checkout at
                 86adb31: electrical fails on eight constant AXI outputs at
-                108.2 ps at SS, and ir on VDD at 3.46%, both listed; figures in
-                the grade's run record
+                108.2 ps at SS, and ir on VDD at 3.46%, both listed since;
+                26 passed, setup +4.9 ps, hold +7.6 ps, 353.4 mW; 51 minutes,
+                recorded
 ======  ======  ==========================================================================
 
 S10 ran at 8 cores while the flow was rebuilt beside it at another thread

@@ -259,7 +259,29 @@ SG3 also failed ``ir`` on VDD: 3.46% (21.8 mV) at SS against 3%, worst at
 ``rebuffer26534`` (159.3, 119.6 um), which is the place where A0's VDD drop
 also peaks (2.27%, 14.3 mV, S10). VSS passed. A0's grid carries the grade's
 higher current at 666 ps, so the grade needs a denser grid or fewer cells
-under that place; the miss is listed with its figures. Every other check
-that had reported at landing passed, among them slack, drc, lvs, power,
-gatesim, rtl, equiv, mutants (survivor 9 among the survivors, as above) and
-coverage.
+under that place; the miss is listed with its figures. SG3 ran 51 minutes
+at 10 cores and every other check passed, slack, drc, lvs, power, gatesim,
+rtl, equiv, mutants (survivor 9 among the survivors, as above), clocks and
+sdc among them::
+
+    FAIL  ir           1 of 2 items passed, 2119 s
+            fail drop/VDD: 3.4641 % (at most 3), 21.8 mV at rebuffer26534 (159.273, 119.61)
+    PASS  drc          3 of 3 items passed, 2172 s
+    PASS  rtl          7 of 7 items passed, 2639 s
+    PASS  sdc          22 of 22 items passed, 3079 s
+    SIGNOFF FAIL tfw_1g5 (not signed off): 26 passed; failed: ir, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The checkout held no pending rows for the grade yet, hence FAIL and not
+OPEN. Its figures, recorded in ``runs/signoff.csv``:
+
+==========================  ===================================
+Figure                      SG3 (G3)
+==========================  ===================================
+setup slack at SS           +4.9 ps
+hold slack at FF            +7.6 ps (10 ps uncertainty)
+power at 1.5 GHz            353.4 mW (A0: 329.8 mW at 1.41 GHz)
+static drop                 VDD 3.46% at (159.3, 119.6 um), VSS within 3%
+synthesized cells           90,408
+cell area                   22,748 um2
+throughput                  3.0 cycles a triangle
+==========================  ===================================
