@@ -35,3 +35,72 @@ if {[env_var_exists_and_non_empty PORT_NETS_FIXED]} {
         }
     }
 }
+
+# CONSTANT OUTPUTS
+# Synthesis leaves the constant AXI outputs on one tie cell for each value, so
+# that one net reaches several ports along the south edge, and repair on global
+# routes then drives each such net through one buffer: at 80 ps, eight ports on
+# one BUFx12f read 108.2 ps (G3). A part that sets PORT_TIES_SPLIT gives each
+# such port its own tie cell beside its pin and holds that short net; a tie
+# left without loads is removed.
+if {[env_var_exists_and_non_empty PORT_TIES_SPLIT]} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set split 0
+    set removed 0
+    set ties {}
+    foreach port [$block getBTerms] {
+        if {[$port getIoType] ne "OUTPUT"} continue
+        set net [$port getNet]
+        if {$net eq "NULL"} continue
+        set drivers [lmap iterm [$net getITerms] {
+            expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+        }]
+        if {[llength $drivers] != 1} continue
+        set tie [[lindex $drivers 0] getInst]
+        set master [$tie getMaster]
+        if {![string match TIE* [$master getName]]} continue
+        set box [$port getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+        set name [string map {[ _ ] _} [$port getName]]
+        set cell [odb::dbInst_create $block $master "port_tie_$name"]
+        set own [odb::dbNet_create $block "port_tie_net_$name"]
+        $port connect $own
+        foreach iterm [$cell getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                $iterm connect $own
+            } elseif {$pin in {VDD VSS}} {
+                $iterm connect [$block findNet $pin]
+            }
+        }
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        $own setDoNotTouch 1
+        dict set ties [$tie getName] $tie
+        incr split
+    }
+    dict for {name tie} $ties {
+        set loads 0
+        foreach iterm [$tie getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+                set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+            }
+        }
+        if {$loads == 0} {
+            foreach iterm [$tie getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set net [$iterm getNet]
+                    $iterm disconnect
+                    odb::dbNet_destroy $net
+                }
+            }
+            odb::dbInst_destroy $tie
+            incr removed
+        }
+    }
+    puts "Constant outputs: $split ports given a tie cell of their own, $removed shared tie cells removed"
+    detailed_placement
+}

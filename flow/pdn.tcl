@@ -22,7 +22,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 2.7
+# A part that sets PDN_M5_PITCH lays the M5 straps at that pitch for each
+# net. At 5.4 um a row stub between a macro's halo and the channel's one VDD
+# strap drew from that strap alone, and the grade's worst VDD drop (3.46%, G3)
+# stood at such a stub: 10 mV along 5 um of rail and 12 mV on the strap. At
+# 2.7 um each channel between two macros holds two straps of each net.
+if {[env_var_exists_and_non_empty PDN_M5_PITCH]} {
+    set m5_pitch $::env(PDN_M5_PITCH)
+    add_pdn_stripe -grid core -layer M5 -width 0.12 \
+        -spacing [expr {round(($m5_pitch / 2 - 0.12) * 1000) / 1000.0}] -pitch $m5_pitch -offset 2.7
+} else {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 2.7
+}
 # The M8 pitch is set from the core's height, so that the first VSS strap and
 # the last VDD strap each stand 1 um inside the core's south and north edges
 # (flow/README.rst, power grid). The offset places a strap's center line, so

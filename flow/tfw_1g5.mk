@@ -11,3 +11,12 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 # Port nets are held from global routing on, so that repair keeps every port
 # behind its buffer.
 export PORT_NETS_FIXED = 1
+
+# Each constant output gets a tie cell of its own (G3: eight constant outputs
+# on one buffer read 108.2 ps against 80 ps).
+export PORT_TIES_SPLIT = 1
+
+# POWER GRID
+# M5 straps 2.7 um apart for each net (G3: VDD drop 3.46% at a row stub fed
+# from one strap).
+export PDN_M5_PITCH = 2.7
