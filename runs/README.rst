@@ -43,9 +43,12 @@ G1      0ff4a95    global rt.  +0.60       0            +10.03     5 edges      
 G1      0ff4a95    final       +5.05       0            +8.93      5 edges      0      n/a
 G2      3fa6316    final       +5.05       0            +8.93      5 edges      0      n/a
 G3      86adb31    final       +5.19       0            +8.76      n/a          0      n/a
+G4      6ac3558    clock tree  +1.99       0            +6.83      n/a          n/a    n/a
+G4      6ac3558    global rt.  +9.90       0            +10.01     10 edges     n/a    n/a
+G4      6ac3558    final       +4.97       0            +9.05      10 edges     0      22,902
 ======  =========  ==========  ==========  ===========  =========  ===========  =====  ===========
 
-G0 to G2 are layouts of the 1.5 GHz grade at 666 ps (the grade's run record).
+G0 to G4 are layouts of the 1.5 GHz grade at 666 ps (the grade's run record).
 Every overflow above is of the reduced capacity only; the router reported free
 raw tracks on each edge. L1 was built with a scan enable walk edit that was
 committed as c2e83b6 afterwards, and L2 with the register file slew aim and
@@ -148,6 +151,14 @@ SG3     G3      grade, whole run with ``--record`` from a clean checkout at
                 108.2 ps at SS, and ir on VDD at 3.46%, both listed since;
                 26 passed, setup +4.9 ps, hold +7.6 ps, 353.4 mW; 51 minutes,
                 recorded
+PG4     G4      grade, ``--only electrical,slack,ir`` on the tree of 6ac3558:
+                electrical, slack and ir pass (each fails only on the pending
+                row that no longer applies); VDD 1.43%, VSS 1.95%; setup
+                +4.4 ps, hold +8.4 ps
+SG4     G4      grade, whole run with ``--record`` from a clean checkout at
+                6ac3558: PASS, 28 passed; setup +4.4 ps (``axi_wready`` into
+                the W data registers), hold +8.4 ps at FF; VDD 1.43%, VSS
+                1.95%; 354.2 mW; 55 minutes at 10 cores, recorded
 ======  ======  ==========================================================================
 
 S10 ran at 8 cores while the flow was rebuilt beside it at another thread
