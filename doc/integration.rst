@@ -354,20 +354,23 @@ bench matched A0 at every port in every cycle over 48 runs. What differs for
 integration is the timing views, the clock arrivals and the power.
 
 =====================================  ==============  ==============  ==============
-``gpu_clk`` (grade, views of G2)       SS              TT              FF
+``gpu_clk`` (grade, views of G4)       SS              TT              FF
 =====================================  ==============  ==============  ==============
-flip-flops, late arrival               279.1-327.7 ps  211.3-250.2 ps  173.7-207.4 ps
-flip-flop skew (late arrivals)         48.6 ps         38.9 ps         33.7 ps
-flip-flops, earliest early arrival     233.8 ps        179.0 ps        147.8 ps
-register file clock pins               169.9-230.4 ps  133.0-180.5 ps  111.5-152.9 ps
+flip-flops, late arrival               303.7-365.1 ps  226.2-271.4 ps  183.0-221.7 ps
+flip-flop skew (late arrivals)         61.4 ps         45.2 ps         38.7 ps
+flip-flops, earliest early arrival     261.0 ps        195.2 ps        158.0 ps
+register file clock pins               86.5-286.2 ps   65.6-213.8 ps   53.7-173.5 ps
 =====================================  ==============  ==============  ==============
 
 Its views are written by the same ``make views`` into
 ``build/views/tfw_1g5``, from the grade's constraints. The abstract has the
 same 1,082 pins on the same layers and places as A0's. With a propagated
 clock and no delay in the wrapper's tree, hold into the block fails by
-71.5 ps at FF, so the top must clock the registers that feed the grade about
-as late as its early insertion, as for A0.
+92.7 ps at FF (117.6 ps at SS), so the top must clock the registers that feed
+the grade about as late as its early insertion, as for A0. The grade's tree
+is later than A0's by about 40 ps at SS, and its skew at the flip-flops is
+wider (61.4 ps at SS), so a top balanced to A0's views is not balanced to the
+grade's: it takes the grade's own views.
 
 A GDS tells which part it is only by its contents, since every part has the
 top cell ``tfw`` and the same outline and pins. The grade's GDS is the one
@@ -375,15 +378,24 @@ that ``make final PART=tfw_1g5`` writes into ``build/tfw_1g5``, and its
 release record gives the digest of its DEF; A0's and B0's digests are in
 the release 1.1 record. A top should record the digest of the GDS it takes.
 
-The grade's power at 1.5 GHz and its static drop come from its whole
-sign-off run, which is recorded in the grade's run record.
+The grade draws 354.2 mW at 1.5 GHz at SS from the workload's activity
+(A0: 329.8 mW at 1.41 GHz), and its static drop at SS is 1.43% on VDD and
+1.95% on VSS over the same M9 supply pins as A0 (whole sign-off run SG4 of
+layout G4, the grade's run record). Its core grid has M5 straps every 2.7 um
+for each net where A0's have 5.4 um; M8, M9 and the supply pins are A0's.
+The constant AXI outputs are driven by a tie cell each, where A0 drives them
+from two shared tie nets; their values are the same. The grade's final DEF
+from layout G4 has the digest 825af3426be8baae...
 
 Open items
 ----------
 
 A0 on layout L13 gave SIGNOFF PASS in S12 and in the release run R3.
 B0, the ECO E3 on it, gave SIGNOFF PASS in B4
-and in the release run R4, with no pin over the 80 ps rule. ``signoff/pending`` lists nothing.
+and in the release run R4, with no pin over the 80 ps rule. The grade on
+layout G4 gave SIGNOFF PASS in SG4 (the grade's run record). For A0 and B0
+``signoff/pending`` lists nothing; for the grade it lists one own check, the
+placed utilization of 72.9% against the floorplan check's 72%.
 
 Other limits of what was checked:
 

@@ -159,6 +159,9 @@ SG4     G4      grade, whole run with ``--record`` from a clean checkout at
                 6ac3558: PASS, 28 passed; setup +4.4 ps (``axi_wready`` into
                 the W data registers), hold +8.4 ps at FF; VDD 1.43%, VSS
                 1.95%; 354.2 mW; 55 minutes at 10 cores, recorded
+RG1     G4      release 1.2, the grade from the same checkout at dc5886c with
+                the release bars: PASS, 29 passed, SG4's record compared;
+                52 minutes
 ======  ======  ==========================================================================
 
 S10 ran at 8 cores while the flow was rebuilt beside it at another thread

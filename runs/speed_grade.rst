@@ -285,3 +285,93 @@ synthesized cells           90,408
 cell area                   22,748 um2
 throughput                  3.0 cycles a triangle
 ==========================  ===================================
+
+Layout G4
+---------
+
+G4 is G3 with two grade settings of the flow (``flow/README.rst``, The
+1.5 GHz grade), built at 6ac3558, each aimed at one of SG3's misses:
+
+- **Constant outputs.** Before global routing every constant AXI output gets
+  a tie cell of its own beside its pin, on a held net, and the two shared tie
+  cells go: 12 ports, 12 tie cells, no buffer on any of them.
+- **M5 straps.** SG3's worst VDD cell stood at the west end of a row stub in
+  the 7 um channel east of a queue register file (159.0 to 165.9 um at
+  y = 119.6 um). The channel held one VDD strap at 164.05 um, since the one
+  at 158.65 um falls on the macro's halo, so the stub drew from one end: the
+  cell read 11.6 mV of drop at the strap and 10 mV more along 5 um of rail,
+  beside a clock leaf buffer of 32.7 uW. At 2.7 um for each net every such
+  channel holds two straps of each net. The extra stacks from M2 to M5 cost
+  M3 tracks, and the global router's edges over the reduced capacity rose
+  from 5 to 10, every one with free tracks.
+
+==========================  ==========  ===========  =========  ==========  ===========================
+Stage                       WNS (ps)    TNS (ps)     Hold (ps)  Failing     Overflow
+==========================  ==========  ===========  =========  ==========  ===========================
+clock tree                  +1.99       0            +6.83      0           n/a
+global routing              +9.90       0            +10.01     0           10 edges over reduced cap.
+final                       +4.97       0            +9.05      0           0 router violations
+==========================  ==========  ===========  =========  ==========  ===========================
+
+A clean checkout at 6ac3558 built G4 again to the same final DEF, byte for
+byte (digest 825af3426be8baae...). The own checks pass on G4: SLVT 10.9%
+(16,567 of 152,125 cells), hold buffers 3.3% (9,575 buffers, 748.5 um2 of
+22,902.3 um2), 16 chains of 1,772 to 1,773 flops with 30,446 bits shifted
+through the placed and the routed netlist, none wrong, the four-state reset,
+and the two-step proof of the routed netlist against the grade's RTL
+(``make equiv-final PART=tfw_1g5``, both steps EQUIVALENT). The floorplan
+check again reads 72.9% after placement, listed.
+
+PG4, sign-off's ``--only electrical,slack,ir`` on G4, passed all three: no
+pin over 80 ps, VDD 1.43% (9.0 mV) and VSS 1.95% (12.3 mV), setup +4.4 ps,
+hold +8.4 ps.
+
+Sign-off of G4 (SG4)
+--------------------
+
+SG4 is the whole sign-off of G4 with ``--record``, from the clean checkout
+at 6ac3558 (``signoff run --record -j 10 signoff/tfw_1g5.toml``, 55 minutes
+at 10 cores)::
+
+    PASS  electrical   13 of 13 items passed, 943 s
+    PASS  slack        36 of 36 items passed, 988 s
+    PASS  power        3 of 3 items passed, 1927 s
+    PASS  drc          3 of 3 items passed, 2375 s
+    PASS  ir           2 of 2 items passed, 2414 s
+    PASS  clocks       10 of 10 items passed, 3314 s
+    PASS  sdc          22 of 22 items passed, 3315 s
+    SIGNOFF PASS tfw_1g5: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its worst setup paths at SS, with the budgets counted from the mean register
+arrival of 322.5 ps (``scripts/timing_paths.py`` on the run's
+``timing/func/SS``)::
+
+    +4.4 ps  axi_wready -> u_writeout.axi_wdata[491]$_DFFE_PP_  logic 191.9 ps in 10 cells, capture clock 292.2 ps (-30.3 from mean)
+    +4.5 ps  axi_wready -> u_writeout.axi_wdata[487]$_DFFE_PP_  logic 191.7 ps in 10 cells, capture clock 292.3 ps (-30.2 from mean)
+    +5.0 ps  axi_wready -> u_writeout.axi_wdata[482]$_DFFE_PP_  logic 191.6 ps in 10 cells, capture clock 292.6 ps (-29.9 from mean)
+
+These are the W ready paths of P3 at the W data registers' load select; the
+AW ready paths now start at +12.7 ps (``u_writeout.order_write[0]``). The
+worst hold path is +8.4 ps at FF with 10 ps of uncertainty, from
+``u_queue.gen_buffer[3].collect[177]`` into a queue word register, a short
+register-to-register path.
+
+==========================  ===========================================
+Figure                      SG4 (G4)
+==========================  ===========================================
+setup slack at SS           +4.4 ps
+hold slack at FF            +8.4 ps (10 ps uncertainty)
+power at 1.5 GHz            354.2 mW (A0: 329.8 mW at 1.41 GHz)
+static drop, VDD            1.43% (9.0 mV), worst at the supply pins of
+                            ``u_intake.gen_window_bank[0].u_window_bank.u_macro``
+                            (6.2, 133.1 um)
+static drop, VSS            1.95% (12.3 mV), worst at the supply pins of
+                            ``u_queue.gen_queue_bank[0].gen_queue_slice[4]``
+                            ``.u_queue_slice.u_macro`` (183.5, 135.7 um)
+synthesized cells           90,408
+cell area                   22,902 um2
+throughput                  3.0 cycles a triangle
+==========================  ===========================================
+
+The drop is judged with the 2 mW of the limits added to each register
+file's Liberty clock-pin power, as for A0 (README, weaknesses).
