@@ -162,6 +162,9 @@ SG4     G4      grade, whole run with ``--record`` from a clean checkout at
 RG1     G4      release 1.2, the grade from the same checkout at dc5886c with
                 the release bars: PASS, 29 passed, SG4's record compared;
                 52 minutes
+RA1     L13     release 1.2, A0 from the same checkout at dc5886c with the
+                release bars: PASS, 29 passed, S12's record compared;
+                57 minutes
 ======  ======  ==========================================================================
 
 S10 ran at 8 cores while the flow was rebuilt beside it at another thread

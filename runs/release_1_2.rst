@@ -3,9 +3,9 @@ Release 1.2
 
 Release 1.2 is to carry the 1.5 GHz grade ``tfw_1g5`` on layout G4 beside
 A0 (layout L13) and B0 (the rev B ECO E3 on it), both unchanged from release
-1.1. It is not complete: the grade has passed under the release bars, and
-the release runs of A0 and B0 at this checkout are still to be made (see
-Open below).
+1.1. It is not complete: the grade (RG1) and A0 (RA1) have passed under
+the release bars, and B0's release run at this checkout is still to be made
+(see Open below).
 
 Rebuild
 -------
@@ -57,12 +57,28 @@ constraint change and before the RTL change; A0 has had no whole sign-off
 since release 1.1. Release 1.1's runs R3 and R4 therefore do not stand in for
 this release, and A0 and B0 need their own release runs at this checkout.
 
+RA1 is ``signoff run --release -j 10 signoff/tfw.toml`` on the same
+checkout at dc5886c, with S12's record compared, and ran 57 minutes::
+
+    PASS  electrical   13 of 13 items passed, 868 s
+    PASS  slack        36 of 36 items passed, 891 s
+    PASS  ir           2 of 2 items passed, 2107 s
+    PASS  drc          3 of 3 items passed, 2256 s
+    PASS  rtl          7 of 7 items passed, 2863 s
+    PASS  sdc          22 of 22 items passed, 3430 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS tfw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make checks`` then passed on the same checkout: the four-state reset, 16
+chains of 1,766 to 1,767 flops with 30,337 bits shifted through the placed
+and the routed netlist, none wrong, SLVT 6.3% and hold buffers 2.2%.
+
 Open
 ----
 
-- A0's release run at dc5886c (``signoff run --release -j 10
-  signoff/tfw.toml``) and B0's (``signoff/tfw_revb.toml``), each with its
-  record compared, followed by ``make checks`` and ``make checks-revb``.
+- B0's release run at dc5886c (``signoff run --release -j 10
+  signoff/tfw_revb.toml``) with B5's record compared, followed by ``make
+  checks-revb`` and ``make check-eco``.
 - The views of G4 were written and read back in the working tree
   (``make views``), not from the release checkout.
 - CI has not been measured again on this tree (README, CI).
