@@ -375,8 +375,11 @@ grade's: it takes the grade's own views.
 A GDS tells which part it is only by its contents, since every part has the
 top cell ``tfw`` and the same outline and pins. The grade's GDS is the one
 that ``make final PART=tfw_1g5`` writes into ``build/tfw_1g5``, and its
-release record gives the digest of its DEF; A0's and B0's digests are in
-the release 1.1 record. A top should record the digest of the GDS it takes.
+release 1.2 record gives the digest of its DEF; A0's and B0's DEF digests
+are in the release 1.1 record, and the release 1.2 record gives the digests
+of the three GDS files handed over from its checkout. A GDS holds the time it
+was written, so a rebuild gives the same DEF but another GDS digest: a top
+should record the digest of the GDS it takes.
 
 The grade draws 354.2 mW at 1.5 GHz at SS from the workload's activity
 (A0: 329.8 mW at 1.41 GHz), and its static drop at SS is 1.43% on VDD and
@@ -390,10 +393,13 @@ from layout G4 has the digest 825af3426be8baae...
 Open items
 ----------
 
-A0 on layout L13 gave SIGNOFF PASS in S12 and in the release run R3.
-B0, the ECO E3 on it, gave SIGNOFF PASS in B4
-and in the release run R4, with no pin over the 80 ps rule. The grade on
-layout G4 gave SIGNOFF PASS in SG4 (the grade's run record). For A0 and B0
+A0 on layout L13 gave SIGNOFF PASS in S12 and in the release runs R3
+(release 1.1) and RA1 (release 1.2). B0, the ECO E3 on it, gave SIGNOFF PASS
+in B4 and in the release runs R4 and RB1, with no pin over the 80 ps rule.
+The grade on layout G4 gave SIGNOFF PASS in SG4 (the grade's run record) and
+in the release run RG1. The views of all three were written and read back
+from the clean checkout of release 1.2, and the release 1.2 record gives the
+digests of their GDS files. For A0 and B0
 ``signoff/pending`` lists nothing; for the grade it lists one own check, the
 placed utilization of 72.9% against the floorplan check's 72%.
 

@@ -165,6 +165,9 @@ RG1     G4      release 1.2, the grade from the same checkout at dc5886c with
 RA1     L13     release 1.2, A0 from the same checkout at dc5886c with the
                 release bars: PASS, 29 passed, S12's record compared;
                 57 minutes
+RB1     E3      release 1.2, B0 from the same checkout at dc5886c with the
+                release bars: PASS, 30 passed, B5's record compared;
+                47 minutes
 ======  ======  ==========================================================================
 
 S10 ran at 8 cores while the flow was rebuilt beside it at another thread
@@ -221,5 +224,11 @@ Records
   checkout, and the DRC deck on another draw of each GDS.
 - ``release_1_1.rst``: the same for A0 and B0 of L13, with three other draws
   of each GDS.
-- ``signoff.csv``: the main figures of S12 and B4, written by ``signoff run --record``,
+- ``speed_grade.rst``: the 1.5 GHz grade from its baseline by class of
+  path, each RTL and flow change with its gain, layouts G0 to G4 and the
+  closing run SG4.
+- ``release_1_2.rst``: the release runs of the grade, A0 and B0 from one
+  clean checkout, their own checks and views, and the rebuilt digests.
+- ``signoff.csv``: the main figures of each part's run of record (S12 for
+  A0, B5 for B0, SG4 for the grade), written by ``signoff run --record``,
   which later whole runs are held to.
