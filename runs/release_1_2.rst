@@ -1,7 +1,8 @@
 Release 1.2
 ===========
 
-Release 1.2 carries the 1.5 GHz grade ``tfw_1g5`` on layout G4 beside A0
+Release 1.2 is commit 6c69d1a, which carries this record. It carries the
+1.5 GHz grade ``tfw_1g5`` on layout G4 beside A0
 (layout L13) and B0 (the rev B ECO E3 on it), both unchanged from release
 1.1. From one clean checkout of dc5886c, the grade (RG1), A0 (RA1) and B0
 (RB1) each gave SIGNOFF PASS under the release bars with their records
