@@ -65,6 +65,11 @@ load_ff = 10.0
 figure = "bench_triangle_cycles"     # FIGURE triangle_cycles, 16 components per vertex, 16 lanes
 max = 3.0
 
+# POWER
+[[goal]]
+figure = "power_mw"                  # workload at 666 ps, SS, with 2 mW added per register file
+max = 300.0
+
 # OUTLINE
 [[goal]]
 figure = "die_area_um2"              # the 1.41 GHz block's frozen outline: 255.52 x 151.894 um
