@@ -229,6 +229,7 @@ Records
   closing run SG4.
 - ``release_1_2.rst``: the release runs of the grade, A0 and B0 from one
   clean checkout, their own checks and views, and the rebuilt digests.
+- ``ci.rst``: the CI steps, their lanes and a measured run on a clean clone.
 - ``signoff.csv``: the main figures of each part's run of record (S12 for
   A0, B5 for B0, SG4 for the grade), written by ``signoff run --record``,
   which later whole runs are held to.

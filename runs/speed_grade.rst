@@ -120,6 +120,12 @@ Every change stands under the grade's define (``TFW_GRADE_1G5``, set by
 netlist of record, byte for byte (sha256 f7037acb...). The specification's
 section on the grade describes them.
 
+A search for duplicated code finds two pairs in the change, and both stay.
+The grade's file list repeats the block's, and ``make check-sources`` holds
+the two to the same files. The write-out keeps A0's response register word
+for word beside the grade's version, so that A0's source text and its mutant
+draw stay as they were.
+
 1. **Outbound slices (P3, 84a6e5f).** The gates of the AW, W and response
    output registers open on a registered condition (a burst found, a beat
    waiting, a response to send), and the ready selects hold or load at each

@@ -1,0 +1,80 @@
+CI
+==
+
+Every landing runs ``.ci/run``. It checks the 1.5 GHz grade from its function
+to its routed layout, and it builds A0's layout again to hold it to release
+1.1. The grade's steps all pass ``PART=tfw_1g5``.
+
+Steps
+-----
+
+The grade's steps, in order:
+
+- ``make test``: holds each part's file list and design file to the same
+  sources and defines, runs the sign-off's lock, design, bench, coverage and
+  mutant checks on the part's design file, and runs the failing cases of the
+  project's own checks.
+- ``make place``: the grade's layout at full size through placement.
+- ``make check-floorplan``: the placed design against the floorplan.
+- ``make scan-placed``: shift through every scan chain of the placed netlist.
+- ``make signoff-early``: the sign-off's early constraint check.
+- ``make final``: detailed routing and GDS.
+- ``make check-route``: fails on a router violation, negative slack or an
+  unrouted net that ``signoff/pending`` does not list.
+- ``make scan-final``: shift through every chain of the routed netlist.
+- ``make equiv-final``: the routed netlist proved equal to the grade's RTL.
+
+A0's layout is then built again (``make final``), and ``make
+check-release-def`` fails unless its routed DEF has the sha256 of release 1.1.
+
+A0's own function checks do not run in CI. A routed DEF with release 1.1's
+digest was built from the RTL that release 1.1 signed off, so they would only
+repeat that run. ``make signoff`` runs them with the rest of A0's sign-off.
+The protocol models, the mutant proofs and their failing cases (``make
+model``, ``make mutant-proofs`` and ``make mutant-proofs-bad``) also run
+outside CI.
+
+Lanes and threads
+-----------------
+
+The steps run in two lanes, so that a run asks for at most 12 of the
+machine's 15 cores. Two layouts of 8 threads side by side would oversubscribe
+the machine, so the layout lane builds the grade and then A0, while the check
+lane runs everything else at 4 threads. Layout stages always run at 8
+threads, because the thread count is part of each stage's stamp.
+
+A run needs about 10 GB of free disk for its two layouts and the sign-off's
+function checks. The run on 50bb327 stopped when the disk was full.
+
+Run on 0053a0a
+--------------
+
+One run of ``.ci/run`` on a clean clone of commit 0053a0a, with an empty HOME
+and nothing else running, took 1,583 s (26 minutes 23 seconds), and every step
+passed. The CI of the landing of the same commit reported 1,728 s. Start and
+length of each step, in seconds from the start of the run:
+
+==================  ==============================  ======  =======  =====  =======
+Step                Target                          Lane    Threads  Start  Seconds
+==================  ==============================  ======  =======  =====  =======
+test                ``make test``                   check   4        0      545
+grade-place         ``make place``                  layout  8        0      169
+grade-route         ``make final``                  layout  8        169    544
+grade-floorplan     ``make check-floorplan``        check   1        545    10
+grade-scan-placed   ``make scan-placed``            check   4        555    14
+grade-early         ``make signoff-early``          check   4        569    491
+a0-route            ``make final`` (A0)             layout  8        713    718
+grade-route-check   ``make check-route``            check   1        1060   3
+grade-scan-final    ``make scan-final``             check   4        1063   18
+grade-equivalence   ``make equiv-final``            check   4        1081   502
+a0-release-def      ``make check-release-def``      layout  1        1431   3
+==================  ==============================  ======  =======  =====  =======
+
+The grade's function checks ran beside its layout, the early check beside its
+routing and A0's synthesis and placement, and the proof beside A0's routing.
+The proof ends the run, 152 s after A0's layout. A0's routed DEF had release
+1.1's digest, and the grade's floorplan check passed with its utilization miss
+listed in ``signoff/pending``.
+
+Against the run on 609b97a (1,360 s), A0's routing took 200 s longer with the
+proof beside it, and the proof 118 s longer.
