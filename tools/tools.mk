@@ -20,3 +20,7 @@ export CTS_TOOL_ARGS = -max_skew $$(CTS_MAX_SKEW)
 EQUIV_THREADS ?= $(THREADS)
 # $(call prove_equal,FILE_LIST,STAGES,SYNTH_NETLIST,NETLIST_OR_ODB,WORK_DIR)
 prove_equal = tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(EQUIV_THREADS)
+
+# $(call prove_unit_equal,TOP,GOLDEN_LIST,CANDIDATE_LIST,WORK_DIR): one unit
+# without registers, elaborated from two file lists with their own defines
+prove_unit_equal = tools/equiv_unit.sh $(1) $(2) $(3) $(4) $(EQUIV_THREADS)
