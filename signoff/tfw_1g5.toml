@@ -34,6 +34,14 @@ model = ["models/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
+# EXTRA BENCH
+# Buffer 2 opens in lane 11 of a primitive's first read step, with a gap
+# before each vertex of buffer 2, which no run of the locked bench sets up.
+[[extra_bench]]
+top = "tfw_lanes_tb"
+files = ["tb/tfw_model.sv", "tb/tfw_agents.sv", "tb/tfw_lanes_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +ready_percent=60"]
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"

@@ -72,3 +72,60 @@ bench-sim: $(BENCH_DIR)/sim.f
 	    if [ $$? -eq 0 ] && $(call bench_passed,$$log); then verdict=pass; else verdict=FAIL; status=1; fi; \
 	    printf '%-28s %s\n' $$name $$verdict; \
 	done; exit $$status
+
+# LANES BENCH
+# The grade's extra bench with the runs that its sign-off configuration names.
+# The failing case inverts lane 11's compare against buffer 2's start in the
+# first step's lanes alone, as the sign-off's mutant does, and every run must
+# fail with it.
+LANES_CONFIG := signoff/tfw_1g5.toml
+LANES_PATCH := tests/cases/pack_lanes_start_inverted.patch
+LANES_DIR := $(PART_BUILD)/lanes_tb
+LANES_BAD_DIR := $(PART_BUILD)/lanes_tb_bad
+lanes_field = $(shell python3 -c "import tomllib; b = tomllib.load(open('$(LANES_CONFIG)', 'rb'))['extra_bench'][0]; print(' '.join(x.replace(' ', ',') for x in $(1)))")
+LANES_TOP = $(call lanes_field,[b['top']])
+LANES_FILES = $(call lanes_field,b['files'])
+LANES_RUNS = $(call lanes_field,b['plusargs'])
+
+# $(call lanes_build,FOLDER,RTL): the bench on that RTL into FOLDER/verilator/tb
+lanes_build = mkdir -p $(1)/verilator; \
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(LANES_TOP) $(BENCH_DEFINES) \
+        -Mdir $(1)/verilator -o tb -j $(THREADS) $(MODEL_FILES) $(2) $(LANES_FILES) \
+        > $(1)/build.log 2>&1 || (tail -n 30 $(1)/build.log; exit 1)
+
+.PHONY: bench-lanes bench-lanes-bad
+
+$(LANES_DIR)/verilator/tb: $(MODEL_FILES) $(RTL_FILES) $(LANES_CONFIG) $(DESIGN_FILE) tb/tfw_lanes_tb.sv
+	@test "$(PART)" = tfw_1g5 || { echo "the lanes bench serves PART=tfw_1g5"; exit 1; }
+	$(call lanes_build,$(LANES_DIR),$(RTL_FILES))
+
+$(LANES_BAD_DIR)/verilator/tb: $(LANES_PATCH) $(MODEL_FILES) $(RTL_FILES) $(LANES_CONFIG) $(DESIGN_FILE) tb/tfw_lanes_tb.sv
+	@test "$(PART)" = tfw_1g5 || { echo "the lanes bench serves PART=tfw_1g5"; exit 1; }
+	rm -rf $(LANES_BAD_DIR) && mkdir -p $(LANES_BAD_DIR)/rtl
+	patch -s -p1 -o - -i $(LANES_PATCH) | sed 's/^module tfw_pack_lanes #(/module tfw_pack_lanes_mutant #(/' \
+	    > $(LANES_BAD_DIR)/rtl/tfw_pack_lanes_mutant.sv
+	sed -z 's/tfw_pack_lanes\( #(\n *\.LANES(LANES)\n *) u_first_lanes\)/tfw_pack_lanes_mutant\1/' rtl/tfw_pack.sv \
+	    > $(LANES_BAD_DIR)/rtl/tfw_pack.sv
+	grep -q '^module tfw_pack_lanes_mutant #(' $(LANES_BAD_DIR)/rtl/tfw_pack_lanes_mutant.sv
+	test "$$(grep -c 'tfw_pack_lanes_mutant #(' $(LANES_BAD_DIR)/rtl/tfw_pack.sv)" = 1
+	$(call lanes_build,$(LANES_BAD_DIR),$(filter-out rtl/tfw_pack.sv,$(RTL_FILES)) $(LANES_BAD_DIR)/rtl/*.sv)
+
+bench-lanes: $(LANES_DIR)/verilator/tb
+	@status=0; count=0; for run in $(LANES_RUNS); do \
+	    count=$$((count + 1)); \
+	    name=$$(echo $$run | tr -d '+' | tr ',=' '__'); \
+	    log=$(LANES_DIR)/$$name.log; \
+	    $(LANES_DIR)/verilator/tb $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    if $(call bench_passed,$$log); then verdict=pass; else verdict=FAIL; status=1; fi; \
+	    printf '%-34s %-5s %s\n' lanes_$$name $$verdict "$$(grep -m 1 '^INFO\|^BENCH FAIL' $$log)"; \
+	done; [ $$count -gt 0 ] || { echo "lanes bench: no runs in $(LANES_CONFIG)"; status=1; }; exit $$status
+
+bench-lanes-bad: $(LANES_BAD_DIR)/verilator/tb
+	@status=0; count=0; for run in $(LANES_RUNS); do \
+	    count=$$((count + 1)); \
+	    name=$$(echo $$run | tr -d '+' | tr ',=' '__'); \
+	    log=$(LANES_BAD_DIR)/$$name.log; \
+	    $(LANES_BAD_DIR)/verilator/tb $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    if grep -q '^BENCH FAIL: .* buffer 2 address' $$log && ! grep -q '^BENCH PASS' $$log; then verdict=fails; else verdict=PASSED; status=1; fi; \
+	    printf '%-34s %-6s %s\n' lanes_bad_$$name $$verdict "$$(grep -m 1 '^BENCH FAIL' $$log)"; \
+	done; [ $$count -gt 0 ] || { echo "lanes bench: no runs in $(LANES_CONFIG)"; status=1; }; exit $$status
