@@ -2,13 +2,14 @@
 PLACED_DEF := $(RESULTS)/3_place.def
 EQUIV_DIR := $(PART_BUILD)/equiv
 
-.PHONY: test signoff-function signoff-early equiv equiv-final equiv-revb rate-table-check \
+.PHONY: test signoff-function signoff-early equiv equiv-final equiv-revb equiv-lanes equiv-lanes-bad rate-table-check \
     check-release-def check-release-def-bad check-sources check-sources-bad
 
-# The sources check, the sign-off's function checks and the failing cases of
-# the project's own checks, none of which needs a layout.
-test: check-sources signoff-function check-floorplan-bad check-route-bad check-eco-bad check-release-def-bad \
-    check-sources-bad rate-table-check checks-bad bench-miss
+# The sources check, the sign-off's function checks, the proof of the grade's
+# lanes and the failing cases of the project's own checks, none of which needs
+# a layout.
+test: check-sources signoff-function equiv-lanes check-floorplan-bad check-route-bad check-eco-bad \
+    check-release-def-bad check-sources-bad equiv-lanes-bad rate-table-check checks-bad bench-miss
 
 # SIGNOFF_CORES caps the sign-off's cores where other work runs beside it. The
 # grade's function run keeps a folder of its own, so that it never empties the
@@ -40,6 +41,31 @@ EQUIV_REVB = $(call prove_equal,$(RTL_LIST),$(BUILD)/synth/stages,$(NETLIST),bui
 
 equiv-revb: require-block eco
 	$(EQUIV_REVB)
+
+# The grade's tfw_pack_lanes against A0's, each elaborated from its part's file
+# list. The grade picks a lane's start flag from four compares by its buffer,
+# where A0 compares after the select.
+LANES_EQUIV_DIR := $(PART_BUILD)/equiv_lanes
+
+equiv-lanes:
+	$(call prove_unit_equal,tfw_pack_lanes,rtl/files.f,rtl/files_1g5.f,$(LANES_EQUIV_DIR))
+
+# The case inverts lane 11's compare against buffer 2's start in a copy of the
+# grade's source, and must come out not equal at that lane's start flag.
+LANES_CASES := $(PART_BUILD)/checks/cases/equiv_lanes
+
+equiv-lanes-bad:
+	rm -rf $(LANES_CASES) && mkdir -p $(LANES_CASES)
+	patch -s -p1 -o - -i tests/cases/pack_lanes_start_inverted.patch > $(LANES_CASES)/tfw_pack_lanes.sv
+	sed 's|^rtl/tfw_pack_lanes.sv$$|$(LANES_CASES)/tfw_pack_lanes.sv|' rtl/files_1g5.f > $(LANES_CASES)/files.f
+	grep -q '^$(LANES_CASES)/tfw_pack_lanes.sv$$' $(LANES_CASES)/files.f
+	status=0; \
+	$(call prove_unit_equal,tfw_pack_lanes,rtl/files.f,$(LANES_CASES)/files.f,$(LANES_CASES)/work) \
+	    > $(LANES_CASES)/report.txt || status=$$?; \
+	cat $(LANES_CASES)/report.txt; \
+	test $$status -eq 1
+	grep -q '^step_candidate: equal$$' $(LANES_CASES)/report.txt
+	grep -q '^step_golden: not equal at lane_starts\[11\]$$' $(LANES_CASES)/report.txt
 
 # The committed rate table is the script's output, and the script refuses a
 # wrong hand-worked figure.
