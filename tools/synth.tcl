@@ -46,8 +46,10 @@ close $channel
 read_rtl -top tfw {*}$includes {*}$sources
 link_design tfw
 
-# Every kit clock gate stays, also one whose enable is constant.
+# Every kit clock gate stays, also one whose enable is constant, and the
+# register files' x8 gates keep the drive that their wrapper names.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *]
+set_dont_touch [get_cells -hierarchical -quiet -filter "ref_name == ICGx8DC_ASAP7_75t_R" *]
 
 read_sdc -read_dir /opt/signoff $sdc
 
