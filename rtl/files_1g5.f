@@ -1,6 +1,7 @@
 +define+TFW_GRADE_1G5
 rtl/tfw_pkg.sv
 rtl/tfw_clock_gate.sv
+rtl/tfw_macro_clock_gate.sv
 rtl/tfw_sram_128x64.sv
 rtl/tfw_sram_64x64.sv
 rtl/tfw_intake.sv

@@ -17,7 +17,7 @@ BENCH_FILES := $(call design_field,d['bench']['files'])
 BENCH_TOP := $(call design_field,[d['bench']['top']])
 BENCH_RUNS := $(call design_field,d['bench']['plusargs'])
 BENCH_PERIOD := $(call design_field,[str(d['clocks'][0]['period_ns'])])
-MODEL_FILES := models/ICGx1_ASAP7_75t_R.v models/fakeregfile_128x64.v models/fakeregfile_64x64.v
+MODEL_FILES := models/ICGx1_ASAP7_75t_R.v models/ICGx8DC_ASAP7_75t_R.v models/fakeregfile_128x64.v models/fakeregfile_64x64.v
 
 bench_passed = tail -n 20 $(1) | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL\|%Error' $(1)
 
