@@ -170,6 +170,9 @@ module tfw (
     logic                      read_valid;
     logic [1:0]                read_buffer;
     logic [4:0]                read_entry;
+`ifdef TFW_GRADE_1G5
+    logic [1:0]                read_bank_valid;
+`endif
     logic [15:0]               read_dword_valid;
     logic [1:0][511:0]         read_data;
 
@@ -385,6 +388,9 @@ module tfw (
         .read_valid           (read_valid),
         .read_buffer          (read_buffer),
         .read_entry           (read_entry),
+`ifdef TFW_GRADE_1G5
+        .read_bank_valid      (read_bank_valid),
+`endif
         .read_dword_valid     (read_dword_valid),
         .read_data            (read_data)
     );
@@ -407,6 +413,9 @@ module tfw (
         .read_valid          (read_valid),
         .read_buffer         (read_buffer),
         .read_entry          (read_entry),
+`ifdef TFW_GRADE_1G5
+        .read_bank_valid     (read_bank_valid),
+`endif
         .read_dword_valid    (read_dword_valid),
         .read_data           (read_data),
         .marker_credit_return(marker_credit_return),

@@ -670,14 +670,19 @@ module tfw_intake (
         end
 
         tfw_sram_128x64 u_window_bank (
-            .clock        (clock),
-            .read_enable  (window_read_enable[b]),
-            .read_address (window_read_address[b]),
-            .read_data    (window_read_data[b]),
-            .write_enable (bank_write_enable[b]),
-            .write_address(address),
-            .write_data   (data),
-            .write_mask   ({{32{halves[1]}}, {32{halves[0]}}})
+            .clock             (clock),
+`ifdef TFW_GRADE_1G5
+            .scan_enable       (scan_enable),
+            .read_clock_enable (window_read_enable[b]),
+            .write_clock_enable(bank_write_enable[b]),
+`endif
+            .read_enable       (window_read_enable[b]),
+            .read_address      (window_read_address[b]),
+            .read_data         (window_read_data[b]),
+            .write_enable      (bank_write_enable[b]),
+            .write_address     (address),
+            .write_data        (data),
+            .write_mask        ({{32{halves[1]}}, {32{halves[0]}}})
         );
     end
 

@@ -33,6 +33,9 @@ module tfw_queue (
     input  logic                   read_valid,
     input  logic [1:0]             read_buffer,
     input  logic [4:0]             read_entry,
+`ifdef TFW_GRADE_1G5
+    input  logic [1:0]             read_bank_valid,
+`endif
     output logic [15:0]            read_dword_valid,
     output logic [1:0][511:0]      read_data
 );
@@ -367,14 +370,19 @@ module tfw_queue (
             logic        gated_clock;
 
             tfw_sram_64x64 u_queue_slice (
-                .clock        (clock),
-                .read_enable  (read_valid && read_entry[0] == q[0]),
-                .read_address ({read_buffer, read_entry[4:1]}),
-                .read_data    (slice_data),
-                .write_enable (grant_valid[q]),
-                .write_address({grant_buffer[q], grant_entry[q][4:1]}),
-                .write_data   (write_word[64*k +: 64]),
-                .write_mask   ({64{1'b1}})
+                .clock             (clock),
+`ifdef TFW_GRADE_1G5
+                .scan_enable       (scan_enable),
+                .read_clock_enable (read_bank_valid[q]),
+                .write_clock_enable(grant_valid[q]),
+`endif
+                .read_enable       (read_valid && read_entry[0] == q[0]),
+                .read_address      ({read_buffer, read_entry[4:1]}),
+                .read_data         (slice_data),
+                .write_enable      (grant_valid[q]),
+                .write_address     ({grant_buffer[q], grant_entry[q][4:1]}),
+                .write_data        (write_word[64*k +: 64]),
+                .write_mask        ({64{1'b1}})
             );
 
             // Macro data arrives late in the cycle, so it is registered with no logic in front.

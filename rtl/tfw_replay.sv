@@ -246,16 +246,86 @@ module tfw_replay
     assign next_word = cache_word + 8'd1;
     assign write_address = clearing ? clear_address : cache_word[7:1];
 
+`ifdef TFW_GRADE_1G5
+    // WRITE CLOCK ENABLES
+    // A write-back waits on the pack's ready in its own cycle, too late for a
+    // clock gate enable. Each memory's write gate is opened instead by a
+    // register loaded on the edge before, for every lookup that could write
+    // back: a primitive of another word than the cache will hold, or a replay
+    // batch, with the cache valid. The ready only selects between the lookup
+    // that stays and the one behind it, so it arrives last in the path.
+    function automatic logic ends_word(input logic [2:0] kind, input logic replay,
+                                       input logic [7:0] word, input logic [7:0] held_word);
+        return (kind == TOKEN_BATCH && replay) || (kind == TOKEN_PRIMITIVE && word != held_word);
+    endfunction
+
+    logic        first_valid;       // the lookup after the edge if none leaves now
+    logic [2:0]  first_kind;
+    logic [7:0]  first_word;
+    logic        first_replay;
+    logic [1:0]  second_read;       // the lookup after the edge if one leaves now
+    logic        second_load;
+    logic        second_valid;
+    logic [2:0]  second_kind;
+    logic [7:0]  second_word;
+    logic        second_replay;
+    logic        cache_after;       // the cache once the lookup leaves
+    logic [7:0]  word_after;
+    logic        next_clearing;
+    logic [1:0]  write_if_stay;
+    logic [1:0]  write_if_leave;
+    logic [1:0]  write_open;
+
+    always_comb begin
+        // An empty queue takes the arriving token into the lookup place.
+        first_valid = lookup_valid || lookup_load;
+        first_kind = lookup_valid ? lookup_kind : assembly_token_kind;
+        first_word = lookup_valid ? lookup_primitive_id[13:6] : assembly_token_primitive_id[13:6];
+        first_replay = lookup_valid ? lookup_replay : assembly_token_replay;
+
+        second_read = queue_read + 2'd1;
+        second_load = lookup_load && queue_write == second_read;
+        second_valid = queue_valid[second_read] || second_load;
+        second_kind = second_load ? assembly_token_kind : queue_kind[second_read];
+        second_word = second_load ? assembly_token_primitive_id[13:6] : queue_primitive_id[second_read][13:6];
+        second_replay = second_load ? assembly_token_replay : queue_replay[second_read];
+
+        // A primitive that leaves holds its own word in the cache, hit or
+        // miss. A replay batch empties the cache and a new batch clears.
+        cache_after = is_primitive || (!is_batch && cache_valid);
+        word_after = is_primitive ? lookup_primitive_id[13:6] : cache_word;
+
+        next_clearing = reset || batch_new || (clearing && clear_address != 7'd127);
+
+        for (int m = 0; m < 2; m++) begin
+            write_if_stay[m] = first_valid && cache_valid && cache_word[0] == 1'(m)
+                && ends_word(first_kind, first_replay, first_word, cache_word);
+            write_if_leave[m] = second_valid && cache_after && word_after[0] == 1'(m)
+                && ends_word(second_kind, second_replay, second_word, word_after);
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        for (int m = 0; m < 2; m++)
+            write_open[m] <= next_clearing || (lookup_leave ? write_if_leave[m] : write_if_stay[m]);
+    end
+`endif
+
     for (genvar m = 0; m < 2; m++) begin : gen_replay_ram
         tfw_sram_128x64 u_replay_ram (
-            .clock        (clock),
-            .read_enable  (prefetch_request && (next_word[0] == 1'(m))),
-            .read_address (next_word[7:1]),
-            .read_data    (read_data[m]),
-            .write_enable (clearing || (write_back && (cache_word[0] == 1'(m)))),
-            .write_address(write_address),
-            .write_data   (clearing ? 64'd0 : cache),
-            .write_mask   ('1)
+            .clock             (clock),
+`ifdef TFW_GRADE_1G5
+            .scan_enable       (scan_enable),
+            .read_clock_enable (prefetch_request),
+            .write_clock_enable(write_open[m]),
+`endif
+            .read_enable       (prefetch_request && (next_word[0] == 1'(m))),
+            .read_address      (next_word[7:1]),
+            .read_data         (read_data[m]),
+            .write_enable      (clearing || (write_back && (cache_word[0] == 1'(m)))),
+            .write_address     (write_address),
+            .write_data        (clearing ? 64'd0 : cache),
+            .write_mask        ('1)
         );
     end
 

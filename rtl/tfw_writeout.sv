@@ -22,6 +22,9 @@ module tfw_writeout (
     output logic              read_valid,
     output logic [1:0]        read_buffer,
     output logic [4:0]        read_entry,
+`ifdef TFW_GRADE_1G5
+    output logic [1:0]        read_bank_valid,    // read_valid of each queue bank
+`endif
     input  logic [15:0]       read_dword_valid,
     input  logic [1:0][511:0] read_data,
 
@@ -486,6 +489,9 @@ module tfw_writeout (
     always_ff @(posedge clock) begin
         if (reset) begin
             read_valid <= 1'b0;
+`ifdef TFW_GRADE_1G5
+            read_bank_valid <= '0;
+`endif
             beat <= '0;
 `ifndef TFW_GRADE_1G5
             beats_owed <= '0;
@@ -494,6 +500,10 @@ module tfw_writeout (
                 read_pointer[b] <= '0;
         end else begin
             read_valid <= issue;
+`ifdef TFW_GRADE_1G5
+            read_bank_valid[0] <= issue && !read_pointer[issue_buffer][0];
+            read_bank_valid[1] <= issue && read_pointer[issue_buffer][0];
+`endif
             if (issue) begin
                 read_buffer <= issue_buffer;
                 read_entry <= read_pointer[issue_buffer][4:0];
