@@ -40,8 +40,24 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A gate in front of a register file's clock pin is placed beside that pin and
+# left to the repair hook, which hangs it on the tree with the macro's lead.
+proc drives_macro {gate} {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set copies 0
+set macro_gates {}
 foreach gate $gates {
+    if {[drives_macro $gate]} {
+        lappend macro_gates $gate
+        continue
+    }
     set gated [[$gate findITerm GCLK] getNet]
     set sinks {}
     foreach iterm [$gated getITerms] {
@@ -81,6 +97,20 @@ foreach gate $gates {
     }
 }
 puts "Clock gates: [llength $gates] in the netlist, $copies copies added"
+
+foreach gate $macro_gates {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        set macro [$iterm getInst]
+        if {![[$macro getMaster] isBlock]} continue
+        lassign [$iterm getAvgXY] found x y
+        set box [$macro getBBox]
+        set outward [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+        set width [[$gate getMaster] getWidth]
+        $gate setLocation [expr {$outward > 0 ? $x + [ord::microns_to_dbu 0.5] : $x - [ord::microns_to_dbu 0.5] - $width}] $y
+        $gate setPlacementStatus PLACED
+    }
+}
+puts "Register file clock gates placed beside their pins: [llength $macro_gates]"
 
 # SCAN ENABLE TREE
 # Repair after placement buffers scan_en as a deep chain. It is taken down and
@@ -160,7 +190,8 @@ detailed_placement
 # REGISTER FILES
 # The register files leave the clock net while the tree is built, so that the
 # builder balances the registers alone and puts no macro on a tree of its own.
-# The repair hook hangs them on the register tree ahead of their registers.
+# The repair hook hangs them on the register tree ahead of their registers. A
+# clock pin behind its own gate leaves with the gate's clock pin.
 set clock_net [[$block findBTerm gpu_clk] getNet]
 set unhung 0
 foreach inst [$block getInsts] {
@@ -168,7 +199,15 @@ foreach inst [$block getInsts] {
     foreach pin {wclk rclk} {
         set iterm [$inst findITerm $pin]
         if {[$iterm getNet] ne $clock_net} {
-            error "[$inst getName]/$pin is not on gpu_clk"
+            set drivers [lmap driver [[$iterm getNet] getITerms] {
+                if {[$driver isOutputSignal]} { $driver getInst } else continue
+            }]
+            set gate [lindex $drivers 0]
+            if {[llength $drivers] != 1 || ![string match ICG* [[$gate getMaster] getName]]
+                    || [[$gate findITerm CLK] getNet] ne $clock_net} {
+                error "[$inst getName]/$pin is neither on gpu_clk nor behind a gate on it"
+            }
+            set iterm [$gate findITerm CLK]
         }
         $iterm disconnect
         incr unhung

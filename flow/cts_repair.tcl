@@ -106,6 +106,9 @@ proc arrival_at {pin scene} {
 set slew_aim $::env(CTS_MACRO_SLEW)
 set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
 set repeater_master [[ord::get_db] findMaster $::env(CTS_MACRO_REPEATER)]
+# A clock pin that the preparing hook left on a net stands behind its own
+# gate, and the buffer then drives the gate, which keeps the tapped net's load
+# that of one buffer. The buffer stands outside the gates.
 set macros {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -116,11 +119,25 @@ foreach inst [$block getInsts] {
     set buffer [odb::dbInst_create $block $macro_buffer "[$inst getName]_clock_buffer"]
     set net [odb::dbNet_create $block "[$inst getName]_clock"]
     [$buffer findITerm Y] connect $net
-    [$inst findITerm wclk] connect $net
-    [$inst findITerm rclk] connect $net
-    $buffer setLocation [expr {$x + $outward * [ord::microns_to_dbu 2.0]}] $y
+    set gates {}
+    foreach name {wclk rclk} {
+        set iterm [$inst findITerm $name]
+        if {[$iterm getNet] eq "NULL"} {
+            $iterm connect $net
+            continue
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal]} {
+                set gate [$driver getInst]
+            }
+        }
+        [$gate findITerm CLK] connect $net
+        lappend gates $gate
+    }
+    set offset [expr {[llength $gates] ? 4.0 : 2.0}]
+    $buffer setLocation [expr {$x + $outward * [ord::microns_to_dbu $offset]}] $y
     $buffer setPlacementStatus PLACED
-    lappend macros [list $inst $buffer]
+    lappend macros [list $inst $buffer $gates]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -128,7 +145,7 @@ estimate_parasitics -placement
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
 set lead_wanted $::env(CTS_MACRO_LEAD)
 foreach pair $macros {
-    lassign $pair macro buffer
+    lassign $pair macro buffer gates
     set registers [registers_behind $macro]
     lassign [[$buffer findITerm A] getAvgXY] found x y
     set nearest ""
@@ -146,6 +163,9 @@ foreach pair $macros {
     }
 
     set clock_pins [get_pins -of_objects [get_cells [$macro getName]] -filter "name == wclk || name == rclk"]
+    foreach gate $gates {
+        lappend clock_pins [get_pins "[$gate getName]/CLK"]
+    }
     set clock_pin [get_pins "[$macro getName]/wclk"]
     set input [$buffer findITerm A]
     lassign [$buffer getLocation] buffer_x buffer_y
@@ -226,8 +246,9 @@ foreach pair $macros {
     if {$repeated} {
         lappend slews [get_property [get_pins "[$repeater getName]/A"] slew_max]
     }
-    puts [format "Register file %s: %d registers, %d levels above the leaf%s, lead %.1f ps (fast) %.1f ps (slow), input hold %.1f ps, slew %.1f ps" \
+    puts [format "Register file %s: %d registers, %d levels above the leaf%s%s, lead %.1f ps (fast) %.1f ps (slow), input hold %.1f ps, slew %.1f ps" \
         [$macro getName] [llength $registers] $level [expr {$repeated ? ", with a repeater" : ""}] \
+        [expr {[llength $gates] ? ", [llength $gates] gates" : ""}] \
         [expr {[dict get $mean fast] - [arrival_at $clock_pin fast]}] \
         [expr {[dict get $mean slow] - [arrival_at $clock_pin slow]}] [worst_input_hold $macro] \
         [tcl::mathfunc::max {*}$slews]]
@@ -249,6 +270,16 @@ foreach scene {slow fast} {
     report_clock_latency -scenes $scene
 }
 report_clock_skew -setup
+foreach pair $macros {
+    lassign $pair macro buffer gates
+    foreach gate $gates {
+        set pin [get_pins "[$gate getName]/GCLK"]
+        set sinks [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        puts [format "Gated register file clock %s: slew %.1f ps at the gate, %.1f ps at the macro" \
+            [get_full_name [get_nets -of_objects $pin]] [get_property $pin slew_max] \
+            [tcl::mathfunc::max {*}[lmap sink $sinks { get_property $sink slew_max }]]]
+    }
+}
 report_clock_skew -hold
 report_worst_slack -max
 report_worst_slack -min

@@ -105,6 +105,23 @@ foreach macro [get_cells -filter "ref_name =~ fakeregfile*" *] {
         [get_full_name $macro] {*}$leads $hold $buffered]
 }
 
+# GATED REGISTER FILE CLOCKS
+# Slew at the slow corner on each net from a clock gate to a register file.
+set gated_nets 0
+set worst_gated 0.0
+foreach macro [get_cells -filter "ref_name =~ fakeregfile*" *] {
+    foreach pin [get_pins -of_objects $macro -filter "name == wclk || name == rclk"] {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {![string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} continue
+        set slew [get_property $pin slew_max]
+        incr gated_nets
+        set worst_gated [expr {max($worst_gated, $slew)}]
+        put $report [format "gated clock %s: slew %.1f ps at %s" [get_full_name [get_nets -of_objects $pin]] $slew \
+            [get_full_name $pin]]
+    }
+}
+put $report [format "gated register file clocks %d, worst slew %.1f ps (slow)" $gated_nets $worst_gated]
+
 # CELLS
 # Hold buffers are those that hold repair named, in every stage.
 set block [ord::get_db_block]
