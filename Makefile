@@ -109,20 +109,22 @@ final: route
 # LAYOUT PICTURES
 # The pictures in doc/ are generated: layout.png from the final DEF,
 # placement.png from the placed DEF and congestion.png from the gcell grid that
-# global routing leaves in its database.
+# global routing leaves in its database. The grade's carry the suffix _1g5.
+IMAGE_SUFFIX := $(if $(filter tfw_1g5,$(PART)),_1g5)
+
 layout-image: final
 	$(KLAYOUT_EXE) -zz -rd layout=$(RESULTS)/6_final.def -rd tech=$(BUILD)/objects/asap7/tfw/base/klayout.lyt \
-	    -rd image=doc/layout.png -r flow/layout_image.py
+	    -rd image=doc/layout$(IMAGE_SUFFIX).png -r flow/layout_image.py
 
 placement-image: place
 	$(KLAYOUT_EXE) -zz -rd layout=$(RESULTS)/3_place.def -rd lef_folder=$(FLOW_HOME)/platforms/asap7/lef \
-	    -rd image=doc/placement.png -r flow/placement_image.py
+	    -rd image=doc/placement$(IMAGE_SUFFIX).png -r flow/placement_image.py
 
 CONGESTION_MAP := $(BUILD)/reports/asap7/tfw/base/5_1_grt_gcells.txt
 
 congestion-image: grt
 	LAYOUT_DB=$(RESULTS)/5_1_grt.odb CONGESTION_MAP=$(CONGESTION_MAP) $(call pnr_script,flow/congestion_map.tcl)
-	$(KLAYOUT_EXE) -zz -rd congestion_map=$(CONGESTION_MAP) -rd image=doc/congestion.png -r flow/congestion_image.py
+	$(KLAYOUT_EXE) -zz -rd congestion_map=$(CONGESTION_MAP) -rd image=doc/congestion$(IMAGE_SUFFIX).png -r flow/congestion_image.py
 
 # FLOORPLAN CHECK
 # A part's settings are read over the block's, which they include. The
