@@ -6,7 +6,8 @@ the requirements in one round, with only the requirements and the plan at
 hand, and only faults that a case could show were kept. These are R1 to R11.
 Working cases through the fixed plan later gave five more, S1 to S5, and
 working the plan of the 1.5 GHz grade against the records of release 1.1
-gave P1 to P5.
+gave P1 to P5. Working the plan of the grade's register-file clock gating
+against the records of release 1.2 gave Q1 to Q3.
 Every fix below is in the specification or the interface note, and every row
 names the bench run, model or flow check that covers it.
 
@@ -223,3 +224,38 @@ is a copy of a model with one rule taken out, which must fail.
      - One counting rule on the same pair of DEFs, with the base from L13,
        and B0 recorded again.
      - B0's recorded sign-off run B5; ``make check-eco``
+   * - Q1
+     - The block's ``ICGx1`` gives about 357 to 385 ps of rise at SS into a
+       register file's 25 fF clock pin (237 ps at TT), against 80 ps (60 ps
+       on clock pins at TT). The flow keeps ``ICG*`` out of repair and leaves
+       clock nets to the tree, so nothing would mend it, and two strong gates
+       on a tapped tree net load it about five times more than one
+       ``BUFx12f``.
+     - high
+     - The wrapper names ``ICGx8DC_ASAP7_75t_R`` for both gates. The tree
+       hook hangs the macro's ``BUFx12f`` on the tree as before and lets it
+       drive the two gates beside the pins, so the tapped net keeps the load
+       of one buffer.
+     - sign-off ``electrical`` and ``clocks``; the slew of the 52 gated
+       clock nets in the flow's tree and final reports
+   * - Q2
+     - A gate hung where today's buffer is clocks the macro later (58 ps at
+       FF with ``ICGx1``), so the 50 ps lead at FF becomes -8 ps and the
+       3,744 macro inputs go from about +23 ps to -35 ps of hold.
+     - high
+     - The lead search times the macro through its gate at both corners,
+       and taps the tree higher where the gate's delay asks for it.
+     - hold at FF with 10 ps at sign-off; each macro's lead and input hold
+       in the flow's final report (power recovery record)
+   * - Q3
+     - An enable predicted a cycle early opens the gate one edge before the
+       write and closes it on the write's edge, so a lone queue entry after
+       a gap is lost. The replay's write-back waits on the pack's ready in
+       the same cycle, too late for a gate.
+     - high
+     - Each gate takes the register that already enables its macro for the
+       next edge, with a new per-bank register for queue reads and a
+       registered superset for replay writes. Each wrapper asserts on every
+       edge that its macro's enable is never high while the gate is closed.
+     - the wrappers' assertions in every bench run (``stalls``,
+       ``pressure`` and ``random`` among them); the grade's gating bench
