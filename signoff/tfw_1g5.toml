@@ -42,6 +42,13 @@ top = "tfw_lanes_tb"
 files = ["tb/tfw_model.sv", "tb/tfw_agents.sv", "tb/tfw_lanes_tb.sv"]
 plusargs = ["+seed=1", "+seed=2 +ready_percent=60"]
 
+# Each register-file clock pin against its gate's enable and the macro's
+# enables, with idle gaps in the traffic.
+[[extra_bench]]
+top = "tfw_gating_tb"
+files = ["tb/tfw_model.sv", "tb/tfw_agents.sv", "tb/tfw_gating_probes.sv", "tb/tfw_gating_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +ready_percent=60"]
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"

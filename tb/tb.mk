@@ -129,3 +129,57 @@ bench-lanes-bad: $(LANES_BAD_DIR)/verilator/tb
 	    if grep -q '^BENCH FAIL: .* buffer 2 address' $$log && ! grep -q '^BENCH PASS' $$log; then verdict=fails; else verdict=PASSED; status=1; fi; \
 	    printf '%-34s %-6s %s\n' lanes_bad_$$name $$verdict "$$(grep -m 1 '^BENCH FAIL' $$log)"; \
 	done; [ $$count -gt 0 ] || { echo "lanes bench: no runs in $(LANES_CONFIG)"; status=1; }; exit $$status
+
+# GATING BENCH
+# The grade's register-file clock gates against their enables, from both
+# register starts that the sign-off uses. The failing case inverts the test
+# enable of window bank 2's read gate, as the sign-off's mutant does, and
+# every run must fail on that gate.
+GATING_PATCH := tests/cases/window_read_test_inverted.patch
+GATING_DIR := $(PART_BUILD)/gating_tb
+GATING_BAD_DIR := $(PART_BUILD)/gating_tb_bad
+GATING_STARTS := +verilator+rand+reset+0 +verilator+rand+reset+1
+gating_field = $(shell python3 -c "import tomllib; b = [x for x in tomllib.load(open('$(LANES_CONFIG)', 'rb')).get('extra_bench', []) if x['top'] == 'tfw_gating_tb'] or [{'top': '', 'files': [], 'plusargs': []}]; b = b[0]; print(' '.join(x.replace(' ', ',') for x in $(1)))")
+GATING_FILES = $(call gating_field,b['files'])
+GATING_RUNS = $(call gating_field,b['plusargs'])
+
+# $(call gating_build,FOLDER,RTL): the bench on that RTL into FOLDER/verilator/tb
+gating_build = test -n "$(GATING_FILES)" || { echo "gating bench: no [[extra_bench]] tfw_gating_tb in $(LANES_CONFIG)"; exit 1; }; \
+    mkdir -p $(1)/verilator; \
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tfw_gating_tb $(BENCH_DEFINES) \
+        -Mdir $(1)/verilator -o tb -j $(THREADS) $(MODEL_FILES) $(2) $(GATING_FILES) \
+        > $(1)/build.log 2>&1 || (tail -n 30 $(1)/build.log; exit 1)
+
+# $(call gating_runs,FOLDER,TEST,WORDS): every run from each start; TEST is a
+# shell test on $$log, and WORDS name its outcome when it holds and when not
+gating_runs = status=0; count=0; set -- $(3); for run in $(GATING_RUNS); do \
+        for start in $(GATING_STARTS); do \
+            count=$$((count + 1)); \
+            case $$start in *0) from=zeros;; *) from=ones;; esac; \
+            name=$$(echo $$run | tr -d '+' | tr ',=' '__')_$$from; \
+            log=$(1)/$$name.log; \
+            $(1)/verilator/tb $$(echo $$run | tr ',' ' ') $$start +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+            if $(2); then verdict=$$1; else verdict=$$2; status=1; fi; \
+            printf '%-40s %-6s %s\n' gating_$$name $$verdict "$$(grep -m 1 '^BENCH FAIL\|^INFO [0-9]* register' $$log)"; \
+        done; \
+    done; [ $$count -gt 0 ] || { echo "gating bench: no runs in $(LANES_CONFIG)"; status=1; }; exit $$status
+
+.PHONY: bench-gating bench-gating-bad
+
+$(GATING_DIR)/verilator/tb: $(MODEL_FILES) $(RTL_FILES) $(LANES_CONFIG) $(DESIGN_FILE) tb/tfw_gating_probes.sv tb/tfw_gating_tb.sv
+	@test "$(PART)" = tfw_1g5 || { echo "the gating bench serves PART=tfw_1g5"; exit 1; }
+	$(call gating_build,$(GATING_DIR),$(RTL_FILES))
+
+$(GATING_BAD_DIR)/verilator/tb: $(GATING_PATCH) $(MODEL_FILES) $(RTL_FILES) $(LANES_CONFIG) $(DESIGN_FILE) tb/tfw_gating_probes.sv tb/tfw_gating_tb.sv
+	@test "$(PART)" = tfw_1g5 || { echo "the gating bench serves PART=tfw_1g5"; exit 1; }
+	rm -rf $(GATING_BAD_DIR) && mkdir -p $(GATING_BAD_DIR)
+	cp -r rtl $(GATING_BAD_DIR)/rtl
+	patch -s -p1 -d $(GATING_BAD_DIR) -i $(CURDIR)/$(GATING_PATCH)
+	grep -q 'READ_TEST_INVERTED(b == 2)' $(GATING_BAD_DIR)/rtl/tfw_intake.sv
+	$(call gating_build,$(GATING_BAD_DIR),$(addprefix $(GATING_BAD_DIR)/,$(RTL_FILES)))
+
+bench-gating: $(GATING_DIR)/verilator/tb
+	@$(call gating_runs,$(GATING_DIR),$(call bench_passed,$$log),pass FAIL)
+
+bench-gating-bad: $(GATING_BAD_DIR)/verilator/tb
+	@$(call gating_runs,$(GATING_BAD_DIR),grep -q '^BENCH FAIL: .* u_intake.gen_window_bank\[2\].u_window_bank read:' $$log && ! grep -q '^BENCH PASS' $$log,fails PASSED)
