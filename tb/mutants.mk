@@ -97,7 +97,8 @@ $(FORMAL_TOP): rtl/tfw.sv
 
 # $(call proof_run,PROOF,TASK,FOLDER): run one task, then print its status line
 proof_run = test "$(PART)" = tfw || { echo "$(1): the proofs serve PART=tfw alone"; exit 1; }; \
-    rm -rf $(3); mkdir -p $(dir $(3)); \
+    $(call proof_sby,$(1),$(2),$(3))
+proof_sby = rm -rf $(3); mkdir -p $(dir $(3)); \
     timeout $(MUTANT_PROOF_TIMEOUT) sby -f tb/mutants/$(1).sby -d $(3) $(2) > $(3).log 2>&1; \
     echo "$$?" > $(3).rc; \
     set -- $$(cat $(3)/status 2>/dev/null); \
@@ -112,7 +113,38 @@ mutant-proof-bad-%: tb/mutants/%.sby $(FORMAL_TOP)
 	@$(call proof_run,$*,$(word 1,$($*_BAD)),$(PROOF_DIR)/$*_bad)
 	@grep -q '^$(word 2,$($*_BAD)) ' $(PROOF_DIR)/$*_bad/status && grep -q 'failed assertion' $(PROOF_DIR)/$*_bad.log
 
-mutant-formal: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+# GRADE PROOF
+# Survivor 18 of the grade ties wen_in of one queue slice to 1, where the
+# slice's write gate takes the same grant_valid as its write enable. The sby
+# file reads the grade's wrapper with the grade's define, so the proof runs
+# under either part. The formal front end does not take the wrapper's
+# implication assertions, which are left out of both copies.
+GRADE_FORMAL := build/mutants/formal
+QUEUE_WRITE_SOURCES := $(GRADE_FORMAL)/tfw_sram_64x64.sv $(GRADE_FORMAL)/tfw_sram_64x64_stuck.sv
+
+$(GRADE_FORMAL)/tfw_sram_64x64.sv: rtl/tfw_sram_64x64.sv
+	mkdir -p $(dir $@)
+	sed '/_gate_open: assert property/,/);$$/d' $< > $@
+	! grep -q 'assert property' $@ && grep -q '^module tfw_sram_64x64 (' $@ && grep -q 'tfw_macro_clock_gate u_write_gate' $@
+
+$(GRADE_FORMAL)/tfw_sram_64x64_stuck.sv: rtl/tfw_sram_64x64.sv tb/mutants/queue_write_enable.patch
+	mkdir -p $(dir $@)
+	patch -s -p1 -o - -i tb/mutants/queue_write_enable.patch \
+	    | sed -e '/_gate_open: assert property/,/);$$/d' -e 's/^module tfw_sram_64x64 (/module tfw_sram_64x64_stuck (/' > $@
+	! grep -q 'assert property' $@ && grep -q '^module tfw_sram_64x64_stuck (' $@ && grep -q "wen_in *(1'b1)" $@
+
+mutant-proof-queue_write_enable: tb/mutants/queue_write_enable.sby tb/mutants/queue_write_enable.sv $(QUEUE_WRITE_SOURCES)
+	@$(call proof_sby,queue_write_enable,proof,$(PROOF_DIR)/queue_write_enable)
+	@grep -q '^PASS ' $(PROOF_DIR)/queue_write_enable/status && [ "$$(cat $(PROOF_DIR)/queue_write_enable.rc)" = 0 ]
+
+# The failing task opens the write gate from another free signal, so that
+# the gate may be open on an edge that does not write.
+mutant-proof-bad-queue_write_enable: tb/mutants/queue_write_enable.sby tb/mutants/queue_write_enable.sv $(QUEUE_WRITE_SOURCES)
+	@$(call proof_sby,queue_write_enable,other_gate_enable,$(PROOF_DIR)/queue_write_enable_bad)
+	@grep -q '^FAIL ' $(PROOF_DIR)/queue_write_enable_bad/status \
+	    && grep -q 'failed assertion queue_write_enable\..* at queue_write_enable\.sv:' $(PROOF_DIR)/queue_write_enable_bad.log
+
+mutant-formal: $(addprefix mutant-proof-,$(MUTANT_PROOFS)) mutant-proof-queue_write_enable
 
 # FAILING CASES
 # The comparison must stop on each observable mutant, and each proof must
@@ -121,4 +153,5 @@ mutant-differs-%: $(MUTANT_BUILD)/%/tb
 	@! ($(call side_by_side,$*))
 	@grep -l '^MUTANT DIFFERS' $(MUTANT_BUILD)/$*/*.log > /dev/null
 
-mutant-proofs-bad: $(addprefix mutant-differs-,$(MUTANT_OBSERVABLE)) $(addprefix mutant-proof-bad-,$(MUTANT_PROOFS))
+mutant-proofs-bad: $(addprefix mutant-differs-,$(MUTANT_OBSERVABLE)) $(addprefix mutant-proof-bad-,$(MUTANT_PROOFS)) \
+    mutant-proof-bad-queue_write_enable
