@@ -349,46 +349,53 @@ The grade ``tfw_1g5`` fits the same slot: the same die, core, pins and pin
 order, the same function at every port, the same supply pins and the same
 port budgets in picoseconds, at 666 ps in place of 709 ps, held to revision
 B's rules (10 ps hold uncertainty, 80 ps transition). Its RTL differs inside
-the write-out and the pack only (specification, The 1.5 GHz grade), and the
-bench matched A0 at every port in every cycle over 48 runs. What differs for
-integration is the timing views, the clock arrivals and the power.
+the write-out, the pack and the memory wrappers only (specification, The
+1.5 GHz grade). Each register file's read and write clocks are gated by the
+access enables, with ``scan_en`` opening every gate in scan shift, and
+nothing changes at the ports. What differs for integration is the timing
+views, the clock arrivals and the power.
+
+The layout of record of the grade is G6. Release 1.2's grade, layout G4
+without the gates, stays buildable from its own commit.
 
 =====================================  ==============  ==============  ==============
-``gpu_clk`` (grade, views of G4)       SS              TT              FF
+``gpu_clk`` (grade, G6)                SS              TT              FF
 =====================================  ==============  ==============  ==============
-flip-flops, late arrival               303.7-365.1 ps  226.2-271.4 ps  183.0-221.7 ps
-flip-flop skew (late arrivals)         61.4 ps         45.2 ps         38.7 ps
-flip-flops, earliest early arrival     261.0 ps        195.2 ps        158.0 ps
-register file clock pins               86.5-286.2 ps   65.6-213.8 ps   53.7-173.5 ps
+flip-flops, late arrival               330.7-370.9 ps  n/a             201.3-227.1 ps
+flip-flop skew (late arrivals)         40.2 ps         n/a             25.9 ps
+flip-flops, earliest early arrival     282.9 ps        n/a             173.1 ps
+register file clock pins, late         125.8-277.6 ps  n/a             72.6-170.0 ps
+late insertion in the timing model     342.2 ps        256.9 ps        211.2 ps
 =====================================  ==============  ==============  ==============
 
-Its views are written by the same ``make views`` into
-``build/views/tfw_1g5``, from the grade's constraints. The abstract has the
-same 1,082 pins on the same layers and places as A0's. With a propagated
-clock and no delay in the wrapper's tree, hold into the block fails by
-92.7 ps at FF (117.6 ps at SS), so the top must clock the registers that feed
-the grade about as late as its early insertion, as for A0. The grade's tree
-is later than A0's by about 40 ps at SS, and its skew at the flip-flops is
-wider (61.4 ps at SS), so a top balanced to A0's views is not balanced to the
-grade's: it takes the grade's own views.
+The arrivals are those of the grade's own checks on G6, at SS and FF only,
+and the insertion is that of its timing views. The views are written by the
+same ``make views`` into ``build/views/tfw_1g5``, from the grade's
+constraints. The abstract has the same 1,082 pins on the same layers and
+places as A0's. With a propagated clock and no delay in the wrapper's tree,
+hold into the block fails by 112.2 ps at FF (158.4 ps at SS), so the top must
+clock the registers that feed the grade about as late as its early
+insertion, as for A0. The grade's tree is later than A0's (342.2 ps against
+300.2 ps of late insertion at SS), so a top balanced to A0's views is not
+balanced to the grade's: it takes the grade's own views.
 
 A GDS tells which part it is only by its contents, since every part has the
 top cell ``tfw`` and the same outline and pins. The grade's GDS is the one
-that ``make final PART=tfw_1g5`` writes into ``build/tfw_1g5``, and its
-release 1.2 record gives the digest of its DEF; A0's and B0's DEF digests
-are in the release 1.1 record, and the release 1.2 record gives the digests
-of the three GDS files handed over from its checkout. A GDS holds the time it
-was written, so a rebuild gives the same DEF but another GDS digest: a top
-should record the digest of the GDS it takes.
+that ``make final PART=tfw_1g5`` writes into ``build/tfw_1g5``, and the
+release 1.3 record gives the digest of its DEF; A0's and B0's DEF digests
+are in the release 1.1 record. A GDS holds the time it was written, so a
+rebuild gives the same DEF but another GDS digest: a top should record the
+digest of the GDS it takes.
 
-The grade draws 354.2 mW at 1.5 GHz at SS from the workload's activity
-(A0: 329.8 mW at 1.41 GHz), and its static drop at SS is 1.43% on VDD and
-1.95% on VSS over the same M9 supply pins as A0 (whole sign-off run SG4 of
-layout G4, the grade's run record). Its core grid has M5 straps every 2.7 um
-for each net where A0's have 5.4 um; M8, M9 and the supply pins are A0's.
-The constant AXI outputs are driven by a tie cell each, where A0 drives them
-from two shared tie nets; their values are the same. The grade's final DEF
-from layout G4 has the digest 825af3426be8baae...
+The grade draws 242.0 mW at 1.5 GHz at SS from the workload's activity, of
+which 155.3 mW is the register files with the limits' 2 mW each (A0:
+329.8 mW at 1.41 GHz), and its static drop at SS is 0.99% on VDD and 1.12%
+on VSS over the same M9 supply pins as A0 (power recovery record). Its core
+grid has M5 straps every 2.7 um for each net where A0's have 5.4 um; M8, M9
+and the supply pins are A0's. The constant AXI outputs are driven by a tie
+cell each, where A0 drives them from two shared tie nets; their values are
+the same. The grade's final DEF from layout G6 has the digest
+62535e5850a0fd86...
 
 Open items
 ----------

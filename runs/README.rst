@@ -46,9 +46,16 @@ G3      86adb31    final       +5.19       0            +8.76      n/a          
 G4      6ac3558    clock tree  +1.99       0            +6.83      n/a          n/a    n/a
 G4      6ac3558    global rt.  +9.90       0            +10.01     10 edges     n/a    n/a
 G4      6ac3558    final       +4.97       0            +9.05      10 edges     0      22,902
+G5      dae0466    clock tree  -42.39      -21,503      +1.24      n/a          n/a    n/a
+G5      dae0466    global rt.  -27.82      -10,194      +7.86      n/a          n/a    n/a
+G5      dae0466    final       -27.14      -9,330       +8.61      n/a          0      n/a
+G6      06d3ac8    clock tree  -0.15       n/a          +9.45      n/a          n/a    n/a
+G6      06d3ac8    global rt.  +2.21       0            +10.03     n/a          n/a    n/a
+G6      06d3ac8    final       +4.70       0            +7.53      n/a          0      22,713
 ======  =========  ==========  ==========  ===========  =========  ===========  =====  ===========
 
-G0 to G4 are layouts of the 1.5 GHz grade at 666 ps (the grade's run record).
+G0 to G4 are layouts of the 1.5 GHz grade at 666 ps (the grade's run record),
+G5 and G6 the grade with gated register-file clocks (power recovery record).
 Every overflow above is of the reduced capacity only; the router reported free
 raw tracks on each edge. L1 was built with a scan enable walk edit that was
 committed as c2e83b6 afterwards, and L2 with the register file slew aim and
@@ -168,6 +175,16 @@ RA1     L13     release 1.2, A0 from the same checkout at dc5886c with the
 RB1     E3      release 1.2, B0 from the same checkout at dc5886c with the
                 release bars: PASS, 30 passed, B5's record compared;
                 47 minutes
+PG6     G6      grade, ``--only power,slack,electrical,ir`` on the tree at
+                a7c39c7: all four pass; 242.0 mW; VDD 0.99%, VSS 1.12%;
+                setup +6.95 ps, hold +6.58 ps
+SG6     G6      grade, whole run with ``--record`` from a clean checkout at
+                589e784: PASS, 28 passed; 242.0 mW against the goal of
+                300 mW; setup +6.95 ps, hold +6.58 ps at FF; VDD 0.99%,
+                VSS 1.12%; 54 minutes at 12 cores, recorded
+RA2     L13     release 1.3, A0 from a clean checkout at 06d3ac8 with the
+                release bars: PASS, 29 passed, S12's record compared;
+                51 minutes at 8 cores beside the grade's layout
 ======  ======  ==========================================================================
 
 S10 ran at 8 cores while the flow was rebuilt beside it at another thread
@@ -229,7 +246,11 @@ Records
   closing run SG4.
 - ``release_1_2.rst``: the release runs of the grade, A0 and B0 from one
   clean checkout, their own checks and views, and the rebuilt digests.
+- ``register_file_gating.rst``: the grade's gated register-file clocks in
+  the RTL, each gate's enable and the checks of the change.
+- ``power_recovery.rst``: the grade's power from G4's baseline through the
+  gated layouts G5 and G6, with the figures before and after.
 - ``ci.rst``: the CI steps, their lanes and a measured run on a clean clone.
 - ``signoff.csv``: the main figures of each part's run of record (S12 for
-  A0, B5 for B0, SG4 for the grade), written by ``signoff run --record``,
+  A0, B5 for B0, SG6 for the grade), written by ``signoff run --record``,
   which later whole runs are held to.

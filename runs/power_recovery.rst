@@ -131,3 +131,83 @@ cells, area                         155,218, 22,713 um2, SLVT 10.7%, hold
                                     buffers 3.20% of cell area
 placed utilization                  73.2% (G4: 72.9%)
 ==================================  ==========================================
+
+Power of G6
+~~~~~~~~~~~
+
+PG6 is sign-off's ``--only power,slack,electrical,ir`` on G6 in the working
+tree at a7c39c7, whose layout inputs are those of 06d3ac8. All four checks
+passed, with 242.0 mW on the workload against the goal of 300 mW.
+
+=====================================  ===================================  ===================================
+Figure                                 G4 (SG4, own checks)                 G6 (PG6, own checks)
+=====================================  ===================================  ===================================
+power                                  354.2 mW                             242.0 mW
+register files (Liberty + 52 mW)       266.6 mW                             155.3 mW
+clock                                  21.8 mW                              21.8 mW
+sequential                             27.0 mW                              27.0 mW
+combinational                          38.9 mW                              38.0 mW
+leakage (within the groups)            5.3 mW                               5.1 mW
+window bank, Liberty power each        8.26 mW                              5.11 mW
+queue slice, Liberty power each        8.25 mW                              3.86 mW
+replay memory, Liberty power each      8.21 mW                              0.31 mW
+window bank read and write rate        0.913, 0.305                         0.913, 0.305
+queue slice read and write rate        0.457, 0.457                         0.457, 0.457
+replay memory read and write rate      0.002, 0.037                         0.002, 0.037
+static drop, VDD                       1.43% (9.0 mV) at window bank 0's    0.99% (6.26 mV) at window bank 0's
+                                       supply pins (6.2, 133.1 um)          supply pins (6.2, 133.1 um)
+static drop, VSS                       1.95% (12.3 mV) at queue slice 0.4's  1.12% (7.03 mV) at queue slice 0.1's
+                                       supply pins (183.5, 135.7 um)        supply pins (141.3, 135.7 um)
+setup at SS, hold at FF                +4.4 ps, +8.4 ps                     +6.95 ps, +6.58 ps
+synthesized cells                      90,408                               90,597
+cells, cell area                       152,125, 22,902 um2                  155,218, 22,713 um2
+SLVT, hold buffers                     10.9%, 3.3% of cell area             10.7%, 3.2% of cell area
+placed utilization                     72.9%                                73.2%
+scan                                   30,446 bits, none wrong              30,442 bits, none wrong
+=====================================  ===================================  ===================================
+
+The gates saved 112.2 mW, against the 115 mW worked out from the rates: the
+window banks 3.2 mW each, the queue slices 4.4 mW each and the replay
+memories 7.9 mW each. The rest of the report moved by less than 1 mW a
+group. Read by instance, the largest cells outside the register files are
+the tree's ``BUFx16f`` buffers at about 0.03 mW each, in 21.8 mW of clock
+power. Of the 28,358 flip-flops, 2,110 are clocked on every cycle and draw
+3.4 mW, and the other 26,248 stand behind the block's gates and draw 23.6 mW
+(the activity's toggle rate at each clock pin, against ``gpu_clk``'s). Gating
+the free ones would save at most 3.4 mW, and the goal is met with 58 mW to
+spare, so no further recovery was taken. The rates did not change, since the
+gating changes no access.
+
+What was not measured
+~~~~~~~~~~~~~~~~~~~~~
+
+- The workload is the only activity that sign-off reads, so idle power, and
+  power in traffic other than the workload, is not measured.
+- The register files' power rests on their typical-only Liberty views and
+  the limits' 2 mW each, so it is an estimate, as are the drop figures that
+  rest on it.
+- Glitch power is left out, since the activity comes from a run without cell
+  delays.
+
+Sign-off of G6 (SG6)
+--------------------
+
+SG6 is the whole sign-off of G6 with ``--record`` (``signoff run --record -j
+12 signoff/tfw_1g5.toml``), from a clean checkout at 589e784 that rebuilt G6
+to the same final DEF (digest 62535e5850a0fd86...). It ran 54 minutes::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: ... synth_cells=90571 ... cell_area_um2=22713 ... power_mw=242.02 period_ns=0.666
+             setup_slack_ns=0.006954 hold_slack_ns=0.006583 ...
+    SIGNOFF PASS tfw_1g5: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal PG6's, and its record in ``runs/signoff.csv`` replaces
+SG4's. On G6 the grade's own checks pass (``make checks PART=tfw_1g5``), and
+``make equiv-final PART=tfw_1g5`` proves the routed netlist equal to the
+grade's RTL, EQUIVALENT at both steps. ``make views-tfw_1g5`` wrote the
+grade's views from G6 and read them back, every item passing. The placed
+utilization of 73.2% stays listed against the floorplan check's 72%.
