@@ -401,14 +401,14 @@ Open items
 ----------
 
 A0 on layout L13 gave SIGNOFF PASS in S12 and in the release runs R3
-(release 1.1) and RA1 (release 1.2). B0, the ECO E3 on it, gave SIGNOFF PASS
-in B4 and in the release runs R4 and RB1, with no pin over the 80 ps rule.
-The grade on layout G4 gave SIGNOFF PASS in SG4 (the grade's run record) and
-in the release run RG1. The views of all three were written and read back
-from the clean checkout of release 1.2, and the release 1.2 record gives the
-digests of their GDS files. For A0 and B0
-``signoff/pending`` lists nothing; for the grade it lists one own check, the
-placed utilization of 72.9% against the floorplan check's 72%.
+(release 1.1), RA1 (release 1.2) and RA2 (release 1.3). B0, the ECO E3 on
+it, gave SIGNOFF PASS in B4 and in the release runs R4, RB1 and RB2, with no
+pin over the 80 ps rule. The grade on its gated layout G6 gave SIGNOFF PASS
+in SG6 (power recovery record) and in the release run of release 1.3 (release
+1.3 record). The views of A0 and B0 were written and read back from the
+clean checkout of release 1.2, and the grade's from G6 in release 1.3. For
+A0 and B0 ``signoff/pending`` lists nothing; for the grade it lists one own
+check, the placed utilization of 73.2% against the floorplan check's 72%.
 
 Other limits of what was checked:
 

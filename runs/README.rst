@@ -185,6 +185,12 @@ SG6     G6      grade, whole run with ``--record`` from a clean checkout at
 RA2     L13     release 1.3, A0 from a clean checkout at 06d3ac8 with the
                 release bars: PASS, 29 passed, S12's record compared;
                 51 minutes at 8 cores beside the grade's layout
+RB2     E3      release 1.3, B0 from the same checkout at 06d3ac8 with the
+                release bars: PASS, 30 passed, B5's record compared;
+                49 minutes at 12 cores
+RG2     G6      release 1.3, the grade from a clean checkout at 9366721 with
+                the release bars: PASS, 29 passed, SG6's record compared;
+                242.0 mW; 59 minutes at 14 cores
 ======  ======  ==========================================================================
 
 S10 ran at 8 cores while the flow was rebuilt beside it at another thread
@@ -246,6 +252,8 @@ Records
   closing run SG4.
 - ``release_1_2.rst``: the release runs of the grade, A0 and B0 from one
   clean checkout, their own checks and views, and the rebuilt digests.
+- ``release_1_3.rst``: the release runs of A0, B0 and the gated grade, its
+  own checks, proof and views, and the rebuilt digests.
 - ``register_file_gating.rst``: the grade's gated register-file clocks in
   the RTL, each gate's enable and the checks of the change.
 - ``power_recovery.rst``: the grade's power from G4's baseline through the

@@ -12,8 +12,10 @@ The grade's steps, in order:
 
 - ``make test``: holds each part's file list and design file to the same
   sources and defines, runs the sign-off's lock, design, bench, coverage and
-  mutant checks on the part's design file, and runs the failing cases of the
-  project's own checks.
+  mutant checks on the part's design file (the grade's two extra benches
+  among them), proves the grade's ``tfw_pack_lanes`` equal to A0's, and runs
+  the failing cases of the project's own checks. The measured run below
+  predates the extra benches and the lanes proof.
 - ``make place``: the grade's layout at full size through placement.
 - ``make check-floorplan``: the placed design against the floorplan.
 - ``make scan-placed``: shift through every scan chain of the placed netlist.

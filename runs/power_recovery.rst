@@ -107,9 +107,9 @@ budgets replace that after it.
 Layout G6
 ~~~~~~~~~
 
-G6 is G5 with that constraint, at 06d3ac8. Synthesis gave 90,597 cells, and
-the ready now meets one ``AO32`` at each flop. The tree, the leads and the
-gated clock nets came out as on G5.
+G6 is G5 with that constraint, at 06d3ac8. Synthesis gave 90,597 cells by its
+own count (90,571 by sign-off's), and the ready now meets one ``AO32`` at
+each flop. The tree, the leads and the gated clock nets came out as on G5.
 
 ==========================  ==========  ===========  =========
 Stage                       WNS (ps)    TNS (ps)     Hold (ps)
@@ -137,34 +137,35 @@ Power of G6
 
 PG6 is sign-off's ``--only power,slack,electrical,ir`` on G6 in the working
 tree at a7c39c7, whose layout inputs are those of 06d3ac8. All four checks
-passed, with 242.0 mW on the workload against the goal of 300 mW.
+passed, with 242.0 mW on the workload against the goal of 300 mW. The
+whole run SG6 below gave the same figures.
 
-=====================================  ===================================  ===================================
-Figure                                 G4 (SG4, own checks)                 G6 (PG6, own checks)
-=====================================  ===================================  ===================================
-power                                  354.2 mW                             242.0 mW
-register files (Liberty + 52 mW)       266.6 mW                             155.3 mW
-clock                                  21.8 mW                              21.8 mW
-sequential                             27.0 mW                              27.0 mW
-combinational                          38.9 mW                              38.0 mW
-leakage (within the groups)            5.3 mW                               5.1 mW
-window bank, Liberty power each        8.26 mW                              5.11 mW
-queue slice, Liberty power each        8.25 mW                              3.86 mW
-replay memory, Liberty power each      8.21 mW                              0.31 mW
-window bank read and write rate        0.913, 0.305                         0.913, 0.305
-queue slice read and write rate        0.457, 0.457                         0.457, 0.457
-replay memory read and write rate      0.002, 0.037                         0.002, 0.037
-static drop, VDD                       1.43% (9.0 mV) at window bank 0's    0.99% (6.26 mV) at window bank 0's
-                                       supply pins (6.2, 133.1 um)          supply pins (6.2, 133.1 um)
-static drop, VSS                       1.95% (12.3 mV) at queue slice 0.4's  1.12% (7.03 mV) at queue slice 0.1's
-                                       supply pins (183.5, 135.7 um)        supply pins (141.3, 135.7 um)
-setup at SS, hold at FF                +4.4 ps, +8.4 ps                     +6.95 ps, +6.58 ps
-synthesized cells                      90,408                               90,597
-cells, cell area                       152,125, 22,902 um2                  155,218, 22,713 um2
-SLVT, hold buffers                     10.9%, 3.3% of cell area             10.7%, 3.2% of cell area
-placed utilization                     72.9%                                73.2%
-scan                                   30,446 bits, none wrong              30,442 bits, none wrong
-=====================================  ===================================  ===================================
+====================================  ========================================  ========================================
+Figure                                G4 (SG4, own checks)                      G6 (SG6, own checks)
+====================================  ========================================  ========================================
+power                                 354.2 mW                                  242.0 mW
+register files (Liberty + 52 mW)      266.6 mW                                  155.3 mW
+clock                                 21.8 mW                                   21.8 mW
+sequential                            27.0 mW                                   27.0 mW
+combinational                         38.9 mW                                   38.0 mW
+leakage (within the groups)           5.3 mW                                    5.1 mW
+window bank, Liberty power each       8.26 mW                                   5.11 mW
+queue slice, Liberty power each       8.25 mW                                   3.86 mW
+replay memory, Liberty power each     8.21 mW                                   0.31 mW
+window bank read and write rate       0.913, 0.305                              0.913, 0.305
+queue slice read and write rate       0.457, 0.457                              0.457, 0.457
+replay memory read and write rate     0.002, 0.037                              0.002, 0.037
+static drop, VDD                      1.43% (9.0 mV) at window bank 0's         0.99% (6.26 mV) at window bank 0's
+                                      supply pins (6.2, 133.1 um)               supply pins (6.2, 133.1 um)
+static drop, VSS                      1.95% (12.3 mV) at queue slice 0.4's      1.12% (7.03 mV) at queue slice 0.1's
+                                      supply pins (183.5, 135.7 um)             supply pins (141.3, 135.7 um)
+setup at SS, hold at FF               +4.4 ps, +8.4 ps                          +6.95 ps, +6.58 ps
+synthesized cells (sign-off)          90,408                                    90,571
+cells, cell area                      152,125, 22,902 um2                       155,218, 22,713 um2
+SLVT, hold buffers                    10.9%, 3.3% of cell area                  10.7%, 3.2% of cell area
+placed utilization                    72.9%                                     73.2%
+scan                                  30,446 bits, none wrong                   30,442 bits, none wrong
+====================================  ========================================  ========================================
 
 The gates saved 112.2 mW, against the 115 mW worked out from the rates: the
 window banks 3.2 mW each, the queue slices 4.4 mW each and the replay
