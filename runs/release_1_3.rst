@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 is the commit that carries this record. It carries the 1.5 GHz
+Release 1.3 is commit d1b397d, which carries this record. It carries the 1.5 GHz
 grade ``tfw_1g5`` on layout G6, whose register files' clocks are gated by
 their access enables (power recovery record), beside A0 (layout L13) and B0 (the rev B ECO E3 on it), both
 unchanged from release 1.1. G6 is the grade's layout of record. Release
