@@ -42,7 +42,7 @@ include tools/tools.mk
 
 # The includes above bring rules of their own, so the default is named here.
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place cts grt route final layout-image placement-image congestion-image check-floorplan check-floorplan-bad check-route check-route-bad clean-flow
+.PHONY: all synth floorplan place cts grt route final repair-attribution layout-image placement-image congestion-image check-floorplan check-floorplan-bad check-route check-route-bad clean-flow
 all: place check-floorplan
 
 # SYNTHESIS
@@ -125,6 +125,30 @@ CONGESTION_MAP := $(BUILD)/reports/asap7/tfw/base/5_1_grt_gcells.txt
 congestion-image: grt
 	LAYOUT_DB=$(RESULTS)/5_1_grt.odb CONGESTION_MAP=$(CONGESTION_MAP) $(call pnr_script,flow/congestion_map.tcl)
 	$(KLAYOUT_EXE) -zz -rd congestion_map=$(CONGESTION_MAP) -rd image=doc/congestion$(IMAGE_SUFFIX).png -r flow/congestion_image.py
+
+# REPAIR ATTRIBUTION
+# Groups the buffers that placement repair added by the net each splits,
+# with each net's slack before the step that added it and the utilization
+# after the tree and after routing, into $(BUILD)/attribution/repair_attribution.txt.
+ATTRIBUTION := $(BUILD)/attribution
+LEF_FOLDER := $(FLOW_HOME)/platforms/asap7/lef
+SLACK_RUN = SLACK_STAGE_DB=$(1).odb SLACK_STAGE_SDC=2_floorplan.sdc SLACK_OUT=$(CURDIR)/$(ATTRIBUTION)/$(1).slack \
+    SLACK_LATENCIES= SLACK_SPEF= $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/driver_slack.tcl RUN_LOG_NAME_STEM=slack_$(1)
+
+repair-attribution: final
+	mkdir -p $(ATTRIBUTION)
+	$(call SLACK_RUN,3_2_place_iop)
+	$(call SLACK_RUN,3_3_place_gp)
+	for stage in 3_3_place_gp 3_4_place_resized; do \
+	    LAYOUT_DB=$(RESULTS)/$$stage.odb LAYOUT_DEF=$(ATTRIBUTION)/$$stage.def $(call pnr_script,flow/write_def.tcl) || exit 1; \
+	done
+	$(PYTHON_EXE) scripts/repair_attribution.py --lef-folder $(LEF_FOLDER) --baseline $(RESULTS)/2_floorplan.def \
+	    --step place_gp=$(ATTRIBUTION)/3_3_place_gp.def=$(ATTRIBUTION)/3_2_place_iop.slack \
+	    --step resize=$(ATTRIBUTION)/3_4_place_resized.def=$(ATTRIBUTION)/3_3_place_gp.slack \
+	    --step detail=$(RESULTS)/3_place.def=$(ATTRIBUTION)/3_3_place_gp.slack \
+	    --also "after the tree=$(RESULTS)/4_cts.def" --also "routed=$(RESULTS)/6_final.def" \
+	    --trees $(ATTRIBUTION)/trees.csv > $(ATTRIBUTION)/repair_attribution.txt
+	cat $(ATTRIBUTION)/repair_attribution.txt
 
 # FLOORPLAN CHECK
 # A part's settings are read over the block's, which they include. The
