@@ -209,7 +209,7 @@ def main():
         if not unit:
             units = Counter(unit_of(sink[0]) if sink[0] != "PIN" else "ports" for sink in sinks)
             units.pop("", None)
-            unit = units.most_common(1)[0][0] if units else "unknown"
+            unit = units.most_common(1)[0][0] if units else "not named"
         trees.append({
             "net": net.replace("\\", ""),
             "driver": pin_name,
