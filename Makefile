@@ -42,7 +42,7 @@ include tools/tools.mk
 
 # The includes above bring rules of their own, so the default is named here.
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place cts grt route final clock-arrivals repair-attribution layout-image placement-image congestion-image check-floorplan check-floorplan-bad check-route check-route-bad clean-flow
+.PHONY: all synth floorplan place cts grt route final repair-attribution layout-image placement-image congestion-image check-floorplan check-floorplan-bad check-route check-route-bad clean-flow
 all: place check-floorplan
 
 # SYNTHESIS
@@ -76,11 +76,10 @@ floorplan: synth
 	    --output $(RESULTS)/2_floorplan.def \
 	    -- bash -c '$(FLOW_MAKE) do-yosys do-1_synth do-floorplan && $(call LAYOUT_DEF,2_floorplan)'
 
-# The grade takes out placement buffers that have slack to spare, timed with
-# the clock arrivals of its routed layout of record.
+# The grade builds its scan enable tree at placement.
 PLACE_INPUTS = flow/scan_stitch.tcl
 ifeq ($(PART),tfw_1g5)
-PLACE_INPUTS += flow/place_recovery.tcl flow/clusters.tcl flow/scan_enable_tree.tcl flow/tfw_1g5_clock_arrivals.tcl
+PLACE_INPUTS += flow/place_scan_enable.tcl flow/clusters.tcl flow/scan_enable_tree.tcl
 endif
 
 place: floorplan
@@ -133,17 +132,6 @@ CONGESTION_MAP := $(BUILD)/reports/asap7/tfw/base/5_1_grt_gcells.txt
 congestion-image: grt
 	LAYOUT_DB=$(RESULTS)/5_1_grt.odb CONGESTION_MAP=$(CONGESTION_MAP) $(call pnr_script,flow/congestion_map.tcl)
 	$(KLAYOUT_EXE) -zz -rd congestion_map=$(CONGESTION_MAP) -rd image=doc/congestion$(IMAGE_SUFFIX).png -r flow/congestion_image.py
-
-# CLOCK ARRIVALS
-# The grade's placement reads the clock arrivals of its routed layout of
-# record from flow/tfw_1g5_clock_arrivals.tcl, which this target writes from
-# the routed layout in the build folder and which is committed.
-CLOCK_ARRIVALS_SOURCE ?= the routed layout in $(BUILD)
-
-clock-arrivals:
-	test -f $(RESULTS)/6_final.odb
-	CLOCK_ARRIVALS_FILE=$(CURDIR)/flow/$(PART)_clock_arrivals.tcl CLOCK_ARRIVALS_SOURCE="$(CLOCK_ARRIVALS_SOURCE)" \
-	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/clock_arrivals.tcl RUN_LOG_NAME_STEM=clock_arrivals
 
 # REPAIR ATTRIBUTION
 # Groups the buffers that placement repair added by the net each splits,

@@ -256,15 +256,6 @@ foreach pair $macros {
 detailed_placement
 estimate_parasitics -placement
 
-# BUFFERS WITH SLACK TO SPARE
-# Only where the part's settings ask for it, placement buffers that have slack
-# to spare once the clocks are propagated are taken out ahead of the repair.
-if {[info exists ::env(TREE_RECOVERY_SETUP)]} {
-    source [file join [file dirname [info script]] buffer_recovery.tcl]
-    recover_buffers $::env(TREE_RECOVERY_SETUP) $::env(TREE_RECOVERY_HOLD) $::env(RECOVERY_PINS) $::env(RECOVERY_SPAN)
-    estimate_parasitics -placement
-}
-
 # REPAIR
 # Slew and fanout first, since the enables of the copied clock gates carry more
 # pins than before, then setup and hold at every corner.

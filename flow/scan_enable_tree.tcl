@@ -20,11 +20,11 @@ while {[llength $front]} {
             lappend enable_sinks [list $x $y $iterm]
             continue
         }
-        if {![regexp {^(BUF|INV|CKINV|HB)} [$master getName] -> kind]} {
+        if {![regexp {^(BUF|INV|CKINV)} [$master getName] -> kind]} {
             error "scan_en reaches [$inst getName] ([$master getName]), which is neither a buffer nor a scan pin"
         }
         lappend enable_cells $inst
-        lappend front [list [[$inst findITerm Y] getNet] [expr {$inverted ^ ($kind in {INV CKINV})}]]
+        lappend front [list [[$inst findITerm Y] getNet] [expr {$inverted ^ ($kind ne "BUF")}]]
     }
 }
 foreach inst $enable_cells {
