@@ -183,3 +183,40 @@ bench-gating: $(GATING_DIR)/verilator/tb
 
 bench-gating-bad: $(GATING_BAD_DIR)/verilator/tb
 	@$(call gating_runs,$(GATING_BAD_DIR),grep -q '^BENCH FAIL: .* u_intake.gen_window_bank\[2\].u_window_bank read:' $$log && ! grep -q '^BENCH PASS' $$log,fails PASSED)
+
+# RANDOM START
+# The sign-off starts every register at zero or at one. These runs start them
+# at random values instead, a seed a run, which shows an assertion that acts
+# before the reset has reached its unit. The error limit keeps a run going past
+# a failed assertion, so that one failure does not hide another.
+START_SEEDS ?= 30
+START_DIR := $(PART_BUILD)/random_start
+START_BENCH_RUN := +test=captures,+seed=8
+
+# $(call random_start,BENCH,NAME,RUN): every seed, then the seeds that each
+# assertion failed in
+random_start = failed=0; \
+    for seed in $$(seq 1 $(START_SEEDS)); do \
+        log=$(START_DIR)/$(2)_seed_$$seed.log; \
+        $(1) $$(echo $(3) | tr ',' ' ') +verilator+rand+reset+2 +verilator+seed+$$seed +verilator+error+limit+1000 \
+            +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+        if ! { $(call bench_passed,$$log); }; then \
+            failed=$$((failed + 1)); \
+            printf '%-8s seed %-3s FAIL  %s\n' $(2) $$seed \
+                "$$(grep -m 1 'Assertion failed\|^BENCH FAIL' $$log | sed 's/: .assert. failed.//' || echo 'no BENCH PASS')"; \
+        fi; \
+    done; \
+    echo "$(2): $$failed of $(START_SEEDS) seeds fail"; \
+    for seed in $$(seq 1 $(START_SEEDS)); do \
+        grep -o 'Assertion failed in [^:]*' $(START_DIR)/$(2)_seed_$$seed.log | sed 's/.*\.//' | sort -u; \
+    done | sort | uniq -c | awk '{ printf "    %s failed in %s seeds\n", $$2, $$1 }'; \
+    [ $$failed -eq 0 ]
+
+.PHONY: bench-random-start
+
+bench-random-start: $(BENCH_DIR)/verilator/tb $(LANES_DIR)/verilator/tb
+	@mkdir -p $(START_DIR); rm -f $(START_DIR)/*.log
+	@status=0; \
+	($(call random_start,$(LANES_DIR)/verilator/tb,lanes,$(firstword $(LANES_RUNS)))) || status=1; \
+	($(call random_start,$(BENCH_DIR)/verilator/tb,captures,$(START_BENCH_RUN))) || status=1; \
+	exit $$status
