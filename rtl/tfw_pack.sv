@@ -394,11 +394,22 @@ module tfw_pack #(
             end
         end
 
-        fetch_entry_current: assert property (@(posedge clock) disable iff (reset)
+`ifndef SYNTHESIS
+        // The check waits for the first reset edge. Started from random
+        // register values (+verilator+rand+reset+2) it failed on the first
+        // two edges, while reset_pack in the top still held its start value.
+        logic reset_seen = 1'b0;
+
+        always @(posedge clock)
+            if (reset)
+                reset_seen <= 1'b1;
+
+        fetch_entry_current: assert property (@(posedge clock) disable iff (reset || !reset_seen)
             !hold_issue && (busy || accept_written)
             |-> fetch_valid == table_valid[fetch_step] && fetch_vertex == table_vertex[fetch_step]
                 && fetch_word == table_word[fetch_step] && fetch_high == table_high[fetch_step]
                 && fetch_rotation == table_rotation[fetch_step]);
+`endif
 `else
         always_comb begin
             fetch_valid = table_valid[fetch_step];
