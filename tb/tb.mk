@@ -220,3 +220,31 @@ bench-random-start: $(BENCH_DIR)/verilator/tb $(LANES_DIR)/verilator/tb
 	($(call random_start,$(LANES_DIR)/verilator/tb,lanes,$(firstword $(LANES_RUNS)))) || status=1; \
 	($(call random_start,$(BENCH_DIR)/verilator/tb,captures,$(START_BENCH_RUN))) || status=1; \
 	exit $$status
+
+# FETCH ASSERTION
+# The failing case reads the table two steps ahead instead of one in the
+# grade's fetch registers, and every lanes run from both sign-off starts must
+# stop on fetch_entry_current.
+FETCH_BAD_DIR := $(PART_BUILD)/fetch_bad
+
+$(FETCH_BAD_DIR)/verilator/tb: $(MODEL_FILES) $(RTL_FILES) $(LANES_CONFIG) $(DESIGN_FILE) tb/tfw_lanes_tb.sv
+	@test "$(PART)" = tfw_1g5 || { echo "the fetch assertion case serves PART=tfw_1g5"; exit 1; }
+	rm -rf $(FETCH_BAD_DIR) && mkdir -p $(FETCH_BAD_DIR)/rtl
+	sed "s/\[fetch_step + 4'd1\]/[fetch_step + 4'd2]/" rtl/tfw_pack.sv > $(FETCH_BAD_DIR)/rtl/tfw_pack.sv
+	test "$$(grep -c "\[fetch_step + 4'd2\]" $(FETCH_BAD_DIR)/rtl/tfw_pack.sv)" = 5
+	$(call lanes_build,$(FETCH_BAD_DIR),$(filter-out rtl/tfw_pack.sv,$(RTL_FILES)) $(FETCH_BAD_DIR)/rtl/tfw_pack.sv)
+
+.PHONY: bench-fetch-assertion-bad
+
+bench-fetch-assertion-bad: $(FETCH_BAD_DIR)/verilator/tb
+	@status=0; count=0; for run in $(LANES_RUNS); do \
+	    for start in $(GATING_STARTS); do \
+	        count=$$((count + 1)); \
+	        case $$start in *0) from=zeros;; *) from=ones;; esac; \
+	        name=$$(echo $$run | tr -d '+' | tr ',=' '__')_$$from; \
+	        log=$(FETCH_BAD_DIR)/$$name.log; \
+	        $(FETCH_BAD_DIR)/verilator/tb $$(echo $$run | tr ',' ' ') $$start +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	        if grep -q 'Assertion failed in .*\.fetch_entry_current:' $$log && ! grep -q '^BENCH PASS' $$log; then verdict=fails; else verdict=PASSED; status=1; fi; \
+	        printf '%-40s %-6s %s\n' fetch_bad_$$name $$verdict "$$(grep -m 1 'Assertion failed\|^BENCH FAIL' $$log)"; \
+	    done; \
+	done; [ $$count -gt 0 ] || { echo "lanes bench: no runs in $(LANES_CONFIG)"; status=1; }; exit $$status
