@@ -672,6 +672,7 @@ module tfw_intake (
         tfw_sram_128x64 u_window_bank (
             .clock             (clock),
 `ifdef TFW_GRADE_1G5
+            .reset             (reset),
             .scan_enable       (scan_enable),
             .read_clock_enable (window_read_enable[b]),
             .write_clock_enable(bank_write_enable[b]),

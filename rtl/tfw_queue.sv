@@ -372,6 +372,7 @@ module tfw_queue (
             tfw_sram_64x64 u_queue_slice (
                 .clock             (clock),
 `ifdef TFW_GRADE_1G5
+                .reset             (reset),
                 .scan_enable       (scan_enable),
                 .read_clock_enable (read_bank_valid[q]),
                 .write_clock_enable(grant_valid[q]),

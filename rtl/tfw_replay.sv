@@ -315,6 +315,7 @@ module tfw_replay
         tfw_sram_128x64 u_replay_ram (
             .clock             (clock),
 `ifdef TFW_GRADE_1G5
+            .reset             (reset),
             .scan_enable       (scan_enable),
             .read_clock_enable (prefetch_request),
             .write_clock_enable(write_open[m]),

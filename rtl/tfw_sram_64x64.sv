@@ -2,6 +2,7 @@
 module tfw_sram_64x64 (
     input  logic        clock,
 `ifdef TFW_GRADE_1G5
+    input  logic        reset,                 // read by the gate checks alone
     input  logic        scan_enable,
     input  logic        read_clock_enable,     // high for every edge that reads
     input  logic        write_clock_enable,    // high for every edge that writes
@@ -34,13 +35,25 @@ module tfw_sram_64x64 (
         .gated_clock(write_clock)
     );
 
+`ifndef SYNTHESIS
+    // GATE CHECKS
     // A closed gate drops the access without a trace at the macro, so every
     // edge that reads or writes must find its gate open.
-    read_gate_open: assert property (@(posedge clock)
+    // The checks wait for the first reset edge. Started from random register
+    // values (make bench-random-start) they failed on the first edge, while
+    // the enables still came from start values.
+    logic reset_seen = 1'b0;
+
+    always @(posedge clock)
+        if (reset)
+            reset_seen <= 1'b1;
+
+    read_gate_open: assert property (@(posedge clock) disable iff (reset || !reset_seen)
         read_enable |-> read_clock_enable || scan_enable);
 
-    write_gate_open: assert property (@(posedge clock)
+    write_gate_open: assert property (@(posedge clock) disable iff (reset || !reset_seen)
         write_enable |-> write_clock_enable || scan_enable);
+`endif
 `endif
 
     fakeregfile_64x64 u_macro (

@@ -15,7 +15,7 @@ module queue_write_enable (
     // SLICES
     // Both slices are wired as the queue wires a slice: grant_valid is the
     // write enable and the write gate's enable, and the read enable equals
-    // the read gate's register. Scan is held off, as in function.
+    // the read gate's register. Scan and reset are held off, as in function.
     logic        write_gate_enable;
     logic [63:0] design_read_data;
     logic [63:0] stuck_read_data;
@@ -28,6 +28,7 @@ module queue_write_enable (
 
     tfw_sram_64x64 u_design (
         .clock             (clock),
+        .reset             (1'b0),
         .scan_enable       (1'b0),
         .read_clock_enable (read_bank_valid),
         .write_clock_enable(write_gate_enable),
@@ -42,6 +43,7 @@ module queue_write_enable (
 
     tfw_sram_64x64_stuck u_stuck (
         .clock             (clock),
+        .reset             (1'b0),
         .scan_enable       (1'b0),
         .read_clock_enable (read_bank_valid),
         .write_clock_enable(write_gate_enable),
