@@ -248,3 +248,52 @@ bench-fetch-assertion-bad: $(FETCH_BAD_DIR)/verilator/tb
 	        printf '%-40s %-6s %s\n' fetch_bad_$$name $$verdict "$$(grep -m 1 'Assertion failed\|^BENCH FAIL' $$log)"; \
 	    done; \
 	done; [ $$count -gt 0 ] || { echo "lanes bench: no runs in $(LANES_CONFIG)"; status=1; }; exit $$status
+
+# GATE ASSERTIONS
+# The failing case swaps the read and write gate enables of the window banks
+# and the queue slices, so that reads and writes of both wrappers meet closed
+# gates after reset. The raised error limit keeps a run going, and every lanes
+# run from both sign-off starts must fail on all four gate assertions.
+GATE_BAD_DIR := $(PART_BUILD)/gate_assertions_bad
+GATE_ASSERTIONS := tfw_sram_128x64.sv:read_gate_open tfw_sram_128x64.sv:write_gate_open \
+    tfw_sram_64x64.sv:read_gate_open tfw_sram_64x64.sv:write_gate_open
+
+$(GATE_BAD_DIR)/verilator/tb: $(MODEL_FILES) $(RTL_FILES) $(LANES_CONFIG) $(DESIGN_FILE) tb/tfw_lanes_tb.sv
+	@test "$(PART)" = tfw_1g5 || { echo "the gate assertion case serves PART=tfw_1g5"; exit 1; }
+	rm -rf $(GATE_BAD_DIR) && mkdir -p $(GATE_BAD_DIR)/rtl
+	sed -e 's/\.read_clock_enable (window_read_enable\[b\])/.read_clock_enable (bank_write_enable[b])/' \
+	    -e 's/\.write_clock_enable(bank_write_enable\[b\])/.write_clock_enable(window_read_enable[b])/' \
+	    rtl/tfw_intake.sv > $(GATE_BAD_DIR)/rtl/tfw_intake.sv
+	sed -e 's/\.read_clock_enable (read_bank_valid\[q\])/.read_clock_enable (grant_valid[q])/' \
+	    -e 's/\.write_clock_enable(grant_valid\[q\])/.write_clock_enable(read_bank_valid[q])/' \
+	    rtl/tfw_queue.sv > $(GATE_BAD_DIR)/rtl/tfw_queue.sv
+	grep -q 'read_clock_enable (bank_write_enable\[b\])' $(GATE_BAD_DIR)/rtl/tfw_intake.sv
+	grep -q 'write_clock_enable(window_read_enable\[b\])' $(GATE_BAD_DIR)/rtl/tfw_intake.sv
+	grep -q 'read_clock_enable (grant_valid\[q\])' $(GATE_BAD_DIR)/rtl/tfw_queue.sv
+	grep -q 'write_clock_enable(read_bank_valid\[q\])' $(GATE_BAD_DIR)/rtl/tfw_queue.sv
+	$(call lanes_build,$(GATE_BAD_DIR),$(filter-out rtl/tfw_intake.sv rtl/tfw_queue.sv,$(RTL_FILES)) \
+	    $(GATE_BAD_DIR)/rtl/tfw_intake.sv $(GATE_BAD_DIR)/rtl/tfw_queue.sv)
+
+.PHONY: bench-gate-assertions-bad
+
+bench-gate-assertions-bad: $(GATE_BAD_DIR)/verilator/tb
+	@status=0; count=0; for run in $(LANES_RUNS); do \
+	    for start in $(GATING_STARTS); do \
+	        count=$$((count + 1)); \
+	        case $$start in *0) from=zeros;; *) from=ones;; esac; \
+	        name=$$(echo $$run | tr -d '+' | tr ',=' '__')_$$from; \
+	        log=$(GATE_BAD_DIR)/$$name.log; \
+	        $(GATE_BAD_DIR)/verilator/tb $$(echo $$run | tr ',' ' ') $$start +verilator+error+limit+1000 \
+	            +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	        verdict=fails; detail=; \
+	        for check in $(GATE_ASSERTIONS); do \
+	            file=$${check%%:*}; assertion=$${check##*:}; \
+	            line=$$(grep -m 1 "$$file:[0-9]*: Assertion failed in .*\.$$assertion:" $$log | sed 's/: .assert. failed.//'); \
+	            [ -n "$$line" ] || { line='not failed'; verdict=PASSED; }; \
+	            detail="$$detail$$(printf '    %-34s %s' "$$file $$assertion" "$$line")"$$'\n'; \
+	        done; \
+	        ! grep -q '^BENCH PASS' $$log || verdict=PASSED; \
+	        [ $$verdict = fails ] || status=1; \
+	        printf '%-40s %s\n%s' gate_bad_$$name $$verdict "$$detail"; \
+	    done; \
+	done; [ $$count -gt 0 ] || { echo "lanes bench: no runs in $(LANES_CONFIG)"; status=1; }; exit $$status
