@@ -183,3 +183,117 @@ bench-gating: $(GATING_DIR)/verilator/tb
 
 bench-gating-bad: $(GATING_BAD_DIR)/verilator/tb
 	@$(call gating_runs,$(GATING_BAD_DIR),grep -q '^BENCH FAIL: .* u_intake.gen_window_bank\[2\].u_window_bank read:' $$log && ! grep -q '^BENCH PASS' $$log,fails PASSED)
+
+# RANDOM START
+# The sign-off starts every register at zero or at one. These runs start them
+# at random values instead, a seed a run, which shows an assertion that acts
+# before the reset has reached its unit. The error limit keeps a run going past
+# a failed assertion, so that one failure does not hide another.
+START_SEEDS ?= 30
+START_DIR := $(PART_BUILD)/random_start
+START_BENCH_RUN := +test=captures,+seed=8
+
+# $(call random_start,BENCH,NAME,RUN): every seed, then the seeds that each
+# assertion failed in
+random_start = failed=0; \
+    for seed in $$(seq 1 $(START_SEEDS)); do \
+        log=$(START_DIR)/$(2)_seed_$$seed.log; \
+        $(1) $$(echo $(3) | tr ',' ' ') +verilator+rand+reset+2 +verilator+seed+$$seed +verilator+error+limit+1000 \
+            +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+        if ! { $(call bench_passed,$$log); }; then \
+            failed=$$((failed + 1)); \
+            printf '%-8s seed %-3s FAIL  %s\n' $(2) $$seed \
+                "$$(grep -m 1 'Assertion failed\|^BENCH FAIL' $$log | sed 's/: .assert. failed.//' || echo 'no BENCH PASS')"; \
+        fi; \
+    done; \
+    echo "$(2): $$failed of $(START_SEEDS) seeds fail"; \
+    for seed in $$(seq 1 $(START_SEEDS)); do \
+        grep -o 'Assertion failed in [^:]*' $(START_DIR)/$(2)_seed_$$seed.log | sed 's/.*\.//' | sort -u; \
+    done | sort | uniq -c | awk '{ printf "    %s failed in %s seeds\n", $$2, $$1 }'; \
+    [ $$failed -eq 0 ]
+
+.PHONY: bench-random-start
+
+bench-random-start: $(BENCH_DIR)/verilator/tb $(LANES_DIR)/verilator/tb
+	@mkdir -p $(START_DIR); rm -f $(START_DIR)/*.log
+	@status=0; \
+	($(call random_start,$(LANES_DIR)/verilator/tb,lanes,$(firstword $(LANES_RUNS)))) || status=1; \
+	($(call random_start,$(BENCH_DIR)/verilator/tb,captures,$(START_BENCH_RUN))) || status=1; \
+	exit $$status
+
+# FETCH ASSERTION
+# The failing case reads the table two steps ahead instead of one in the
+# grade's fetch registers, and every lanes run from both sign-off starts must
+# stop on fetch_entry_current.
+FETCH_BAD_DIR := $(PART_BUILD)/fetch_bad
+
+$(FETCH_BAD_DIR)/verilator/tb: $(MODEL_FILES) $(RTL_FILES) $(LANES_CONFIG) $(DESIGN_FILE) tb/tfw_lanes_tb.sv
+	@test "$(PART)" = tfw_1g5 || { echo "the fetch assertion case serves PART=tfw_1g5"; exit 1; }
+	rm -rf $(FETCH_BAD_DIR) && mkdir -p $(FETCH_BAD_DIR)/rtl
+	sed "s/\[fetch_step + 4'd1\]/[fetch_step + 4'd2]/" rtl/tfw_pack.sv > $(FETCH_BAD_DIR)/rtl/tfw_pack.sv
+	test "$$(grep -c "\[fetch_step + 4'd2\]" $(FETCH_BAD_DIR)/rtl/tfw_pack.sv)" = 5
+	$(call lanes_build,$(FETCH_BAD_DIR),$(filter-out rtl/tfw_pack.sv,$(RTL_FILES)) $(FETCH_BAD_DIR)/rtl/tfw_pack.sv)
+
+.PHONY: bench-fetch-assertion-bad
+
+bench-fetch-assertion-bad: $(FETCH_BAD_DIR)/verilator/tb
+	@status=0; count=0; for run in $(LANES_RUNS); do \
+	    for start in $(GATING_STARTS); do \
+	        count=$$((count + 1)); \
+	        case $$start in *0) from=zeros;; *) from=ones;; esac; \
+	        name=$$(echo $$run | tr -d '+' | tr ',=' '__')_$$from; \
+	        log=$(FETCH_BAD_DIR)/$$name.log; \
+	        $(FETCH_BAD_DIR)/verilator/tb $$(echo $$run | tr ',' ' ') $$start +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	        if grep -q 'Assertion failed in .*\.fetch_entry_current:' $$log && ! grep -q '^BENCH PASS' $$log; then verdict=fails; else verdict=PASSED; status=1; fi; \
+	        printf '%-40s %-6s %s\n' fetch_bad_$$name $$verdict "$$(grep -m 1 'Assertion failed\|^BENCH FAIL' $$log)"; \
+	    done; \
+	done; [ $$count -gt 0 ] || { echo "lanes bench: no runs in $(LANES_CONFIG)"; status=1; }; exit $$status
+
+# GATE ASSERTIONS
+# The failing case swaps the read and write gate enables of the window banks
+# and the queue slices, so that reads and writes of both wrappers meet closed
+# gates after reset. The raised error limit keeps a run going, and every lanes
+# run from both sign-off starts must fail on all four gate assertions.
+GATE_BAD_DIR := $(PART_BUILD)/gate_assertions_bad
+GATE_ASSERTIONS := tfw_sram_128x64.sv:read_gate_open tfw_sram_128x64.sv:write_gate_open \
+    tfw_sram_64x64.sv:read_gate_open tfw_sram_64x64.sv:write_gate_open
+
+$(GATE_BAD_DIR)/verilator/tb: $(MODEL_FILES) $(RTL_FILES) $(LANES_CONFIG) $(DESIGN_FILE) tb/tfw_lanes_tb.sv
+	@test "$(PART)" = tfw_1g5 || { echo "the gate assertion case serves PART=tfw_1g5"; exit 1; }
+	rm -rf $(GATE_BAD_DIR) && mkdir -p $(GATE_BAD_DIR)/rtl
+	sed -e 's/\.read_clock_enable (window_read_enable\[b\])/.read_clock_enable (bank_write_enable[b])/' \
+	    -e 's/\.write_clock_enable(bank_write_enable\[b\])/.write_clock_enable(window_read_enable[b])/' \
+	    rtl/tfw_intake.sv > $(GATE_BAD_DIR)/rtl/tfw_intake.sv
+	sed -e 's/\.read_clock_enable (read_bank_valid\[q\])/.read_clock_enable (grant_valid[q])/' \
+	    -e 's/\.write_clock_enable(grant_valid\[q\])/.write_clock_enable(read_bank_valid[q])/' \
+	    rtl/tfw_queue.sv > $(GATE_BAD_DIR)/rtl/tfw_queue.sv
+	grep -q 'read_clock_enable (bank_write_enable\[b\])' $(GATE_BAD_DIR)/rtl/tfw_intake.sv
+	grep -q 'write_clock_enable(window_read_enable\[b\])' $(GATE_BAD_DIR)/rtl/tfw_intake.sv
+	grep -q 'read_clock_enable (grant_valid\[q\])' $(GATE_BAD_DIR)/rtl/tfw_queue.sv
+	grep -q 'write_clock_enable(read_bank_valid\[q\])' $(GATE_BAD_DIR)/rtl/tfw_queue.sv
+	$(call lanes_build,$(GATE_BAD_DIR),$(filter-out rtl/tfw_intake.sv rtl/tfw_queue.sv,$(RTL_FILES)) \
+	    $(GATE_BAD_DIR)/rtl/tfw_intake.sv $(GATE_BAD_DIR)/rtl/tfw_queue.sv)
+
+.PHONY: bench-gate-assertions-bad
+
+bench-gate-assertions-bad: $(GATE_BAD_DIR)/verilator/tb
+	@status=0; count=0; for run in $(LANES_RUNS); do \
+	    for start in $(GATING_STARTS); do \
+	        count=$$((count + 1)); \
+	        case $$start in *0) from=zeros;; *) from=ones;; esac; \
+	        name=$$(echo $$run | tr -d '+' | tr ',=' '__')_$$from; \
+	        log=$(GATE_BAD_DIR)/$$name.log; \
+	        $(GATE_BAD_DIR)/verilator/tb $$(echo $$run | tr ',' ' ') $$start +verilator+error+limit+1000 \
+	            +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	        verdict=fails; detail=; \
+	        for check in $(GATE_ASSERTIONS); do \
+	            file=$${check%%:*}; assertion=$${check##*:}; \
+	            line=$$(grep -m 1 "$$file:[0-9]*: Assertion failed in .*\.$$assertion:" $$log | sed 's/: .assert. failed.//'); \
+	            [ -n "$$line" ] || { line='not failed'; verdict=PASSED; }; \
+	            detail="$$detail$$(printf '    %-34s %s' "$$file $$assertion" "$$line")"$$'\n'; \
+	        done; \
+	        ! grep -q '^BENCH PASS' $$log || verdict=PASSED; \
+	        [ $$verdict = fails ] || status=1; \
+	        printf '%-40s %s\n%s' gate_bad_$$name $$verdict "$$detail"; \
+	    done; \
+	done; [ $$count -gt 0 ] || { echo "lanes bench: no runs in $(LANES_CONFIG)"; status=1; }; exit $$status
