@@ -50,14 +50,58 @@ def added_class(name, master):
     return "other " + re.sub(r"x\d.*$", "", master)
 
 
+PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+
+def total_class(name, master):
+    if master.startswith("fake"):
+        return "register files"
+    if master.startswith("SDF"):
+        return "scan flops"
+    if master.startswith("ICG"):
+        return "clock gates"
+    if re.match(r"^hold\d", name):
+        return "hold buffers"
+    if name.startswith("scan_en_"):
+        return "scan enable tree"
+    if re.match(r"^(clkbuf|clkload)", name):
+        return "clock tree"
+    if REPAIR_NAME.match(name):
+        return "port buffers" if re.match(r"^(input|output)\d", name) else "timing buffers"
+    if master.startswith("TIE"):
+        return "tie cells"
+    return "logic and other"
+
+
+def totals(def_path, areas):
+    rows = defaultdict(lambda: [0, 0.0])
+    for name, master in components(def_path).items():
+        if PHYSICAL_ONLY.match(master):
+            continue
+        if master not in areas:
+            sys.exit("no LEF size for %s" % master)
+        row = rows[total_class(name, master)]
+        row[0] += 1
+        row[1] += areas[master]
+    print("%-24s %8s %10s" % ("class", "cells", "area um2"))
+    for key in sorted(rows):
+        print("%-24s %8d %10.1f" % (key, *rows[key]))
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--before", required=True, help="DEF before the stage")
+    parser.add_argument("--before", help="DEF before the stage")
     parser.add_argument("--after", required=True, help="DEF after the stage")
     parser.add_argument("--lef-folder", required=True)
+    parser.add_argument("--totals", action="store_true", help="classes of the cells in --after alone")
     args = parser.parse_args()
 
     areas = master_areas(args.lef_folder)
+    if args.totals:
+        totals(args.after, areas)
+        return
+    if not args.before:
+        sys.exit("--before is needed unless --totals is given")
     before = components(args.before)
     after = components(args.after)
     missing = sorted({master for master in list(before.values()) + list(after.values()) if master not in areas})
