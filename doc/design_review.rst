@@ -7,7 +7,10 @@ hand, and only faults that a case could show were kept. These are R1 to R11.
 Working cases through the fixed plan later gave five more, S1 to S5, and
 working the plan of the 1.5 GHz grade against the records of release 1.1
 gave P1 to P5. Working the plan of the grade's register-file clock gating
-against the records of release 1.2 gave Q1 to Q3.
+against the records of release 1.2 gave Q1 to Q3, and working the plan of its
+area recovery against the records of release 1.3 gave five more. That review
+numbered them S1 to S5; they are T1 to T5 here, since S1 to S5 name an
+earlier round.
 Every fix below is in the specification or the interface note, and every row
 names the bench run, model or flow check that covers it.
 
@@ -259,3 +262,48 @@ is a copy of a model with one rule taken out, which must fail.
        edge that its macro's enable is never high while the gate is closed.
      - the wrappers' assertions in every bench run (``stalls``,
        ``pressure`` and ``random`` among them); the grade's gating bench
+   * - T1
+     - A recovery step before the tree judges slack with ideal clocks,
+       which are wrong by tens of picoseconds here (L13 placed at -63.4 ps
+       and signed off at +9.6 ps). A stall enable downsized from +30 to
+       +5 ps at placement reads about -45 ps after the tree, so repair
+       there fails or puts the buffers back, and the placed check passes
+       while the routed layout keeps its area.
+     - high
+     - Recovery was timed with G6's clock arrivals at SS on all 28,831
+       clock pins, and also tried after the tree. Every recovery that
+       passed the check at placement came back fuller after the tree, so
+       no recovery step is in the flow; only the scan enable chain, which
+       the tree step replaces anyway, left placement.
+     - slack after the tree and routed, placed and after-tree utilization
+       of each trial, H1 to H14 and G7 (area recovery record)
+   * - T2
+     - The pipeline from a primitive's last index to its first queue write
+       takes 10 of the 11 edges allowed, not 8, so one stage at most can
+       be added on that path.
+     - medium
+     - No stage was added; no RTL changed for area.
+     - the latency run and its assertion on the grade's RTL (SG7)
+   * - T3
+     - A duplicated register adds a scan flop of about 0.36 um2, about
+       five average timing buffers, so duplication saves area only where
+       each copy removes six buffers or more.
+     - medium
+     - No register was duplicated. Joining the RTL's equal registers (486
+       of 28,358) took 0.93 points off at placement and broke setup by
+       77 ps after the tree, so the copies serve timing.
+     - cell classes before and after each layout (area recovery record)
+   * - T4
+     - The check compares the unrounded utilization, and the area drifts
+       by about 100 um2 between layouts, so 446 um2 off "73.2%" can leave
+       72.05%.
+     - low
+     - The check's own sum is taken on every layout: G6 73.2251%, G7
+       72.6848%, each trial to three places.
+     - the floorplan check's figure on each layout (area recovery record)
+   * - T5
+     - The W ready's budget before the tree is worth about 80 buffers, and
+       without it G5's -27.1 ps returns.
+     - low
+     - Kept as it is.
+     - the grade's routed timing (SG7)

@@ -355,27 +355,29 @@ access enables, with ``scan_en`` opening every gate in scan shift, and
 nothing changes at the ports. What differs for integration is the timing
 views, the clock arrivals and the power.
 
-The layout of record of the grade is G6. Release 1.2's grade, layout G4
-without the gates, stays buildable from its own commit.
+The layout of record of the grade is G7, which differs from release 1.3's G6
+only in where its flow builds the scan enable tree (area recovery record).
+G6 and release 1.2's G4, without the gates, stay buildable from their own
+commits.
 
 =====================================  ==============  ==============  ==============
-``gpu_clk`` (grade, G6)                SS              TT              FF
+``gpu_clk`` (grade, G7)                SS              TT              FF
 =====================================  ==============  ==============  ==============
-flip-flops, late arrival               330.7-370.9 ps  n/a             201.3-227.1 ps
-flip-flop skew (late arrivals)         40.2 ps         n/a             25.9 ps
-flip-flops, earliest early arrival     282.9 ps        n/a             173.1 ps
-register file clock pins, late         125.8-277.6 ps  n/a             72.6-170.0 ps
-late insertion in the timing model     342.2 ps        256.9 ps        211.2 ps
+flip-flops, late arrival               304.4-354.5 ps  n/a             181.9-226.1 ps
+flip-flop skew (late arrivals)         50.1 ps         n/a             44.2 ps
+flip-flops, earliest early arrival     257.6 ps        n/a             155.4 ps
+register file clock pins, late         204.7-276.6 ps  n/a             120.0-171.9 ps
+late insertion in the timing model     326.6 ps        250.5 ps        210.3 ps
 =====================================  ==============  ==============  ==============
 
-The arrivals are those of the grade's own checks on G6, at SS and FF only,
+The arrivals are those of the grade's own checks on G7, at SS and FF only,
 and the insertion is that of its timing views. The views are written by the
 same ``make views`` into ``build/views/tfw_1g5``, from the grade's
 constraints. The abstract has the same 1,082 pins on the same layers and
 places as A0's. With a propagated clock and no delay in the wrapper's tree,
-hold into the block fails by 112.2 ps at FF (158.4 ps at SS), so the top must
+hold into the block fails by 97.2 ps at FF (110.3 ps at SS), so the top must
 clock the registers that feed the grade about as late as its early
-insertion, as for A0. The grade's tree is later than A0's (342.2 ps against
+insertion, as for A0. The grade's tree is later than A0's (326.6 ps against
 300.2 ps of late insertion at SS), so a top balanced to A0's views is not
 balanced to the grade's: it takes the grade's own views.
 
@@ -387,15 +389,15 @@ are in the release 1.1 record. A GDS holds the time it was written, so a
 rebuild gives the same DEF but another GDS digest: a top should record the
 digest of the GDS it takes.
 
-The grade draws 242.0 mW at 1.5 GHz at SS from the workload's activity, of
+The grade draws 241.0 mW at 1.5 GHz at SS from the workload's activity, of
 which 155.3 mW is the register files with the limits' 2 mW each (A0:
 329.8 mW at 1.41 GHz), and its static drop at SS is 0.99% on VDD and 1.12%
-on VSS over the same M9 supply pins as A0 (power recovery record). Its core
+on VSS over the same M9 supply pins as A0 (SG7, area recovery record). Its core
 grid has M5 straps every 2.7 um for each net where A0's have 5.4 um; M8, M9
 and the supply pins are A0's. The constant AXI outputs are driven by a tie
 cell each, where A0 drives them from two shared tie nets; their values are
-the same. The grade's final DEF from layout G6 has the digest
-62535e5850a0fd86...
+the same. The grade's final DEF from layout G7 has the digest
+3576f33b592a484d...
 
 Open items
 ----------
@@ -405,10 +407,12 @@ A0 on layout L13 gave SIGNOFF PASS in S12 and in the release runs R3
 it, gave SIGNOFF PASS in B4 and in the release runs R4, RB1 and RB2, with no
 pin over the 80 ps rule. The grade on its gated layout G6 gave SIGNOFF PASS
 in SG6 (power recovery record) and in the release run of release 1.3 (release
-1.3 record). The views of A0 and B0 were written and read back from the
-clean checkout of release 1.2, and the grade's from G6 in release 1.3. For
-A0 and B0 ``signoff/pending`` lists nothing; for the grade it lists one own
-check, the placed utilization of 73.2% against the floorplan check's 72%.
+1.3 record), and on its layout of record G7 in SG7 (area recovery record).
+The views of A0 and B0 were written and read back from the clean checkout of
+release 1.2, and the grade's from G7 (GDS 3f787c6ee3370111, LEF
+e1e054b8fdd01ea2, the same LEF as G6's). For A0 and B0 ``signoff/pending``
+lists nothing; for the grade it lists one own check, the placed utilization
+of 72.7% on G7 against the floorplan check's 72%.
 
 Other limits of what was checked:
 

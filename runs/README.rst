@@ -52,10 +52,32 @@ G5      dae0466    final       -27.14      -9,330       +8.61      n/a          
 G6      06d3ac8    clock tree  -0.15       n/a          +9.45      n/a          n/a    n/a
 G6      06d3ac8    global rt.  +2.21       0            +10.03     n/a          n/a    n/a
 G6      06d3ac8    final       +4.70       0            +7.53      n/a          0      22,713
+H1      51ea1c9    clock tree  -7.24       -264         +9.96      n/a          n/a    22,502
+H2      51ea1c9    clock tree  +1.57       0            +9.03      n/a          n/a    22,630
+H3      51ea1c9    clock tree  +0.08       0            +9.76      n/a          n/a    22,478
+H4      51ea1c9    clock tree  -0.20       -0.3         +9.71      n/a          n/a    22,419
+H5      51ea1c9    clock tree  -15.97      -2,219       +9.85      n/a          n/a    22,720
+H6      51ea1c9    clock tree  -0.96       -5.4         +9.87      n/a          n/a    22,436
+H7      51ea1c9    clock tree  -5.03       -247         +9.29      n/a          n/a    22,594
+H8      51ea1c9    clock tree  -31.67      -13,172      +5.73      n/a          n/a    22,724
+H9      51ea1c9    clock tree  +0.01       0            +8.61      n/a          n/a    22,490
+H10     51ea1c9    clock tree  -0.12       -0.1         +9.07      n/a          n/a    22,375
+H11     51ea1c9    clock tree  -3.57       -3.6         +2.05      n/a          n/a    22,562
+H12     51ea1c9    clock tree  -77.10      -40,795      +1.46      n/a          n/a    22,282
+H13     51ea1c9    placement   n/a         n/a          n/a        n/a          n/a    20,417
+H14     51ea1c9    placement   n/a         n/a          n/a        n/a          n/a    20,510
+G7      76968ab    placement   -87.89      -17,006      n/a        n/a          n/a    20,436
+G7      76968ab    clock tree  +1.27       0            +9.65      n/a          n/a    22,353
+G7      76968ab    global rt.  +5.88       0            n/a        n/a          n/a    n/a
+G7      76968ab    final       +6.04       0            +9.14      n/a          0      22,748
 ======  =========  ==========  ==========  ===========  =========  ===========  =====  ===========
 
 G0 to G4 are layouts of the 1.5 GHz grade at 666 ps (the grade's run record),
 G5 and G6 the grade with gated register-file clocks (power recovery record).
+H1 to H14 are the area recovery trials, each G6's flow at 51ea1c9 with the
+change that the area recovery record names, and G7 is the grade's layout of
+record since then, built from a clean clone of 76968ab; its DEF digest begins
+3576f33b592a484d.
 Every overflow above is of the reduced capacity only; the router reported free
 raw tracks on each edge. L1 was built with a scan enable walk edit that was
 committed as c2e83b6 afterwards, and L2 with the register file slew aim and
@@ -191,6 +213,10 @@ RB2     E3      release 1.3, B0 from the same checkout at 06d3ac8 with the
 RG2     G6      release 1.3, the grade from a clean checkout at 9366721 with
                 the release bars: PASS, 29 passed, SG6's record compared;
                 242.0 mW; 59 minutes at 14 cores
+SG7     G7      grade, whole run with ``--record`` on the clean clone of
+                76968ab brought to f53e96c: PASS, 28 passed; setup +5.02 ps,
+                hold +8.77 ps at FF; 241.0 mW; VDD 0.99%, VSS 1.12%;
+                62 minutes at 12 cores, recorded (area recovery record)
 ======  ======  ==========================================================================
 
 S10 ran at 8 cores while the flow was rebuilt beside it at another thread

@@ -33,18 +33,18 @@ tfw_1g5,bench_rate_strip_n4,1
 tfw_1g5,bench_rate_strip_n40,8
 tfw_1g5,bench_rate_strip_stride64,12
 tfw_1g5,bench_triangle_cycles,3
-tfw_1g5,cell_area_um2,22713.4
+tfw_1g5,cell_area_um2,22748.1
 tfw_1g5,core_area_um2,37132.8
 tfw_1g5,die_area_um2,38812
 tfw_1g5,excepted_endpoints,0
 tfw_1g5,exceptions,1
-tfw_1g5,hold_slack_ns,0.006583
+tfw_1g5,hold_slack_ns,0.008768
 tfw_1g5,period_ns,0.666
-tfw_1g5,power_mw,242.021
-tfw_1g5,setup_slack_ns,0.006954
+tfw_1g5,power_mw,241.005
+tfw_1g5,setup_slack_ns,0.005018
 tfw_1g5,synth_cells,90571
-tfw_1g5,timed_endpoints,154605
-tfw_1g5,wire_length_um,990081
+tfw_1g5,timed_endpoints,154608
+tfw_1g5,wire_length_um,985762
 tfw_revb,bench_latency_index_to_awvalid,16
 tfw_revb,bench_latency_index_to_wvalid,22
 tfw_revb,bench_rate_line_strip_n24,3
