@@ -23,19 +23,19 @@ each step (placement parasitics, ideal clocks) for the slack of that driver.
 Its sums use the floorplan check's own rule (macros counted, taps, fill and
 decaps left out). On G6 (built at 9366721, DEF 62535e5850a0fd86):
 
-=================  ==========  ==========
+=================  ==========  ===========
 Stage              Area (um2)  Utilization
-=================  ==========  ==========
+=================  ==========  ===========
 placed             27,190.5    73.2251%
 after the tree     28,934.2    77.9209%
 routed             29,267.6    78.8188%
-=================  ==========  ==========
+=================  ==========  ===========
 
 The 72% bound is 26,735.6 um2, so G6 was 454.9 um2 over it, and the aim of
 71.8% needs 529 um2 off. Placement added 48,143 buffers and inverters
 (3,675.7 um2) on 23,316 nets. Timing-driven global placement put in 47,520 of
-them (3,625.1 um2, with the 1,059 port buffers), and the design repair after
-it 623 (50.6 um2). Global placement removed 2,249 buffers of synthesis first
+them (3,625.1 um2, its port buffers included), and the design repair after it
+623 (50.6 um2). Global placement removed 2,249 buffers of synthesis first
 (232.3 um2).
 
 =====================  ======  =======  =========
@@ -69,9 +69,9 @@ By unit, the pack's nets take 987.6 um2, the queue's 504.2, the write-out's
 307.5, the intake's 297.4 and nets of ports 540.5; combinational nets whose
 sinks carry no unit's name take 893.6. The nets with the most buffer area:
 
-=================================  =============  ======  =========  =======  =========  ========
-Driver                             Kind           Fanout  Box (um)   Buffers  Area (um2) Slack (ps)
-=================================  =============  ======  =========  =======  =========  ========
+=================================  =============  ======  =========  =======  ==========  ==========
+Driver                             Kind           Fanout  Box (um)   Buffers  Area (um2)  Slack (ps)
+=================================  =============  ======  =========  =======  ==========  ==========
 ``scan_en``                        port           28,779  250 x 150    3,578     461.0
 ``_121770_/Y``                     combinational   1,508  116 x 127      152      18.7    -235.8
 ``u_writeout.arrive_bank``         register          964  121 x 59       141      15.1     -69.9
@@ -79,7 +79,7 @@ Driver                             Kind           Fanout  Box (um)   Buffers  Ar
 ``u_pack.c4_position[4]``          register          873  74 x 75        110      11.3    -382.0
 ``u_pack.c4_position[12]``         register          908  28 x 114        99      10.7    -426.5
 ``u_intake.skid_read``             register          676  29 x 63         73       8.6    -141.0
-=================================  =============  ======  =========  =======  =========  ========
+=================================  =============  ======  =========  =======  ==========  ==========
 
 The sixteen ``c4_position`` registers of the pack each drive 500 to 1,340
 loads over most of the pack's area, with 58 to 110 buffers each. The
@@ -122,7 +122,7 @@ H11     scan enable tree, floorplan repair's sizes taken back            72.579%
 H12     scan enable tree, registers joined by synthesis                  71.773%   77.656%     -77.10
 H13     scan enable tree, every ``SDFHx1`` as ``SDFHx2``                 72.633%   n/a         n/a
 H14     H1 with setup repair on the finished placement, arrivals loaded  72.886%   n/a         n/a
-G7      scan enable tree alone (as H4, without the second design repair)  72.685%   77.848%     +1.27
+G7      scan enable tree alone, without H4's second design repair         72.685%   77.848%     +1.27
 ======  ===============================================================  ========  ==========  ==========
 
 Recovery (H2, H3, H5 to H8) is the scripted step of bb8520e. After the design
