@@ -14,8 +14,7 @@ The grade's steps, in order:
   sources and defines, runs the sign-off's lock, design, bench, coverage and
   mutant checks on the part's design file (the grade's two extra benches
   among them), proves the grade's ``tfw_pack_lanes`` equal to A0's, and runs
-  the failing cases of the project's own checks. The measured run below
-  predates the extra benches and the lanes proof.
+  the failing cases of the project's own checks.
 - ``make place``: the grade's layout at full size through placement.
 - ``make check-floorplan``: the placed design against the floorplan.
 - ``make scan-placed``: shift through every scan chain of the placed netlist.
@@ -47,6 +46,37 @@ threads, because the thread count is part of each stage's stamp.
 
 A run needs about 10 GB of free disk for its two layouts and the sign-off's
 function checks. The run on 50bb327 stopped when the disk was full.
+
+Run on 9fa6de2
+--------------
+
+One run of ``.ci/run`` on a clean clone of commit 9fa6de2, with an empty HOME,
+took 1,529 s (25 minutes 29 seconds), and all 11 steps passed. It ran beside
+the last 17 minutes of the grade's sign-off run SG7, so its first steps shared
+the machine. ``make test`` now holds the grade's two extra benches and the
+lanes proof, and took 729 s where it took 545 s on 0053a0a. The grade is
+placed with its scan enable tree built at placement (area recovery record).
+The CI of the landing of 51ea1c9 reported 1,687 s. Start and length of each
+step, in seconds from the start of the run:
+
+==================  ==============================  ======  =======  =====  =======
+Step                Target                          Lane    Threads  Start  Seconds
+==================  ==============================  ======  =======  =====  =======
+grade-place         ``make place``                  layout  8        0      188
+test                ``make test``                   check   4        0      729
+grade-route         ``make final``                  layout  8        188    640
+grade-floorplan     ``make check-floorplan``        check   1        729    9
+grade-scan-placed   ``make scan-placed``            check   4        738    15
+grade-early         ``make signoff-early``          check   4        753    425
+a0-route            ``make final`` (A0)             layout  8        828    546
+grade-route-check   ``make check-route``            check   1        1178   1
+grade-scan-final    ``make scan-final``             check   4        1179   14
+grade-equivalence   ``make equiv-final``            check   4        1193   336
+a0-release-def      ``make check-release-def``      layout  1        1374   2
+==================  ==============================  ======  =======  =====  =======
+
+The commits after 9fa6de2 in the same landing change documents, the
+pending list and the recorded sign-off figures only.
 
 Run on 0053a0a
 --------------
