@@ -263,6 +263,7 @@ Open
   repair at 666 ps (3,094 um2 of ``rebuffer`` cells on G7), which every
   attempt here either kept or got back after the tree. Closing it takes a
   smaller need for them, which only a change of the logic on the long paths
-  and high-fanout selects can give (the pack's ``c4_position`` fan-out and the
-  write-out's beat and strobe paths lead the list), or a larger core.
+  and high-fanout selects can give (the pack's ``c4_position`` registers and
+  wide selects and the write-out's ``arrive_bank`` lead the list of nets), or
+  a larger core, which the frozen outline rules out.
 - The routed utilization did not fall below G6's.
