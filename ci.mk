@@ -3,7 +3,7 @@ PLACED_DEF := $(RESULTS)/3_place.def
 EQUIV_DIR := $(PART_BUILD)/equiv
 
 .PHONY: test signoff-function signoff-early equiv equiv-final equiv-revb equiv-lanes equiv-lanes-bad rate-table-check \
-    check-release-def check-release-def-bad check-sources check-sources-bad
+    check-release-def check-release-def-revb check-release-def-bad check-sources check-sources-bad
 
 # The sources check, the sign-off's function checks, the proof of the grade's
 # lanes and the failing cases of the project's own checks, none of which needs
@@ -97,36 +97,43 @@ check-sources-bad:
 
 # RELEASE DIGEST
 # CI rebuilds A0 and holds its routed DEF to the one of release 1.1 (Release
-# 1.1 record), byte for byte.
+# 1.1 record), byte for byte. The whole sign-off holds B0's to it as well.
 RELEASE_DEF_SHA256 := 919820ce8e909a9287b816aa89082e14551bf2981a00935491a1a28d02e53e3e
+RELEASE_ECO_DEF_SHA256 := 792b2fdb1ea28fa8feede1a2deea4b7e761d4cc987a2ac202e1f1ca082e4ff35
 
-# $(call release_digest,DEF): one verdict line
+# $(call release_digest,DEF,SHA256): one verdict line
 release_digest = if [ ! -s $(1) ]; then echo "release def FAIL  no DEF at $(1)"; exit 1; fi; \
     digest=$$(sha256sum $(1) | cut -d ' ' -f 1); \
-    if [ "$$digest" = $(RELEASE_DEF_SHA256) ]; then \
+    if [ "$$digest" = $(2) ]; then \
         echo "release def pass  $(1) is the DEF of release 1.1, sha256 $$digest"; \
     else \
-        echo "release def FAIL  $(1) has sha256 $$digest, release 1.1 has $(RELEASE_DEF_SHA256)"; exit 1; \
+        echo "release def FAIL  $(1) has sha256 $$digest, release 1.1 has $(2)"; exit 1; \
     fi
 
 check-release-def: require-block final
-	@$(call release_digest,$(RESULTS)/6_final.def)
+	@$(call release_digest,$(RESULTS)/6_final.def,$(RELEASE_DEF_SHA256))
+
+check-release-def-revb: require-block eco
+	@$(call release_digest,build/eco/6_final.def,$(RELEASE_ECO_DEF_SHA256))
 
 # Another DEF and a missing one must both fail.
 RELEASE_CASES := $(PART_BUILD)/checks/cases/release_def
 
 check-release-def-bad:
 	mkdir -p $(RELEASE_CASES)
-	@! ($(call release_digest,tests/cases/floorplan_bad.def)) > $(RELEASE_CASES)/other.txt
-	@! ($(call release_digest,$(RELEASE_CASES)/missing.def)) > $(RELEASE_CASES)/missing.txt
-	cat $(RELEASE_CASES)/other.txt $(RELEASE_CASES)/missing.txt
-	grep -q '^release def FAIL  tests/cases/floorplan_bad.def has sha256 ' $(RELEASE_CASES)/other.txt
+	@! ($(call release_digest,tests/cases/floorplan_bad.def,$(RELEASE_DEF_SHA256))) > $(RELEASE_CASES)/other.txt
+	@! ($(call release_digest,tests/cases/floorplan_bad.def,$(RELEASE_ECO_DEF_SHA256))) > $(RELEASE_CASES)/other_eco.txt
+	@! ($(call release_digest,$(RELEASE_CASES)/missing.def,$(RELEASE_DEF_SHA256))) > $(RELEASE_CASES)/missing.txt
+	cat $(RELEASE_CASES)/other.txt $(RELEASE_CASES)/other_eco.txt $(RELEASE_CASES)/missing.txt
+	grep -q '^release def FAIL  tests/cases/floorplan_bad.def has sha256 .*, release 1.1 has 919820ce' $(RELEASE_CASES)/other.txt
+	grep -q '^release def FAIL  tests/cases/floorplan_bad.def has sha256 .*, release 1.1 has 792b2fdb' $(RELEASE_CASES)/other_eco.txt
 	grep -q '^release def FAIL  no DEF at ' $(RELEASE_CASES)/missing.txt
 
 # WHOLE SIGN-OFF
 # A0 from a clean checkout to GDS and the rev B ECO on it, and the grade, then
-# the sign-off command and the project's own checks on each. It runs outside
-# CI. A release passes SIGNOFF_FLAGS=--release.
+# the sign-off command and the project's own checks on each, with A0's and
+# B0's DEFs held to release 1.1's. It runs outside CI. A release passes
+# SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 GRADE_CONFIG := signoff/tfw_1g5.toml
 GRADE_MAKE = $(MAKE) --no-print-directory PART=tfw_1g5
@@ -136,7 +143,9 @@ signoff: require-block final eco
 	status=0; \
 	signoff run $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-release-def || status=1; \
 	signoff run $(SIGNOFF_FLAGS) $(REVB_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory check-release-def-revb || status=1; \
 	$(MAKE) --no-print-directory checks-revb || status=1; \
 	$(MAKE) --no-print-directory check-eco || status=1; \
 	$(EQUIV_REVB) || status=1; \
