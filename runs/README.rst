@@ -75,7 +75,8 @@ G7      76968ab    final       +6.04       0            +9.14      n/a          
 G0 to G4 are layouts of the 1.5 GHz grade at 666 ps (the grade's run record),
 G5 and G6 the grade with gated register-file clocks (power recovery record).
 H1 to H14 are the area recovery trials, each G6's flow at 51ea1c9 with the
-change that the area recovery record names, and G7 is the grade's layout of
+change that the area recovery record names (H15 to H23 went as far as
+placement only and are in that record), and G7 is the grade's layout of
 record since then, built from a clean clone of 76968ab; its DEF digest begins
 3576f33b592a484d.
 Every overflow above is of the reduced capacity only; the router reported free

@@ -8,7 +8,7 @@ placed area apart, follows each attempt to cut it at its cause, and ends with
 G7, the grade's new layout of record. The check's bound, the outline, pins,
 macros, limits and function are unchanged, and A0 and B0 are untouched.
 
-The check still fails on G7 (72.685%). Fourteen trial layouts and seven more
+The check still fails on G7 (72.685%). Fourteen trial layouts and nine more
 placements show that the buffers of placement repair at 666 ps come back after
 the tree wherever they are taken out before it, so the row stays pending with
 G7's figure.
@@ -140,17 +140,28 @@ routed layout (1% of drivers by more than 131 ps); of the 99,528 drivers with
 set from those figures. H6 and H7 run the same step once more after the tree,
 with propagated clocks, ahead of the tree step's repair.
 
-Further settings changed little at placement: global placement keeping only
-its second repair pass, with G6's
-arrivals loaded, with the router's setting that gives slack beyond the target
-for area and power, with both, with the router's port buffer setting, and at
-target densities of 0.72 and 0.80, all added 3,202 to 3,546 um2 in global
-placement, against G6's 3,494. The power recovery of ``repair_timing``
-(``-recover_power 100``) took every move back, at placement with G6's arrivals
-and after the tree of G6, as long as any end failed. The stock power recovery
-on global routes stopped at its power report, which needs a scene named when
-two corners are loaded. ``REMOVE_ABC_BUFFERS`` took the scan outputs off their
-tie cells at the floorplan, and scan stitching stopped.
+Nine more runs went as far as placement. The area is what global placement
+added in its repair, against G6's 3,494 um2.
+
+======  ===============================================================  ===================
+Trial   Change                                                           Global placement
+======  ===============================================================  ===================
+H15     global placement keeps only its second repair pass               3,202 um2
+H16     the router's setting that gives slack beyond the target to area  3,521 um2
+H17     G6's clock arrivals loaded during global placement               3,502 um2
+H18     H16 and H17 together                                             3,519 um2
+H19     the router's setting that drops port buffers that do not pay     3,494 um2
+H20     target density 0.72 in place of 0.62                             3,546 um2
+H21     target density 0.80                                              3,449 um2
+H22     ``repair_timing -recover_power 100`` after placement, arrivals   no move kept
+H23     ``REMOVE_ABC_BUFFERS`` at the floorplan                          stopped
+======  ===============================================================  ===================
+
+In H22 the power recovery of ``repair_timing`` took every move back while any
+end failed, and it did the same on G6 after the tree (-1.67 ps there). In H23
+the floorplan's buffer removal took a scan output off its tie cell, and scan
+stitching stopped. The stock power recovery on global routes stopped at its
+power report, which needs a scene named when two corners are loaded.
 
 Diagnosis
 ---------
