@@ -218,6 +218,18 @@ SG7     G7      grade, whole run with ``--record`` on the clean clone of
                 76968ab brought to f53e96c: PASS, 28 passed; setup +5.02 ps,
                 hold +8.77 ps at FF; 241.0 mW; VDD 0.99%, VSS 1.12%;
                 62 minutes at 12 cores, recorded (area recovery record)
+RA3     L13     release 1.4, A0 in one ``make signoff
+                SIGNOFF_FLAGS="--release -j 12"`` from a clean checkout of
+                38b5e51 into an empty build folder: PASS, 29 passed, S12's
+                record compared; DEF at release 1.1's digest; 46 minutes
+RB3     E3      release 1.4, B0 in the same target run: PASS, 30 passed,
+                B5's record compared; DEF at release 1.1's digest; ECO
+                check and two-step proof pass; 48 minutes
+RG3     G7      release 1.4, the grade in the same target run: PASS, 29
+                passed, SG7's record compared; 241.0 mW; setup +5.02 ps,
+                hold +8.77 ps; DEF 3576f33b592a484d as SG7's; 62 minutes.
+                The whole target: exit 0, 3 hours 17 minutes
+                (release 1.4 record)
 ======  ======  ==========================================================================
 
 S10 ran at 8 cores while the flow was rebuilt beside it at another thread
@@ -281,11 +293,16 @@ Records
   clean checkout, their own checks and views, and the rebuilt digests.
 - ``release_1_3.rst``: the release runs of A0, B0 and the gated grade, its
   own checks, proof and views, and the rebuilt digests.
+- ``area_recovery.rst``: the grade's placed area taken apart, the
+  recovery attempts with their figures, and layout G7.
+- ``release_1_4.rst``: one run of the whole sign-off target from a clean
+  checkout: A0, B0 and the grade on G7 under the release bars, their own
+  checks and proofs, and the digests.
 - ``register_file_gating.rst``: the grade's gated register-file clocks in
   the RTL, each gate's enable and the checks of the change.
 - ``power_recovery.rst``: the grade's power from G4's baseline through the
   gated layouts G5 and G6, with the figures before and after.
 - ``ci.rst``: the CI steps, their lanes and a measured run on a clean clone.
 - ``signoff.csv``: the main figures of each part's run of record (S12 for
-  A0, B5 for B0, SG6 for the grade), written by ``signoff run --record``,
+  A0, B5 for B0, SG7 for the grade), written by ``signoff run --record``,
   which later whole runs are held to.

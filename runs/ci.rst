@@ -47,6 +47,35 @@ threads, because the thread count is part of each stage's stamp.
 A run needs about 10 GB of free disk for its two layouts and the sign-off's
 function checks. The run on 50bb327 stopped when the disk was full.
 
+Run on 38b5e51
+--------------
+
+One run of ``.ci/run`` on a clean clone of commit 38b5e51, the commit of
+release 1.4's whole sign-off run (release 1.4 record), with an empty HOME
+and nothing else running, took 1,343 s (22 minutes 23 seconds), and all 11
+steps passed. The grade's floorplan step reads OPEN for its listed row
+(72.7% against 72%). Start and length of each step, in seconds from the
+start of the run:
+
+==================  ==============================  ======  =======  =====  =======
+Step                Target                          Lane    Threads  Start  Seconds
+==================  ==============================  ======  =======  =====  =======
+grade-place         ``make place``                  layout  8        0      203
+test                ``make test``                   check   4        0      683
+grade-route         ``make final``                  layout  8        203    543
+grade-floorplan     ``make check-floorplan``        check   1        683    7
+grade-scan-placed   ``make scan-placed``            check   4        690    8
+grade-early         ``make signoff-early``          check   4        698    360
+a0-route            ``make final`` (A0)             layout  8        746    468
+grade-route-check   ``make check-route``            check   1        1058   1
+grade-scan-final    ``make scan-final``             check   4        1059   10
+grade-equivalence   ``make equiv-final``            check   4        1069   274
+a0-release-def      ``make check-release-def``      layout  1        1214   1
+==================  ==============================  ======  =======  =====  =======
+
+The run on 9fa6de2 below shared its first 17 minutes with a sign-off run,
+which is most of the difference between the two.
+
 Run on 9fa6de2
 --------------
 
