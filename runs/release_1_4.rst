@@ -1,7 +1,7 @@
 Release 1.4
 ===========
 
-Release 1.4 carries the 1.5 GHz grade ``tfw_1g5`` on layout G7 (area
+Release 1.4 is commit 48666b8, which carries this record. It carries the 1.5 GHz grade ``tfw_1g5`` on layout G7 (area
 recovery record) beside A0 (layout L13) and B0 (the rev B ECO E3 on it),
 both unchanged from release 1.1. It was judged by one run of the whole
 sign-off target, as one command, from a clean checkout of commit 38b5e51
