@@ -59,6 +59,38 @@ load_ff = 10.0
 figure = "bench_triangle_cycles"     # FIGURE triangle_cycles, 16 components per vertex, 16 lanes
 max = 3.0
 
+[[goal]]
+figure = "bench_rate_strip_13_1_1_1" # FIGURE rate_strip_13_1_1_1, strips of 16 components split 13, 1, 1 and 1
+max = 3.0
+
+[[goal]]
+figure = "bench_rate_strip_n40"      # strips of 40 components, ceil(3 x 40 / 16)
+max = 8.0
+
+[[goal]]
+figure = "bench_rate_strip_n4"       # strips of 4 components, ceil(3 x 4 / 16)
+max = 1.0
+
+[[goal]]
+figure = "bench_rate_strip_n16_gaps" # the W channel's 4.6875 with stride gaps, within 2%
+max = 4.781
+
+[[goal]]
+figure = "bench_rate_strip_stride64" # the W channel's 12, within 2%
+max = 12.24
+
+[[goal]]
+figure = "bench_rate_list_n16"       # the varying port's 6, within 2%
+max = 6.12
+
+[[goal]]
+figure = "bench_rate_points_n8"      # one point a cycle, within 2%
+max = 1.02
+
+[[goal]]
+figure = "bench_rate_line_strip_n24" # the pack's 3, within 2%
+max = 3.06
+
 # OUTLINE
 [[goal]]
 figure = "die_area_um2"              # fixed at RTL freeze: 255.52 x 151.894 um, from 57% starting utilization
