@@ -18,6 +18,7 @@ FLOW_CONFIG := flow/tfw_1g5.mk
 BUILD := build/tfw_1g5
 DESIGN_FILE := design_1g5.json
 SIGNOFF_CONFIG := signoff/tfw_1g5.toml
+LIMITS_FILE := signoff/tfw_1g5.limits.toml
 PART_BUILD := $(BUILD)
 else ifeq ($(PART),tfw)
 SDC := constraints/tfw.sdc
@@ -25,6 +26,7 @@ FLOW_CONFIG := flow/config.mk
 BUILD := build/flow
 DESIGN_FILE := design.json
 SIGNOFF_CONFIG := signoff/tfw.toml
+LIMITS_FILE := signoff/tfw.limits.toml
 PART_BUILD := build
 else
 $(error PART is tfw or tfw_1g5)

@@ -67,13 +67,21 @@ equiv-lanes-bad:
 	grep -q '^step_candidate: equal$$' $(LANES_CASES)/report.txt
 	grep -q '^step_golden: not equal at lane_starts\[11\]$$' $(LANES_CASES)/report.txt
 
-# The committed rate table is the script's output, and the script refuses a
-# wrong hand-worked figure.
-rate-table-check:
-	mkdir -p build/checks
-	python3 scripts/rate_table.py build/checks/rate_table.rst
-	diff -u doc/rate_table.rst build/checks/rate_table.rst
-	! python3 scripts/rate_table.py --expect 40 "triangle strip or fan" 7 build/checks/rate_table_bad.rst
+# The committed rate table and the README's throughput row are the script's
+# output on the rate runs of this checkout. The script refuses a wrong
+# hand-worked figure, and a figure over its limit that has no cause.
+RATE_TABLE := $(PYTHON_EXE) scripts/rate_table.py --limits $(LIMITS_FILE)
+RATE_CASES := $(PART_BUILD)/checks/cases/rate_table
+
+rate-table-check: bench-rates
+	mkdir -p $(RATE_CASES)
+	$(RATE_TABLE) --bench-logs $(RATE_LOGS) --readme README.rst --output $(PART_BUILD)/checks/rate_table.rst
+	diff -u doc/rate_table.rst $(PART_BUILD)/checks/rate_table.rst
+	! $(RATE_TABLE) --bench-logs $(RATE_LOGS) --expect 40 "triangle strip or fan" 7 --output $(RATE_CASES)/hand_worked.rst
+	sed 's/^FIGURE rate_strip_n40 .*/FIGURE rate_strip_n40 8.500/' $(word 2,$(RATE_LOGS)) > $(RATE_CASES)/slow.log
+	! $(RATE_TABLE) --bench-logs $(filter-out $(word 2,$(RATE_LOGS)),$(RATE_LOGS)) $(RATE_CASES)/slow.log \
+	    --output $(RATE_CASES)/slow.rst 2> $(RATE_CASES)/slow.txt
+	grep -q 'rate_strip_n40: 8.500 against the limit 8, but no cause is given' $(RATE_CASES)/slow.txt
 
 # SOURCES
 # Synthesis and the equivalence check read a part's file list, the bench and

@@ -198,33 +198,62 @@ def ranges(values):
 
 # BENCH RUNS
 # The testbench's rate runs: figure, run, topology, capture mask, components
-# and strides of buffers 0 to 3, primitives, and the figure that the run
-# printed (make bench at 13fdf15).
-BENCH_COMMIT = "13fdf15"
+# and strides of buffers 0 to 3, and primitives. The figures reached are read
+# from the runs' logs.
 BENCH_RUNS = [
     ("triangle_cycles", "test=workload,seed=1", "triangle strip or fan", 0xFFFF,
-     (4, 4, 4, 4), (16, 16, 16, 16), 1200, "3.000"),
+     (4, 4, 4, 4), (16, 16, 16, 16), 1200),
     ("rate_strip_n16_gaps", "test=rates,seed=2", "triangle strip or fan", 0x00FFFF00,
-     (5, 3, 6, 2), (20, 16, 24, 40), 440, "4.688"),
+     (5, 3, 6, 2), (20, 16, 24, 40), 440),
     ("rate_strip_n40", "test=rates,seed=2", "triangle strip or fan", (1 << 40) - 1,
-     (16, 8, 8, 8), (64, 32, 40, 32), 216, "8.000"),
+     (16, 8, 8, 8), (64, 32, 40, 32), 216),
     ("rate_list_n16", "test=rates,seed=2", "triangle list", 0xFFFF,
-     (4, 4, 4, 4), (16, 16, 16, 16), 240, "6.047"),
+     (4, 4, 4, 4), (16, 16, 16, 16), 240),
     ("rate_points_n8", "test=rates,seed=2", "points", 0xFF,
-     (8, 0, 0, 0), (32, 0, 0, 0), 240, "1.000"),
+     (8, 0, 0, 0), (32, 0, 0, 0), 240),
     ("rate_line_strip_n24", "test=rates,seed=2", "line strip", (1 << 24) - 1,
-     (8, 8, 8, 0), (32, 32, 32, 0), 160, "3.000"),
+     (8, 8, 8, 0), (32, 32, 32, 0), 160),
     ("rate_strip_n4", "test=rates,seed=2", "triangle strip or fan", 0xF,
-     (0, 0, 4, 0), (0, 0, 16, 0), 240, "1.000"),
+     (0, 0, 4, 0), (0, 0, 16, 0), 240),
     ("rate_strip_stride64", "test=pressure,seed=11", "triangle strip or fan", 0xFFFF,
-     (4, 4, 4, 4), (64, 64, 64, 64), 100, "12.000"),
+     (4, 4, 4, 4), (64, 64, 64, 64), 100),
     ("rate_strip_13_1_1_1", "test=pressure,seed=11", "triangle strip or fan", 0xFFFF,
-     (13, 1, 1, 1), (52, 4, 4, 4), 432, "3.055"),
+     (13, 1, 1, 1), (52, 4, 4, 4), 1600),
 ]
 
-BENCH_MISSES = {}
-
 MISS_MARGIN = Fraction(102, 100)
+
+# causes of the figures that miss their goals
+BENCH_MISSES = {
+    "rate_strip_13_1_1_1": "the pack stalls when the three one-component buffers close their entries "
+                           "on the step on which buffer 0 holds two pending entries, and buffer 0's 32 "
+                           "entries fill while W sends a 16-beat burst of a one-component buffer",
+}
+
+
+def read_figures(paths):
+    figures = {}
+    for path in paths:
+        try:
+            lines = open(path).read().splitlines()
+        except OSError as error:
+            fail(f"cannot read the bench log {path}: {error.strerror}")
+        if not any(line.startswith("BENCH PASS") for line in lines[-20:]):
+            fail(f"{path} does not end in BENCH PASS")
+        for line in lines:
+            if line.startswith("FIGURE "):
+                fields = line.split()
+                if len(fields) != 3:
+                    fail(f"{path}: cannot read {line!r}")
+                figures[fields[1]] = fields[2]
+    return figures
+
+
+def read_goals(path):
+    import tomllib
+    with open(path, "rb") as limits:
+        goals = tomllib.load(limits).get("goal", [])
+    return {goal["figure"]: Fraction(str(goal["max"])) for goal in goals if "max" in goal}
 
 
 def burst_period(vertices, counts, strides):
@@ -250,11 +279,11 @@ def bench_goal(vertices, new, mask, counts, strides):
     return n, goal, [name for name, value in figures.items() if value == goal]
 
 
-def bench_rows():
+def bench_rows(figures, goals):
     by_name = {name: (vertices, new) for name, vertices, new in TOPOLOGIES}
     rows = []
     misses = []
-    for figure, run, name, mask, counts, strides, primitives, measured in BENCH_RUNS:
+    for figure, run, name, mask, counts, strides, primitives in BENCH_RUNS:
         vertices, new = by_name[name]
         n, goal, limiters = bench_goal(vertices, new, mask, counts, strides)
         period = burst_period(vertices, counts, strides)
@@ -262,16 +291,24 @@ def bench_rows():
         periods = (primitives - 2 * first) // period
         if periods < 1:
             fail(f"{figure}: {primitives} primitives hold no whole burst period of {period}")
-        missed = Fraction(measured) > goal * MISS_MARGIN
+        if figure not in figures:
+            fail(f"{figure}: no FIGURE line in the bench logs")
+        if f"bench_{figure}" not in goals:
+            fail(f"{figure}: the limits hold no goal bench_{figure}")
+        measured = figures[figure]
+        limit = goals[f"bench_{figure}"]
+        if not goal <= limit <= goal * MISS_MARGIN:
+            fail(f"{figure}: the limit {limit} is not between the goal {cycles_text(goal)} and 2% above it")
+        missed = Fraction(measured) > limit
         if missed != (figure in BENCH_MISSES):
-            fail(f"{figure}: {measured} against a goal of {cycles_text(goal)}, "
+            fail(f"{figure}: {measured} against the limit {float(limit):g}, "
                  + ("but no cause is given" if missed else "but a miss cause is given"))
         rows.append([f"``{figure}``", f"``{run}``", name, str(n), str(period),
                      f"{first} to {first + periods * period}",
-                     f"{cycles_text(goal)} " + ", ".join(SHORT[limit] for limit in limiters),
-                     measured, "miss" if missed else "met"])
+                     f"{cycles_text(goal)} " + ", ".join(SHORT[limit_name] for limit_name in limiters),
+                     f"{float(limit):g}", measured, "miss" if missed else "met"])
         if missed:
-            misses.append([f"``{figure}``", BENCH_MISSES[figure]])
+            misses.append([f"``{figure}``", f"{measured} against {float(limit):g}: {BENCH_MISSES[figure]}"])
     return rows, misses
 
 
@@ -294,7 +331,7 @@ SHORT = {
 }
 
 
-def document():
+def document(figures, goals):
     rows = []
     misses = {}
     previous = None
@@ -339,7 +376,8 @@ def document():
         "stride gap, so every vertex may share a read cycle with the one before), and",
         "that an indexed triangle list brings half a new vertex per triangle, as a",
         "regular grid does. Strips and fans bring one new vertex per primitive.",
-        "Fractions are averages over many primitives.",
+        "Fractions are averages over many primitives. The figures hold for every split",
+        "of the n components over the four packed buffers.",
         "",
         "Rates",
         "-----",
@@ -363,7 +401,7 @@ def document():
                  for (name, reason), counts in sorted(misses.items(), key=lambda item: order.index(item[0][0]))]
     lines += table(miss_rows, ["topology", "n", "cause"], [22, 20, 58])
 
-    run_rows, run_misses = bench_rows()
+    run_rows, run_misses = bench_rows(figures, goals)
     lines += [
         "",
         "Testbench runs",
@@ -373,22 +411,55 @@ def document():
         "buffers as well. Their goal is the slowest of the pack, the varying port (one",
         "beat a cycle up to the highest exported component) and the write-out with the",
         "gaps of every buffer. Each figure is measured over the window of whole burst",
-        "periods P that the specification gives (Throughput, Measuring a rate), and is",
-        f"the one that ``make bench`` printed at commit {BENCH_COMMIT}. A figure more than 2%",
-        "above its goal is a miss.",
+        "periods P that the specification gives (Throughput, Measuring a rate). The",
+        "reached column is read from the rate runs of the committed RTL, and",
+        "``make rate-table-check`` holds the table to a fresh run. The sign-off holds",
+        "each figure to its limit, the requirement's ceil(3n/16) where the pack sets",
+        "the goal and the goal plus 2% elsewhere.",
         "",
     ]
-    lines += table(run_rows, ["figure", "run", "topology", "n", "P", "window", "goal", "reached", "status"],
-                   [16, 14, 12, 4, 5, 10, 13, 8, 6])
+    lines += table(run_rows, ["figure", "run", "topology", "n", "P", "window", "goal", "limit", "reached", "status"],
+                   [16, 14, 12, 4, 5, 10, 13, 6, 8, 6])
     if run_misses:
         lines += ["", "Runs that miss their goal:", ""]
         lines += table(run_misses, ["figure", "cause"], [24, 76])
     return "\n".join(lines) + "\n"
 
 
+def readme_text(figures, goals):
+    missed = [figure for figure, *_ in BENCH_RUNS if Fraction(figures[figure]) > goals[f"bench_{figure}"]]
+    text = (f"{figures['triangle_cycles']} cycles a triangle over whole bursts; "
+            f"{len(BENCH_RUNS) - len(missed)} of {len(BENCH_RUNS)} rate figures within their limits")
+    if missed:
+        text += ", " + ", ".join(f"``{figure}`` at {figures[figure]} against {float(goals['bench_' + figure]):g}"
+                                 for figure in missed) + " listed"
+    return text
+
+
+def check_readme(path, text):
+    # the list-table row whose first cell names the throughput target
+    row = []
+    for line in open(path).read().splitlines():
+        if line.startswith("   * - "):
+            if row:
+                break
+            if line[7:].startswith("throughput"):
+                row.append(line)
+        elif row:
+            row.append(line)
+    if not row:
+        fail(f"{path} has no throughput row")
+    if text not in " ".join(" ".join(row).split()):
+        fail(f"{path}: the throughput row does not read '{text}'")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("output")
+    parser.add_argument("--output", required=True, help="the rate table to write")
+    parser.add_argument("--bench-logs", nargs="+", required=True, metavar="LOG",
+                        help="logs of the bench's rate runs")
+    parser.add_argument("--limits", required=True, help="the limits file that holds the rate goals")
+    parser.add_argument("--readme", help="a README whose throughput row must carry the figures of the logs")
     parser.add_argument("--expect", nargs=3, action="append", default=[],
                         metavar=("N", "TOPOLOGY", "CYCLES"),
                         help="a further hand-worked figure to hold the table to")
@@ -409,8 +480,12 @@ def main():
         if reached != cycles:
             fail(f"n = {n} {name}: table gives {cycles_text(reached)} cycles, hand-worked {cycles}")
 
+    figures = read_figures(args.bench_logs)
+    goals = read_goals(args.limits)
     with open(args.output, "w") as output:
-        output.write(document())
+        output.write(document(figures, goals))
+    if args.readme:
+        check_readme(args.readme, readme_text(figures, goals))
 
 
 if __name__ == "__main__":

@@ -57,6 +57,21 @@ bench-miss: $(BENCH_DIR)/verilator/tb
 	    printf '%-28s %-5s %s figures, %s miss lines\n' $$name $$verdict $$figures $$misses; \
 	done; exit $$status
 
+# RATE RUNS
+# The runs that print the rate figures, at their goals, read by the rate table.
+RATE_LOGS = $(foreach run,$(RATE_RUNS),$(BENCH_DIR)/rates_$(subst =,_,$(subst $(comma),_,$(subst +,,$(run)))).log)
+
+.PHONY: bench-rates
+
+bench-rates: $(BENCH_DIR)/verilator/tb
+	@status=0; for run in $(RATE_RUNS); do \
+	    name=rates_$$(echo $$run | tr -d '+' | tr ',=' '__'); \
+	    log=$(BENCH_DIR)/$$name.log; \
+	    $(BENCH_DIR)/verilator/tb $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    if $(call bench_passed,$$log); then verdict=pass; else verdict=FAIL; status=1; fi; \
+	    printf '%-28s %-5s %s\n' $$name $$verdict "$$(grep '^FIGURE \(rate_\|triangle_cycles\)' $$log | cut -d ' ' -f 2,3 | tr '\n' ' ')"; \
+	done; exit $$status
+
 # BENCH IN THE SIMULATOR
 # Four states, with the reset check added to the sign-off runs.
 $(BENCH_DIR)/sim.f: $(DESIGN_FILE)
