@@ -192,9 +192,12 @@ REPORTS := $(BUILD)/reports/asap7/tfw/base
 ROUTE_CHECK = $(PYTHON_EXE) scripts/check_route.py $(PENDING_ARGUMENTS)
 
 check-route: final
-	$(ROUTE_CHECK) --drc $(REPORTS)/5_route_drc.rpt --corners $(REPORTS)/6_corners.rpt
+	$(ROUTE_CHECK) --drc $(REPORTS)/5_route_last_drc.rpt --corners $(REPORTS)/6_corners.rpt
 
+# The second case is a layout whose flow route was clean and whose repair
+# round left a short, so that only the last route's report fails it.
 ROUTE_CASE := $(PART_BUILD)/route_check_bad.txt
+ROUTE_REPAIR_CASE := $(PART_BUILD)/checks/cases/route_repair
 
 check-route-bad:
 	mkdir -p $(PART_BUILD)
@@ -204,6 +207,13 @@ check-route-bad:
 	grep -q 'FAIL  $(PENDING_PREFIX)route_drc 1 ' $(ROUTE_CASE)
 	grep -q 'FAIL  $(PENDING_PREFIX)route_fast_hold -3.50 ' $(ROUTE_CASE)
 	grep -q 'FAIL  $(PENDING_PREFIX)route_unrouted 2 ' $(ROUTE_CASE)
+	rm -rf $(ROUTE_REPAIR_CASE) && mkdir -p $(ROUTE_REPAIR_CASE)
+	touch $(ROUTE_REPAIR_CASE)/5_route_drc.rpt
+	cp tests/cases/route_bad_drc.rpt $(ROUTE_REPAIR_CASE)/5_route_last_drc.rpt
+	sed 's/-3.50/4.00/; s/^unrouted nets 2 .*/unrouted nets 0/' tests/cases/route_bad_corners.rpt > $(ROUTE_REPAIR_CASE)/6_corners.rpt
+	! $(MAKE) --no-print-directory check-route REPORTS=$(ROUTE_REPAIR_CASE) -o final > $(ROUTE_REPAIR_CASE)/report.txt
+	cat $(ROUTE_REPAIR_CASE)/report.txt
+	grep -q 'FAIL  $(PENDING_PREFIX)route_drc 1 ' $(ROUTE_REPAIR_CASE)/report.txt
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)

@@ -63,7 +63,10 @@ puts [format "Routed: setup %.2f ps, hold %.2f ps" [worst_slack max] [worst_slac
 
 # REPAIR ROUNDS
 # Each round repairs setup and then hold misses, places new and resized cells,
-# routes the nets that changed and extracts again.
+# routes the nets that changed and extracts again. The route check reads the
+# violations of the last detailed route, the flow's or the last round's.
+set last_drc $::env(REPORTS_DIR)/5_route_last_drc.rpt
+file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $last_drc
 for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
     if {[worst_slack max] >= $::env(ROUTE_REPAIR_SETUP_MARGIN) && [worst_slack min] >= 0} break
     set round_cells [cell_states $block]
@@ -107,7 +110,8 @@ for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
     puts "Round $round: $changed cells changed, [dict size $touched] nets routed again"
 
     global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_repair_drc.rpt -verbose 1
+    file delete $last_drc
+    detailed_route -output_drc $last_drc -verbose 1
     extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
     puts [format "Round %d: setup %.2f ps, hold %.2f ps" $round [worst_slack max] [worst_slack min]]
 }
