@@ -258,8 +258,9 @@ Batches and primitive IDs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every primitive formed gets the next primitive ID of its batch, from 0 to
-16,383. A batch word sets the ID back to 0. With ``replay`` at 0 it also
-clears every replay bit, which takes 128 cycles with ``topo_ready`` low. A
+16,383. A begin or an end leaves the primitive ID as it is; a batch word and
+a reset set it to 0. A batch word with ``replay`` at 0 also clears every
+replay bit, which takes 128 cycles with ``topo_ready`` low. A
 batch holds at most 16,384 primitives; the ID of a larger batch wraps to 0 and
 its replay bits are reused, which the tiler must avoid.
 
@@ -312,7 +313,8 @@ and so on. A buffer with c\ :sub:`b` = 0 is not used, and its offset stays
 0. Writes to registers 0x0F to 0xFF change nothing. A begin with a
 declaration whose counts do not add up to n, with n = 0, or with a stride
 below 4 c\ :sub:`b` for a used buffer, sets ``bad_declaration``; that
-capture then writes nothing and counts every primitive as generated only.
+capture then writes nothing. Replay suppression still applies: a primitive
+whose bit is set is skipped, and the others count as generated only.
 
 Begin, end and captures
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -394,6 +396,9 @@ Outcomes where requests meet
    * - an end among primitives in flight
      - every earlier primitive is written and acknowledged on AXI before the
        end acknowledgement
+   * - a begin among primitives in flight
+     - every earlier primitive is written, and its writes to an address come
+       before the new capture's
    * - a config word during a capture
      - ignored, sets ``config_in_capture``
    * - a primitive that overflows one buffer but fits another
@@ -403,6 +408,9 @@ Outcomes where requests meet
        buffer; between buffers the order is free
    * - responses of a query and an end
      - sent in the order of their topology words
+
+No response, acknowledgement or write has a latency bound beyond these order
+and completion rules.
 
 Overflow
 --------
@@ -434,8 +442,9 @@ Responses
      - value
 
 An end acknowledgement carries ``written`` in bits 31:0 and the status bits
-in bits 47:40, with bit 47 (capture open) set, as it was when the end was
-decoded. Bits 59:56 of every response, and bits 39:32 of an end
+in bits 47:40. Bit 47 is the capture-open state when the end was decoded, so
+the acknowledgement of an end outside a capture has it clear and carries the
+last capture's written count and status bits. Bits 59:56 of every response, and bits 39:32 of an end
 acknowledgement, are zero.
 
 .. list-table::
@@ -467,7 +476,11 @@ acknowledgement, are zero.
      - value 0, and status bit ``bad_word`` is set
 
 Counters and status bits are cleared by reset and by begin. A query outside a
-capture reports the last capture's figures.
+capture reports the last capture's figures. Status bits set between captures
+show in later queries and acknowledgements until the next begin. A status
+query shows every non-OKAY write response and every ninth beat taken no later
+than the query word, and may show later ones; an end acknowledgement shows all
+of its capture's.
 
 AXI write master
 ----------------
@@ -475,7 +488,8 @@ AXI write master
 The TFW writes each buffer's bytes with INCR bursts of 64-byte beats
 (``awsize`` = 6), at most 16 beats, never across a 4 KB boundary.
 ``awid`` is the buffer number, ``awcache`` is 0011 (normal, bufferable) and
-``awprot`` is 000. ``awaddr`` is 64-byte aligned; ``wstrb`` marks the bytes
+``awprot`` is 000. A component is written little-endian: its bits 7:0 go to
+its byte address. ``awaddr`` is 64-byte aligned; ``wstrb`` marks the bytes
 of the beat that hold components. A beat may have no strobe set only where a
 burst spans a block that the buffer skips (a stride above 64 bytes). At most
 eight bursts per buffer are outstanding. W beats follow the order of their

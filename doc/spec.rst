@@ -671,8 +671,9 @@ cycles at 16 components. A primitive may also wait for the varying port, which
 takes one beat a cycle, and each new vertex brings the beats up to the one
 that holds its highest captured component (ceil(n/8) when every exported
 component is captured). It may also wait for the W channel, which writes one
-64-byte block a cycle. A buffer of c components at a stride of s bytes needs V
-s / 64 blocks a primitive where s is under 64, and V ceil(4c/64) otherwise.
+64-byte block a cycle. A buffer needs the 64-byte blocks that its vertices
+touch: V s/64 where s is under 64, V ceil(4c/64) where s and the base are
+multiples of 64, and otherwise the blocks touched over a burst period.
 The goal of a rate run is the slowest of these three, and a figure more than
 2% above its goal is a miss. The rate table (Throughput by topology) gives the
 rate reached for every n and topology.
@@ -681,7 +682,7 @@ Measuring a rate
 ~~~~~~~~~~~~~~~~
 
 A primitive counts as written on the cycle at which it and every earlier
-primitive of its capture are in L2. The W channel writes each buffer in bursts
+primitive of its capture are in L2 (its last W beat transferred). The W channel writes each buffer in bursts
 of up to 16 beats, so primitives are written in groups, and the cycles at
 which they are written repeat only once every used buffer has moved by whole
 bursts. The testbench therefore measures every rate over whole periods of
@@ -697,6 +698,8 @@ that pattern:
 - The first fifth covers the fill of the pipeline and the write queues, and
   the last fifth the end, whose flush sends short bursts. A run must hold at
   least 5P/3 primitives, and a shorter one fails.
+- The figure is the sustained rate: where a run of 5P/3 primitives and a
+  longer one (up to 2,600 primitives) differ, the longer run's figure counts.
 
 A window that is not a whole number of periods is wrong by up to a burst of
 each buffer over its length. Points of 8 components, for example, are written
