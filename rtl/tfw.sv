@@ -167,6 +167,7 @@ module tfw (
     logic [3:0]                entry_pending;
     logic [3:0][4:0]           scan_entry;
     logic [3:0][6:0]           scan_skip;
+    logic [3:0]                scan_first;
     logic                      read_valid;
     logic [1:0]                read_buffer;
     logic [4:0]                read_entry;
@@ -385,6 +386,7 @@ module tfw (
         .entry_pending        (entry_pending),
         .scan_entry           (scan_entry),
         .scan_skip            (scan_skip),
+        .scan_first           (scan_first),
         .read_valid           (read_valid),
         .read_buffer          (read_buffer),
         .read_entry           (read_entry),
@@ -410,6 +412,7 @@ module tfw (
         .entry_pending       (entry_pending),
         .scan_entry          (scan_entry),
         .scan_skip           (scan_skip),
+        .scan_first          (scan_first),
         .read_valid          (read_valid),
         .read_buffer         (read_buffer),
         .read_entry          (read_entry),

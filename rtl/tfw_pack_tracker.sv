@@ -42,7 +42,7 @@ module tfw_pack_tracker (
     assign skip = start[12:6] - last_block - 7'd1;
     always_comb begin
         completions = 2'(entry_break) + 2'(present && run_end[4]);
-        if (capture_end)
+        if (capture_begin || capture_end)
             completions = {1'b0, open};
     end
 

@@ -30,6 +30,7 @@ module tfw_queue (
     output logic [3:0]             entry_pending,      // a closed entry is not written yet
     input  logic [3:0][4:0]        scan_entry,
     output logic [3:0][6:0]        scan_skip,
+    output logic [3:0]             scan_first,         // the entry is the first of a capture
     input  logic                   read_valid,
     input  logic [1:0]             read_buffer,
     input  logic [4:0]             read_entry,
@@ -127,6 +128,11 @@ module tfw_queue (
     assign marker_counter = pack_marker_counter;
     assign marker_value = pack_marker_value;
 
+    // A begin closes the open entries of the old capture, as an end does.
+    logic marker_closes;
+
+    assign marker_closes = pack_marker_kind == TOKEN_BEGIN || pack_marker_kind == TOKEN_END;
+
     // COLLECTING AND PENDING ENTRIES
     // The collecting register is the tail entry. A step can close it (a break
     // in block addresses) and close a second entry that its run fills, so the
@@ -135,10 +141,12 @@ module tfw_queue (
     logic [3:0][15:0]       entry_valid_next;
     logic [3:0][1:0][15:0]  slot_valid;
     logic [3:0][1:0][6:0]   slot_skip;
+    logic [3:0][1:0]        slot_first;
     logic [3:0][1:0]        slot_load;
     logic [3:0][1:0][4:0]   slot_entry;
     logic [3:0][31:0][15:0] entry_valid;
     logic [3:0][31:0][6:0]  entry_skip;
+    logic [3:0][31:0]       entry_first;
 
     for (genvar b = 0; b < 4; b++) begin : gen_buffer
         logic [15:0][31:0] collect;
@@ -147,6 +155,7 @@ module tfw_queue (
         logic              take;
         logic              close_open;      // the collecting entry closes as it is
         logic              close_run;       // the entry of the run's first block closes
+        logic              capture_start;   // no entry has closed since the last begin
         logic [4:0]        first_entry;
         logic [4:0]        second_entry;
         logic [15:0]       run_valid;
@@ -154,7 +163,7 @@ module tfw_queue (
         logic [1:0][15:0]  from_collect;
 
         assign take = !hold[b] && pack_valid;
-        assign close_open = pack_marker ? (pack_marker_kind == TOKEN_END && collect_valid != 16'h0000)
+        assign close_open = pack_marker ? (marker_closes && collect_valid != 16'h0000)
                                         : pack_break[b];
         assign close_run = !pack_marker && pack_first_mask[b][15];
         assign first_entry = write_pointer[b][4:0];
@@ -173,6 +182,7 @@ module tfw_queue (
                 slot_entry[b][q] = open_here ? first_entry : second_entry;
                 slot_valid[b][q] = open_here ? collect_valid : run_valid;
                 slot_skip[b][q] = open_here ? collect_skip : run_skip;
+                slot_first[b][q] = capture_start && (open_here || !close_open);
                 from_collect[q] = open_here ? 16'hffff : ~pack_first_mask[b];
             end
         end
@@ -195,7 +205,7 @@ module tfw_queue (
         always_comb begin
             entry_valid_next[b] = collect_valid;
             if (pack_marker) begin
-                if (pack_marker_kind == TOKEN_END)
+                if (marker_closes)
                     entry_valid_next[b] = '0;
             end else if (close_run) begin
                 entry_valid_next[b] = pack_rest_mask[b];
@@ -214,6 +224,15 @@ module tfw_queue (
                 else if (!pack_marker && pack_first_mask[b] != 16'h0000)
                     collect_skip <= run_skip;
             end
+        end
+
+        always_ff @(posedge clock) begin
+            if (reset)
+                capture_start <= 1'b0;
+            else if (take && pack_marker && pack_marker_kind == TOKEN_BEGIN)
+                capture_start <= 1'b1;
+            else if (take && (close_open || close_run))
+                capture_start <= 1'b0;
         end
 
         // Pending places, gated per place and queue slice.
@@ -244,6 +263,7 @@ module tfw_queue (
             logic       gated_clock;
             logic [15:0] valid_bits;
             logic [6:0]  skip_blocks;
+            logic        first;
 
             tfw_clock_gate u_gate (
                 .clock      (clock),
@@ -255,10 +275,12 @@ module tfw_queue (
             always_ff @(posedge gated_clock) begin
                 valid_bits <= slot_valid[b][PLACE];
                 skip_blocks <= slot_skip[b][PLACE];
+                first <= slot_first[b][PLACE];
             end
 
             assign entry_valid[b][e] = valid_bits;
             assign entry_skip[b][e] = skip_blocks;
+            assign entry_first[b][e] = first;
         end
 
         // POINTERS
@@ -277,6 +299,7 @@ module tfw_queue (
         assign entry_committed[b] = commit_pointer[b];
         assign entry_pending[b] = pending_count[b] != 2'd0;
         assign scan_skip[b] = entry_skip[b][scan_entry[b]];
+        assign scan_first[b] = entry_first[b][scan_entry[b]];
     end
 
     // BANK WRITE ARBITER

@@ -19,6 +19,7 @@ module tfw_writeout (
     input  logic [3:0]        entry_pending,
     output logic [3:0][4:0]   scan_entry,
     input  logic [3:0][6:0]   scan_skip,
+    input  logic [3:0]        scan_first,
     output logic              read_valid,
     output logic [1:0]        read_buffer,
     output logic [4:0]        read_entry,
@@ -76,8 +77,7 @@ module tfw_writeout (
     assign axi_awprot = 3'b000;
 
     // MARKERS
-    // Markers wait here for the response channel, in topology order. A begin
-    // acts on arrival, when every burst of the previous capture is done.
+    // Markers wait here for the response channel, in topology order.
     logic [MARKER_DEPTH-1:0][2:0]  marker_fifo_kind;
     logic [MARKER_DEPTH-1:0][7:0]  marker_fifo_counter;
     logic [MARKER_DEPTH-1:0][47:0] marker_fifo_value;
@@ -159,7 +159,8 @@ module tfw_writeout (
     // Each buffer walks its closed entries in order and gathers runs of
     // adjacent blocks into bursts of up to 16 beats within one 4 KB page.
     // Finished bursts wait in a list of two, so that a buffer can start a
-    // burst every cycle.
+    // burst every cycle. The first entry of a capture counts its skip from
+    // the buffer base and never extends the burst of the previous capture.
     logic [3:0]        burst_valid;
     logic [3:0][39:6]  burst_block;
     logic [3:0][3:0]   burst_last_beat;
@@ -176,12 +177,14 @@ module tfw_writeout (
     for (genvar b = 0; b < 4; b++) begin : gen_builder
         logic [5:0]        scan_pointer;
         logic              scanned_valid;
+        logic              scanned_first;
         logic [6:0]        scanned_skip;
         logic [7:0]        scanned_step;     // blocks from the last entry's block to the next one
         logic              forming;
         logic [39:6]       forming_block;
         logic [3:0]        forming_last_beat;
         logic [39:6]       next_block;
+        logic [39:6]       start_block;
         logic [39:6]       entry_block;
         logic              extend;
         logic              restart;
@@ -199,8 +202,9 @@ module tfw_writeout (
 
         assign scan_entry[b] = scan_pointer[4:0];
         assign list_room = list_count != 2'd2;
-        assign entry_block = next_block + 34'(scanned_skip);
-        assign extend = forming && scanned_skip == 7'd0 && next_block[11:6] != 6'd0
+        assign start_block = scanned_first ? buffer_base[b][39:6] : next_block;
+        assign entry_block = start_block + 34'(scanned_skip);
+        assign extend = forming && !scanned_first && scanned_skip == 7'd0 && next_block[11:6] != 6'd0
                         && forming_last_beat != 4'd15;
         assign restart = !forming || list_room;
         assign scanned_take = scanned_valid && (extend || restart);
@@ -216,6 +220,7 @@ module tfw_writeout (
             end else if (scan_pointer != entry_committed[b] && (!scanned_valid || scanned_take)) begin
                 scan_pointer <= scan_pointer + 6'd1;
                 scanned_valid <= 1'b1;
+                scanned_first <= scan_first[b];
                 scanned_skip <= scan_skip[b];
                 scanned_step <= 8'(scan_skip[b]) + 8'd1;
             end else if (scanned_take) begin
@@ -253,22 +258,18 @@ module tfw_writeout (
 
         tfw_clock_gate u_gate (
             .clock      (clock),
-            .enable     (scanned_take || capture_begin),
+            .enable     (scanned_take),
             .test_enable(scan_enable),
             .gated_clock(builder_clock)
         );
 
         always_ff @(posedge builder_clock) begin
-            if (capture_begin) begin
-                next_block <= buffer_base[b][39:6];
+            next_block <= start_block + 34'(scanned_step);
+            if (extend) begin
+                forming_last_beat <= forming_last_beat + 4'd1;
             end else begin
-                next_block <= next_block + 34'(scanned_step);
-                if (extend) begin
-                    forming_last_beat <= forming_last_beat + 4'd1;
-                end else begin
-                    forming_block <= entry_block;
-                    forming_last_beat <= 4'd0;
-                end
+                forming_block <= entry_block;
+                forming_last_beat <= 4'd0;
             end
         end
 
