@@ -332,7 +332,10 @@ may rise again from the edge after the acknowledgement's transfer. The tiler
 sends an end only after the last beat of its last vertex, and a capture names
 only vertices sent after its begin, because the window keeps nothing across
 captures. A begin inside a capture starts a new capture, and an end outside a
-capture is acknowledged as any other. The tiler sends
+capture is acknowledged as any other. The begin does not wait for the old
+capture's writes. Every primitive formed before it is still written to the
+old capture's addresses, and the new capture's end acknowledgement follows
+those writes too. The tiler sends
 no varying beat of the next capture before it has received that
 acknowledgement, because beats accepted before the end is decoded would be
 compacted with the old declaration.
@@ -394,6 +397,9 @@ Outcomes where requests meet
    * - an end among primitives in flight
      - every earlier primitive is written and acknowledged on AXI before the
        end acknowledgement
+   * - a begin among primitives in flight
+     - every earlier primitive is written at its own capture's addresses, and
+       a write of the new capture to the same address of a buffer follows it
    * - a config word during a capture
      - ignored, sets ``config_in_capture``
    * - a primitive that overflows one buffer but fits another

@@ -515,8 +515,9 @@ first on both banks for the next cycle, because one more loss would stall the
 pack. The round-robin pointer carries this choice and is set from registers
 alone, so the arbiter and the stall sum behind it keep their depth. The grant
 is registered, so the macro's write inputs come from flops, and the entry is
-written and shown to the write-out on the next edge. On an end, every collecting entry that holds a dword
-closes.
+written and shown to the write-out on the next edge. On a begin or an end,
+every collecting entry that holds a dword closes, so no entry holds dwords of
+two captures.
 
 The pack is stalled on the next edge when, for some buffer, the entries
 pending after this edge and the closes of the step that the next edge takes
@@ -537,8 +538,8 @@ saturated at 7, so both sums use 2- and 3-bit counts.
    * - pending entries
      - two whole entries, even and odd
    * - entry details
-     - for each of the 32 entries, the dword valid bits and the skip,
-       written as the entry closes
+     - for each of the 32 entries, the dword valid bits, the skip and the
+       first-of-capture flag, written as the entry closes
    * - counts and pointers
      - entries to close, to grant and to write, pending and allocated counts,
        free entries
@@ -549,7 +550,8 @@ saturated at 7, so both sums use 2- and 3-bit counts.
 
 The skip of an entry counts the blocks between the previous entry's block and
 its own. The first entry of a capture counts from the block before the buffer
-base.
+base and carries the first-of-capture flag. It is the first entry of the
+buffer that closes after a begin.
 
 Write-out
 ---------
@@ -557,7 +559,10 @@ Write-out
 A burst builder for each buffer walks its written entries in order. It adds
 each skip to its block address and extends the forming burst while blocks
 are adjacent, the burst stays within one 4 KB page and it has fewer than 16
-beats. A burst leaves when it is full, reaches the end of a page or meets a
+beats. An entry with the first-of-capture flag adds its skip to the buffer
+base instead and always starts a new burst. The entries of a capture that a
+begin cuts short therefore keep their addresses and go out ahead of the new
+capture's. A burst leaves when it is full, reaches the end of a page or meets a
 skip, or, after an end, when every entry of the buffer has been written. Up
 to two finished bursts of each buffer wait for the address channel, so a
 buffer can start a burst every cycle. The address channel takes a burst
@@ -581,8 +586,8 @@ write responses are counted in the cycle after they arrive and never wait, so
 no skid sits behind the B port register.
 
 Markers wait for the response channel in a list of four places. A begin
-resets the builders' block addresses and clears ``axi_error`` as it arrives,
-and a status query takes ``axi_error`` as it arrives. An end waits until
+clears ``axi_error`` as it arrives, and a status query takes ``axi_error`` as
+it arrives. An end waits until
 every entry has been read, every burst has left and every write response is
 back, and then sends its acknowledgement. ``end_done`` pulses on the edge
 after the acknowledgement's transfer.
@@ -647,9 +652,11 @@ Boundary signals of the back half
      - queue -> write-out
      - entries written, modulo 64, and whether a closed entry is not yet
        written
-   * - ``scan_entry[3:0][4:0]``, ``scan_skip[3:0][6:0]``
+   * - ``scan_entry[3:0][4:0]``, ``scan_skip[3:0][6:0]``,
+       ``scan_first[3:0]``
      - write-out <-> queue
-     - the skip of the entry that each builder looks at
+     - the skip and the first-of-capture flag of the entry that each builder
+       looks at
    * - ``read_valid``, ``read_buffer``, ``read_entry``,
        ``read_dword_valid``, ``read_data[1:0][511:0]``
      - write-out <-> queue
