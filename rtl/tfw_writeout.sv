@@ -178,6 +178,7 @@ module tfw_writeout (
         logic [5:0]        scan_pointer;
         logic              scanned_valid;
         logic              scanned_first;
+        logic              scanned_adjacent; // no skip and not the first of a capture
         logic [6:0]        scanned_skip;
         logic [7:0]        scanned_step;     // blocks from the last entry's block to the next one
         logic              forming;
@@ -204,8 +205,7 @@ module tfw_writeout (
         assign list_room = list_count != 2'd2;
         assign start_block = scanned_first ? buffer_base[b][39:6] : next_block;
         assign entry_block = start_block + 34'(scanned_skip);
-        assign extend = forming && !scanned_first && scanned_skip == 7'd0 && next_block[11:6] != 6'd0
-                        && forming_last_beat != 4'd15;
+        assign extend = forming && scanned_adjacent && next_block[11:6] != 6'd0 && forming_last_beat != 4'd15;
         assign restart = !forming || list_room;
         assign scanned_take = scanned_valid && (extend || restart);
         assign caught_up = !scanned_valid && scan_pointer == entry_committed[b] && !entry_pending[b];
@@ -221,6 +221,7 @@ module tfw_writeout (
                 scan_pointer <= scan_pointer + 6'd1;
                 scanned_valid <= 1'b1;
                 scanned_first <= scan_first[b];
+                scanned_adjacent <= scan_skip[b] == 7'd0 && !scan_first[b];
                 scanned_skip <= scan_skip[b];
                 scanned_step <= 8'(scan_skip[b]) + 8'd1;
             end else if (scanned_take) begin
