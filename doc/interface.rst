@@ -331,16 +331,18 @@ end's transfer. ``topo_ready`` stays low until every primitive before the end
 has been written to L2 and every write response has come back, and the TFW
 then sends the end acknowledgement on the response channel. ``topo_ready``
 may rise again from the edge after the acknowledgement's transfer. The tiler
-sends an end only after the last beat of its last vertex, and a capture names
-only vertices sent after its begin, because the window keeps nothing across
-captures. A begin inside a capture starts a new capture, and an end outside a
-capture is acknowledged as any other. The begin does not wait for the old
-capture's writes. Every primitive formed before it is still written to the
-old capture's addresses, and the new capture's end acknowledgement follows
-those writes too. The tiler sends
-no varying beat of the next capture before it has received that
-acknowledgement, because beats accepted before the end is decoded would be
-compacted with the old declaration.
+sends an end only after the last beat of its last vertex, and no varying beat
+of the next capture before it has received the acknowledgement, because beats
+accepted before the end is decoded would be compacted with the old
+declaration. A capture names only vertices sent after its begin, because the
+window keeps nothing across captures. An end outside a capture is
+acknowledged as any other.
+
+A begin inside a capture starts a new capture. As with an end, the tiler
+sends it only after the last beat of its last vertex. The begin does not wait
+for the old capture's writes: every primitive formed before it is still
+written to the old capture's addresses, and the new capture's end
+acknowledgement follows those writes too.
 
 Index, draw and batch words outside a capture are ignored and set
 ``bad_word``. Queries may come at any time.
