@@ -297,3 +297,28 @@ bench-gate-assertions-bad: $(GATE_BAD_DIR)/verilator/tb
 	        printf '%-40s %s\n%s' gate_bad_$$name $$verdict "$$detail"; \
 	    done; \
 	done; [ $$count -gt 0 ] || { echo "lanes bench: no runs in $(LANES_CONFIG)"; status=1; }; exit $$status
+
+# PORTS BENCH
+# Cases from the fault reports, each checked at the ports, with the design's
+# own assertions live. A run ends on its first failure.
+PORTS_DIR := $(PART_BUILD)/ports_tb
+PORTS_TESTS := begin_inside begin_inside_stride64 begin_inside_stride128 begin_inside_stride2944 \
+    begin_inside_stale begin_inside_random aw_with_w rates_split rates_blocks rates_gaps query_after_begin \
+    latency_clear latency_reset reset_valids
+
+$(PORTS_DIR)/verilator/tb: $(MODEL_FILES) $(RTL_FILES) $(DESIGN_FILE) tb/tfw_model.sv tb/tfw_agents.sv tb/tfw_ports_tb.sv
+	mkdir -p $(PORTS_DIR)/verilator
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module tfw_ports_tb $(BENCH_DEFINES) \
+	    -Mdir $(PORTS_DIR)/verilator -o tb -j $(THREADS) $(MODEL_FILES) $(RTL_FILES) \
+	    tb/tfw_model.sv tb/tfw_agents.sv tb/tfw_ports_tb.sv \
+	    > $(PORTS_DIR)/build.log 2>&1 || (tail -n 30 $(PORTS_DIR)/build.log; exit 1)
+
+.PHONY: bench-ports
+
+bench-ports: $(PORTS_DIR)/verilator/tb
+	@status=0; for test in $(PORTS_TESTS); do \
+	    log=$(PORTS_DIR)/$$test.log; \
+	    $(PORTS_DIR)/verilator/tb +test=$$test +seed=1 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    if $(call bench_passed,$$log); then verdict=pass; else verdict=FAIL; status=1; fi; \
+	    printf '%-26s %-5s %s\n' $$test $$verdict "$$(grep -m 1 '^BENCH FAIL\|Assertion failed' $$log)"; \
+	done; exit $$status

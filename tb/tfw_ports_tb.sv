@@ -1,0 +1,983 @@
+`timescale 1ns/1ps
+
+module tfw_ports_tb;
+
+    import tfw_model_pkg::*;
+    import tfw_agents_pkg::*;
+
+    // ORDERED MODEL
+    // The reference model keeps one owed write per address. A begin inside a
+    // capture can owe a second write to an address before the first is sent,
+    // so later writes wait here and move into place, in the order of their
+    // primitives, once the earlier write has been checked.
+    class ordered_model extends tfw_model;
+        expected_dword_t later[longint unsigned][$];
+
+        virtual function void expect_dword(int buffer, bit [39:0] address, bit [31:0] data, bit known);
+            longint unsigned key = dword_key(buffer, address);
+            expected_dword_t entry;
+            if (!expected.exists(key)) begin
+                super.expect_dword(buffer, address, data, known);
+                return;
+            end
+            entry.data = data;
+            entry.known = known;
+            entry.owner = primitive_serial;
+            later[key].push_back(entry);
+            owed[buffer]++;
+            primitive_left[primitive_serial]++;
+        endfunction
+
+        function void promote();
+            longint unsigned done[$];
+            foreach (later[key]) begin
+                if (expected.exists(key))
+                    continue;
+                expected[key] = later[key].pop_front();
+                if (later[key].size() == 0)
+                    done.push_back(key);
+            end
+            foreach (done[i])
+                later.delete(done[i]);
+        endfunction
+
+        function int unwritten();
+            int total = expected.size();
+            foreach (later[key])
+                total += later[key].size();
+            return total;
+        endfunction
+
+        function void reset();
+            super.reset();
+            later.delete();
+        endfunction
+    endclass
+
+    // PORTS
+    logic         gpu_clk = 0;
+    logic         gpu_rst_n = 0;
+    logic         vary_valid = 0;
+    logic [255:0] vary_data = 0;
+    logic [4:0]   vary_slot = 0;
+    logic         vary_last = 0;
+    logic         vary_ready;
+    logic         topo_valid = 0;
+    logic [63:0]  topo_data = 0;
+    logic         topo_ready;
+    logic         resp_valid;
+    logic [63:0]  resp_data;
+    logic         resp_ready = 0;
+    logic         axi_awvalid;
+    logic [39:0]  axi_awaddr;
+    logic [7:0]   axi_awlen;
+    logic [2:0]   axi_awsize;
+    logic [1:0]   axi_awburst;
+    logic [1:0]   axi_awid;
+    logic [3:0]   axi_awcache;
+    logic [2:0]   axi_awprot;
+    logic         axi_awready = 0;
+    logic         axi_wvalid;
+    logic [511:0] axi_wdata;
+    logic [63:0]  axi_wstrb;
+    logic         axi_wlast;
+    logic         axi_wready = 0;
+    logic         axi_bvalid = 0;
+    logic [1:0]   axi_bresp = 0;
+    logic [1:0]   axi_bid = 0;
+    logic         axi_bready;
+    logic         scan_en = 0;
+    logic [15:0]  scan_in = 0;
+    logic [15:0]  scan_out;
+
+    tfw dut (
+        .gpu_clk    (gpu_clk),
+        .gpu_rst_n  (gpu_rst_n),
+        .vary_valid (vary_valid),
+        .vary_data  (vary_data),
+        .vary_slot  (vary_slot),
+        .vary_last  (vary_last),
+        .vary_ready (vary_ready),
+        .topo_valid (topo_valid),
+        .topo_data  (topo_data),
+        .topo_ready (topo_ready),
+        .resp_valid (resp_valid),
+        .resp_data  (resp_data),
+        .resp_ready (resp_ready),
+        .axi_awvalid(axi_awvalid),
+        .axi_awaddr (axi_awaddr),
+        .axi_awlen  (axi_awlen),
+        .axi_awsize (axi_awsize),
+        .axi_awburst(axi_awburst),
+        .axi_awid   (axi_awid),
+        .axi_awcache(axi_awcache),
+        .axi_awprot (axi_awprot),
+        .axi_awready(axi_awready),
+        .axi_wvalid (axi_wvalid),
+        .axi_wdata  (axi_wdata),
+        .axi_wstrb  (axi_wstrb),
+        .axi_wlast  (axi_wlast),
+        .axi_wready (axi_wready),
+        .axi_bvalid (axi_bvalid),
+        .axi_bresp  (axi_bresp),
+        .axi_bid    (axi_bid),
+        .axi_bready (axi_bready),
+        .scan_en    (scan_en),
+        .scan_in    (scan_in),
+        .scan_out   (scan_out)
+    );
+
+    // CLOCK
+    real period_ns = 0.709;
+
+    initial begin
+        real low_ns;
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 0.709;
+        low_ns = $rtoi(period_ns * 500.0) / 1000.0;
+        forever begin
+            #(low_ns) gpu_clk = 1;
+            #(period_ns - low_ns) gpu_clk = 0;
+        end
+    end
+
+    // BENCH STATE
+    string          test;
+    int             seed;
+    int             cycle;
+    int             cycle_limit;
+    int             quiet_limit;
+    random_source   random;
+    ordered_model   model;
+    tiler           tiler_agent;
+    l2_port         l2;
+    tiler_plan      next_plan;
+    int             resp_percent = 100;
+    bit             resp_take;
+    bit             reset_request = 1;
+    bit             reset_active;
+    bit             rst_driven;                       // gpu_rst_n as the last edge sampled it
+    int             low_edges;
+    int             high_edges;
+    int             end_cycle = -1000;
+    int             last_progress;
+    bit             finished;
+    bit             trace;
+    bit             lenient;                          // data errors are counted, not fatal
+    int             data_errors;
+    string          first_data_error;
+    bit             aw_with_w;                        // AWREADY only beside WVALID
+    int             ends_sent;
+    int             acks_seen;
+    int             word_edge[$];                     // edge of each accepted word
+    int             release_edge[int];                // earliest edge of a flagged item, by flag
+
+    // W beats taken ahead of their burst's address
+    bit [511:0]     early_data[$];
+    bit [63:0]      early_strobe[$];
+    bit             early_last[$];
+
+    // Outputs as sampled in the middle of the current cycle.
+    bit             o_vary_ready;
+    bit             o_topo_ready;
+    bit             o_resp_valid;
+    bit [63:0]      o_resp_data;
+    bit             o_awvalid;
+    bit [62:0]      o_aw;
+    bit             o_wvalid;
+    bit [576:0]     o_w;
+    bit             o_bready;
+
+    bit             held_resp;
+    bit             held_aw;
+    bit             held_w;
+    bit [63:0]      held_resp_data;
+    bit [62:0]      held_aw_payload;
+    bit [576:0]     held_w_payload;
+
+    // CHECKS
+    function automatic void fail(string message);
+        if (finished)
+            return;
+        finished = 1;
+        $display("BENCH FAIL: test %s cycle %0d: %s", test, cycle, message);
+        $finish;
+    endfunction
+
+    function automatic void take_model_failure();
+        if (model.failures == 0)
+            return;
+        if (!lenient) begin
+            fail(model.first_failure);
+            return;
+        end
+        data_errors++;
+        if (data_errors == 1)
+            first_data_error = model.first_failure;
+        if (data_errors <= 20)
+            $display("NOTE cycle %0d: %s", cycle, model.first_failure);
+        model.failures = 0;
+    endfunction
+
+    function automatic string port_state();
+        return $sformatf("%0d of %0d ends acknowledged, topo_ready %0d, vary_ready %0d, axi_awvalid %0d, axi_wvalid %0d, %0d bursts open, %0d dwords unwritten",
+                         acks_seen, ends_sent, o_topo_ready, o_vary_ready, o_awvalid, o_wvalid, model.bursts.size(),
+                         model.unwritten());
+    endfunction
+
+    // RATES
+    typedef struct {
+        string name;
+        int    capture;
+        int    primitives;
+        int    period;
+        real   goal;
+    } rate_case_t;
+
+    rate_case_t rate_cases[$];
+    string      rate_misses[$];
+
+    // Cycle at which primitive `index` of a capture and every earlier one are
+    // in L2.
+    function automatic int completed(int capture, int index);
+        int base_serial = model.capture_first[capture];
+        int latest = 0;
+        for (int s = base_serial; s <= base_serial + index; s++) begin
+            if (!model.primitive_done.exists(s)) begin
+                fail($sformatf("rate: primitive %0d of capture %0d was not written", s - base_serial, capture));
+                return 0;
+            end
+            if (model.primitive_done[s] > latest)
+                latest = model.primitive_done[s];
+        end
+        return latest;
+    endfunction
+
+    // Cycles a primitive over whole burst periods from primitive N/5, ending
+    // by primitive 4N/5.
+    function automatic real rate(int capture, int primitives, int period);
+        int first = primitives / 5;
+        int periods = period > 0 ? (primitives - 2 * first) / period : 0;
+        if (periods < 1) begin
+            fail($sformatf("rate: %0d primitives hold no whole burst period of %0d in their middle three fifths",
+                           primitives, period));
+            return 0.0;
+        end
+        return real'(completed(capture, first + periods * period) - completed(capture, first))
+               / real'(periods * period);
+    endfunction
+
+    function automatic int burst_period(int corners, int counts[4], int strides[4]);
+        for (int period = 8; period <= 2048; period += 8) begin
+            bit whole = 1;
+            for (int b = 0; b < 4; b++)
+                if (counts[b] > 0 && (period * corners * strides[b]) % 1024 != 0)
+                    whole = 0;
+            if (whole)
+                return period;
+        end
+        fail("rate: no burst period up to 2048 primitives");
+        return 0;
+    endfunction
+
+    function automatic void report_rates();
+        foreach (rate_cases[i]) begin
+            real measured = rate(rate_cases[i].capture, rate_cases[i].primitives, rate_cases[i].period);
+            $display("FIGURE %s %0.3f %0.3f", rate_cases[i].name, measured, rate_cases[i].goal);
+            if (measured > rate_cases[i].goal * 1.02)
+                rate_misses.push_back($sformatf("%s %0.3f against %0.3f", rate_cases[i].name, measured,
+                                                rate_cases[i].goal));
+        end
+        if (rate_misses.size() > 0) begin
+            string joined = rate_misses[0];
+            for (int i = 1; i < rate_misses.size(); i++)
+                joined = {joined, ", ", rate_misses[i]};
+            fail($sformatf("%0d of %0d rates more than 2%% above their goal: %s", rate_misses.size(),
+                           rate_cases.size(), joined));
+        end
+    endfunction
+
+    // CYCLE STEP
+    // The outputs are sampled in the middle of the cycle, the sources choose
+    // their inputs, and the transfers of the coming edge follow from both,
+    // because no port of the block is combinational.
+    function automatic void sample_outputs();
+        o_vary_ready = vary_ready;
+        o_topo_ready = topo_ready;
+        o_resp_valid = resp_valid;
+        o_resp_data = resp_data;
+        o_awvalid = axi_awvalid;
+        o_aw = {axi_awaddr, axi_awlen, axi_awsize, axi_awburst, axi_awid, axi_awcache, axi_awprot};
+        o_wvalid = axi_wvalid;
+        o_w = {axi_wdata, axi_wstrb, axi_wlast};
+        o_bready = axi_bready;
+    endfunction
+
+    function automatic void check_outputs();
+        bit any = o_vary_ready | o_topo_ready | o_resp_valid | o_awvalid | o_wvalid | o_bready;
+
+        // reset
+        if (!rst_driven && low_edges >= 1 && (o_awvalid || o_wvalid))
+            fail($sformatf("axi_awvalid %0d and axi_wvalid %0d after edge %0d of the reset, where edge 1 is the first that samples gpu_rst_n low",
+                           o_awvalid, o_wvalid, low_edges));
+        if (!rst_driven && low_edges >= 2 && any)
+            fail($sformatf("a valid or ready output is high %0d edges into reset", low_edges));
+        if (rst_driven && high_edges <= 2 && reset_active && any)
+            fail($sformatf("a valid or ready output is high %0d edges after reset was released", high_edges));
+        if (!rst_driven || high_edges <= 2)
+            return;
+
+        // held transfers
+        if (held_resp && (!o_resp_valid || o_resp_data != held_resp_data))
+            fail("resp_valid fell or resp_data changed before resp_ready");
+        if (held_aw && (!o_awvalid || o_aw != held_aw_payload))
+            fail("axi_awvalid fell or the AW payload changed before axi_awready");
+        if (held_w && (!o_wvalid || o_w != held_w_payload))
+            fail("axi_wvalid fell or the W payload changed before axi_wready");
+
+        if (o_vary_ready && !model.capture_open && cycle >= end_cycle + 3)
+            fail("vary_ready is high outside a capture");
+        if (o_resp_valid && !held_resp)
+            model.resp_offer();
+    endfunction
+
+    function automatic void choose_inputs();
+        resp_take = reset_request || random.chance(resp_percent);
+        if (reset_request) begin
+            tiler_agent.offer_junk();
+            l2.offer_junk();
+            l2.awready = l2.awready && !l2.aw_hold;
+            l2.wready = l2.wready && !l2.w_hold;
+            return;
+        end
+        foreach (release_edge[flag])
+            if (cycle + 1 >= release_edge[flag])
+                tiler_agent.flag[flag] = 1;
+        tiler_agent.decide(cycle);
+        l2.decide(cycle);
+        if (aw_with_w)
+            l2.awready = o_wvalid || early_data.size() > 0;
+    endfunction
+
+    function automatic void w_beat(bit [511:0] data, bit [63:0] strobe, bit last);
+        void'(model.w_transfer(cycle, data, strobe, last));
+        model.promote();
+        l2.w_fired(cycle);
+    endfunction
+
+    function automatic void transfers();
+        bit fire_vary = tiler_agent.vary_valid && o_vary_ready;
+        bit fire_topo = tiler_agent.topo_valid && o_topo_ready;
+        bit fire_resp = o_resp_valid && resp_ready;
+        bit fire_aw = o_awvalid && l2.awready;
+        bit fire_w = o_wvalid && l2.wready;
+        bit fire_b = l2.bvalid && o_bready;
+        int edge_number = cycle + 1;
+
+        held_resp = o_resp_valid && !fire_resp;
+        held_aw = o_awvalid && !fire_aw;
+        held_w = o_wvalid && !fire_w;
+        held_resp_data = o_resp_data;
+        held_aw_payload = o_aw;
+        held_w_payload = o_w;
+
+        // Transfers on the edges that sample the reset are lost on both sides.
+        if (reset_request) begin
+            held_resp = 0;
+            held_aw = 0;
+            held_w = 0;
+            return;
+        end
+        if (fire_vary || fire_topo || fire_resp || fire_aw || fire_w || fire_b)
+            last_progress = cycle;
+
+        if (trace && fire_topo)
+            $display("TRACE edge %0d topo 0x%016h", edge_number, tiler_agent.topo_data);
+        if (trace && fire_vary)
+            $display("TRACE edge %0d vary slot %0d last %0d", edge_number, tiler_agent.vary_slot, tiler_agent.vary_last);
+        if (trace && fire_aw)
+            $display("TRACE edge %0d aw 0x%010h len %0d id %0d", edge_number, axi_awaddr, axi_awlen, axi_awid);
+        if (trace && fire_w)
+            $display("TRACE edge %0d w strobe 0x%016h last %0d buffer %0d", edge_number, axi_wstrb, axi_wlast,
+                     model.bursts.size() > 0 ? model.bursts[0].buffer : -1);
+        if (trace && fire_resp)
+            $display("TRACE edge %0d resp 0x%016h", edge_number, o_resp_data);
+        if (fire_topo) begin
+            model.topo_word(cycle, tiler_agent.topo_data);
+            if (tiler_agent.topo_data[63:60] == WORD_END) begin
+                end_cycle = cycle;
+                ends_sent++;
+            end
+            word_edge.push_back(edge_number);
+            tiler_agent.topo_fired(cycle);
+        end
+        if (fire_vary) begin
+            model.vary_beat(cycle, tiler_agent.vary_slot, tiler_agent.vary_data, tiler_agent.vary_last);
+            tiler_agent.vary_fired(cycle);
+        end
+        if (fire_aw) begin
+            model.aw_transfer(cycle, axi_awaddr, axi_awlen, axi_awsize, axi_awburst, axi_awid, axi_awcache,
+                              axi_awprot);
+            l2.aw_fired(axi_awid, axi_awlen);
+            while (early_data.size() > 0 && model.bursts.size() > 0)
+                w_beat(early_data.pop_front(), early_strobe.pop_front(), early_last.pop_front());
+        end
+        if (fire_w) begin
+            if (model.bursts.size() == 0 || early_data.size() > 0) begin
+                early_data.push_back(axi_wdata);
+                early_strobe.push_back(axi_wstrb);
+                early_last.push_back(axi_wlast);
+                if (early_data.size() > 64)
+                    fail("more than 64 W beats ahead of their addresses");
+            end else
+                w_beat(axi_wdata, axi_wstrb, axi_wlast);
+        end
+        if (fire_b) begin
+            model.b_transfer(cycle, l2.bid, l2.bresp);
+            l2.b_fired();
+        end
+        if (fire_resp) begin
+            if (model.resp_transfer(cycle, o_resp_data)) begin
+                tiler_agent.acks++;
+                acks_seen++;
+            end
+        end
+        take_model_failure();
+    endfunction
+
+    function automatic void drive_inputs();
+        gpu_rst_n = !reset_request;
+        resp_ready = resp_take;
+        vary_valid = tiler_agent.vary_valid;
+        vary_data = tiler_agent.vary_data;
+        vary_slot = tiler_agent.vary_slot;
+        vary_last = tiler_agent.vary_last;
+        topo_valid = tiler_agent.topo_valid;
+        topo_data = tiler_agent.topo_data;
+        axi_awready = l2.awready;
+        axi_wready = l2.wready;
+        axi_bvalid = l2.bvalid;
+        axi_bid = l2.bid;
+        axi_bresp = l2.bresp;
+    endfunction
+
+    function automatic void step();
+        cycle++;
+        if (rst_driven) begin
+            high_edges++;
+            if (high_edges == 1)
+                low_edges = 0;
+        end else begin
+            high_edges = 0;
+            low_edges++;
+        end
+        sample_outputs();
+        check_outputs();
+
+        if (reset_request && !reset_active) begin
+            reset_active = 1;
+            model.reset();
+            l2.reset();
+            tiler_agent.load(null, cycle);
+            early_data.delete();
+            early_strobe.delete();
+            early_last.delete();
+        end else if (!reset_request && reset_active) begin
+            if (high_edges > 2)
+                reset_active = 0;
+            if (next_plan != null) begin
+                tiler_agent.load(next_plan, cycle);
+                l2.reset();
+                next_plan = null;
+            end
+        end
+
+        choose_inputs();
+        drive_inputs();
+        transfers();
+        rst_driven = !reset_request;
+
+        if (design_errors() > 0)
+            fail("an assertion of the design failed, as the %Error line above says");
+        if (cycle > cycle_limit)
+            fail($sformatf("watchdog: run longer than %0d cycles; %s", cycle_limit, port_state()));
+        if (cycle - last_progress > quiet_limit)
+            fail($sformatf("watchdog: no transfer on any channel for %0d cycles; %s", quiet_limit, port_state()));
+    endfunction
+
+    always @(negedge gpu_clk)
+        if (!finished)
+            step();
+
+    // A failed assertion would stop the simulator before the verdict line, so
+    // the run raises the simulator's error limit and fails on the count.
+    function automatic int design_errors();
+`ifdef VERILATOR
+        return $c32("Verilated::threadContextp()->errorCount()");
+`else
+        return 0;
+`endif
+    endfunction
+
+    initial begin
+`ifdef VERILATOR
+        $c("Verilated::threadContextp()->errorLimit(1000);");
+`endif
+    end
+
+    // RUN CONTROL
+    task automatic wait_cycles(int count);
+        repeat (count) @(posedge gpu_clk);
+    endtask
+
+    task automatic apply_reset(tiler_plan plan, int length);
+        reset_request = 1;
+        wait_cycles(length);
+        next_plan = plan;
+        reset_request = 0;
+        wait_cycles(1);
+    endtask
+
+    // Every word and vertex sent, every end acknowledged, every write checked.
+    task automatic wait_done();
+        int quiet = 0;
+        while (!(tiler_agent.done() && model.responses_due() == 0 && !model.busy_axi()
+                 && (lenient || model.unwritten() == 0)))
+            wait_cycles(1);
+        while (quiet < 40) begin
+            wait_cycles(1);
+            quiet++;
+            if (o_resp_valid || o_awvalid || o_wvalid)
+                fail("an output is valid after the last expected transfer");
+        end
+        if (data_errors > 0)
+            fail($sformatf("%0d data errors, the first: %s", data_errors, first_data_error));
+    endtask
+
+    task automatic wait_word(int word);
+        while (tiler_agent.words_accepted <= word)
+            wait_cycles(1);
+    endtask
+
+    // DECLARATIONS
+    typedef int        counts_t[4];
+    typedef bit [39:0] bases_t[4];
+    typedef bit [31:0] sizes_t[4];
+
+    function automatic bases_t bases_from(bit [39:0] first, bit [39:0] spacing);
+        bases_t bases;
+        for (int b = 0; b < 4; b++)
+            bases[b] = first + b * spacing;
+        return bases;
+    endfunction
+
+    function automatic sizes_t sizes_all(bit [31:0] size);
+        sizes_t sizes;
+        for (int b = 0; b < 4; b++)
+            sizes[b] = size;
+        return sizes;
+    endfunction
+
+    function automatic bit [63:0] low_mask(int components);
+        return components >= 64 ? '1 : (64'd1 << components) - 1;
+    endfunction
+
+    // A begin, after which every new vertex waits for the begin's transfer,
+    // because a capture names only vertices sent after its begin.
+    function automatic int open_capture(tiler_plan plan);
+        int begin_word;
+        plan.open();
+        begin_word = plan.topo.size() - 1;
+        foreach (plan.last_word[s])
+            plan.last_word[s] = begin_word;
+        return begin_word;
+    endfunction
+
+    function automatic void close_capture(tiler_plan plan);
+        plan.close();
+        if (plan.vary.size() > 0)
+            plan.topo[plan.topo.size() - 1].need_vertices = plan.vary.size();
+    endfunction
+
+    // BEGIN INSIDE A CAPTURE
+    // The input of the fault report. Edges are counted from the first of the
+    // run, which samples the reset, and each item is taken no earlier than
+    // its edge in the report.
+    task automatic run_begin_inside();
+        tiler_plan plan = new(random);
+        int word_edges[20] = '{138, 139, 140, 141, 142, 143, 144, 145, 146, 147, 148, 149, 150, 151, 152, 153, 181,
+                               182, 186, 192};
+        int vertex_edges[4] = '{177, 178, 179, 184};
+
+        plan.declare(low_mask(5), '{5, 0, 0, 0}, '{40'h1_0000_A000, 0, 0, 0}, '{32'h0100_0000, 0, 0, 0},
+                     '{20, 0, 0, 0});
+        void'(open_capture(plan));
+        for (int s = 0; s < 3; s++)
+            void'(plan.new_vertex(s));
+        plan.index('{0, 1, 2});
+        void'(open_capture(plan));
+        void'(plan.new_vertex(0));
+        plan.index('{0});
+        close_capture(plan);
+        foreach (word_edges[i]) begin
+            plan.topo[i].flag = 1000 + i;
+            release_edge[1000 + i] = word_edges[i];
+        end
+        foreach (vertex_edges[i]) begin
+            plan.vary[i].flag = 2000 + i;
+            release_edge[2000 + i] = vertex_edges[i];
+        end
+        trace = 1;
+        cycle_limit = 3000;
+        apply_reset(plan, 6);
+        wait_done();
+    endtask
+
+    task automatic run_begin_inside_stride(int stride, int old_points);
+        tiler_plan plan = new(random);
+        plan.declare(low_mask(4), '{4, 0, 0, 0}, bases_from(40'h2_0000_0000, 40'h10_0000), sizes_all(32'h8_0000),
+                     '{stride, 0, 0, 0});
+        void'(open_capture(plan));
+        plan.stream(old_points);
+        void'(open_capture(plan));
+        plan.stream(2);
+        close_capture(plan);
+        trace = 1;
+        cycle_limit = 3000;
+        apply_reset(plan, 8);
+        wait_done();
+    endtask
+
+    // The captures after one begin inside a capture are checked alone: the
+    // first pair's writes are not awaited, and what the next capture writes
+    // must be its own.
+    task automatic run_begin_inside_stale();
+        tiler_plan plan = new(random);
+
+        plan.declare(low_mask(10), '{5, 5, 0, 0}, '{40'h1_0000_A000, 40'h1_1000_0000, 0, 0}, sizes_all(32'h0100_0000),
+                     '{20, 20, 0, 0});
+        void'(open_capture(plan));
+        plan.stream(2);
+        void'(open_capture(plan));
+        close_capture(plan);
+
+        plan.declare(low_mask(8), '{5, 3, 0, 0}, '{40'h3_0000_0000, 40'h3_0010_0000, 0, 0}, sizes_all(32'h10_0000),
+                     '{20, 280, 0, 0});
+        void'(open_capture(plan));
+        plan.stream(6);
+        close_capture(plan);
+
+        trace = 1;
+        cycle_limit = 3000;
+        lenient = 1;
+        apply_reset(plan, 8);
+        while (acks_seen < 1)
+            wait_cycles(1);
+        if (data_errors > 0)
+            $display("INFO %0d data errors in the pair with a begin inside, not judged here: %s", data_errors,
+                     first_data_error);
+        model.expected.delete();
+        model.later.delete();
+        foreach (model.owed[b])
+            model.owed[b] = 0;
+        data_errors = 0;
+        lenient = 0;
+        wait_done();
+    endtask
+
+    // Begins inside captures among random declarations, topologies and
+    // readies. Data errors are counted, and every end must be acknowledged.
+    task automatic run_begin_inside_random();
+        tiler_plan plan = new(random);
+        for (int capture = 0; capture < 5; capture++) begin
+            bit [63:0] mask = 0;
+            counts_t counts = '{0, 0, 0, 0};
+            int strides[4] = '{0, 0, 0, 0};
+            bases_t bases;
+            int n = random.between(4, 24);
+            while ($countones(mask) < n)
+                mask[random.below(32)] = 1;
+            for (int c = 0; c < n; c++)
+                counts[random.below(4)]++;
+            for (int b = 0; b < 4; b++) begin
+                if (counts[b] > 0)
+                    strides[b] = 4 * counts[b] + (random.chance(50) ? 4 * random.below(20) : 0);
+                bases[b] = 40'h4_0000_0000 + 40'h100_0000 * capture + 40'h10_0000 * b + 40'hF00;
+            end
+            plan.declare(mask, counts, bases, sizes_all(32'h4_0000), strides);
+            void'(open_capture(plan));
+            plan.draw(random.below(6), capture);
+            plan.stream(random.between(40, 120), 15, 5, 8, 1);
+            if (capture != 2) begin
+                void'(open_capture(plan));
+                plan.draw(random.below(6), capture + 16);
+                plan.stream(random.between(40, 120), 15, 5, 8, 1);
+            end
+            close_capture(plan);
+        end
+        tiler_agent.vary_percent = 60;
+        tiler_agent.topo_percent = 60;
+        resp_percent = 60;
+        l2.aw_percent = 60;
+        l2.w_percent = 60;
+        l2.latency_low = 1;
+        l2.latency_high = 10;
+        lenient = 1;
+        cycle_limit = 30000;
+        apply_reset(plan, 8);
+        wait_done();
+    endtask
+
+    // AW TAKEN WITH W
+    task automatic run_aw_with_w();
+        tiler_plan plan = new(random);
+        plan.declare(low_mask(16), '{4, 4, 4, 4}, bases_from(40'h5_0000_0000, 40'h10_0000), sizes_all(32'h1_0000),
+                     '{16, 16, 16, 16});
+        void'(open_capture(plan));
+        plan.stream(16);
+        close_capture(plan);
+        aw_with_w = 1;
+        l2.latency_low = 1;
+        l2.latency_high = 1;
+        cycle_limit = 3000;
+        apply_reset(plan, 8);
+        wait_done();
+    endtask
+
+    // RATE CAPTURES
+    // Page-aligned bases 16 MB apart, every buffer 16 MB, and the capture
+    // measured on its own.
+    function automatic void rate_case(tiler_plan plan, string name, int topology, int components, counts_t counts,
+                                      int strides[4], bit [39:0] base, int primitives, real goal);
+        rate_case_t entry;
+        int corners = topology == POINTS ? 1 : topology <= LINE_STRIP ? 2 : 3;
+        int references = topology == POINTS ? primitives : primitives + corners - 1;
+        plan.declare(low_mask(components), counts, bases_from(base, 40'h100_0000), sizes_all(32'h0100_0000),
+                     strides);
+        void'(open_capture(plan));
+        plan.draw(topology, rate_cases.size());
+        plan.stream(references);
+        close_capture(plan);
+        entry.name = name;
+        entry.capture = rate_cases.size() + 1;
+        entry.primitives = primitives;
+        entry.period = burst_period(corners, counts, strides);
+        entry.goal = goal;
+        rate_cases.push_back(entry);
+    endfunction
+
+    // Buffers of one component beside a wide one.
+    task automatic run_rates_split();
+        tiler_plan plan = new(random);
+        rate_case(plan, "strip_13_1_1_1", TRIANGLE_STRIP, 16, '{13, 1, 1, 1}, '{52, 4, 4, 4}, 40'h10_0000_0000,
+                  2600, 3.0);
+        rate_case(plan, "strip_1_1_1_13", TRIANGLE_STRIP, 16, '{1, 1, 1, 13}, '{4, 4, 4, 52}, 40'h11_0000_0000,
+                  2600, 3.0);
+        rate_case(plan, "strip_14_1_1_0", TRIANGLE_STRIP, 16, '{14, 1, 1, 0}, '{56, 4, 4, 0}, 40'h12_0000_0000,
+                  2600, 3.0);
+        rate_case(plan, "strip_15_1_0_0", TRIANGLE_STRIP, 16, '{15, 1, 0, 0}, '{60, 4, 0, 0}, 40'h13_0000_0000,
+                  2600, 3.0);
+        rate_case(plan, "line_strip_13_1_1_1", LINE_STRIP, 16, '{13, 1, 1, 1}, '{52, 4, 4, 4}, 40'h14_0000_0000,
+                  700, 2.0);
+        l2.latency_low = 2;
+        l2.latency_high = 2;
+        cycle_limit = 60000;
+        apply_reset(plan, 8);
+        wait_done();
+        report_rates();
+    endtask
+
+    // A block or more for every vertex, each response on the cycle after the
+    // last beat.
+    task automatic run_rates_blocks();
+        tiler_plan plan = new(random);
+        int strides[2] = '{128, 256};
+        int sizes[3] = '{1, 4, 8};
+        bit [39:0] base = 40'h20_0000_0000;
+        foreach (strides[i]) begin
+            rate_case(plan, $sformatf("strip_n16_stride%0d", strides[i]), TRIANGLE_STRIP, 16, '{16, 0, 0, 0},
+                      '{strides[i], 0, 0, 0}, base, 200, 3.0);
+            base += 40'h1_0000_0000;
+            foreach (sizes[j]) begin
+                rate_case(plan, $sformatf("points_n%0d_stride%0d", sizes[j], strides[i]), POINTS, sizes[j],
+                          '{sizes[j], 0, 0, 0}, '{strides[i], 0, 0, 0}, base, 200, 1.0);
+                base += 40'h1_0000_0000;
+            end
+        end
+        l2.latency_low = 1;
+        l2.latency_high = 1;
+        cycle_limit = 20000;
+        apply_reset(plan, 8);
+        wait_done();
+        report_rates();
+    endtask
+
+    // Strides whose gaps are not whole blocks, where W writes every block
+    // that the vertices touch (3 s / 64 a triangle).
+    task automatic run_rates_gaps();
+        tiler_plan plan = new(random);
+        int strides[3] = '{68, 96, 124};
+        bit [39:0] base = 40'h30_0000_0000;
+        foreach (strides[i]) begin
+            rate_case(plan, $sformatf("strip_n16_stride%0d", strides[i]), TRIANGLE_STRIP, 16, '{16, 0, 0, 0},
+                      '{strides[i], 0, 0, 0}, base, 1200, 3.0 * strides[i] / 64.0);
+            base += 40'h1_0000_0000;
+        end
+        rate_case(plan, "points_n16_stride100", POINTS, 16, '{16, 0, 0, 0}, '{100, 0, 0, 0}, base, 1200, 2.0);
+        l2.latency_low = 1;
+        l2.latency_high = 1;
+        cycle_limit = 40000;
+        apply_reset(plan, 8);
+        wait_done();
+        report_rates();
+    endtask
+
+    // STATUS QUERY AFTER A BEGIN
+    task automatic run_query_after_begin();
+        tiler_plan plan = new(random);
+        int begin_word;
+        plan.declare(low_mask(8), '{8, 0, 0, 0}, bases_from(40'h6_0000_0000, 40'h10_0000), sizes_all(32'h1_0000),
+                     '{32, 0, 0, 0});
+        void'(open_capture(plan));
+        void'(plan.new_vertex(-1, 9));
+        close_capture(plan);
+        begin_word = open_capture(plan);
+        plan.query(COUNTER_STATUS);
+        plan.query(COUNTER_STATUS);
+        close_capture(plan);
+        cycle_limit = 2000;
+        apply_reset(plan, 8);
+        wait_done();
+        if (word_edge[begin_word + 1] != word_edge[begin_word] + 1)
+            fail($sformatf("bench: the query was taken on edge %0d, the begin on edge %0d", word_edge[begin_word + 1],
+                           word_edge[begin_word]));
+    endtask
+
+    // LATENCY ASSERTION
+    // A point whose index word is taken on the edge at which topo_ready falls
+    // for the clear of a new batch.
+    task automatic run_latency_clear();
+        tiler_plan plan = new(random);
+        int batch;
+        int slot;
+        plan.declare(low_mask(4), '{4, 0, 0, 0}, bases_from(40'h7_0000_0000, 40'h10_0000), sizes_all(32'h1_0000),
+                     '{16, 0, 0, 0});
+        void'(open_capture(plan));
+        slot = plan.new_vertex();
+        batch = plan.topo.size();
+        plan.next_gap = 20;
+        plan.batch(0);
+        plan.topo[batch].need_vertices = 1;
+        plan.next_gap = 3;
+        plan.index('{slot});
+        plan.query(COUNTER_WRITTEN);
+        close_capture(plan);
+        cycle_limit = 2000;
+        apply_reset(plan, 8);
+        wait_word(batch + 1);
+        wait_cycles(1);
+        if (word_edge[batch + 1] != word_edge[batch] + 4)
+            fail($sformatf("bench: the index word was taken on edge %0d, the batch word on edge %0d",
+                           word_edge[batch + 1], word_edge[batch]));
+        if (o_topo_ready)
+            fail("bench: topo_ready did not fall for the clear after the index word");
+        wait_done();
+    endtask
+
+    // A reset on the cycle after the index word of an isolated point.
+    task automatic run_latency_reset();
+        tiler_plan plan = new(random);
+        tiler_plan after = new(random);
+        int word;
+        int slot;
+        plan.declare(low_mask(4), '{4, 0, 0, 0}, bases_from(40'h8_0000_0000, 40'h10_0000), sizes_all(32'h1_0000),
+                     '{16, 0, 0, 0});
+        void'(open_capture(plan));
+        slot = plan.new_vertex();
+        plan.next_gap = 20;
+        word = plan.topo.size();
+        plan.index('{slot});
+        close_capture(plan);
+        after.query(COUNTER_GENERATED);
+        after.query(COUNTER_STATUS);
+        cycle_limit = 2000;
+        apply_reset(plan, 8);
+        wait_word(word);
+        apply_reset(after, 5);
+        wait_done();
+    endtask
+
+    // AXI VALIDS AT RESET
+    // A burst offered with AWREADY and WREADY low when gpu_rst_n falls.
+    task automatic run_reset_valids();
+        tiler_plan plan = new(random);
+        tiler_plan after = new(random);
+        int waited = 0;
+        plan.declare(low_mask(16), '{16, 0, 0, 0}, bases_from(40'h9_0000_0000, 40'h10_0000), sizes_all(32'h1_0000),
+                     '{128, 0, 0, 0});
+        void'(open_capture(plan));
+        plan.stream(64);
+        close_capture(plan);
+        after.query(COUNTER_STATUS);
+        l2.w_hold = 1;
+        cycle_limit = 2000;
+        apply_reset(plan, 8);
+        while (model.bursts.size() == 0)
+            wait_cycles(1);
+        l2.aw_hold = 1;
+        while (!(o_awvalid && o_wvalid)) begin
+            wait_cycles(1);
+            if (++waited > 500)
+                fail($sformatf("bench: AW and W never offered together with both readies low; %s", port_state()));
+        end
+        $display("INFO reset with a burst offered on AW and a beat on W, cycle %0d", cycle);
+        apply_reset(after, 6);
+        l2.w_hold = 0;
+        l2.aw_hold = 0;
+        wait_done();
+    endtask
+
+    // MAIN
+    initial begin
+        if (!$value$plusargs("test=%s", test))
+            test = "begin_inside";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        trace = $test$plusargs("trace");
+        random = new(seed);
+        model = new();
+        tiler_agent = new(random);
+        l2 = new(random);
+        cycle_limit = 20000;
+        quiet_limit = 1000;
+        last_progress = 0;
+
+        case (test)
+            "begin_inside":            run_begin_inside();
+            "begin_inside_stride64":   run_begin_inside_stride(64, 3);
+            "begin_inside_stride128":  run_begin_inside_stride(128, 1);
+            "begin_inside_stride2944": run_begin_inside_stride(2944, 5);
+            "begin_inside_stale":      run_begin_inside_stale();
+            "begin_inside_random":     run_begin_inside_random();
+            "aw_with_w":               run_aw_with_w();
+            "rates_split":             run_rates_split();
+            "rates_blocks":            run_rates_blocks();
+            "rates_gaps":              run_rates_gaps();
+            "query_after_begin":       run_query_after_begin();
+            "latency_clear":           run_latency_clear();
+            "latency_reset":           run_latency_reset();
+            "reset_valids":            run_reset_valids();
+            default:                   fail($sformatf("unknown test %s", test));
+        endcase
+
+        take_model_failure();
+        $display("INFO %0d cycles, %0d dwords written, %0d primitives written", cycle, model.dwords_written,
+                 model.primitive_serial);
+        if (!finished) begin
+            finished = 1;
+            $display("BENCH PASS");
+        end
+        $finish;
+    end
+
+endmodule
