@@ -191,6 +191,7 @@ of ``gpu_clk``.
 =================================================  ==========================================
 Event                                              Edge of ``gpu_clk``
 =================================================  ==========================================
+``axi_awvalid`` and ``axi_wvalid`` low              from the first edge that samples the pin low
 every ready and valid output low                   from the second edge after the pin falls
 every unit in reset or out of it                   two edges after the pin changes
 ``axi_bready`` high                                by edge 4, where edge 1 is the first that

@@ -131,10 +131,11 @@ acts on it two cycles later.
 While the TFW is in reset, and from the second edge after ``gpu_rst_n`` falls
 until reset has ended inside the block, every valid and every ready output is
 low (``vary_ready``, ``topo_ready``, ``resp_valid``, ``axi_awvalid``,
-``axi_wvalid``, ``axi_bready``). No port accepts a transfer while the logic
-behind it is in reset. A transfer made on the first two edges after
-``gpu_rst_n`` falls, before the reset has reached the logic, is lost with
-everything else. A transfer offered in the first cycle after
+``axi_wvalid``, ``axi_bready``). ``axi_awvalid`` and ``axi_wvalid`` are low
+already from the first edge that samples ``gpu_rst_n`` low, as AXI requires.
+No port accepts a transfer while the logic behind it is in reset. A transfer
+made on the first two edges after ``gpu_rst_n`` falls, before the reset has
+reached the logic, is lost with everything else. A transfer offered in the first cycle after
 ``gpu_rst_n`` rises is held by its source until the TFW is ready, and then
 completes.
 

@@ -128,8 +128,10 @@ test enable of its clock gates). The units that drive a ready or valid port
 (intake, assembly and write-out) also take ``port_reset``, the captured pin one
 cycle after the pin. It holds those output registers low, so that they fall on
 the second edge after ``gpu_rst_n`` falls, one edge before the logic behind
-them is reset. They rise no earlier than the third edge after ``gpu_rst_n``
-rises, because ``reset`` holds them too.
+them is reset. The write-out also takes ``pin_reset``, the inverted pin
+itself, which clears ``axi_awvalid`` and ``axi_wvalid`` on the first edge.
+These outputs rise no earlier than the third edge after ``gpu_rst_n`` rises,
+because ``reset`` holds them too.
 
 Primitive tokens
 ~~~~~~~~~~~~~~~~
@@ -661,6 +663,10 @@ Boundary signals of the back half
    * - ``port_reset``
      - top -> write-out
      - holds the AW, W, B and response ready and valid outputs low
+   * - ``pin_reset``
+     - top -> write-out
+     - ``gpu_rst_n`` inverted, unregistered, holds ``axi_awvalid`` and
+       ``axi_wvalid`` low
 
 Throughput
 ----------
@@ -725,8 +731,10 @@ wire to the register and its setup.
 ``gpu_rst_n`` is synchronous and active low, and resets the whole domain. It
 is captured in a register next to its pin. The captured value drives the
 ready and valid output registers directly (``port_reset``), so that every
-port is quiet from the second edge after the pin falls. A second register per
-unit gives each unit its own reset copy, two edges after the pin. No register
+port is quiet from the second edge after the pin falls. The AXI write valids
+also take the pin itself (``pin_reset``) and fall on the first edge, as AXI
+requires. A second register per unit gives each unit its own reset copy, two
+edges after the pin. No register
 has an asynchronous reset, so every one has a scan twin. Only control state is
 reset: valids, pointers, counters, state machines and the configuration
 registers. Wide data registers are not reset, because a valid bit that is

@@ -51,7 +51,9 @@ module tfw (
     // The pin is captured next to its port and each unit gets its own
     // registered copy, so every unit leaves reset on the same edge. The
     // captured pin also goes to the ready and valid outputs as port_reset,
-    // which lowers them one edge before the logic behind them is reset.
+    // which lowers them one edge before the logic behind them is reset. The
+    // AXI valids also take the pin itself, because AXI wants them low from
+    // the first edge of reset.
     logic reset_pin;
     logic reset_intake;
     logic reset_assembly;
@@ -400,6 +402,7 @@ module tfw (
         .clock               (gpu_clk),
         .reset               (reset_writeout),
         .port_reset          (reset_pin),
+        .pin_reset           (!gpu_rst_n),
         .scan_enable         (scan_en),
         .buffer_base         (buffer_base),
         .marker_valid        (marker_valid),

@@ -3,6 +3,7 @@ module tfw_writeout (
     input  logic              clock,
     input  logic              reset,
     input  logic              port_reset,         // captured pin, a cycle ahead of reset
+    input  logic              pin_reset,          // the pin itself, for the AXI valids
     input  logic              scan_enable,
 
     // DECLARATION
@@ -407,7 +408,7 @@ module tfw_writeout (
 `endif
 
     always_ff @(posedge clock) begin
-        if (reset || port_reset)
+        if (reset || port_reset || pin_reset)
             axi_awvalid <= 1'b0;
         else if (!axi_awvalid || axi_awready)
             axi_awvalid <= address_found;
@@ -672,7 +673,7 @@ module tfw_writeout (
 `endif
 
     always_ff @(posedge clock) begin
-        if (reset || port_reset)
+        if (reset || port_reset || pin_reset)
             axi_wvalid <= 1'b0;
         else if (!axi_wvalid || axi_wready)
             axi_wvalid <= data_load;
