@@ -565,7 +565,8 @@ to two finished bursts of each buffer wait for the address channel, so a
 buffer can start a burst every cycle. The address channel takes a burst
 while its buffer has fewer than 8 bursts outstanding, the burst order list
 has room for four and at most four beats of earlier bursts are still to be
-read. Of the buffers with a burst ready it takes the one with the most written
+read. A burst counts as outstanding from the cycle in which its address is
+offered until the edge after its write response. Of the buffers with a burst ready it takes the one with the most written
 entries not yet read, the lower buffer first on a tie, from a ranking
 registered a cycle earlier. The burst is therefore chosen shortly before W
 needs it, so that a buffer whose queue is filling is not held behind bursts

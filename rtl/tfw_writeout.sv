@@ -309,6 +309,9 @@ module tfw_writeout (
     // The slice's ready drives its clock gate directly.
 `endif
     logic [3:0][3:0]             outstanding;
+    logic [3:0]                  outstanding_full;   // eight bursts outstanding
+    logic                        response_valid;
+    logic [1:0]                  response_buffer;
     logic [3:0][3:0]             outranks;           // [b][c]: b goes before c
     logic [3:0]                  burst_ready;
     logic [3:0]                  burst_chosen;
@@ -345,9 +348,11 @@ module tfw_writeout (
 
     assign beats_ahead = beats_listed + (axi_awvalid ? 7'(axi_awlen[3:0]) + 7'd1 : 7'd0);
 
+    // A response counted on this edge frees its place at once, so that eight
+    // one-beat bursts cover the round trip when responses come back promptly.
     always_comb begin
         for (int b = 0; b < 4; b++)
-            burst_ready[b] = burst_valid[b] && outstanding[b] != MAX_OUTSTANDING;
+            burst_ready[b] = burst_valid[b] && (!outstanding_full[b] || (response_valid && response_buffer == 2'(b)));
         for (int b = 0; b < 4; b++) begin
             burst_chosen[b] = burst_ready[b];
             for (int c = 0; c < 4; c++)
@@ -682,8 +687,6 @@ module tfw_writeout (
     // AXI WRITE RESPONSE
     // Responses are counted the cycle after they arrive and never wait, so
     // the ready stays high out of reset.
-    logic       response_valid;
-    logic [1:0] response_buffer;
     logic       response_error;
 
     always_ff @(posedge clock) begin
@@ -725,6 +728,27 @@ module tfw_writeout (
                 axi_error <= 1'b0;
             else if (response_valid && response_error)
                 axi_error <= 1'b1;
+        end
+    end
+
+    // The full flag is registered so that the burst choice needs no compare
+    // of the count, and the late burst choice only selects between two.
+    always_ff @(posedge clock) begin
+        for (int b = 0; b < 4; b++) begin
+            logic [3:0] kept;
+            logic       added;
+            kept = outstanding[b] - 4'(response_valid && response_buffer == 2'(b));
+`ifdef TFW_GRADE_1G5
+            added = address_open && burst_offered[b];
+`else
+            added = burst_taken[b];
+`endif
+            if (reset)
+                outstanding_full[b] <= 1'b0;
+            else if (added)
+                outstanding_full[b] <= kept == MAX_OUTSTANDING - 4'd1;
+            else
+                outstanding_full[b] <= kept == MAX_OUTSTANDING;
         end
     end
 
