@@ -52,6 +52,7 @@ module writeout_drained (
         .clock               (clock),
         .reset               (reset),
         .port_reset          (reset_pin),
+        .pin_reset           (reset_pin),
         .scan_enable         (1'b0),
         .buffer_base         (buffer_base),
         .marker_valid        (marker_valid),
