@@ -479,8 +479,10 @@ The TFW writes each buffer's bytes with INCR bursts of 64-byte beats
 ``awprot`` is 000. ``awaddr`` is 64-byte aligned; ``wstrb`` marks the bytes
 of the beat that hold components. A beat may have no strobe set only where a
 burst spans a block that the buffer skips (a stride above 64 bytes). At most
-eight bursts per buffer are outstanding. W beats follow the order of their
-AW transfers, and no W beat is sent before its burst's AW transfer.
+eight bursts per buffer are outstanding. W beats follow the order of the AW
+transfers. ``axi_wvalid`` rises for a burst whose address is offered without
+waiting for ``axi_awready``, so a W beat can complete before its burst's AW
+transfer when the L2 takes data first.
 
 The outbound channels are register slices: the TFW holds each offered
 transfer until it completes and never withdraws it. ``axi_bready`` is

@@ -572,13 +572,16 @@ registered a cycle earlier. The burst is therefore chosen shortly before W
 needs it, so that a buffer whose queue is filling is not held behind bursts
 that other buffers finished in the same cycles.
 
-A burst joins the order list when its address transfer completes, and queue
-reads follow the list at one beat a cycle. A read reaches the five-beat
-buffer in front of the W register on the fourth edge after it is issued, so
-reads are issued against five credits, which carry one beat a cycle. The AW,
-W and response registers load when their channel's ready is high or their
-valid is low, through one clock gate each. ``axi_awsize``, ``axi_awburst``,
-``axi_awcache`` and ``axi_awprot`` are tied to their constant values.
+A burst joins the order list from the AW register on the edge after its
+address is offered, and queue reads follow the list at one beat a cycle.
+While the list is empty, reads start from the AW register in the cycle
+before it joins. W therefore never waits for ``axi_awready``. A read reaches
+the five-beat buffer in front of the W register on the fourth edge after it
+is issued, so reads are issued against five credits, which carry one beat a
+cycle. The AW, W and response registers load when their channel's ready is
+high or their valid is low, through one clock gate each. ``axi_awsize``,
+``axi_awburst``, ``axi_awcache`` and ``axi_awprot`` are tied to their
+constant values.
 ``axi_bready`` rises on the edge after reset ends and stays high, because
 write responses are counted in the cycle after they arrive and never wait, so
 no skid sits behind the B port register.

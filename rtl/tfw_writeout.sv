@@ -323,6 +323,7 @@ module tfw_writeout (
     logic                        address_load;
 `endif
     logic                        address_clock;
+    logic                        address_fresh;      // the AW register's burst is not yet in the order list
     logic [ORDER_DEPTH-1:0][1:0] order_buffer;
     logic [ORDER_DEPTH-1:0][3:0] order_last_beat;
     logic [1:0]                  order_write;
@@ -346,7 +347,7 @@ module tfw_writeout (
         end
     end
 
-    assign beats_ahead = beats_listed + (axi_awvalid ? 7'(axi_awlen[3:0]) + 7'd1 : 7'd0);
+    assign beats_ahead = beats_listed + (address_fresh ? 7'(axi_awlen[3:0]) + 7'd1 : 7'd0);
 
     // A response counted on this edge frees its place at once, so that eight
     // one-beat bursts cover the round trip when responses come back promptly.
@@ -364,7 +365,7 @@ module tfw_writeout (
         for (int b = 0; b < 4; b++)
             if (burst_chosen[b])
                 address_buffer = 2'(b);
-        if (3'(order_count) + 3'(axi_awvalid) >= 3'(ORDER_DEPTH) || beats_ahead > BEATS_AHEAD)
+        if (3'(order_count) + 3'(address_fresh) >= 3'(ORDER_DEPTH) || beats_ahead > BEATS_AHEAD)
             address_found = 1'b0;
     end
 
@@ -419,30 +420,32 @@ module tfw_writeout (
             axi_awvalid <= address_found;
     end
 
+    always_ff @(posedge clock) begin
+        if (reset)
+            address_fresh <= 1'b0;
+        else
+            address_fresh <= address_found && (!axi_awvalid || axi_awready);
+    end
+
     // BURST ORDER
-    // W beats follow the address transfers, so a burst joins this list when
-    // its address has been taken.
+    // W beats follow the order of the addresses but never wait for AWREADY,
+    // which AXI forbids. A burst joins this list from the AW register on the
+    // edge after it loads, and reads may start from the AW register in that
+    // cycle while the list is empty.
     always_ff @(posedge clock) begin
         if (reset) begin
             order_write <= '0;
             order_read <= '0;
             order_count <= '0;
         end else begin
-            if (axi_awvalid && axi_awready) begin
+            if (address_fresh) begin
                 order_buffer[order_write] <= axi_awid;
                 order_last_beat[order_write] <= axi_awlen[3:0];
                 order_write <= order_write + 2'd1;
             end
             if (order_pop)
                 order_read <= order_read + 2'd1;
-`ifdef TFW_GRADE_1G5
-            if (axi_awvalid && axi_awready)
-                order_count <= order_count + 3'd1 - 3'(order_pop);
-            else
-                order_count <= order_count - 3'(order_pop);
-`else
-            order_count <= order_count + 3'(axi_awvalid && axi_awready) - 3'(order_pop);
-`endif
+            order_count <= order_count + 3'(address_fresh) - 3'(order_pop);
         end
     end
 
@@ -459,9 +462,12 @@ module tfw_writeout (
     logic       data_open;
 `endif
 
-    assign issue_buffer = order_buffer[order_read];
-    assign issue_last = beat == order_last_beat[order_read];
-    assign issue = order_count != 3'd0 && beats_owed != 3'(BEAT_DEPTH);
+    logic       order_empty;
+
+    assign order_empty = order_count == 3'd0;
+    assign issue_buffer = order_empty ? axi_awid : order_buffer[order_read];
+    assign issue_last = beat == (order_empty ? axi_awlen[3:0] : order_last_beat[order_read]);
+    assign issue = (!order_empty || address_fresh) && beats_owed != 3'(BEAT_DEPTH);
     assign order_pop = issue && issue_last;
 
 `ifdef TFW_GRADE_1G5
@@ -474,7 +480,7 @@ module tfw_writeout (
     always_ff @(posedge clock) begin
         if (reset)
             beats_listed <= '0;
-        else if (axi_awvalid && axi_awready)
+        else if (address_fresh)
             beats_listed <= beats_added;
         else
             beats_listed <= beats_kept;
@@ -483,7 +489,7 @@ module tfw_writeout (
     always_ff @(posedge clock) begin
         if (reset)
             beats_listed <= '0;
-        else if (axi_awvalid && axi_awready)
+        else if (address_fresh)
             beats_listed <= beats_listed + 7'(axi_awlen[3:0]) + 7'd1 - 7'(issue);
         else
             beats_listed <= beats_listed - 7'(issue);
