@@ -131,10 +131,11 @@ acts on it two cycles later.
 While the TFW is in reset, and from the second edge after ``gpu_rst_n`` falls
 until reset has ended inside the block, every valid and every ready output is
 low (``vary_ready``, ``topo_ready``, ``resp_valid``, ``axi_awvalid``,
-``axi_wvalid``, ``axi_bready``). No port accepts a transfer while the logic
-behind it is in reset. A transfer made on the first two edges after
-``gpu_rst_n`` falls, before the reset has reached the logic, is lost with
-everything else. A transfer offered in the first cycle after
+``axi_wvalid``, ``axi_bready``). ``axi_awvalid`` and ``axi_wvalid`` are low
+already from the first edge that samples ``gpu_rst_n`` low, as AXI requires.
+No port accepts a transfer while the logic behind it is in reset. A transfer
+made on the first two edges after ``gpu_rst_n`` falls, before the reset has
+reached the logic, is lost with everything else. A transfer offered in the first cycle after
 ``gpu_rst_n`` rises is held by its source until the TFW is ready, and then
 completes.
 
@@ -497,8 +498,10 @@ The TFW writes each buffer's bytes with INCR bursts of 64-byte beats
 its byte address. ``awaddr`` is 64-byte aligned; ``wstrb`` marks the bytes
 of the beat that hold components. A beat may have no strobe set only where a
 burst spans a block that the buffer skips (a stride above 64 bytes). At most
-eight bursts per buffer are outstanding. W beats follow the order of their
-AW transfers, and no W beat is sent before its burst's AW transfer.
+eight bursts per buffer are outstanding. W beats follow the order of the AW
+transfers. ``axi_wvalid`` rises for a burst whose address is offered without
+waiting for ``axi_awready``, so a W beat can complete before its burst's AW
+transfer when the L2 takes data first.
 
 The outbound channels are register slices: the TFW holds each offered
 transfer until it completes and never withdraws it. ``axi_bready`` is

@@ -128,8 +128,10 @@ test enable of its clock gates). The units that drive a ready or valid port
 (intake, assembly and write-out) also take ``port_reset``, the captured pin one
 cycle after the pin. It holds those output registers low, so that they fall on
 the second edge after ``gpu_rst_n`` falls, one edge before the logic behind
-them is reset. They rise no earlier than the third edge after ``gpu_rst_n``
-rises, because ``reset`` holds them too.
+them is reset. The write-out also takes ``pin_reset``, the inverted pin
+itself, which clears ``axi_awvalid`` and ``axi_wvalid`` on the first edge.
+These outputs rise no earlier than the third edge after ``gpu_rst_n`` rises,
+because ``reset`` holds them too.
 
 Primitive tokens
 ~~~~~~~~~~~~~~~~
@@ -568,19 +570,23 @@ to two finished bursts of each buffer wait for the address channel, so a
 buffer can start a burst every cycle. The address channel takes a burst
 while its buffer has fewer than 8 bursts outstanding, the burst order list
 has room for four and at most four beats of earlier bursts are still to be
-read. Of the buffers with a burst ready it takes the one with the most written
+read. A burst counts as outstanding from the cycle in which its address is
+offered until the edge after its write response. Of the buffers with a burst ready it takes the one with the most written
 entries not yet read, the lower buffer first on a tie, from a ranking
 registered a cycle earlier. The burst is therefore chosen shortly before W
 needs it, so that a buffer whose queue is filling is not held behind bursts
 that other buffers finished in the same cycles.
 
-A burst joins the order list when its address transfer completes, and queue
-reads follow the list at one beat a cycle. A read reaches the five-beat
-buffer in front of the W register on the fourth edge after it is issued, so
-reads are issued against five credits, which carry one beat a cycle. The AW,
-W and response registers load when their channel's ready is high or their
-valid is low, through one clock gate each. ``axi_awsize``, ``axi_awburst``,
-``axi_awcache`` and ``axi_awprot`` are tied to their constant values.
+A burst joins the order list from the AW register on the edge after its
+address is offered, and queue reads follow the list at one beat a cycle.
+While the list is empty, reads start from the AW register in the cycle
+before it joins. W therefore never waits for ``axi_awready``. A read reaches
+the five-beat buffer in front of the W register on the fourth edge after it
+is issued, so reads are issued against five credits, which carry one beat a
+cycle. The AW, W and response registers load when their channel's ready is
+high or their valid is low, through one clock gate each. ``axi_awsize``,
+``axi_awburst``, ``axi_awcache`` and ``axi_awprot`` are tied to their
+constant values.
 ``axi_bready`` rises on the edge after reset ends and stays high, because
 write responses are counted in the cycle after they arrive and never wait, so
 no skid sits behind the B port register.
@@ -668,6 +674,10 @@ Boundary signals of the back half
    * - ``port_reset``
      - top -> write-out
      - holds the AW, W, B and response ready and valid outputs low
+   * - ``pin_reset``
+     - top -> write-out
+     - ``gpu_rst_n`` inverted, unregistered, holds ``axi_awvalid`` and
+       ``axi_wvalid`` low
 
 Throughput
 ----------
@@ -735,8 +745,10 @@ wire to the register and its setup.
 ``gpu_rst_n`` is synchronous and active low, and resets the whole domain. It
 is captured in a register next to its pin. The captured value drives the
 ready and valid output registers directly (``port_reset``), so that every
-port is quiet from the second edge after the pin falls. A second register per
-unit gives each unit its own reset copy, two edges after the pin. No register
+port is quiet from the second edge after the pin falls. The AXI write valids
+also take the pin itself (``pin_reset``) and fall on the first edge, as AXI
+requires. A second register per unit gives each unit its own reset copy, two
+edges after the pin. No register
 has an asynchronous reset, so every one has a scan twin. Only control state is
 reset: valids, pointers, counters, state machines and the configuration
 registers. Wide data registers are not reset, because a valid bit that is

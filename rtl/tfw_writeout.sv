@@ -3,6 +3,7 @@ module tfw_writeout (
     input  logic              clock,
     input  logic              reset,
     input  logic              port_reset,         // captured pin, a cycle ahead of reset
+    input  logic              pin_reset,          // the pin itself, for the AXI valids
     input  logic              scan_enable,
 
     // DECLARATION
@@ -310,6 +311,9 @@ module tfw_writeout (
     // The slice's ready drives its clock gate directly.
 `endif
     logic [3:0][3:0]             outstanding;
+    logic [3:0]                  outstanding_full;   // eight bursts outstanding
+    logic                        response_valid;
+    logic [1:0]                  response_buffer;
     logic [3:0][3:0]             outranks;           // [b][c]: b goes before c
     logic [3:0]                  burst_ready;
     logic [3:0]                  burst_chosen;
@@ -321,6 +325,7 @@ module tfw_writeout (
     logic                        address_load;
 `endif
     logic                        address_clock;
+    logic                        address_fresh;      // the AW register's burst is not yet in the order list
     logic [ORDER_DEPTH-1:0][1:0] order_buffer;
     logic [ORDER_DEPTH-1:0][3:0] order_last_beat;
     logic [1:0]                  order_write;
@@ -344,11 +349,13 @@ module tfw_writeout (
         end
     end
 
-    assign beats_ahead = beats_listed + (axi_awvalid ? 7'(axi_awlen[3:0]) + 7'd1 : 7'd0);
+    assign beats_ahead = beats_listed + (address_fresh ? 7'(axi_awlen[3:0]) + 7'd1 : 7'd0);
 
+    // A response counted on this edge frees its place at once, so that eight
+    // one-beat bursts cover the round trip when responses come back promptly.
     always_comb begin
         for (int b = 0; b < 4; b++)
-            burst_ready[b] = burst_valid[b] && outstanding[b] != MAX_OUTSTANDING;
+            burst_ready[b] = burst_valid[b] && (!outstanding_full[b] || (response_valid && response_buffer == 2'(b)));
         for (int b = 0; b < 4; b++) begin
             burst_chosen[b] = burst_ready[b];
             for (int c = 0; c < 4; c++)
@@ -360,7 +367,7 @@ module tfw_writeout (
         for (int b = 0; b < 4; b++)
             if (burst_chosen[b])
                 address_buffer = 2'(b);
-        if (3'(order_count) + 3'(axi_awvalid) >= 3'(ORDER_DEPTH) || beats_ahead > BEATS_AHEAD)
+        if (3'(order_count) + 3'(address_fresh) >= 3'(ORDER_DEPTH) || beats_ahead > BEATS_AHEAD)
             address_found = 1'b0;
     end
 
@@ -409,36 +416,38 @@ module tfw_writeout (
 `endif
 
     always_ff @(posedge clock) begin
-        if (reset || port_reset)
+        if (reset || port_reset || pin_reset)
             axi_awvalid <= 1'b0;
         else if (!axi_awvalid || axi_awready)
             axi_awvalid <= address_found;
     end
 
+    always_ff @(posedge clock) begin
+        if (reset)
+            address_fresh <= 1'b0;
+        else
+            address_fresh <= address_found && (!axi_awvalid || axi_awready);
+    end
+
     // BURST ORDER
-    // W beats follow the address transfers, so a burst joins this list when
-    // its address has been taken.
+    // W beats follow the order of the addresses but never wait for AWREADY,
+    // which AXI forbids. A burst joins this list from the AW register on the
+    // edge after it loads, and reads may start from the AW register in that
+    // cycle while the list is empty.
     always_ff @(posedge clock) begin
         if (reset) begin
             order_write <= '0;
             order_read <= '0;
             order_count <= '0;
         end else begin
-            if (axi_awvalid && axi_awready) begin
+            if (address_fresh) begin
                 order_buffer[order_write] <= axi_awid;
                 order_last_beat[order_write] <= axi_awlen[3:0];
                 order_write <= order_write + 2'd1;
             end
             if (order_pop)
                 order_read <= order_read + 2'd1;
-`ifdef TFW_GRADE_1G5
-            if (axi_awvalid && axi_awready)
-                order_count <= order_count + 3'd1 - 3'(order_pop);
-            else
-                order_count <= order_count - 3'(order_pop);
-`else
-            order_count <= order_count + 3'(axi_awvalid && axi_awready) - 3'(order_pop);
-`endif
+            order_count <= order_count + 3'(address_fresh) - 3'(order_pop);
         end
     end
 
@@ -455,9 +464,12 @@ module tfw_writeout (
     logic       data_open;
 `endif
 
-    assign issue_buffer = order_buffer[order_read];
-    assign issue_last = beat == order_last_beat[order_read];
-    assign issue = order_count != 3'd0 && beats_owed != 3'(BEAT_DEPTH);
+    logic       order_empty;
+
+    assign order_empty = order_count == 3'd0;
+    assign issue_buffer = order_empty ? axi_awid : order_buffer[order_read];
+    assign issue_last = beat == (order_empty ? axi_awlen[3:0] : order_last_beat[order_read]);
+    assign issue = (!order_empty || address_fresh) && beats_owed != 3'(BEAT_DEPTH);
     assign order_pop = issue && issue_last;
 
 `ifdef TFW_GRADE_1G5
@@ -470,7 +482,7 @@ module tfw_writeout (
     always_ff @(posedge clock) begin
         if (reset)
             beats_listed <= '0;
-        else if (axi_awvalid && axi_awready)
+        else if (address_fresh)
             beats_listed <= beats_added;
         else
             beats_listed <= beats_kept;
@@ -479,7 +491,7 @@ module tfw_writeout (
     always_ff @(posedge clock) begin
         if (reset)
             beats_listed <= '0;
-        else if (axi_awvalid && axi_awready)
+        else if (address_fresh)
             beats_listed <= beats_listed + 7'(axi_awlen[3:0]) + 7'd1 - 7'(issue);
         else
             beats_listed <= beats_listed - 7'(issue);
@@ -674,7 +686,7 @@ module tfw_writeout (
 `endif
 
     always_ff @(posedge clock) begin
-        if (reset || port_reset)
+        if (reset || port_reset || pin_reset)
             axi_wvalid <= 1'b0;
         else if (!axi_wvalid || axi_wready)
             axi_wvalid <= data_load;
@@ -683,8 +695,6 @@ module tfw_writeout (
     // AXI WRITE RESPONSE
     // Responses are counted the cycle after they arrive and never wait, so
     // the ready stays high out of reset.
-    logic       response_valid;
-    logic [1:0] response_buffer;
     logic       response_error;
 
     always_ff @(posedge clock) begin
@@ -726,6 +736,27 @@ module tfw_writeout (
                 axi_error <= 1'b0;
             else if (response_valid && response_error)
                 axi_error <= 1'b1;
+        end
+    end
+
+    // The full flag is registered so that the burst choice needs no compare
+    // of the count, and the late burst choice only selects between two.
+    always_ff @(posedge clock) begin
+        for (int b = 0; b < 4; b++) begin
+            logic [3:0] kept;
+            logic       added;
+            kept = outstanding[b] - 4'(response_valid && response_buffer == 2'(b));
+`ifdef TFW_GRADE_1G5
+            added = address_open && burst_offered[b];
+`else
+            added = burst_taken[b];
+`endif
+            if (reset)
+                outstanding_full[b] <= 1'b0;
+            else if (added)
+                outstanding_full[b] <= kept == MAX_OUTSTANDING - 4'd1;
+            else
+                outstanding_full[b] <= kept == MAX_OUTSTANDING;
         end
     end
 
