@@ -510,21 +510,27 @@ pending entries. A step can close the collecting entry, because its run
 starts in another block, and also close the entry that its run fills, so the
 pending entries take entries by parity, as the banks do. Each bank takes one
 whole entry a cycle, round robin among the buffers whose oldest entry not yet
-granted has the bank's parity. A buffer that holds two pending entries is put
-first on both banks for the next cycle, because one more loss would stall the
-pack. The round-robin pointer carries this choice and is set from registers
-alone, so the arbiter and the stall sum behind it keep their depth. The grant
-is registered, so the macro's write inputs come from flops, and the entry is
-written and shown to the write-out on the next edge. On an end, every collecting entry that holds a dword
-closes.
+granted has the bank's parity. An entry can win a bank in the cycle in which
+it closes. A bank that no buffer asks for takes the second entry of the
+buffer that wins the other bank, so a buffer can write both of its pending
+entries in one cycle and in order. The grant is registered, so the macro's
+write inputs come from flops, and the entry is written and shown to the
+write-out on the next edge. On an end, every collecting entry that holds a
+dword closes.
 
-The pack is stalled on the next edge when, for some buffer, the entries
-pending after this edge and the closes of the step that the next edge takes
-add up to more than 2, or when the closes of this edge and the next exceed
-the free entries after this edge's reads. An entry that wins a bank in this
-cycle is written on the next edge and counts as gone by then, so a buffer
-that closes an entry every cycle is not held. The free count is kept
-saturated at 7, so both sums use 2- and 3-bit counts.
+The round-robin pointer puts a buffer with two entries waiting for a grant
+first on both banks for the next cycle, because one more loss would stall the
+pack. The pointer is set from registers alone, without this cycle's grants,
+so the arbiter and the stall sum behind it keep their depth.
+
+The pack is stalled on the next edge when, for some buffer, the entries not
+granted by the end of this cycle and the closes of the step that the next
+edge takes add up to more than 2, or when the closes of this edge and the
+next exceed the free entries after this edge's reads. An entry that wins a
+bank in this cycle is written on the next edge and counts as gone by then, so
+a buffer that closes two entries at every step is not held while both banks
+are free to it. The free count is kept saturated at 7, so both sums use 2-
+and 3-bit counts.
 
 .. list-table::
    :header-rows: 1
@@ -540,8 +546,8 @@ saturated at 7, so both sums use 2- and 3-bit counts.
      - for each of the 32 entries, the dword valid bits and the skip,
        written as the entry closes
    * - counts and pointers
-     - entries to close, to grant and to write, pending and allocated counts,
-       free entries
+     - entries to close, to grant and to write, pending, waiting and
+       allocated counts, free entries
    * - bank grants
      - for each bank, the buffer and entry that its macros write next
    * - slice words

@@ -46,17 +46,19 @@ module tfw_queue (
 
     // STALL
     // The pack has no skid, so the stall is predicted a cycle ahead from the
-    // pending and free entries after this edge and the completions of the
-    // step that the next edge would take. An entry that wins a bank now is
-    // written on that next edge, so its place is free for the step. Only small
-    // counts enter the sum, because its result is registered in every stall
-    // copy of the pack.
+    // entries still waiting for a bank after this edge, the free entries and
+    // the completions of the step that the next edge would take. An entry
+    // that wins a bank now, the ones closing on this edge included, is written
+    // on that next edge, so its place is free for the step. Only small counts
+    // enter the sum, because its result is registered in every stall copy of
+    // the pack.
     logic [3:0]      hold;
     logic            hold_control;
     logic [3:0][5:0] write_pointer;       // next entry to close
     logic [3:0][5:0] grant_pointer;       // next entry to win a bank
     logic [3:0][5:0] commit_pointer;      // next entry to be written
     logic [3:0][1:0] pending_count;       // closed entries not yet written
+    logic [3:0][1:0] waiting;             // closed entries not yet granted
     logic [3:0][5:0] allocated;           // closed entries not yet read
     logic [3:0][2:0] headroom;            // free entries, up to 7
     logic [1:0]      grant_valid;
@@ -64,8 +66,8 @@ module tfw_queue (
     logic [1:0][4:0] grant_entry;
     logic            absorb;
     logic [3:0][1:0] taken;
-    logic [3:0]      written;             // written on this edge
-    logic [3:0]      winning;             // granted now, written on the next edge
+    logic [3:0][1:0] written;             // written on this edge
+    logic [3:0][1:0] winning;             // granted now, written on the next edge
     logic [3:0]      freed;
 
     assign absorb = !hold_control && pack_valid;
@@ -73,7 +75,7 @@ module tfw_queue (
     always_comb begin
         for (int b = 0; b < 4; b++) begin
             taken[b] = absorb ? pack_completions[b] : 2'd0;
-            written[b] = (grant_valid[0] && grant_buffer[0] == 2'(b)) || (grant_valid[1] && grant_buffer[1] == 2'(b));
+            written[b] = 2'(grant_valid[0] && grant_buffer[0] == 2'(b)) + 2'(grant_valid[1] && grant_buffer[1] == 2'(b));
             freed[b] = read_valid && read_buffer == 2'(b);
         end
     end
@@ -88,7 +90,7 @@ module tfw_queue (
                 coming = pack_valid ? 3'(pack_completions[b]) : 3'd0;
             else
                 coming = pack_next_valid ? 3'(pack_next_completions[b]) : 3'd0;
-            pending_after = 4'(pending_count[b]) + 4'(taken[b]) - 4'(written[b]) - 4'(winning[b]) + 4'(coming);
+            pending_after = 4'(waiting[b]) + 4'(taken[b]) - 4'(winning[b]) + 4'(coming);
             room = 4'(headroom[b]) + 4'(freed[b]);
             if (pending_after > 4'd2 || 4'(taken[b]) + 4'(coming) > room)
                 stall_next = 1'b1;
@@ -111,10 +113,12 @@ module tfw_queue (
             allocated_next = allocated[b] + 6'(taken[b]) - 6'(freed[b]);
             if (reset) begin
                 pending_count[b] <= '0;
+                waiting[b] <= '0;
                 allocated[b] <= '0;
                 headroom[b] <= 3'd7;
             end else begin
-                pending_count[b] <= pending_count[b] + taken[b] - 2'(written[b]);
+                pending_count[b] <= pending_count[b] + taken[b] - written[b];
+                waiting[b] <= waiting[b] + taken[b] - winning[b];
                 allocated[b] <= allocated_next;
                 headroom[b] <= (allocated_next > QUEUE_ENTRIES - 6'd7) ? 3'(QUEUE_ENTRIES - allocated_next) : 3'd7;
             end
@@ -269,8 +273,8 @@ module tfw_queue (
             end else begin
                 if (take)
                     write_pointer[b] <= write_pointer[b] + 6'(close_open) + 6'(close_run);
-                if (written[b])
-                    commit_pointer[b] <= commit_pointer[b] + 6'd1;
+                if (written[b] != 2'd0)
+                    commit_pointer[b] <= commit_pointer[b] + 6'(written[b]);
             end
         end
 
@@ -282,34 +286,61 @@ module tfw_queue (
     // BANK WRITE ARBITER
     // Each bank takes one whole entry a cycle. Entries of a buffer win in order,
     // and the grant is registered so that the macro inputs come from flops. An
-    // entry waits for a bank while more entries are pending than are in flight.
+    // entry can win in the cycle in which it closes. A buffer requests the bank
+    // of its oldest entry not yet granted, round robin among the buffers.
     logic [1:0][1:0] last_winner;
     logic [1:0]      bank_found;
     logic [1:0][1:0] bank_winner;
+    logic [1:0][3:0] request;
+    logic [1:0]      bank_asked;
+    logic [3:0]      one_waiting;
+    logic [3:0]      two_waiting;
+    logic [3:0]      second_free;
+    logic [1:0]      second_grant;
+
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            one_waiting[b] = waiting[b] != 2'd0 || taken[b] != 2'd0;
+            two_waiting[b] = waiting[b][1] || taken[b][1] || (waiting[b][0] && taken[b][0]);
+        end
+        for (int q = 0; q < 2; q++) begin
+            for (int b = 0; b < 4; b++)
+                request[q][b] = one_waiting[b] && grant_pointer[b][0] == q[0];
+            bank_asked[q] = request[q] != 4'h0;
+        end
+
+        // A bank that no buffer asks for takes the second entry of the buffer
+        // that wins the other bank, so that a buffer can write two entries in
+        // a cycle and still in order.
+        for (int b = 0; b < 4; b++)
+            second_free[b] = two_waiting[b] && !bank_asked[!grant_pointer[b][0]];
+    end
 
     always_comb begin
         for (int q = 0; q < 2; q++) begin
-            logic [3:0] request;
-            for (int b = 0; b < 4; b++)
-                request[b] = pending_count[b] != 2'(written[b]) && grant_pointer[b][0] == q[0];
             bank_found[q] = 1'b0;
             bank_winner[q] = '0;
             for (int i = 1; i <= 4; i++) begin
                 logic [1:0] candidate;
                 candidate = last_winner[q] + 2'(i);
-                if (!bank_found[q] && request[candidate]) begin
+                if (!bank_found[q] && request[q][candidate]) begin
                     bank_found[q] = 1'b1;
                     bank_winner[q] = candidate;
                 end
             end
         end
-        for (int b = 0; b < 4; b++)
-            winning[b] = (bank_found[0] && bank_winner[0] == 2'(b)) || (bank_found[1] && bank_winner[1] == 2'(b));
+        for (int q = 0; q < 2; q++)
+            second_grant[q] = !bank_asked[q] && bank_found[!q] && second_free[bank_winner[!q]];
+        for (int b = 0; b < 4; b++) begin
+            logic won;
+            won = (bank_found[0] && bank_winner[0] == 2'(b)) || (bank_found[1] && bank_winner[1] == 2'(b));
+            winning[b] = {won && second_free[b], won && !second_free[b]};
+        end
     end
 
-    // A buffer that holds two pending entries goes first on both banks in the
-    // next cycle, because one more loss stalls the pack. The choice is made in
-    // the round-robin pointer from registers alone, so that the arbiter and
+    // A buffer with two entries waiting for a bank goes first on both banks in
+    // the next cycle, because one more loss stalls the pack. The choice is made
+    // in the round-robin pointer from registers alone, so that the arbiter and
     // the stall sum behind it keep their depth.
     logic       urgent_found;
     logic [1:0] urgent_buffer;
@@ -318,7 +349,7 @@ module tfw_queue (
         urgent_found = 1'b0;
         urgent_buffer = '0;
         for (int b = 0; b < 4; b++) begin
-            if (!urgent_found && pending_count[b] == 2'd2) begin
+            if (!urgent_found && waiting[b] == 2'd2) begin
                 urgent_found = 1'b1;
                 urgent_buffer = 2'(b);
             end
@@ -332,7 +363,7 @@ module tfw_queue (
             for (int b = 0; b < 4; b++)
                 grant_pointer[b] <= '0;
         end else begin
-            grant_valid <= bank_found;
+            grant_valid <= bank_found | second_grant;
             for (int q = 0; q < 2; q++) begin
                 if (urgent_found)
                     last_winner[q] <= urgent_buffer - 2'd1;
@@ -341,11 +372,14 @@ module tfw_queue (
                 if (bank_found[q]) begin
                     grant_buffer[q] <= bank_winner[q];
                     grant_entry[q] <= grant_pointer[bank_winner[q]][4:0];
+                end else if (second_grant[q]) begin
+                    grant_buffer[q] <= bank_winner[!q];
+                    grant_entry[q] <= grant_pointer[bank_winner[!q]][4:0] + 5'd1;
                 end
             end
             for (int b = 0; b < 4; b++)
-                if (winning[b])
-                    grant_pointer[b] <= grant_pointer[b] + 6'd1;
+                if (winning[b] != 2'd0)
+                    grant_pointer[b] <= grant_pointer[b] + 6'(winning[b]);
         end
     end
 
