@@ -518,10 +518,14 @@ write inputs come from flops, and the entry is written and shown to the
 write-out on the next edge. On an end, every collecting entry that holds a
 dword closes.
 
-The round-robin pointer puts a buffer with two entries waiting for a grant
-first on both banks for the next cycle, because one more loss would stall the
-pack. The pointer is set from registers alone, without this cycle's grants,
-so the arbiter and the stall sum behind it keep their depth.
+The round-robin pointer puts one buffer first on both banks for the next
+cycle. This is a buffer with two entries waiting for a grant, because one
+more loss would stall the pack, or else a buffer that has an entry waiting or
+closing on this edge and at least two once the next step's closes are added.
+Buffers that close an entry only now and then (one component in a buffer, for
+example) therefore do not hold up a buffer that closes entries at every step.
+The pointer is set from registers alone, without this cycle's grants, so the
+arbiter and the stall sum behind it keep their depth.
 
 The pack is stalled on the next edge when, for some buffer, the entries not
 granted by the end of this cycle and the closes of the step that the next

@@ -66,6 +66,7 @@ module tfw_queue (
     logic [1:0][4:0] grant_entry;
     logic            absorb;
     logic [3:0][1:0] taken;
+    logic [3:0][1:0] coming;              // closes of the step that the next edge takes
     logic [3:0][1:0] written;             // written on this edge
     logic [3:0][1:0] winning;             // granted now, written on the next edge
     logic [3:0]      freed;
@@ -75,6 +76,10 @@ module tfw_queue (
     always_comb begin
         for (int b = 0; b < 4; b++) begin
             taken[b] = absorb ? pack_completions[b] : 2'd0;
+            if (hold_control)
+                coming[b] = pack_valid ? pack_completions[b] : 2'd0;
+            else
+                coming[b] = pack_next_valid ? pack_next_completions[b] : 2'd0;
             written[b] = 2'(grant_valid[0] && grant_buffer[0] == 2'(b)) + 2'(grant_valid[1] && grant_buffer[1] == 2'(b));
             freed[b] = read_valid && read_buffer == 2'(b);
         end
@@ -83,16 +88,11 @@ module tfw_queue (
     always_comb begin
         stall_next = 1'b0;
         for (int b = 0; b < 4; b++) begin
-            logic [2:0] coming;
             logic [3:0] pending_after;
             logic [3:0] room;
-            if (hold_control)
-                coming = pack_valid ? 3'(pack_completions[b]) : 3'd0;
-            else
-                coming = pack_next_valid ? 3'(pack_next_completions[b]) : 3'd0;
-            pending_after = 4'(waiting[b]) + 4'(taken[b]) - 4'(winning[b]) + 4'(coming);
+            pending_after = 4'(waiting[b]) + 4'(taken[b]) - 4'(winning[b]) + 4'(coming[b]);
             room = 4'(headroom[b]) + 4'(freed[b]);
-            if (pending_after > 4'd2 || 4'(taken[b]) + 4'(coming) > room)
+            if (pending_after > 4'd2 || 4'(taken[b]) + 4'(coming[b]) > room)
                 stall_next = 1'b1;
         end
     end
@@ -339,17 +339,29 @@ module tfw_queue (
     end
 
     // A buffer with two entries waiting for a bank goes first on both banks in
-    // the next cycle, because one more loss stalls the pack. The choice is made
-    // in the round-robin pointer from registers alone, so that the arbiter and
-    // the stall sum behind it keep their depth.
+    // the next cycle, because one more loss stalls the pack. Failing that, a
+    // buffer whose waiting entries and the closes of this step and the next
+    // reach two goes first, so that buffers that close an entry now and then
+    // do not hold up one that closes entries every step. The choice is made in
+    // the round-robin pointer from registers alone, without this cycle's
+    // grants, so that the arbiter and the stall sum behind it keep their depth.
+    logic [3:0] crowded;
     logic       urgent_found;
     logic [1:0] urgent_buffer;
 
     always_comb begin
+        for (int b = 0; b < 4; b++)
+            crowded[b] = one_waiting[b] && 3'(waiting[b]) + 3'(taken[b]) + 3'(coming[b]) > 3'd1;
         urgent_found = 1'b0;
         urgent_buffer = '0;
         for (int b = 0; b < 4; b++) begin
             if (!urgent_found && waiting[b] == 2'd2) begin
+                urgent_found = 1'b1;
+                urgent_buffer = 2'(b);
+            end
+        end
+        for (int b = 0; b < 4; b++) begin
+            if (!urgent_found && crowded[b]) begin
                 urgent_found = 1'b1;
                 urgent_buffer = 2'(b);
             end
