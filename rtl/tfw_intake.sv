@@ -120,8 +120,11 @@ module tfw_intake (
         end
     end
 
+    // A begin inside a capture is decoded some cycles after its transfer,
+    // while beats of the new capture may already be arriving, so it must not
+    // restart the beat count. Between captures the count is already 0.
     always_ff @(posedge clock) begin
-        if (reset || status_clear) begin
+        if (reset) begin
             beat_index <= '0;
             next_position <= '0;
         end else if (accept && vary_last) begin

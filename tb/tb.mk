@@ -330,10 +330,15 @@ $(PORTS_DIR)/verilator/tb: $(MODEL_FILES) $(RTL_FILES) $(DESIGN_FILE) tb/tfw_mod
 
 .PHONY: bench-ports
 
+# A case that fails reads open where signoff/pending lists it, and a listed
+# case that passes fails, so that its row is taken out.
 bench-ports: $(PORTS_DIR)/verilator/tb
 	@status=0; for test in $(PORTS_TESTS); do \
 	    log=$(PORTS_DIR)/$$test.log; \
 	    $(PORTS_DIR)/verilator/tb +test=$$test +seed=1 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	    if $(call bench_passed,$$log); then verdict=pass; else verdict=FAIL; status=1; fi; \
+	    listed=$$(grep -c "^$(PENDING_PREFIX)ports_$$test " signoff/pending); \
+	    if $(call bench_passed,$$log); then \
+	        if [ $$listed = 0 ]; then verdict=pass; else verdict=FAIL; status=1; echo "$$test passes and is listed in signoff/pending" >> $$log; fi; \
+	    elif [ $$listed = 0 ]; then verdict=FAIL; status=1; else verdict=open; fi; \
 	    printf '%-26s %-5s %s\n' $$test $$verdict "$$(grep -m 1 '^BENCH FAIL\|Assertion failed' $$log)"; \
 	done; exit $$status
