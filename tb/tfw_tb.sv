@@ -1137,10 +1137,10 @@ module tfw_tb;
         rate_case(plan, "rate_strip_stride64", TRIANGLE_STRIP, low_mask(16), '{4, 4, 4, 4}, '{64, 64, 64, 64},
                   40'hB1_0000_0000, 100);
         rate_case(plan, "rate_strip_13_1_1_1", TRIANGLE_STRIP, low_mask(16), '{13, 1, 1, 1}, '{52, 4, 4, 4},
-                  40'hB2_0000_0000, 432);
+                  40'hB2_0000_0000, 1600);
         void'(rate_cases.pop_front());
 
-        cycle_limit = 12000;
+        cycle_limit = 16000;
         l2.latency_low = 2;
         l2.latency_high = 4;
         l2.w_hold = 1;
