@@ -514,7 +514,9 @@ module tfw_assembly
         token_status <= '0;
         token_status[STATUS_CONFIG_IN_CAPTURE] <= config_in_capture;
         token_status[STATUS_BAD_WORD] <= bad_word;
-        token_status[STATUS_BAD_VERTEX] <= bad_vertex;
+        // The intake clears bad_vertex an edge after the begin, so a query
+        // decoded in that cycle is masked here.
+        token_status[STATUS_BAD_VERTEX] <= bad_vertex && !status_clear;
         token_status[STATUS_CAPTURE_OPEN] <= open;
     end
 
