@@ -245,9 +245,15 @@ cycles of the margin.
 The ports cannot show this figure, so an assertion in ``tfw`` checks it. When
 an index word is accepted while no word, token, pack step, unwritten beat or
 stall is in flight, and its first step forms a primitive, that primitive must
-reach its collecting register by the eleventh edge after the acceptance,
-unless a stall, a replay skip or a loss to overflow comes first. In the
-bench's latency run every isolated point gets there on the tenth edge.
+reach its collecting register by the eleventh edge after the acceptance. In
+the bench's latency run every isolated point gets there on the tenth edge.
+The check gives no verdict in these cases:
+
+- The word is accepted while the replay bits are cleared. The primitive then
+  waits for the end of the 128-cycle clear.
+- A stall, a replay skip or a loss to overflow comes within the eleven edges.
+- The units are in reset on any of those edges, because the reset removes
+  the primitive.
 
 .. list-table::
    :header-rows: 1

@@ -446,16 +446,18 @@ module tfw (
     // LATENCY CHECK
     // An index word taken while nothing is in flight, whose first step forms
     // a primitive, must put that primitive into a collecting register on the
-    // eleventh edge after its acceptance at the latest. A stall, a replay skip
-    // or a loss to overflow in that time leaves the check without a verdict.
-    let quiet_accept = topo_valid && topo_ready && pending_any == 4'h0
+    // eleventh edge after its acceptance at the latest. A word taken while the
+    // replay bits are being cleared waits for the clear, so it starts no
+    // check. A stall, a replay skip, a loss to overflow or a reset in that
+    // time leaves the check without a verdict.
+    let quiet_accept = topo_valid && topo_ready && !replay_clearing && pending_any == 4'h0
         && !u_assembly.head_valid && u_assembly.skid_valid == 2'b00 && !assembly_token_valid
         && u_replay.queue_valid == '0 && !u_replay.lookup_valid && !token_valid
         && !u_pack.busy && u_pack.held_valid == 3'b000 && !u_pack.a_valid && !u_pack.c1_valid
         && !u_pack.c2_valid && !u_pack.c3_valid && !u_pack.c4_valid && !pack_valid && !stall_next;
 
     let queue_write = (u_queue.absorb && !pack_marker && (pack_first_mask != '0 || pack_rest_mask != '0))
-        || u_pack.accept_skip || u_pack.accept_lost || stall_next;
+        || u_pack.accept_skip || u_pack.accept_lost || stall_next || reset_pack;
 
     index_to_queue_write: assert property (@(posedge gpu_clk) disable iff (reset_pack)
         $past(u_assembly.emit_primitive && $past(quiet_accept), 10)
