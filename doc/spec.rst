@@ -59,7 +59,7 @@ Units
      -
 
 The sizing parameter ``LANES`` (pack lanes, 32-bit components moved per
-cycle) is 16 and may be set from 8 to 16.
+cycle) is a parameter of ``tfw``. It is 16 and may be set from 8 to 16.
 
 Vertex window
 -------------

@@ -1,5 +1,7 @@
 // Transform feedback writer of the binning front end.
-module tfw (
+module tfw #(
+    parameter int LANES = 16                // pack lanes, 8 to 16
+) (
     input  logic         gpu_clk,
     input  logic         gpu_rst_n,
     input  logic         scan_en,
@@ -44,8 +46,6 @@ module tfw (
     output logic         axi_wlast,
     input  logic         axi_wready
 );
-
-    localparam int LANES = 16;
 
     // RESET
     // The pin is captured next to its port and each unit gets its own

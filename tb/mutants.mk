@@ -23,12 +23,12 @@ SIDE_RTL = $(filter-out rtl/tfw.sv,$(RTL_FILES))
 
 $(MUTANT_BUILD)/%/tb: tb/mutants/%.patch tb/mutants/tfw_side_by_side.sv $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) $(DESIGN_FILE)
 	rm -rf $(MUTANT_BUILD)/$* && mkdir -p $(MUTANT_BUILD)/$*/rtl
-	sed 's/^module tfw (/module tfw_design (/' rtl/tfw.sv > $(MUTANT_BUILD)/$*/rtl/tfw_design.sv
+	sed 's/^module tfw #(/module tfw_design #(/' rtl/tfw.sv > $(MUTANT_BUILD)/$*/rtl/tfw_design.sv
 	set -e; unit=$(call mutant_unit,$*); \
 	test -n "$$unit" || { echo "$*: the patch names no unit of rtl/"; exit 1; }; \
 	patch -s -p1 -o - -i tb/mutants/$*.patch | sed "s/^module $$unit (/module $${unit}_mutant (/" \
 	    > $(MUTANT_BUILD)/$*/rtl/$${unit}_mutant.sv; \
-	sed -e 's/^module tfw (/module tfw_mutant (/' -e "s/^\( *\)$$unit u_/\1$${unit}_mutant u_/" rtl/tfw.sv \
+	sed -e 's/^module tfw #(/module tfw_mutant #(/' -e "s/^\( *\)$$unit u_/\1$${unit}_mutant u_/" rtl/tfw.sv \
 	    > $(MUTANT_BUILD)/$*/rtl/tfw_mutant.sv; \
 	grep -q "^module $${unit}_mutant (" $(MUTANT_BUILD)/$*/rtl/$${unit}_mutant.sv \
 	    && grep -q "^ *$${unit}_mutant u_" $(MUTANT_BUILD)/$*/rtl/tfw_mutant.sv \
