@@ -57,6 +57,38 @@ bench-miss: $(BENCH_DIR)/verilator/tb
 	    printf '%-28s %-5s %s figures, %s miss lines\n' $$name $$verdict $$figures $$misses; \
 	done; exit $$status
 
+# EIGHT LANES
+# The bench's runs on the design with LANES at 8, the bottom of its range, so
+# that the pack's second pass is simulated. The bench sets no parameter, so
+# the top is renamed in a copy and a wrapper of the same ports takes its place
+# and sets LANES. Rate goals are for 16 lanes, so MISS lines are expected.
+EIGHT_LANES_DIR := $(PART_BUILD)/eight_lanes_tb
+
+$(EIGHT_LANES_DIR)/verilator/tb: $(MODEL_FILES) $(RTL_FILES) $(BENCH_FILES) $(DESIGN_FILE)
+	rm -rf $(EIGHT_LANES_DIR) && mkdir -p $(EIGHT_LANES_DIR)/rtl
+	sed 's/^module tfw #(/module tfw_core #(/' rtl/tfw.sv > $(EIGHT_LANES_DIR)/rtl/tfw_core.sv
+	grep -q '^module tfw_core #(' $(EIGHT_LANES_DIR)/rtl/tfw_core.sv
+	{ echo 'module tfw ('; sed -n '/^) ($$/,/^);$$/p' rtl/tfw.sv | sed '1d'; \
+	    printf '    tfw_core #(\n        .LANES(8)\n    ) u_core (.*);\nendmodule\n'; } > $(EIGHT_LANES_DIR)/rtl/tfw.sv
+	grep -q 'input  logic         gpu_clk,' $(EIGHT_LANES_DIR)/rtl/tfw.sv
+	mkdir -p $(EIGHT_LANES_DIR)/verilator
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) $(BENCH_DEFINES) \
+	    -Mdir $(EIGHT_LANES_DIR)/verilator -o tb -j $(THREADS) $(MODEL_FILES) $(filter-out rtl/tfw.sv,$(RTL_FILES)) \
+	    $(EIGHT_LANES_DIR)/rtl/tfw_core.sv $(EIGHT_LANES_DIR)/rtl/tfw.sv $(BENCH_FILES) \
+	    > $(EIGHT_LANES_DIR)/verilator/build.log 2>&1 || (tail -n 30 $(EIGHT_LANES_DIR)/verilator/build.log; exit 1)
+
+.PHONY: bench-eight-lanes
+
+bench-eight-lanes: $(EIGHT_LANES_DIR)/verilator/tb
+	@status=0; for run in $(BENCH_RUNS); do \
+	    name=$$(echo $$run | tr -d '+' | tr ',=' '__'); \
+	    log=$(EIGHT_LANES_DIR)/$$name.log; \
+	    $(EIGHT_LANES_DIR)/verilator/tb $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    if $(call bench_passed,$$log); then verdict=pass; else verdict=FAIL; status=1; fi; \
+	    printf '%-24s %-5s %s\n' $$name $$verdict "$$(grep '^FIGURE\|^BENCH FAIL' $$log | tr '\n' ' ')"; \
+	    grep '^MISS ' $$log | sed 's/^/    /'; \
+	done; exit $$status
+
 # BENCH IN THE SIMULATOR
 # Four states, with the reset check added to the sign-off runs.
 $(BENCH_DIR)/sim.f: $(DESIGN_FILE)
