@@ -574,17 +574,21 @@ beats. An entry with the first-of-capture flag adds its skip to the buffer
 base instead and always starts a new burst. The entries of a capture that a
 begin cuts short therefore keep their addresses and go out ahead of the new
 capture's. A burst leaves when it is full, reaches the end of a page or meets a
-skip, or, after an end, when every entry of the buffer has been written. Up
-to two finished bursts of each buffer wait for the address channel, so a
-buffer can start a burst every cycle. The address channel takes a burst
+skip, or, after an end, when every entry of the buffer has been written. A
+full burst finishes in the cycle in which its sixteenth entry is taken. Up to
+two finished bursts of each buffer wait for the address channel, so a buffer
+can start a burst every cycle. The address channel takes a burst
 while its buffer has fewer than 8 bursts outstanding, the burst order list
 has room for four and at most four beats of earlier bursts are still to be
 read. A burst counts as outstanding from the cycle in which its address is
-offered until the edge after its write response. Of the buffers with a burst ready it takes the one with the most written
-entries not yet read, the lower buffer first on a tie, from a ranking
-registered a cycle earlier. The burst is therefore chosen shortly before W
-needs it, so that a buffer whose queue is filling is not held behind bursts
-that other buffers finished in the same cycles.
+offered until the edge after its write response. Of the buffers with a burst
+ready it takes a buffer with 28 or more written entries not yet read first,
+then the buffer of the previous burst, and then the one with the most written
+entries not yet read, the lower buffer first on a tie. The ranking is
+registered a cycle earlier. A buffer that fills fast therefore keeps W until
+its next burst is not ready in time, and the bursts that slower buffers
+finished in the same cycles fill those gaps one at a time, so that its queue
+does not fill behind them.
 
 A burst joins the order list from the AW register on the edge after its
 address is offered, and queue reads follow the list at one beat a cycle.

@@ -71,6 +71,7 @@ module tfw_writeout (
     localparam int BEAT_DEPTH = 5;                   // covers the read latency at one beat a cycle
     localparam logic [3:0] MAX_OUTSTANDING = 4'd8;
     localparam logic [6:0] BEATS_AHEAD = 7'd4;       // reads left when the next burst is chosen
+    localparam logic [5:0] URGENT_WAITING = 6'd28;   // written entries that put a buffer first
 
     assign axi_awsize = 3'b110;
     assign axi_awburst = 2'b01;
@@ -191,6 +192,7 @@ module tfw_writeout (
         logic              extend;
         logic              restart;
         logic              close;
+        logic              fill;             // the taken entry is the burst's sixteenth
         logic              finish;
         logic              scanned_take;
         logic              caught_up;
@@ -212,7 +214,11 @@ module tfw_writeout (
         assign caught_up = !scanned_valid && scan_pointer == entry_committed[b] && !entry_pending[b];
         assign close = !scanned_valid && forming && list_room
                        && (forming_last_beat == 4'd15 || next_block[11:6] == 6'd0 || (draining && caught_up));
-        assign finish = close || (scanned_take && !extend && forming);
+        // A sixteenth adjacent entry finishes its burst as it is taken, a cycle
+        // earlier than a close, so that a fast buffer's burst is ready when W
+        // chooses.
+        assign fill = scanned_take && extend && forming_last_beat == 4'd14 && list_room;
+        assign finish = close || fill || (scanned_take && !extend && forming);
 
         always_ff @(posedge clock) begin
             if (reset) begin
@@ -237,10 +243,10 @@ module tfw_writeout (
                 list_write <= 1'b0;
                 list_read <= 1'b0;
             end else begin
-                if (scanned_take)
-                    forming <= 1'b1;
-                else if (close)
+                if (fill || close)
                     forming <= 1'b0;
+                else if (scanned_take)
+                    forming <= 1'b1;
                 if (finish)
                     list_write <= !list_write;
 `ifdef TFW_GRADE_1G5
@@ -289,7 +295,7 @@ module tfw_writeout (
 
             always_ff @(posedge gated_clock) begin
                 block <= forming_block;
-                last_beat <= forming_last_beat;
+                last_beat <= fill ? 4'd15 : forming_last_beat;
             end
 
             assign list_block[i] = block;
@@ -334,9 +340,21 @@ module tfw_writeout (
     logic                        order_pop;
 
     // BURST CHOICE
-    // A burst is chosen only when few beats are left ahead of it, and from the
-    // buffer with the most written entries not yet read, so that a filling
-    // queue is not held behind bursts that other buffers finished together.
+    // A burst is chosen only when few beats are left ahead of it. A buffer with
+    // 28 or more written entries not yet read goes first. Otherwise the buffer
+    // of the last burst keeps W while it has a burst ready, and the others
+    // follow by their written entries not yet read. A buffer that fills fast
+    // thus runs until its next burst is not ready, and the slow buffers' bursts
+    // fill those gaps instead of all going at once and filling its queue.
+    logic address_seen;                               // axi_awid holds a buffer
+
+    always_ff @(posedge clock) begin
+        if (reset)
+            address_seen <= 1'b0;
+        else if (address_fresh)
+            address_seen <= 1'b1;
+    end
+
     always_ff @(posedge clock) begin
         for (int b = 0; b < 4; b++) begin
             for (int c = 0; c < 4; c++) begin
@@ -344,7 +362,12 @@ module tfw_writeout (
                 logic [5:0] waiting_c;
                 waiting_b = entry_committed[b] - read_pointer[b];
                 waiting_c = entry_committed[c] - read_pointer[c];
-                outranks[b][c] <= waiting_b > waiting_c || (waiting_b == waiting_c && b < c);
+                if ((waiting_b >= URGENT_WAITING) != (waiting_c >= URGENT_WAITING))
+                    outranks[b][c] <= waiting_b >= URGENT_WAITING;
+                else if (address_seen && (axi_awid == 2'(b)) != (axi_awid == 2'(c)))
+                    outranks[b][c] <= axi_awid == 2'(b);
+                else
+                    outranks[b][c] <= waiting_b > waiting_c || (waiting_b == waiting_c && b < c);
             end
         end
     end
