@@ -346,7 +346,12 @@ module tfw_writeout (
     // follow by their written entries not yet read. A buffer that fills fast
     // thus runs until its next burst is not ready, and the slow buffers' bursts
     // fill those gaps instead of all going at once and filling its queue.
-    logic address_seen;                               // axi_awid holds a buffer
+    // The last burst's buffer is read from the order list, so that the AW
+    // registers drive no more loads.
+    logic       address_seen;                         // the order list has taken a burst
+    logic [1:0] last_buffer;
+
+    assign last_buffer = order_buffer[order_write - 2'd1];
 
     always_ff @(posedge clock) begin
         if (reset)
@@ -364,8 +369,8 @@ module tfw_writeout (
                 waiting_c = entry_committed[c] - read_pointer[c];
                 if ((waiting_b >= URGENT_WAITING) != (waiting_c >= URGENT_WAITING))
                     outranks[b][c] <= waiting_b >= URGENT_WAITING;
-                else if (address_seen && (axi_awid == 2'(b)) != (axi_awid == 2'(c)))
-                    outranks[b][c] <= axi_awid == 2'(b);
+                else if (address_seen && (last_buffer == 2'(b)) != (last_buffer == 2'(c)))
+                    outranks[b][c] <= last_buffer == 2'(b);
                 else
                     outranks[b][c] <= waiting_b > waiting_c || (waiting_b == waiting_c && b < c);
             end
