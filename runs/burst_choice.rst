@@ -1,0 +1,118 @@
+Write-out burst choice: strips of 13, 1, 1 and 1
+================================================
+
+After W stopped waiting for the AW handshake and the queue took two entries
+of a buffer a cycle, strips of 16 components split 13, 1, 1 and 1 over the
+four buffers (strides 52, 4, 4 and 4) still took 3.105 cycles a triangle
+against 3.0, in the bench run ``test=pressure,seed=11`` and in the ports
+bench case ``rates_split``. W has exactly 3.0 blocks a triangle to write
+there, 2.4375 for buffer 0 and 0.1875 for each other buffer, so it must be
+busy on every cycle.
+
+Cause
+-----
+
+We traced the write-out cycle by cycle in Verilator over the window of the
+``rates_split`` case (cycles 1850 to 6711). W was busy on 96.7% of them and
+AWREADY and WREADY never fell. The pattern repeats every 265 cycles against
+256. The three one-component buffers finish their 16-beat bursts within four
+cycles of each other, once a period, and the address order was then 1, 0, 0,
+0, 2, 0, 0, 0, 3 followed by seven bursts of buffer 0 alone::
+
+    cycle   AW id  allocated (buffer 0)  held
+     3129     1         18                 0
+     3193     2         22                 0
+     3209     0         31                 0    three cycles at 32 entries
+     3257     3         23                 0
+     3273     0         32                 1    four cycles at 32 entries
+     3322     0         23                 0
+     3342     0         20                 0    W idles 2, 4 and 3 cycles
+                                                 after the next three bursts
+
+Buffer 0 fills at 0.8125 entries a cycle, so W runs dry after the last three
+of those seven bursts, 9 cycles a period. The one-component bursts went too
+early because buffer 0's next burst missed the choice. At cycle 3192, for
+example, its sixteenth entry was counted as written at 3191, but the builder
+took it at 3192 and closed the burst a cycle later, so buffer 2 was chosen
+with buffer 0 ready two cycles after. Each early burst then filled buffer 0's
+queue while W carried it, and the pack was held 7 cycles a period.
+
+Change
+------
+
+- The builder finishes a burst in the cycle in which it takes the sixteenth
+  adjacent entry, a cycle before the close did.
+- The ranking keeps the buffer of the last burst first while it has a burst
+  ready. A buffer with 28 or more written entries not yet read still goes
+  first, and the rest is ranked as before. The last buffer is read from the
+  order list, so the AW registers drive no more loads.
+
+The ranking is still a register, and neither change adds logic to the AW
+choice or to W valid. Buffer 0 now keeps W until its next burst is not ready
+in time, and the one-component bursts fill those gaps one at a time. The
+address order in each period is now 1, three bursts of buffer 0, 2, four of
+buffer 0, 3 and five of buffer 0. The period is 260 cycles and W is busy on
+98.5% of the window. It idles 4 cycles a period, 3 of them when buffers 1 to
+3 finish their bursts just after a choice that found nothing ready. The pack
+is held 4 cycles a period at 32 entries of buffer 0, 3 of them after buffer
+2's burst, which still follows only three of buffer 0's, because buffer 0's
+fourth burst misses the choice by a cycle.
+
+Results
+-------
+
+``make bench THREADS=2``, the same with ``PART=tfw_1g5``, and ``make
+bench-ports THREADS=2``. The figures are the same in both grades.
+
+============================  ======================  ======  =====  ====
+Figure                        Run                     Before  After  Goal
+============================  ======================  ======  =====  ====
+``strip_13_1_1_1``            ``rates_split``         3.105   3.047  3
+``strip_1_1_1_13``            ``rates_split``         3.105   3.047  3
+``strip_14_1_1_0``            ``rates_split``         3.105   3.059  3
+``strip_15_1_0_0``            ``rates_split``         3.047   3.035  3
+``line_strip_13_1_1_1``       ``rates_split``         2.070   1.995  2
+``rate_strip_13_1_1_1``       test=pressure,seed=11   3.105   3.047  3
+``rate_strip_stride64``       test=pressure,seed=11   12.000  12.000 12
+``triangle_cycles``           test=workload,seed=1    3.000   3.000  3
+``rate_strip_n16_gaps``       test=rates,seed=2       4.688   4.688  4.6875
+``rate_strip_n40``            test=rates,seed=2       8.000   8.000  8
+``rate_list_n16``             test=rates,seed=2       6.047   6.047  6
+``rate_points_n8``            test=rates,seed=2       1.000   1.000  1
+``rate_line_strip_n24``       test=rates,seed=2       3.000   3.000  3
+``rate_strip_n4``             test=rates,seed=2       1.000   1.000  1
+============================  ======================  ======  =====  ====
+
+``rates_blocks`` and ``rates_gaps`` kept every figure, and the latency figures
+stayed at 15 and 20 cycles. ``test=captures,seed=8`` fails before and after,
+because the bench's model refuses a W beat ahead of its AW transfer, which
+AXI4 allows. The ports cases ``begin_inside_random``, ``query_after_begin``,
+``latency_clear`` and ``latency_reset`` fail before and after as well.
+
+What did not go in
+------------------
+
+- Choosing the next burst at two beats ahead instead of four gave 3.000 in
+  all four strips, but W then led its AW transfer in ``test=random,seed=5``,
+  which the bench's model refuses.
+- Scanning the entries that won a bank, a cycle before they are written,
+  gave 3.035 and 3.047 for 14, 1, 1 and 0, but it moved W a cycle earlier
+  (``latency_index_to_wvalid`` 19) and failed ``test=random,seed=5`` the same
+  way.
+
+Unchecked
+---------
+
+- Layout timing. The synthesis estimate reads +9 ps at 709 ps against +2 ps
+  before, and -6 ps at 666 ps against +2 ps. The worst path of the grade
+  moved to ``axi_awlen[0]`` to its port, whose register and inverter arrive
+  earlier than before (95.3 ps against 103.6 ps for ``axi_awlen[1]``) while
+  the estimate's required time at the port moved by 15 ps. The routed flow
+  and sign-off timing are still to run.
+- The mutant check and the write-out's proofs were not run.
+- ``strip_14_1_1_0`` is 0.001 inside its 2% limit.
+- Over seeds 1 to 20 of the ``random``, ``captures``, ``stalls``,
+  ``topologies``, ``overflow``, ``replay`` and ``wrap`` tests, 30 of the 140
+  runs fail on a W beat ahead of its AW transfer before the change and 28
+  after. The failing seeds of ``random`` change, and no run fails on
+  anything else.
