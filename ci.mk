@@ -105,18 +105,18 @@ check-sources-bad:
 	grep -q '^sources FAIL  defines differ ' $(SOURCE_CASES)/report.txt
 
 # RELEASE DIGEST
-# CI rebuilds A0 and holds its routed DEF to the one of release 1.1 (Release
-# 1.1 record), byte for byte. The whole sign-off holds B0's to it as well.
-RELEASE_DEF_SHA256 := 919820ce8e909a9287b816aa89082e14551bf2981a00935491a1a28d02e53e3e
-RELEASE_ECO_DEF_SHA256 := 792b2fdb1ea28fa8feede1a2deea4b7e761d4cc987a2ac202e1f1ca082e4ff35
+# CI rebuilds A0 and holds its routed DEF to the one of layout L14 (port
+# faults record), byte for byte. The whole sign-off holds B0's to E4's as well.
+RELEASE_DEF_SHA256 := 7eb35ec4d18b22a330de15f01c636bf2f9ac3f7e107eeea2061ec936713d2872
+RELEASE_ECO_DEF_SHA256 := 0ab1d154bf8efe6cb22b56e952a5a760ac16c68636a04a38472e47f32554288f
 
 # $(call release_digest,DEF,SHA256): one verdict line
 release_digest = if [ ! -s $(1) ]; then echo "release def FAIL  no DEF at $(1)"; exit 1; fi; \
     digest=$$(sha256sum $(1) | cut -d ' ' -f 1); \
     if [ "$$digest" = $(2) ]; then \
-        echo "release def pass  $(1) is the DEF of release 1.1, sha256 $$digest"; \
+        echo "release def pass  $(1) is the DEF of record, sha256 $$digest"; \
     else \
-        echo "release def FAIL  $(1) has sha256 $$digest, release 1.1 has $(2)"; exit 1; \
+        echo "release def FAIL  $(1) has sha256 $$digest, the DEF of record has $(2)"; exit 1; \
     fi
 
 check-release-def: require-block final
@@ -134,14 +134,14 @@ check-release-def-bad:
 	@! ($(call release_digest,tests/cases/floorplan_bad.def,$(RELEASE_ECO_DEF_SHA256))) > $(RELEASE_CASES)/other_eco.txt
 	@! ($(call release_digest,$(RELEASE_CASES)/missing.def,$(RELEASE_DEF_SHA256))) > $(RELEASE_CASES)/missing.txt
 	cat $(RELEASE_CASES)/other.txt $(RELEASE_CASES)/other_eco.txt $(RELEASE_CASES)/missing.txt
-	grep -q '^release def FAIL  tests/cases/floorplan_bad.def has sha256 .*, release 1.1 has 919820ce' $(RELEASE_CASES)/other.txt
-	grep -q '^release def FAIL  tests/cases/floorplan_bad.def has sha256 .*, release 1.1 has 792b2fdb' $(RELEASE_CASES)/other_eco.txt
+	grep -q '^release def FAIL  tests/cases/floorplan_bad.def has sha256 .*, the DEF of record has 7eb35ec4' $(RELEASE_CASES)/other.txt
+	grep -q '^release def FAIL  tests/cases/floorplan_bad.def has sha256 .*, the DEF of record has 0ab1d154' $(RELEASE_CASES)/other_eco.txt
 	grep -q '^release def FAIL  no DEF at ' $(RELEASE_CASES)/missing.txt
 
 # WHOLE SIGN-OFF
 # A0 from a clean checkout to GDS and the rev B ECO on it, and the grade, then
 # the sign-off command and the project's own checks on each, with A0's and
-# B0's DEFs held to release 1.1's. It runs outside CI. A release passes
+# B0's DEFs held to L14's and E4's. It runs outside CI. A release passes
 # SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 GRADE_CONFIG := signoff/tfw_1g5.toml
