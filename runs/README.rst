@@ -70,6 +70,18 @@ G7      76968ab    placement   -87.89      -17,006      n/a        n/a          
 G7      76968ab    clock tree  +1.27       0            +9.65      n/a          n/a    22,353
 G7      76968ab    global rt.  +5.88       0            n/a        n/a          n/a    n/a
 G7      76968ab    final       +6.04       0            +9.14      n/a          0      22,748
+M1      70bc8b9    final       +11.28      0            +8.78      n/a          0      n/a
+M2      9000ade    final       +8.42       0            +7.93      n/a          0      n/a
+M3      51d2f81    final       +15.53      0            +9.81      n/a          0      n/a
+M4      51d2f81    final       +5.63       0            +5.32      n/a          0      n/a
+M5      837bf56    final       +18.01      0            +9.66      n/a          0      n/a
+M6      837bf56    clock tree  -86.40      n/a          +2.46      n/a          n/a    n/a
+M6      837bf56    final       -61.66      n/a          +4.69      n/a          0      n/a
+L14     a0097c2    final       +14.57      0            +9.59      1 edge       0      20,547
+G8      a0097c2    clock tree  -29.60      n/a          n/a        n/a          n/a    n/a
+G8      a0097c2    global rt.  -7.58       n/a          n/a        2 edges      n/a    n/a
+G8      a0097c2    final       +0.61       0            +3.24      n/a          0      n/a
+M7      56e518c    final       +6.38       0            +8.86      n/a          0      n/a
 ======  =========  ==========  ==========  ===========  =========  ===========  =====  ===========
 
 G0 to G4 are layouts of the 1.5 GHz grade at 666 ps (the grade's run record),
@@ -79,6 +91,18 @@ change that the area recovery record names (H15 to H23 went as far as
 placement only and are in that record), and G7 is the grade's layout of
 record since then, built from a clean clone of 76968ab; its DEF digest begins
 3576f33b592a484d.
+M1 to M7 are the layouts made while the port faults' mends were merged
+(port faults record): A0 on the mend of a begin inside a capture alone (M1),
+with the write-out and queue changes (M2), the intake's beat count (M3) and
+the status, assertion and ``LANES`` changes (M5), and the grade on the tree
+of M3 (M4) and of M5 (M6). In M6 the grade's W data registers were clocked
+68 ps ahead of the register arrival that the port budgets count from, and
+``axi_wready``, which selects the load of all 578 of them, missed by 61.66 ps
+at 975 endpoints. L14 is A0's layout of record since then, DEF digest
+7eb35ec4d18b22a3, and G8 the grade's, where the same path closes after one
+repair round at +0.61 ps. M7 is a trial of the grade with a two-entry W
+output that takes the ready off the 578 loads: +6.38 ps, but 596 more
+registers and 73.5% placed utilization, and not part of the change set.
 Every overflow above is of the reduced capacity only; the router reported free
 raw tracks on each edge. L1 was built with a scan enable walk edit that was
 committed as c2e83b6 afterwards, and L2 with the register file slew aim and
