@@ -13,8 +13,9 @@ The grade's steps, in order:
 - ``make test``: holds each part's file list and design file to the same
   sources and defines, runs the sign-off's lock, design, bench, coverage and
   mutant checks on the part's design file (the grade's two extra benches
-  among them), proves the grade's ``tfw_pack_lanes`` equal to A0's, and runs
-  the failing cases of the project's own checks.
+  among them), proves the grade's ``tfw_pack_lanes`` equal to A0's, runs the
+  ports bench and the rate runs that the rate table is held to, and runs the
+  failing cases of the project's own checks.
 - ``make place``: the grade's layout at full size through placement.
 - ``make check-floorplan``: the placed design against the floorplan.
 - ``make scan-placed``: shift through every scan chain of the placed netlist.
@@ -26,11 +27,11 @@ The grade's steps, in order:
 - ``make equiv-final``: the routed netlist proved equal to the grade's RTL.
 
 A0's layout is then built again (``make final``), and ``make
-check-release-def`` fails unless its routed DEF has the sha256 of release 1.1.
+check-release-def`` fails unless its routed DEF has the sha256 of layout L14.
 
-A0's own function checks do not run in CI. A routed DEF with release 1.1's
-digest was built from the RTL that release 1.1 signed off, so they would only
-repeat that run. ``make signoff`` runs them with the rest of A0's sign-off.
+A0's own function checks do not run in CI. A routed DEF with L14's digest was
+built from the RTL of A0's whole run S13, so they would only repeat that run.
+``make signoff`` runs them with the rest of A0's sign-off.
 The protocol models, the mutant proofs and their failing cases (``make
 model``, ``make mutant-proofs`` and ``make mutant-proofs-bad``) also run
 outside CI.
