@@ -35,7 +35,10 @@ Per instance:
 - The varying, topology and response channels to its own front end's tiler.
 - One AXI4 write master into L2. ``axi_awid`` is the buffer number (0 to 3)
   in both instances, so the interconnect must keep the two masters apart by
-  port and not by ID.
+  port and not by ID. The block offers a burst's W beats without waiting for
+  ``axi_awready``, so a beat can complete before its burst's AW transfer when
+  the L2 takes data first, as AXI4 allows. The interconnect must not rely on
+  the address arriving first (Catboat-TFW interface note, AXI write master).
 - The configuration (buffer bases, sizes, strides and declarations), the
   replay bits and the counters, all set through the instance's topology
   channel. The two instances must be given separate buffers in memory,
@@ -52,8 +55,8 @@ routes no signal or power across an instance.
 Pins against the tiler
 ----------------------
 
-The block has 1,082 pins in the abstract of layout L13 and of B0 (``make
-views`` at 333b5c2): 1,080 signal pins and the two supply pins.
+The block has 1,082 pins in the abstract of layout L14 and of B0 (``make
+views`` on L14, built at a0097c2): 1,080 signal pins and the two supply pins.
 
 =====  ======  =======  ======================================
 Layer  Inputs  Outputs  Supply
@@ -126,14 +129,14 @@ to them, and the chip's budget must leave the block its part.
 =============================================  ===============================  ============
 Figure at SS                                   Value                            Source
 =============================================  ===============================  ============
-static drop on VDD                             2.26% (14.3 mV)                  S12 on L13
-static drop on VSS                             2.44% (15.4 mV)                  S12 on L13
-power                                          329.8 mW                         S12 on L13
-power in the register files, clock, leakage    253.8 mW, 21.2 mW, 4.39 mW       S12 on L13
-power drawn by each register file              9.8 mW on average                S12 on L13
+static drop on VDD                             2.14% (13.5 mV)                  S13 on L14
+static drop on VSS                             2.25% (14.2 mV)                  S13 on L14
+power                                          329.3 mW                         S13 on L14
+power in the register files, clock, leakage    253.8 mW, 20.1 mW, 4.41 mW       S13 on L14
+power drawn by each register file              9.8 mW on average                S13 on L14
 =============================================  ===============================  ============
 
-S12 is the whole sign-off of layout L13, whose M8 pitch is set from the core
+S13 is the whole sign-off of layout L14, whose M8 pitch is set from the core
 height. The analysis charges each register file
 with the 2 mW of the limits on top of what its Liberty view gives for its two
 clock pins at 1.41 GHz. That is more than the limit's case of 2 mW, and the
@@ -148,7 +151,7 @@ in on the same pin. The tree places the register files ahead of the registers
 that feed them, so that their 50 ps input hold is met by skew. The earliest
 path in the tree therefore ends at a register file and not at a flip-flop.
 
-The figures below come from ``make views`` on layout L13 (333b5c2), with
+The figures below come from ``make views`` on layout L14 (a0097c2), with
 extracted parasitics and the 5% derates. The latest arrival is at the
 flip-flops, and the earliest early arrival at a flip-flop is given beside it.
 The register files' clock pins are clocked earlier, from the early tree.
@@ -156,19 +159,19 @@ The register files' clock pins are clocked earlier, from the early tree.
 =====================================  ==============  ==============  ==============
 ``gpu_clk``                            SS              TT              FF
 =====================================  ==============  ==============  ==============
-flip-flops, late arrival               270.3-315.2 ps  206.0-241.5 ps  169.0-200.5 ps
-flip-flop skew (late arrivals)         44.9 ps         35.4 ps         31.5 ps
-flip-flops, earliest early arrival     229.2 ps        175.2 ps        144.3 ps
-register file clock pins               167.9-248.3 ps  131.2-191.6 ps  110.2-160.0 ps
-late insertion in the timing model     300.2 ps        230.0 ps        191.0 ps
+flip-flops, late arrival               300.2-357.8 ps  223.0-270.5 ps  179.0-221.2 ps
+flip-flop skew (late arrivals)         57.6 ps         47.5 ps         42.2 ps
+flip-flops, earliest early arrival     254.0 ps        190.6 ps        153.6 ps
+register file clock pins               174.7-285.3 ps  131.9-218.1 ps  107.6-180.5 ps
+late insertion in the timing model     340.8 ps        257.6 ps        210.6 ps
 =====================================  ==============  ==============  ==============
 
 B0 has the same tree, and its figures differ from these by 0.1 ps at most.
 
 Hold at the boundary needs the top's help. We timed the block's abstract and
 models inside a wrapper whose registers are clocked with no delay. With a
-propagated clock, hold into the block then fails by 101.9 ps at SS, 96.1 ps
-at TT and 92.0 ps at FF (views of L13). The top's tree must therefore clock
+propagated clock, hold into the block then fails by 121.5 ps at SS, 104.7 ps
+at TT and 95.5 ps at FF (views of L14). The top's tree must therefore clock
 the registers that feed the block about as late as the block's early
 insertion at its registers, or the top must add that much delay on every
 input path. With an ideal clock the timer takes the block's tree delay off
@@ -210,10 +213,11 @@ Scan
 
 Every flip-flop is a scan flop in one of 16 chains. The flip-flops are cut
 into 16 vertical stripes of equal count, and chain i runs from ``scan_in[i]``
-to ``scan_out[i]`` through stripe i. On layout L13 and on B0 the chains
-hold 1,766 to 1,767 flops each, and 30,337 bits shift through B0's netlist
-with none wrong (scan shift check of ``make checks`` and ``make
-checks-revb``). The register files
+to ``scan_out[i]`` through stripe i. On layout L14 and on B0 the chains
+hold 1,776 to 1,777 flops each, as traced from the hand-off netlists. The
+shift through the chains was last simulated on L13 and E3, with no bit
+wrong (scan shift check of ``make checks`` and ``make checks-revb``), and
+has not been run on L14 or E4. The register files
 are not on the chains. The scan flops
 have an inverted output only, so every chain inverts at each stage, and the
 test program must take each chain's polarity from the netlist.
@@ -234,8 +238,8 @@ maximum delay is the part of the cycle left to the top's side of the path,
 and the minimum delay is 0 for every port. Sign-off holds every register on a
 port path to within 35.4 ps (5% of the period) of that mean at each corner.
 
-The block's flip-flops are clocked 270.3 to 315.2 ps after the pin at SS
-(late arrivals, views of L13). A top whose registers are clocked earlier than
+The block's flip-flops are clocked 300.2 to 357.8 ps after the pin at SS
+(late arrivals, views of L14). A top whose registers are clocked earlier than
 that sees the block's outputs leave later, and its inputs captured later,
 than the budgets suggest, by the difference. The timing models carry the tree paths,
 and the top must close the boundary with them and a propagated clock.
@@ -307,16 +311,16 @@ Notes for their use:
   netlist must use the block's own register-file models, because the kit's
   Verilog has the wrong ports.
 
-Read back through the written SDC, the flat block of L13 has a worst setup
-slack of +7.8 ps and a worst hold slack of +23.9 ps at SS in ``func``. The
-read-back is no sign-off. Sign-off run S12 on L13 gives +9.6 ps of setup at
-SS and +9.0 ps of hold at FF over both modes.
+Read back through the written SDC, the flat block of L14 has a worst setup
+slack of +14.6 ps and a worst hold slack of +21.4 ps at SS in ``func``. The
+read-back is no sign-off. Sign-off run S13 on L14 gives +19.4 ps of setup at
+SS and +9.6 ps of hold at FF over both modes.
 
 Revisions A0 and B0
 -------------------
 
 A0 tapes out on the base rules. B0 is a hold and slew ECO on the routed A0
-database and is signed off on the SoC's revised rules. Both use the same
+database and is held to the SoC's revised rules. Both use the same
 outline, pins, pin order, macros, clock tree and register placement, so a top
 built around A0 takes B0 without a change of floorplan, supply or clock.
 
@@ -328,18 +332,17 @@ setup uncertainty                     25 ps                           25 ps
 maximum transition                    120 ps                          80 ps
 constraints                           ``constraints/tfw.sdc``         ``constraints/tfw_revb.sdc``
 layout                                routed block of record          ECO on a copy of A0
-instances the ECO may touch           none                            4% of A0's, 5,020 on L13
-instances the ECO touched             none                            207 (0.165%), run E3 on L13
+instances the ECO may touch           none                            4% of A0's, 5,041 on L14
+instances the ECO touched             none                            250 (0.198%), run E4 on L14
 ====================================  ==============================  ==============================
 
 The ECO may add buffers and resize or move combinational cells. We count the
 4% on A0's netlist without filler, tap and decap cells, macros included
-(125,519 instances on L13), and count an instance under each of added,
-resized, moved and removed that is true of it, as sign-off does. On L13 the
-ECO (run E3) added 132 buffers, resized 48 cells and moved 27 (one of them
-also resized), and routed 280
-nets again; registers, clock cells, macros and pins kept A0's places and
-masters (``make check-eco``, sign-off ``frozen`` in B4). Its views come from
+(126,040 instances on L14), and count an instance under each of added,
+resized, moved and removed that is true of it, as sign-off does. On L14 the
+ECO (run E4) added 143 buffers, resized 79 cells, moved 28 and removed none.
+Registers, clock cells, macros and pins kept A0's places and masters (``make
+check-eco``, sign-off ``frozen`` in B6). Its views come from
 the same ``make views``, and their clock and pin figures equal A0's to
 0.1 ps.
 
@@ -356,69 +359,84 @@ access enables, with ``scan_en`` opening every gate in scan shift, and
 nothing changes at the ports. What differs for integration is the timing
 views, the clock arrivals and the power.
 
-The layout of record of the grade is G7, which differs from release 1.3's G6
-only in where its flow builds the scan enable tree (area recovery record).
-G6 and release 1.2's G4, without the gates, stay buildable from their own
-commits.
+The layout of record of the grade is G8, built at a0097c2 from the RTL with
+the port faults mended (port faults record). Release 1.4's G7 stays
+buildable from commit 48666b8, and release 1.3's G6 and release 1.2's G4,
+without the gates, from their own commits.
 
 =====================================  ==============  ==============  ==============
-``gpu_clk`` (grade, G7)                SS              TT              FF
+``gpu_clk`` (grade, G8)                SS              TT              FF
 =====================================  ==============  ==============  ==============
-flip-flops, late arrival               304.4-354.5 ps  n/a             181.9-226.1 ps
-flip-flop skew (late arrivals)         50.1 ps         n/a             44.2 ps
-flip-flops, earliest early arrival     257.6 ps        n/a             155.4 ps
-register file clock pins, late         204.7-276.6 ps  n/a             120.0-171.9 ps
-late insertion in the timing model     326.6 ps        250.5 ps        210.3 ps
+flip-flops, late arrival               286.4-343.2 ps  221.9-261.7 ps  185.0-217.0 ps
+flip-flop skew (late arrivals)         56.8 ps         39.8 ps         32.1 ps
+flip-flops, earliest early arrival     241.9 ps        187.8 ps        157.4 ps
+register file clock pins, late         198.3-248.0 ps  151.1-190.4 ps  124.2-158.2 ps
+late insertion in the timing model     326.8 ps        249.2 ps        206.7 ps
 =====================================  ==============  ==============  ==============
 
-The arrivals are those of the grade's own checks on G7, at SS and FF only,
-and the insertion is that of its timing views. The views are written by the
-same ``make views`` into ``build/views/tfw_1g5``, from the grade's
-constraints. The abstract has the same 1,082 pins on the same layers and
-places as A0's. With a propagated clock and no delay in the wrapper's tree,
-hold into the block fails by 97.2 ps at FF (110.3 ps at SS), so the top must
-clock the registers that feed the grade about as late as its early
-insertion, as for A0. The grade's tree is later than A0's (326.6 ps against
-300.2 ps of late insertion at SS), so a top balanced to A0's views is not
-balanced to the grade's: it takes the grade's own views.
+The figures come from the grade's views on G8, which the same ``make views``
+writes into ``build/views/tfw_1g5`` from the grade's constraints. The
+abstract has the same 1,082 pins on the same layers and places as A0's. With
+a propagated clock and no delay in the wrapper's tree, hold into the block
+fails by 103.9 ps at FF (109.5 ps at SS), so the top must clock the
+registers that feed the grade about as late as its early insertion, as for
+A0. The grade's tree is earlier than A0's (326.8 ps against 340.8 ps of late
+insertion at SS), so a top balanced to A0's views is not balanced to the
+grade's: it takes the grade's own views.
 
 A GDS tells which part it is only by its contents, since every part has the
 top cell ``tfw`` and the same outline and pins. The grade's GDS is the one
-that ``make final PART=tfw_1g5`` writes into ``build/tfw_1g5``, and the
-release 1.3 record gives the digest of its DEF; A0's and B0's DEF digests
-are in the release 1.1 record. A GDS holds the time it was written, so a
+that ``make final PART=tfw_1g5`` writes into ``build/tfw_1g5``. The DEF
+digest of A0's layout L14 begins 7eb35ec4d18b22a3 and that of B0's E4
+0ab1d154bf8efe6c. A GDS holds the time it was written, so a
 rebuild gives the same DEF but another GDS digest: a top should record the
 digest of the GDS it takes.
 
-The grade draws 241.0 mW at 1.5 GHz at SS from the workload's activity, of
-which 155.3 mW is the register files with the limits' 2 mW each (A0:
-329.8 mW at 1.41 GHz), and its static drop at SS is 0.99% on VDD and 1.12%
-on VSS over the same M9 supply pins as A0 (SG7, area recovery record). Its core
+The grade draws TODO-SG8 mW at 1.5 GHz at SS from the workload's activity,
+of which TODO-SG8 mW is the register files with the limits' 2 mW each (A0:
+329.3 mW at 1.41 GHz), and its static drop at SS is TODO-SG8% on VDD and
+TODO-SG8% on VSS over the same M9 supply pins as A0 (TODO-SG8, the grade's
+whole sign-off on G8). Its core
 grid has M5 straps every 2.7 um for each net where A0's have 5.4 um; M8, M9
 and the supply pins are A0's. The constant AXI outputs are driven by a tie
 cell each, where A0 drives them from two shared tie nets; their values are
-the same. The grade's final DEF from layout G7 has the digest
-3576f33b592a484d...
+the same. The grade's final DEF from layout G8 has the digest
+aed2865e293e4123...
 
 Open items
 ----------
 
-A0 on layout L13 gave SIGNOFF PASS in S12 and in the release runs R3
-(release 1.1), RA1 (release 1.2) and RA2 (release 1.3). B0, the ECO E3 on
-it, gave SIGNOFF PASS in B4 and in the release runs R4, RB1 and RB2, with no
-pin over the 80 ps rule. The grade on its gated layout G6 gave SIGNOFF PASS
-in SG6 (power recovery record) and in the release run of release 1.3 (release
-1.3 record), and on its layout of record G7 in SG7 (area recovery record).
-The views of A0 and B0 were written and read back from the clean checkout of
-release 1.2, and the grade's from G7 (GDS 3f787c6ee3370111, LEF
-e1e054b8fdd01ea2, the same LEF as G6's). For A0 and B0 ``signoff/pending``
-lists nothing; for the grade it lists one own check, the placed utilization
-of 72.7% on G7 against the floorplan check's 72%.
+No part is signed off on its current layout. A0 on layout L14 gave SIGNOFF
+OPEN in its whole run S13 (23 passed, open: bench, coverage, mutants,
+gatesim, goals). B0, the ECO E4 on it, gave TODO-B6 in its whole run B6
+(TODO-B6). The grade's whole run on G8 has not been made (TODO-SG8: verdict,
+setup and hold slack). Every part's runs are open for the same causes, which
+``signoff/pending`` lists (port faults record):
+
+- Run captures seed 8 of the locked testbench fails on the locked reference
+  model's rule against a W beat before its burst's AW transfer, which AXI4
+  allows and the block now does. The gate simulations of that run on the
+  synthesized and routed netlists fail in the same way.
+- The coverage and mutant checks need every run of the bench to pass, so
+  neither is measured on this RTL.
+- Strips of 13, 1, 1 and 1 components take 3.047 cycles a triangle against
+  the requirement's 3.0 (burst choice record).
+
+For the grade the list also holds one own check, the floorplan check's
+placed utilization, which reads 72.9% on G8 against 72%.
+
+Release 1.4 (commit 48666b8) was signed off on A0's layout L13, B0's ECO E3
+and the grade's layout G7, which build from that commit (release 1.4
+record). The views of A0, B0 and the grade were written and read back from
+L14, E4 and G8 with every read-back check passing. The grade's GDS digest
+begins 12fc2e0a4525464c, and its LEF (e1e054b8fdd01ea2) is the same as A0's
+and B0's.
 
 Other limits of what was checked:
 
-- The DRC deck of sign-off ran on 84 of the die's 416 windows in each run,
-  and on other draws of each GDS of L13 (release 1.1 record).
+- The DRC deck of sign-off ran on 84 of the die's 416 windows in each run.
+  Other draws of windows were checked on each GDS of L13 (release 1.1
+  record), and not on L14's.
 - The kit has no LVS deck, so LVS traces the GDS's metal and vias to the
   cells' pins.
 - The register files' timing is from typical-only views with a 10% derate,
