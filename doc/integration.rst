@@ -408,10 +408,12 @@ Open items
 
 No part is signed off on its current layout. A0 on layout L14 gave SIGNOFF
 OPEN in its whole run S13 (23 passed, open: bench, coverage, mutants,
-gatesim, goals). B0, the ECO E4 on it, gave TODO-B6 in its whole run B6
-(TODO-B6). The grade's whole run on G8 has not been made (TODO-SG8: verdict,
-setup and hold slack). Every part's runs are open for the same causes, which
-``signoff/pending`` lists (port faults record):
+gatesim, goals). B0, the ECO E4 on it, gave SIGNOFF OPEN in its whole run B6
+(24 passed, open on the same five), with no pin over the 80 ps rule (the
+worst is ``axi_awsize[1]`` at 79.0 ps at SS), +19.4 ps of setup at SS and
++4.6 ps of hold at FF. The grade's whole run on G8 has not been made
+(TODO-SG8: verdict, setup and hold slack). Both runs are open for the same
+causes, which ``signoff/pending`` lists for every part (port faults record):
 
 - Run captures seed 8 of the locked testbench fails on the locked reference
   model's rule against a W beat before its burst's AW transfer, which AXI4
