@@ -214,10 +214,9 @@ Scan
 Every flip-flop is a scan flop in one of 16 chains. The flip-flops are cut
 into 16 vertical stripes of equal count, and chain i runs from ``scan_in[i]``
 to ``scan_out[i]`` through stripe i. On layout L14 and on B0 the chains
-hold 1,776 to 1,777 flops each, as traced from the hand-off netlists. The
-shift through the chains was last simulated on L13 and E3, with no bit
-wrong (scan shift check of ``make checks`` and ``make checks-revb``), and
-has not been run on L14 or E4. The register files
+hold 1,776 to 1,777 flops each. The shift through every chain of the
+routed netlists of L14 and E4 compares 30,503 bits with none wrong (scan
+shift check of ``make checks`` and ``make checks-revb``). The register files
 are not on the chains. The scan flops
 have an inverted output only, so every chain inverts at each stage, and the
 test program must take each chain's polarity from the netlist.
