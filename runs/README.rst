@@ -254,6 +254,15 @@ RG3     G7      release 1.4, the grade in the same target run: PASS, 29
                 hold +8.77 ps; DEF 3576f33b592a484d as SG7's; 62 minutes.
                 The whole target: exit 0, 3 hours 17 minutes
                 (release 1.4 record)
+S13     L14     A0 after the port faults' mends, whole run with ``--record``
+                on 89c79c8: OPEN, 23 passed; open bench, coverage, mutants,
+                gatesim and goals, all listed (run captures seed 8 against the
+                locked model's rule on W before AW, 13, 1, 1, 1 strips at
+                3.047); setup +19.4 ps, hold +9.6 ps; ir 2.14% VDD, 2.25%
+                VSS; 329.3 mW; 30 minutes at 12 cores, recorded
+B6      E4      B0, whole run with ``--record`` on df5d07b: OPEN, 24 passed,
+                open on the same five; ECO share 0.198%; worst slew 79.0 ps;
+                setup +19.4 ps, hold +4.6 ps with 10 ps; 40 minutes, recorded
 ======  ======  ==========================================================================
 
 S10 ran at 8 cores while the flow was rebuilt beside it at another thread

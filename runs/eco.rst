@@ -164,3 +164,25 @@ as ``make check-eco`` prints it (the goal in ``signoff/tfw_revb.toml`` names
 the same figure). Both give 207 touched, 0.165%, and B5, the whole rev B
 sign-off recorded again at cd54a1c from a clean checkout, gave SIGNOFF PASS
 with ``eco_touched_pct`` at 0.164915.
+
+E4 on layout L14
+----------------
+
+The RTL changes of the port faults record moved A0 to layout L14, and the
+ECO script ran on L14's routed database unchanged. Two rounds repaired it::
+
+    round 1, repaired: setup 14.57 ps, hold 4.59 ps, data nets over the slew limit 0, clock nets 0
+    round 1, extracted: setup 14.59 ps, hold 4.60 ps, data nets over the slew limit 2, clock nets 0
+    round 2, extracted: setup 14.59 ps, hold 4.60 ps, data nets over the slew limit 0, clock nets 0
+    Instances added 143, resized 79, moved 25
+
+``make check-eco`` counts 143 added, 79 resized and 28 moved over L14's
+126,040 instances, 250 touched or 0.198%, with the frozen cells, pins and
+clock nets unchanged and no router violation; three of the moved cells were
+also resized, which the script's own line counts once. The whole rev B
+sign-off B6 read ``eco_touched_pct`` 0.198, no pin over 80 ps (worst 79.0 ps
+on ``axi_awsize[1]`` at SS), +19.4 ps of setup and +4.6 ps of hold with 10 ps
+of uncertainty, and gave SIGNOFF OPEN on the items that ``signoff/pending``
+lists for every part. ``make equiv-revb`` proved E4 equal to the RTL in both
+steps, and ``make checks-revb`` passed. E4's DEF digest begins
+0ab1d154bf8efe6c. E3 builds from commit 48666b8.
