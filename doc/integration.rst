@@ -391,10 +391,10 @@ digest of A0's layout L14 begins 7eb35ec4d18b22a3 and that of B0's E4
 rebuild gives the same DEF but another GDS digest: a top should record the
 digest of the GDS it takes.
 
-The grade draws TODO-SG8 mW at 1.5 GHz at SS from the workload's activity,
-of which TODO-SG8 mW is the register files with the limits' 2 mW each (A0:
-329.3 mW at 1.41 GHz), and its static drop at SS is TODO-SG8% on VDD and
-TODO-SG8% on VSS over the same M9 supply pins as A0 (TODO-SG8, the grade's
+The grade draws 245.6 mW at 1.5 GHz at SS from the workload's activity,
+of which 155.5 mW is the register files with the limits' 2 mW each (A0:
+329.3 mW at 1.41 GHz), and its static drop at SS is 1.00% on VDD and
+1.12% on VSS over the same M9 supply pins as A0 (SG8, the grade's
 whole sign-off on G8). Its core
 grid has M5 straps every 2.7 um for each net where A0's have 5.4 um; M8, M9
 and the supply pins are A0's. The constant AXI outputs are driven by a tie
@@ -410,9 +410,9 @@ OPEN in its whole run S13 (23 passed, open: bench, coverage, mutants,
 gatesim, goals). B0, the ECO E4 on it, gave SIGNOFF OPEN in its whole run B6
 (24 passed, open on the same five), with no pin over the 80 ps rule (the
 worst is ``axi_awsize[1]`` at 79.0 ps at SS), +19.4 ps of setup at SS and
-+4.6 ps of hold at FF. The grade's whole run on G8 has not been made
-(TODO-SG8: verdict, setup and hold slack). Both runs are open for the same
-causes, which ``signoff/pending`` lists for every part (port faults record):
++4.6 ps of hold at FF. The grade on G8 gave SIGNOFF OPEN in its whole run
+SG8 (23 passed, open on the same five), with +4.6 ps of setup at SS and
++3.2 ps of hold at FF. The three runs are open for the same causes, which ``signoff/pending`` lists for every part (port faults record):
 
 - Run captures seed 8 of the locked testbench fails on the locked reference
   model's rule against a W beat before its burst's AW transfer, which AXI4

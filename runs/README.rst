@@ -263,6 +263,10 @@ S13     L14     A0 after the port faults' mends, whole run with ``--record``
 B6      E4      B0, whole run with ``--record`` on df5d07b: OPEN, 24 passed,
                 open on the same five; ECO share 0.198%; worst slew 79.0 ps;
                 setup +19.4 ps, hold +4.6 ps with 10 ps; 40 minutes, recorded
+SG8     G8      grade, whole run with ``--record`` on c9e5a34: OPEN, 23
+                passed, open on the same five; setup +4.6 ps, hold +3.2 ps at
+                FF; 245.6 mW; VDD 1.00%, VSS 1.12%; 33 minutes at 12 cores,
+                recorded
 ======  ======  ==========================================================================
 
 S10 ran at 8 cores while the flow was rebuilt beside it at another thread
@@ -313,8 +317,8 @@ Records
   bench missed it and the run that catches it.
 - ``eco_sizing.rst``: the rev B misses on the routed A0 layouts before the
   ECO, the budget and the repair order.
-- ``eco.rst``: the rev B ECOs E1 on L10 and E2 and E3 on L13, what they
-  touched and their timing.
+- ``eco.rst``: the rev B ECOs E1 on L10, E2 and E3 on L13 and E4 on L14,
+  what they touched and their timing.
 - ``release_1_0.rst``: the release runs of A0 and B0 of L10 from a clean
   checkout, and the DRC deck on another draw of each GDS.
 - ``release_1_1.rst``: the same for A0 and B0 of L13, with three other draws
@@ -335,7 +339,12 @@ Records
   the RTL, each gate's enable and the checks of the change.
 - ``power_recovery.rst``: the grade's power from G4's baseline through the
   gated layouts G5 and G6, with the figures before and after.
+- ``port_faults.rst``: the faults found at the ports, their causes, mends
+  and tests, the rates before and after, and the locked model's rule on W
+  before AW.
+- ``burst_choice.rst``: the write-out's burst choice for strips of 13, 1, 1
+  and 1 components, traced and changed.
 - ``ci.rst``: the CI steps, their lanes and a measured run on a clean clone.
-- ``signoff.csv``: the main figures of each part's run of record (S12 for
-  A0, B5 for B0, SG7 for the grade), written by ``signoff run --record``,
+- ``signoff.csv``: the main figures of each part's run of record (S13 for
+  A0, B6 for B0, SG8 for the grade), written by ``signoff run --record``,
   which later whole runs are held to.

@@ -172,3 +172,54 @@ simulation, coverage and mutant items of that run stand in
 ``signoff/pending`` for every part. The ports bench checks W beats that come
 first against their addresses once these arrive (cases ``aw_with_w`` and
 ``begin_inside_random``).
+
+Layouts and sign-off
+--------------------
+
+A0 was laid out again as L14, B0 as the ECO E4 on it, and the grade as G8,
+all from a0097c2 (run table, rows M1 to M7 for the layouts made while the
+mends were merged). Each whole run with ``--record`` gave SIGNOFF OPEN on
+the same five checks, every item of which ``signoff/pending`` lists:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 14 14 30
+
+   * - run
+     - layout
+     - setup
+     - hold
+     - power
+     - other checks
+   * - S13
+     - L14
+     - +19.4 ps
+     - +9.6 ps
+     - 329.3 mW
+     - 23 pass
+   * - B6
+     - E4
+     - +19.4 ps
+     - +4.6 ps
+     - 329.4 mW
+     - 24 pass, ECO share 0.198%
+   * - SG8
+     - G8
+     - +4.6 ps
+     - +3.2 ps
+     - 245.6 mW
+     - 23 pass
+
+The open checks are bench, gatesim, coverage and mutants for run captures
+seed 8, and goals for ``bench_rate_strip_13_1_1_1``. The own checks pass on
+each part (``make checks``, ``make checks-revb``, ``make check-eco``), and the
+two-step proofs of L14, E4 and G8 are EQUIVALENT. In M6 the grade's
+``axi_wready`` path missed by 61.66 ps on nearly the same netlist as G8,
+where it closes by 0.61 ps in the flow after one repair round; a two-entry W
+output (M7) took it to +6.38 ps with 596 more registers and 73.5% placed
+utilization, and was left out, as the change set adds no work beyond the
+mends. L13, E3 and G7 build from commit 48666b8.
+
+Not run on this RTL: the sign-off's coverage and mutant checks (above), the
+mutant proofs of ``make mutant-proofs``, and the protocol models of ``make
+model``.

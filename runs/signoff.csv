@@ -1,71 +1,71 @@
 name,figure,value
-tfw,bench_latency_index_to_awvalid,16
-tfw,bench_latency_index_to_wvalid,22
+tfw,bench_latency_index_to_awvalid,15
+tfw,bench_latency_index_to_wvalid,20
 tfw,bench_rate_line_strip_n24,3
 tfw,bench_rate_list_n16,6.047
 tfw,bench_rate_points_n8,1
-tfw,bench_rate_strip_13_1_1_1,3.055
+tfw,bench_rate_strip_13_1_1_1,3.047
 tfw,bench_rate_strip_n16_gaps,4.688
 tfw,bench_rate_strip_n4,1
 tfw,bench_rate_strip_n40,8
 tfw,bench_rate_strip_stride64,12
 tfw,bench_triangle_cycles,3
-tfw,cell_area_um2,20487.3
+tfw,cell_area_um2,20547
 tfw,core_area_um2,37132.8
 tfw,die_area_um2,38812
 tfw,excepted_endpoints,0
 tfw,exceptions,1
-tfw,hold_slack_ns,0.008963
+tfw,hold_slack_ns,0.009596
 tfw,period_ns,0.709
-tfw,power_mw,329.819
-tfw,setup_slack_ns,0.00957
-tfw,synth_cells,88864
-tfw,timed_endpoints,153415
-tfw,wire_length_um,999416
-tfw_1g5,bench_latency_index_to_awvalid,16
-tfw_1g5,bench_latency_index_to_wvalid,22
+tfw,power_mw,329.332
+tfw,setup_slack_ns,0.01938
+tfw,synth_cells,89250
+tfw,timed_endpoints,154692
+tfw,wire_length_um,998596
+tfw_1g5,bench_latency_index_to_awvalid,15
+tfw_1g5,bench_latency_index_to_wvalid,20
 tfw_1g5,bench_rate_line_strip_n24,3
 tfw_1g5,bench_rate_list_n16,6.047
 tfw_1g5,bench_rate_points_n8,1
-tfw_1g5,bench_rate_strip_13_1_1_1,3.055
+tfw_1g5,bench_rate_strip_13_1_1_1,3.047
 tfw_1g5,bench_rate_strip_n16_gaps,4.688
 tfw_1g5,bench_rate_strip_n4,1
 tfw_1g5,bench_rate_strip_n40,8
 tfw_1g5,bench_rate_strip_stride64,12
 tfw_1g5,bench_triangle_cycles,3
-tfw_1g5,cell_area_um2,22748.1
+tfw_1g5,cell_area_um2,23077.3
 tfw_1g5,core_area_um2,37132.8
 tfw_1g5,die_area_um2,38812
 tfw_1g5,excepted_endpoints,0
 tfw_1g5,exceptions,1
-tfw_1g5,hold_slack_ns,0.008768
+tfw_1g5,hold_slack_ns,0.003231
 tfw_1g5,period_ns,0.666
-tfw_1g5,power_mw,241.005
-tfw_1g5,setup_slack_ns,0.005018
-tfw_1g5,synth_cells,90571
-tfw_1g5,timed_endpoints,154608
-tfw_1g5,wire_length_um,985762
-tfw_revb,bench_latency_index_to_awvalid,16
-tfw_revb,bench_latency_index_to_wvalid,22
+tfw_1g5,power_mw,245.569
+tfw_1g5,setup_slack_ns,0.004647
+tfw_1g5,synth_cells,91006
+tfw_1g5,timed_endpoints,155615
+tfw_1g5,wire_length_um,992648
+tfw_revb,bench_latency_index_to_awvalid,15
+tfw_revb,bench_latency_index_to_wvalid,20
 tfw_revb,bench_rate_line_strip_n24,3
 tfw_revb,bench_rate_list_n16,6.047
 tfw_revb,bench_rate_points_n8,1
-tfw_revb,bench_rate_strip_13_1_1_1,3.055
+tfw_revb,bench_rate_strip_13_1_1_1,3.047
 tfw_revb,bench_rate_strip_n16_gaps,4.688
 tfw_revb,bench_rate_strip_n4,1
 tfw_revb,bench_rate_strip_n40,8
 tfw_revb,bench_rate_strip_stride64,12
 tfw_revb,bench_triangle_cycles,3
-tfw_revb,cell_area_um2,20500.3
+tfw_revb,cell_area_um2,20561
 tfw_revb,core_area_um2,37132.8
 tfw_revb,die_area_um2,38812
-tfw_revb,eco_touched_pct,0.164915
+tfw_revb,eco_touched_pct,0.19835
 tfw_revb,excepted_endpoints,0
 tfw_revb,exceptions,1
-tfw_revb,hold_slack_ns,0.003952
+tfw_revb,hold_slack_ns,0.004596
 tfw_revb,period_ns,0.709
-tfw_revb,power_mw,329.848
-tfw_revb,setup_slack_ns,0.009231
-tfw_revb,synth_cells,88864
-tfw_revb,timed_endpoints,153415
-tfw_revb,wire_length_um,999542
+tfw_revb,power_mw,329.364
+tfw_revb,setup_slack_ns,0.01938
+tfw_revb,synth_cells,89250
+tfw_revb,timed_endpoints,154692
+tfw_revb,wire_length_um,998754
