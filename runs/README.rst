@@ -81,7 +81,7 @@ L14     a0097c2    final       +14.57      0            +9.59      1 edge       
 G8      a0097c2    clock tree  -29.60      n/a          n/a        n/a          n/a    n/a
 G8      a0097c2    global rt.  -7.58       n/a          n/a        2 edges      n/a    n/a
 G8      a0097c2    final       +0.61       0            +3.24      n/a          0      n/a
-M7      56e518c    final       +6.38       0            +8.86      n/a          0      n/a
+M7      trial      final       +6.38       0            +8.86      n/a          0      n/a
 ======  =========  ==========  ==========  ===========  =========  ===========  =====  ===========
 
 G0 to G4 are layouts of the 1.5 GHz grade at 666 ps (the grade's run record),
@@ -100,8 +100,9 @@ of M3 (M4) and of M5 (M6). In M6 the grade's W data registers were clocked
 ``axi_wready``, which selects the load of all 578 of them, missed by 61.66 ps
 at 975 endpoints. L14 is A0's layout of record since then, DEF digest
 7eb35ec4d18b22a3, and G8 the grade's, where the same path closes after one
-repair round at +0.61 ps. M7 is a trial of the grade with a two-entry W
-output that takes the ready off the 578 loads: +6.38 ps, but 596 more
+repair round at +0.61 ps. M7 is a trial of the grade, on a copy of a0097c2's RTL
+that did not land, with a two-entry W output that takes the ready off the
+578 loads: +6.38 ps, but 596 more
 registers and 73.5% placed utilization, and not part of the change set.
 Every overflow above is of the reduced capacity only; the router reported free
 raw tracks on each edge. L1 was built with a scan enable walk edit that was
