@@ -220,6 +220,11 @@ output (M7) took it to +6.38 ps with 596 more registers and 73.5% placed
 utilization, and was left out, as the change set adds no work beyond the
 mends. L13, E3 and G7 build from commit 48666b8.
 
-Not run on this RTL: the sign-off's coverage and mutant checks (above), the
-mutant proofs of ``make mutant-proofs``, and the protocol models of ``make
-model``.
+Not run on this RTL: the sign-off's coverage and mutant checks (above) and
+the protocol models of ``make model``. ``make mutant-proofs`` fails: the
+side-by-side run of survivor ``writeout_drained`` on bench run random seed 105
+ends on the locked model's rule at cycle 3,093 with no verdict, so the
+target stops before the formal proofs::
+
+    writeout_drained test_random_seed_105: no verdict, see build/mutants/writeout_drained/test_random_seed_105.log
+    BENCH FAIL: test random seed 105 cycle 3093: W beat sent before its burst's AW transfer
