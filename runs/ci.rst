@@ -48,6 +48,33 @@ threads, because the thread count is part of each stage's stamp.
 A run needs about 10 GB of free disk for its two layouts and the sign-off's
 function checks. The run on 50bb327 stopped when the disk was full.
 
+Run on 29e5823
+--------------
+
+One run of ``.ci/run`` on a clean clone of commit 29e5823, after the port
+faults' mends and the layouts L14 and G8, with an empty environment and
+HOME and nothing else running, took 742 s (12 minutes 22 seconds), and all 11
+steps passed. The test step's function checks end SIGNOFF PARTIAL with bench,
+coverage and mutants open on their listed rows, and the grade's floorplan
+step reads OPEN for its listed row (72.9% against 72%). Start and length of
+each step, in seconds from the start of the run:
+
+==================  ==============================  ======  =======  =====  =======
+Step                Target                          Lane    Threads  Start  Seconds
+==================  ==============================  ======  =======  =====  =======
+grade-place         ``make place``                  layout  8        0      91
+test                ``make test``                   check   4        0      201
+grade-route         ``make final``                  layout  8        91     345
+grade-floorplan     ``make check-floorplan``        check   1        201    6
+grade-scan-placed   ``make scan-placed``            check   4        207    7
+grade-early         ``make signoff-early``          check   4        214    258
+a0-route            ``make final`` (A0)             layout  8        436    304
+grade-route-check   ``make check-route``            check   1        472    1
+grade-scan-final    ``make scan-final``             check   4        473    8
+grade-equivalence   ``make equiv-final``            check   4        481    223
+a0-release-def      ``make check-release-def``      layout  1        740    2
+==================  ==============================  ======  =======  =====  =======
+
 Run on 38b5e51
 --------------
 
