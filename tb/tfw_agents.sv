@@ -392,6 +392,7 @@ package tfw_agents_pkg;
         int              stall_length;
         int              burst_id[$];
         int              burst_left[$];
+        int              early_cycles[$];             // W beats taken before their burst's AW transfer
         write_response_t waiting[$];
         int              offered;
         int              bursts_done;
@@ -415,6 +416,7 @@ package tfw_agents_pkg;
         function void reset();
             burst_id.delete();
             burst_left.delete();
+            early_cycles.delete();
             waiting.delete();
             bvalid = 0;
             offered = -1;
@@ -454,15 +456,22 @@ package tfw_agents_pkg;
             end
         endfunction
 
-        function void aw_fired(int id, int length);
+        // cycle: that of the AW transfer, so that a burst whose data came first is answered after it
+        function void aw_fired(int id, int length, int cycle = -1);
             burst_id.push_back(id);
             burst_left.push_back(length + 1);
+            while (early_cycles.size() > 0 && burst_left.size() > 0) begin
+                int beat_cycle = early_cycles.pop_front();
+                w_fired(cycle > beat_cycle ? cycle : beat_cycle);
+            end
         endfunction
 
         function void w_fired(int cycle);
             write_response_t response;
-            if (burst_left.size() == 0)
+            if (burst_left.size() == 0) begin
+                early_cycles.push_back(cycle);
                 return;
+            end
             burst_left[0]--;
             if (burst_left[0] > 0)
                 return;

@@ -265,6 +265,14 @@ package tfw_model_pkg;
         int        beats_done;
     } burst_t;
 
+    // A W beat taken before its burst's AW transfer, which AXI4 allows.
+    typedef struct {
+        int         cycle;
+        bit [511:0] data;
+        bit [63:0]  strobe;
+        bit         last;
+    } w_beat_t;
+
     // REFERENCE MODEL
     class tfw_model;
         // configuration registers
@@ -318,6 +326,7 @@ package tfw_model_pkg;
 
         // AXI bookkeeping
         burst_t    bursts[$];
+        w_beat_t   early_beats[$];                  // W beats waiting for their burst's AW transfer
         int        outstanding[4];
         bit        end_pending;
         int        end_accept_cycle;
@@ -386,6 +395,7 @@ package tfw_model_pkg;
             expected.delete();
             responses.delete();
             bursts.delete();
+            early_beats.delete();
             end_pending = 0;
         endfunction
 
@@ -434,7 +444,7 @@ package tfw_model_pkg;
             foreach (outstanding[b])
                 if (outstanding[b] != 0)
                     return 1;
-            return bursts.size() != 0;
+            return bursts.size() != 0 || early_beats.size() != 0;
         endfunction
 
         function void index(bit [63:0] word);
@@ -673,6 +683,16 @@ package tfw_model_pkg;
             burst.length = length;
             burst.beats_done = 0;
             bursts.push_back(burst);
+            // Beats taken before this transfer belong to this burst, in order. Any left over were
+            // taken while this burst still held the address channel, before their own address
+            // was offered.
+            while (early_beats.size() > 0 && bursts.size() > 0) begin
+                w_beat_t beat = early_beats.pop_front();
+                void'(w_transfer(beat.cycle, beat.data, beat.strobe, beat.last));
+            end
+            if (early_beats.size() > 0)
+                fail($sformatf("%0d W beats of a later burst sent before its address was offered",
+                               early_beats.size()));
         endfunction
 
         // Returns the buffer of a completed burst, or -1.
@@ -681,7 +701,12 @@ package tfw_model_pkg;
             bit [39:0] block;
             int finished = -1;
             if (bursts.size() == 0) begin
-                fail("W beat sent before its burst's AW transfer");
+                w_beat_t beat;
+                beat.cycle = cycle;
+                beat.data = data;
+                beat.strobe = strobe;
+                beat.last = last;
+                early_beats.push_back(beat);
                 return -1;
             end
             burst = bursts[0];

@@ -291,9 +291,11 @@ module tfw_tb;
         if (fire_aw) begin
             model.aw_transfer(cycle, axi_awaddr, axi_awlen, axi_awsize, axi_awburst, axi_awid, axi_awcache,
                               axi_awprot);
-            l2.aw_fired(axi_awid, axi_awlen);
+            l2.aw_fired(axi_awid, axi_awlen, cycle);
         end
         if (fire_w) begin
+            if (model.bursts.size() == 0 && !o_awvalid)
+                fail("W beat sent before its burst's address was offered");
             void'(model.w_transfer(cycle, axi_wdata, axi_wstrb, axi_wlast));
             l2.w_fired(cycle);
         end
