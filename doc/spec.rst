@@ -710,9 +710,10 @@ component is captured). It may also wait for the W channel, which writes one
 64-byte block a cycle. A buffer needs the 64-byte blocks that its vertices
 touch: V s/64 where s is under 64, V ceil(4c/64) where s and the base are
 multiples of 64, and otherwise the blocks touched over a burst period.
-The goal of a rate run is the slowest of these three, and a figure more than
-2% above its goal is a miss. The rate table (Throughput by topology) gives the
-rate reached for every n and topology.
+The goal of a rate run is the slowest of these three. Where the goal is the
+requirement's ceil(3n/LANES) cycles a triangle, any figure above it is a miss;
+elsewhere a figure more than 2% above its goal is a miss. The rate table
+(Throughput by topology) gives the rate reached for every n and topology.
 
 Measuring a rate
 ~~~~~~~~~~~~~~~~
