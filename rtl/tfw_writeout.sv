@@ -70,7 +70,7 @@ module tfw_writeout (
     localparam int ORDER_DEPTH = 4;
     localparam int BEAT_DEPTH = 5;                   // covers the read latency at one beat a cycle
     localparam logic [3:0] MAX_OUTSTANDING = 4'd8;
-    localparam logic [6:0] BEATS_AHEAD = 7'd4;       // reads left when the next burst is chosen
+    localparam logic [6:0] BEATS_AHEAD = 7'd2;       // reads left when the next burst is chosen
     localparam logic [5:0] URGENT_WAITING = 6'd28;   // written entries that put a buffer first
 
     assign axi_awsize = 3'b110;
