@@ -585,7 +585,7 @@ full burst finishes in the cycle in which its sixteenth entry is taken. Up to
 two finished bursts of each buffer wait for the address channel, so a buffer
 can start a burst every cycle. The address channel takes a burst
 while its buffer has fewer than 8 bursts outstanding, the burst order list
-has room for four and at most four beats of earlier bursts are still to be
+has room for four and at most two beats of earlier bursts are still to be
 read. A burst counts as outstanding from the cycle in which its address is
 offered until the edge after its write response. Of the buffers with a burst
 ready it takes a buffer with 28 or more written entries not yet read first,
