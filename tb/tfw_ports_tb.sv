@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module tfw_ports_tb;
+module tfw_ports_tb #(
+    parameter int LANES = 16                          // pack lanes of the design, 8 to 16
+);
 
     import tfw_model_pkg::*;
     import tfw_agents_pkg::*;
@@ -90,7 +92,9 @@ module tfw_ports_tb;
     logic [15:0]  scan_in = 0;
     logic [15:0]  scan_out;
 
-    tfw dut (
+    tfw #(
+        .LANES(LANES)
+    ) dut (
         .gpu_clk    (gpu_clk),
         .gpu_rst_n  (gpu_rst_n),
         .vary_valid (vary_valid),
@@ -232,6 +236,7 @@ module tfw_ports_tb;
         int    primitives;
         int    period;
         real   goal;
+        bit    strict;                                    // the pack's goal for a triangle, no allowance
     } rate_case_t;
 
     rate_case_t rate_cases[$];
@@ -283,17 +288,22 @@ module tfw_ports_tb;
     function automatic void report_rates();
         foreach (rate_cases[i]) begin
             real measured = rate(rate_cases[i].capture, rate_cases[i].primitives, rate_cases[i].period);
-            $display("FIGURE %s %0.3f %0.3f", rate_cases[i].name, measured, rate_cases[i].goal);
-            if (measured > rate_cases[i].goal * 1.02)
-                rate_misses.push_back($sformatf("%s %0.3f against %0.3f", rate_cases[i].name, measured,
-                                                rate_cases[i].goal));
+            real goal = rate_cases[i].goal;
+            bit strict = rate_cases[i].strict;
+            real limit = strict ? goal : goal * 1.02;
+            string rule = strict ? "any figure above the pack's goal" : "a figure more than 2% above the goal";
+            $display("FIGURE %s %0.3f %0.3f at %0d lanes, where %s is a miss", rate_cases[i].name, measured, goal,
+                     LANES, rule);
+            if (measured > limit)
+                rate_misses.push_back($sformatf("%s %0.3f against %0.3f (%s)", rate_cases[i].name, measured, goal,
+                                                strict ? "above the pack's goal" : "more than 2% above"));
         end
         if (rate_misses.size() > 0) begin
             string joined = rate_misses[0];
             for (int i = 1; i < rate_misses.size(); i++)
-                joined = {joined, ", ", rate_misses[i]};
-            fail($sformatf("%0d of %0d rates more than 2%% above their goal: %s", rate_misses.size(),
-                           rate_cases.size(), joined));
+                joined = {joined, "; ", rate_misses[i]};
+            fail($sformatf("%0d of %0d rates miss at %0d lanes: %s", rate_misses.size(), rate_cases.size(), LANES,
+                           joined));
         end
     endfunction
 
@@ -746,12 +756,14 @@ module tfw_ports_tb;
 
     // RATE CAPTURES
     // Page-aligned bases 16 MB apart, every buffer 16 MB, and the capture
-    // measured on its own.
+    // measured on its own. The goal is the slower of the pack at LANES and
+    // channel_goal, the cycles that the varying port and W need.
     function automatic void rate_case(tiler_plan plan, string name, int topology, int components, counts_t counts,
-                                      int strides[4], bit [39:0] base, int primitives, real goal);
+                                      int strides[4], bit [39:0] base, int primitives, real channel_goal);
         rate_case_t entry;
         int corners = topology == POINTS ? 1 : topology <= LINE_STRIP ? 2 : 3;
         int references = topology == POINTS ? primitives : primitives + corners - 1;
+        int pack_goal = (corners * components + LANES - 1) / LANES;
         plan.declare(low_mask(components), counts, bases_from(base, 40'h100_0000), sizes_all(32'h0100_0000),
                      strides);
         void'(open_capture(plan));
@@ -762,7 +774,8 @@ module tfw_ports_tb;
         entry.capture = rate_cases.size() + 1;
         entry.primitives = primitives;
         entry.period = burst_period(corners, counts, strides);
-        entry.goal = goal;
+        entry.goal = channel_goal > pack_goal ? channel_goal : pack_goal;
+        entry.strict = corners == 3 && entry.goal == pack_goal;
         rate_cases.push_back(entry);
     endfunction
 
@@ -781,10 +794,42 @@ module tfw_ports_tb;
                   700, 2.0);
         l2.latency_low = 2;
         l2.latency_high = 2;
-        cycle_limit = 60000;
+        cycle_limit = 60000 * 16 / LANES;
         apply_reset(plan, 8);
         wait_done();
         report_rates();
+    endtask
+
+    // Triangle strips of 16 components over the buffers at packed strides,
+    // each response 2 cycles after its last beat. A run holds at most 16,384
+    // primitives, because primitive IDs wrap there and the rest of the batch
+    // would be skipped as replayed.
+    task automatic run_rates_strips(counts_t splits[$], bit [39:0] base);
+        tiler_plan plan = new(random);
+        foreach (splits[i]) begin
+            int strides[4];
+            for (int b = 0; b < 4; b++)
+                strides[b] = 4 * splits[i][b];
+            rate_case(plan, $sformatf("strip_%0d_%0d_%0d_%0d", splits[i][0], splits[i][1], splits[i][2], splits[i][3]),
+                      TRIANGLE_STRIP, 16, splits[i], strides, base, 2600, 3.0);
+            base += 40'h1_0000_0000;
+        end
+        l2.latency_low = 2;
+        l2.latency_high = 2;
+        cycle_limit = 10000 * splits.size() * 16 / LANES;
+        apply_reset(plan, 8);
+        wait_done();
+        report_rates();
+    endtask
+
+    task automatic run_rates_split_uneven();
+        counts_t splits[$] = '{'{10, 2, 2, 2}, '{12, 2, 1, 1}, '{7, 3, 3, 3}, '{12, 4, 0, 0}};
+        run_rates_strips(splits, 40'h40_0000_0000);
+    endtask
+
+    task automatic run_rates_split_even();
+        counts_t splits[$] = '{'{16, 0, 0, 0}, '{8, 8, 0, 0}, '{4, 4, 4, 4}};
+        run_rates_strips(splits, 40'h50_0000_0000);
     endtask
 
     // A block or more for every vertex, each response on the cycle after the
@@ -806,7 +851,7 @@ module tfw_ports_tb;
         end
         l2.latency_low = 1;
         l2.latency_high = 1;
-        cycle_limit = 20000;
+        cycle_limit = 20000 * 16 / LANES;
         apply_reset(plan, 8);
         wait_done();
         report_rates();
@@ -826,7 +871,7 @@ module tfw_ports_tb;
         rate_case(plan, "points_n16_stride100", POINTS, 16, '{16, 0, 0, 0}, '{100, 0, 0, 0}, base, 1200, 2.0);
         l2.latency_low = 1;
         l2.latency_high = 1;
-        cycle_limit = 40000;
+        cycle_limit = 40000 * 16 / LANES;
         apply_reset(plan, 8);
         wait_done();
         report_rates();
@@ -961,6 +1006,8 @@ module tfw_ports_tb;
             "begin_inside_random":     run_begin_inside_random();
             "aw_with_w":               run_aw_with_w();
             "rates_split":             run_rates_split();
+            "rates_split_uneven":      run_rates_split_uneven();
+            "rates_split_even":        run_rates_split_even();
             "rates_blocks":            run_rates_blocks();
             "rates_gaps":              run_rates_gaps();
             "query_after_begin":       run_query_after_begin();
