@@ -7,10 +7,10 @@ EQUIV_DIR := $(PART_BUILD)/equiv
 
 # The sources check, the sign-off's function checks, the proof of the grade's
 # lanes, the failing cases of the project's own checks and, for the grade, the
-# ports bench, none of which needs a layout.
+# ports bench at 16 and 8 lanes, none of which needs a layout.
 test: check-sources signoff-function equiv-lanes check-floorplan-bad check-route-bad check-eco-bad \
     check-release-def-bad check-sources-bad equiv-lanes-bad rate-table-check checks-bad bench-miss \
-    $(if $(filter tfw_1g5,$(PART)),bench-ports)
+    $(if $(filter tfw_1g5,$(PART)),bench-ports bench-ports-eight-lanes)
 
 # SIGNOFF_CORES caps the sign-off's cores where other work runs beside it. The
 # grade's function run keeps a folder of its own, so that it never empties the

@@ -352,25 +352,45 @@ PORTS_DIR := $(PART_BUILD)/ports_tb
 PORTS_TESTS := begin_inside begin_inside_stride64 begin_inside_stride128 begin_inside_stride2944 \
     begin_inside_stale begin_inside_random aw_with_w rates_split rates_split_uneven rates_split_even \
     rates_blocks rates_gaps query_after_begin latency_clear latency_reset reset_valids
+PORTS_SOURCES := $(MODEL_FILES) $(RTL_FILES) $(DESIGN_FILE) tb/tfw_model.sv tb/tfw_agents.sv tb/tfw_ports_tb.sv
 
-$(PORTS_DIR)/verilator/tb: $(MODEL_FILES) $(RTL_FILES) $(DESIGN_FILE) tb/tfw_model.sv tb/tfw_agents.sv tb/tfw_ports_tb.sv
-	mkdir -p $(PORTS_DIR)/verilator
-	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module tfw_ports_tb $(BENCH_DEFINES) \
-	    -Mdir $(PORTS_DIR)/verilator -o tb -j $(THREADS) $(MODEL_FILES) $(RTL_FILES) \
-	    tb/tfw_model.sv tb/tfw_agents.sv tb/tfw_ports_tb.sv \
-	    > $(PORTS_DIR)/build.log 2>&1 || (tail -n 30 $(PORTS_DIR)/build.log; exit 1)
+# $(call ports_build,FOLDER,OPTIONS): the bench with OPTIONS on its top into
+# FOLDER/verilator/tb
+ports_build = mkdir -p $(1)/verilator; \
+    verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module tfw_ports_tb $(2) \
+        $(BENCH_DEFINES) -Mdir $(1)/verilator -o tb -j $(THREADS) $(MODEL_FILES) $(RTL_FILES) \
+        tb/tfw_model.sv tb/tfw_agents.sv tb/tfw_ports_tb.sv \
+        > $(1)/build.log 2>&1 || (tail -n 30 $(1)/build.log; exit 1)
 
-.PHONY: bench-ports
+# $(call ports_runs,FOLDER,CASES): every case, with the figures of the rate
+# cases. A case that fails reads open where signoff/pending lists it, and a
+# listed case that passes fails, so that its row is taken out.
+ports_runs = status=0; for test in $(2); do \
+        log=$(1)/$$test.log; \
+        $(1)/verilator/tb +test=$$test +seed=1 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+        listed=$$(grep -c "^$(PENDING_PREFIX)ports_$$test " signoff/pending); \
+        if $(call bench_passed,$$log); then \
+            if [ $$listed = 0 ]; then verdict=pass; else verdict=FAIL; status=1; echo "$$test passes and is listed in signoff/pending" >> $$log; fi; \
+        elif [ $$listed = 0 ]; then verdict=FAIL; status=1; else verdict=open; fi; \
+        printf '%-26s %-5s %s\n' $$test $$verdict "$$(grep -m 1 '^BENCH FAIL\|Assertion failed' $$log)"; \
+        grep '^FIGURE ' $$log | cut -d ' ' -f 2-4 | sed 's/^/    /'; \
+    done; exit $$status
 
-# A case that fails reads open where signoff/pending lists it, and a listed
-# case that passes fails, so that its row is taken out.
+.PHONY: bench-ports bench-ports-eight-lanes
+
+$(PORTS_DIR)/verilator/tb: $(PORTS_SOURCES)
+	$(call ports_build,$(PORTS_DIR),)
+
 bench-ports: $(PORTS_DIR)/verilator/tb
-	@status=0; for test in $(PORTS_TESTS); do \
-	    log=$(PORTS_DIR)/$$test.log; \
-	    $(PORTS_DIR)/verilator/tb +test=$$test +seed=1 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	    listed=$$(grep -c "^$(PENDING_PREFIX)ports_$$test " signoff/pending); \
-	    if $(call bench_passed,$$log); then \
-	        if [ $$listed = 0 ]; then verdict=pass; else verdict=FAIL; status=1; echo "$$test passes and is listed in signoff/pending" >> $$log; fi; \
-	    elif [ $$listed = 0 ]; then verdict=FAIL; status=1; else verdict=open; fi; \
-	    printf '%-26s %-5s %s\n' $$test $$verdict "$$(grep -m 1 '^BENCH FAIL\|Assertion failed' $$log)"; \
-	done; exit $$status
+	@$(call ports_runs,$(PORTS_DIR),$(PORTS_TESTS))
+
+# The rate cases with LANES at 8, the bottom of its range, where the pack takes
+# two passes and sets a goal of 6 cycles for a triangle of 16 components.
+PORTS_EIGHT_LANES_DIR := $(PART_BUILD)/ports_eight_lanes_tb
+PORTS_RATE_TESTS := rates_split rates_split_uneven rates_split_even rates_blocks rates_gaps
+
+$(PORTS_EIGHT_LANES_DIR)/verilator/tb: $(PORTS_SOURCES)
+	$(call ports_build,$(PORTS_EIGHT_LANES_DIR),-GLANES=8)
+
+bench-ports-eight-lanes: $(PORTS_EIGHT_LANES_DIR)/verilator/tb
+	@$(call ports_runs,$(PORTS_EIGHT_LANES_DIR),$(PORTS_RATE_TESTS))
