@@ -362,13 +362,14 @@ ports_build = mkdir -p $(1)/verilator; \
         tb/tfw_model.sv tb/tfw_agents.sv tb/tfw_ports_tb.sv \
         > $(1)/build.log 2>&1 || (tail -n 30 $(1)/build.log; exit 1)
 
-# $(call ports_runs,FOLDER,CASES): every case, with the figures of the rate
-# cases. A case that fails reads open where signoff/pending lists it, and a
-# listed case that passes fails, so that its row is taken out.
+# $(call ports_runs,FOLDER,CASES,KEY): every case, with the figures of the
+# rate cases. A case that fails reads open where signoff/pending lists it
+# under KEY_CASE, and a listed case that passes fails, so that its row is
+# taken out.
 ports_runs = status=0; for test in $(2); do \
         log=$(1)/$$test.log; \
         $(1)/verilator/tb +test=$$test +seed=1 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-        listed=$$(grep -c "^$(PENDING_PREFIX)ports_$$test " signoff/pending); \
+        listed=$$(grep -c "^$(PENDING_PREFIX)$(3)_$$test " signoff/pending); \
         if $(call bench_passed,$$log); then \
             if [ $$listed = 0 ]; then verdict=pass; else verdict=FAIL; status=1; echo "$$test passes and is listed in signoff/pending" >> $$log; fi; \
         elif [ $$listed = 0 ]; then verdict=FAIL; status=1; else verdict=open; fi; \
@@ -382,7 +383,7 @@ $(PORTS_DIR)/verilator/tb: $(PORTS_SOURCES)
 	$(call ports_build,$(PORTS_DIR),)
 
 bench-ports: $(PORTS_DIR)/verilator/tb
-	@$(call ports_runs,$(PORTS_DIR),$(PORTS_TESTS))
+	@$(call ports_runs,$(PORTS_DIR),$(PORTS_TESTS),ports)
 
 # The rate cases with LANES at 8, the bottom of its range, where the pack takes
 # two passes and sets a goal of 6 cycles for a triangle of 16 components.
@@ -393,4 +394,4 @@ $(PORTS_EIGHT_LANES_DIR)/verilator/tb: $(PORTS_SOURCES)
 	$(call ports_build,$(PORTS_EIGHT_LANES_DIR),-GLANES=8)
 
 bench-ports-eight-lanes: $(PORTS_EIGHT_LANES_DIR)/verilator/tb
-	@$(call ports_runs,$(PORTS_EIGHT_LANES_DIR),$(PORTS_RATE_TESTS))
+	@$(call ports_runs,$(PORTS_EIGHT_LANES_DIR),$(PORTS_RATE_TESTS),ports_eight_lanes)
