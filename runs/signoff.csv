@@ -4,24 +4,24 @@ tfw,bench_latency_index_to_wvalid,20
 tfw,bench_rate_line_strip_n24,3
 tfw,bench_rate_list_n16,6.047
 tfw,bench_rate_points_n8,1
-tfw,bench_rate_strip_13_1_1_1,3.047
+tfw,bench_rate_strip_13_1_1_1,3
 tfw,bench_rate_strip_n16_gaps,4.688
 tfw,bench_rate_strip_n4,1
 tfw,bench_rate_strip_n40,8
 tfw,bench_rate_strip_stride64,12
 tfw,bench_triangle_cycles,3
-tfw,cell_area_um2,20547
+tfw,cell_area_um2,20676.6
 tfw,core_area_um2,37132.8
 tfw,die_area_um2,38812
 tfw,excepted_endpoints,0
 tfw,exceptions,1
-tfw,hold_slack_ns,0.009596
+tfw,hold_slack_ns,0.009464
 tfw,period_ns,0.709
-tfw,power_mw,329.332
-tfw,setup_slack_ns,0.01938
-tfw,synth_cells,89250
-tfw,timed_endpoints,154692
-tfw,wire_length_um,998596
+tfw,power_mw,331.372
+tfw,setup_slack_ns,0.020067
+tfw,synth_cells,89424
+tfw,timed_endpoints,155067
+tfw,wire_length_um,991386
 tfw_1g5,bench_latency_index_to_awvalid,15
 tfw_1g5,bench_latency_index_to_wvalid,20
 tfw_1g5,bench_rate_line_strip_n24,3
