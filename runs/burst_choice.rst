@@ -116,3 +116,92 @@ Unchecked
   runs fail on a W beat ahead of its AW transfer before the change and 28
   after. The failing seeds of ``random`` change, and no run fails on
   anything else.
+
+Two beats ahead
+---------------
+
+Once the bench's model took W beats ahead of their AW transfer, the choice at
+two beats ahead went in (7348fc2). A burst is now chosen when at most two
+beats of earlier bursts are left to read. The next burst's reads can start
+from the AW register in the cycle after the choice, so two beats leave no
+gap in W, and the buffer of the last burst has two more cycles to finish its
+next burst. The ports bench now holds every triangle figure whose goal is
+the pack's to that goal exactly (specification, Throughput), and covers nine
+more splits at 16 and at 8 lanes.
+
+``make bench-ports`` and ``make bench-ports-eight-lanes``, at THREADS=2 and
+4, A0 and the grade alike:
+
+===================================  =================  ======  =====  =======
+Figure                               Run                Before  After  8 lanes
+===================================  =================  ======  =====  =======
+``strip_13_1_1_1``                   ``rates_split``    3.047   3.000  6.000
+``strip_1_1_1_13``                   ``rates_split``    3.047   3.000  6.000
+``strip_14_1_1_0``                   ``rates_split``    3.059   3.035  6.000
+``strip_15_1_0_0``                   ``rates_split``    3.035   3.035  6.000
+``line_strip_13_1_1_1`` (goal 2)     ``rates_split``    1.995   1.922  4.000
+``strip_10_2_2_2``                   ``..._uneven``     3.047   3.000  6.000
+12,2,1,1; 7,3,3,3; 12,4              ``..._uneven``     3.000   3.000  6.000
+16; 8,8; 4,4,4,4                     ``..._even``       3.000   3.000  6.000
+``rate_strip_13_1_1_1``              pressure, seed 11  3.047   3.000
+===================================  =================  ======  =====  =======
+
+Every other figure of the locked bench's rate runs and of the rate table kept
+its value (``triangle_cycles`` 3.000, ``rate_list_n16`` 6.047,
+``rate_strip_stride64`` 12.000, latency 15 and 20 cycles). Over seeds 1 to 20
+of the twelve locked tests, all 240 runs pass on A0's RTL.
+
+Strips of 14, 1, 1, 0 and 15, 1, 0, 0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These two still read 3.035 and stay listed. We traced 15, 1, 0, 0 cycle by
+cycle. The pattern repeats every 259 cycles against 256. Buffer 0 gains 0.9375
+entries a cycle and keeps W until its next burst is not ready in time, which
+happens with about 20 of its 32 queue entries written and not read. Buffer 1's
+burst of 16 beats then goes, and buffer 0 gains 15 entries while it runs::
+
+    cycle   AW id  buffer 0 entries  pack held
+    27243     1          19             no
+    27258     -          31             no     buffer 0 chosen again
+    27259     0          32             yes    held 3 cycles
+    27457     -          20             no     W idles 1 cycle, buffer 0 late
+    27502     1          19             no     next period
+
+To keep a whole burst ready at every choice, buffer 0 needs the beats still
+to be read, 16 built entries and the entries on their way to the builder,
+about 21 in all. With 15 more on top, 32 entries are not enough, so the pack
+is held 3 cycles a period and W idles 3 cycles in it. The cause is the
+depth of the queue against a slow buffer's full burst, not the timing of the
+choice, and no choice between whole bursts removes it.
+
+Trials that did not land
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each was run on the ports bench's split cases and, where those passed, on the
+locked bench's rate runs.
+
+- Choice at one beat ahead: ``strip_7_3_3_3`` 3.023, the rest as at two.
+- The last buffer sends a forming burst of 8 beats or more when no burst is
+  ready, and other buffers wait while it holds more than 13 to 16 written
+  entries: the four listed strips came within 3.000 and 3.007, but others
+  moved to between 2.987 and 3.076 (``strip_12_2_1_1`` 3.076 at 13).
+- Other buffers make bursts of 8 beats while the last buffer holds more than
+  12 written entries (3d365ba): every split of the ports bench read 3.000,
+  but the locked runs moved, ``rate_list_n16`` to 6.359,
+  ``rate_line_strip_n24`` to 3.094 and ``rate_strip_stride64`` to 12.083.
+  Restricting it to buffers of at most 12 written entries, or 16 against 16
+  (a9433fe), kept the splits but left ``triangle_cycles`` at 3.003 or 2.986
+  and ``rate_list_n16`` at 5.797 or 6.523.
+
+Shorter bursts change the write-out's rhythm for every declaration, and the
+figures then move with the measuring window as well as with the rate.
+Neither commit is on the main line.
+
+Unchecked
+~~~~~~~~~
+
+- At 8 lanes every split reads exactly 6.000 with and without the change, so
+  the rule was not seen to fail there.
+- ``line_strip_13_1_1_1`` reads below its goal of 2.0 (1.922). The goal is
+  typed into the case, and the figure counts a window of whole burst periods
+  whose ends fall differently after the change.

@@ -224,12 +224,7 @@ BENCH_RUNS = [
 MISS_MARGIN = Fraction(102, 100)
 
 # causes of the figures that miss their goals
-BENCH_MISSES = {
-    "rate_strip_13_1_1_1": "W must be busy on every cycle here, as its own figure is also 3 blocks a "
-                           "triangle, and it idles about 4 cycles in each period of 260, when the three "
-                           "one-component buffers close their bursts just after a burst choice that "
-                           "found none ready (burst choice record)",
-}
+BENCH_MISSES = {}
 
 
 def read_figures(paths):
