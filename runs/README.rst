@@ -82,6 +82,9 @@ G8      a0097c2    clock tree  -29.60      n/a          n/a        n/a          
 G8      a0097c2    global rt.  -7.58       n/a          n/a        2 edges      n/a    n/a
 G8      a0097c2    final       +0.61       0            +3.24      n/a          0      n/a
 M7      trial      final       +6.38       0            +8.86      n/a          0      n/a
+L15     d90725b    final       +14.55      0            +9.81      n/a          0      20,677
+G9      9cfd253    final       -34.88      -12,312      +3.36      n/a          0      23,066
+G10     trial      final       -21.40      -702         +3.17      n/a          0      22,704
 ======  =========  ==========  ==========  ===========  =========  ===========  =====  ===========
 
 G0 to G4 are layouts of the 1.5 GHz grade at 666 ps (the grade's run record),
@@ -104,6 +107,16 @@ repair round at +0.61 ps. M7 is a trial of the grade, on a copy of a0097c2's RTL
 that did not land, with a two-entry W output that takes the ready off the
 578 loads: +6.38 ps, but 596 more
 registers and 73.5% placed utilization, and not part of the change set.
+L15 is A0's layout of record on the two-beat burst choice (burst choice
+record), DEF digest 8e80327164273248, and G9 the grade's on the same RTL. In
+G9 the ready select of the W data registers misses again, by 34.88 ps at 608
+endpoints, where G8 met it by 0.61 ps. G10 is a trial of the grade on branch
+commit af15105, which did not land: the W register loads through eight
+clock gates with the ready in their enable. The flow clones each gate at the
+leaves, and the ready then reaches 68 gate enables with 61.7 ps of
+setup each, so the worst path still misses by 21.40 ps, at fewer endpoints.
+The specification's grade section gives the same budget for a ready that
+drives a gate enable.
 Every overflow above is of the reduced capacity only; the router reported free
 raw tracks on each edge. L1 was built with a scan enable walk edit that was
 committed as c2e83b6 afterwards, and L2 with the register file slew aim and
