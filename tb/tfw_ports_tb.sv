@@ -832,6 +832,29 @@ module tfw_ports_tb #(
         run_rates_strips(splits, 40'h50_0000_0000);
     endtask
 
+    // A wide buffer that closes an entry in most steps beside narrow ones that
+    // close one now and then. The queue's bank arbiter must let the wide one
+    // go first whenever it has a second entry coming, or the pack stalls.
+    task automatic run_rates_crowded();
+        tiler_plan plan = new(random);
+        counts_t splits[$] = '{'{13, 1, 1, 1}, '{1, 1, 1, 13}, '{12, 2, 1, 1}};
+        bit [39:0] base = 40'h60_0000_0000;
+        foreach (splits[i]) begin
+            int strides[4];
+            for (int b = 0; b < 4; b++)
+                strides[b] = 4 * splits[i][b];
+            rate_case(plan, $sformatf("strip_%0d_%0d_%0d_%0d", splits[i][0], splits[i][1], splits[i][2], splits[i][3]),
+                      TRIANGLE_STRIP, 16, splits[i], strides, base, 1000, 3.0);
+            base += 40'h1_0000_0000;
+        end
+        l2.latency_low = 2;
+        l2.latency_high = 2;
+        cycle_limit = 4000 * splits.size() * 16 / LANES;
+        apply_reset(plan, 8);
+        wait_done();
+        report_rates();
+    endtask
+
     // A block or more for every vertex, each response on the cycle after the
     // last beat.
     task automatic run_rates_blocks();
@@ -875,6 +898,72 @@ module tfw_ports_tb #(
         apply_reset(plan, 8);
         wait_done();
         report_rates();
+    endtask
+
+    // FULL QUEUE AT ITS WRAP
+    // Buffer 2's queue full while its write pointer stands at entry 16, so
+    // that the held step closes the entry of the same place and number as the
+    // oldest one not yet read. The first capture moves the pointer by one
+    // entry a point. The second packs points of four components at a stride
+    // of 48 bytes, whose entries take the masks F00F, 0F00 and 00F0 in turn,
+    // and fills the queue with AW and W held. The entries that the write-out
+    // takes ahead of a held W move the pointer at the full queue, so each
+    // round starts from reset with one point fewer in the first capture.
+    task automatic run_full_queue_wrap();
+        for (int points = 16; points >= 1; points--) begin
+            tiler_plan plan = new(random);
+            int begin_word;
+            plan.declare(low_mask(4), '{0, 0, 4, 0}, bases_from(40'hA0_0000_0000, 40'h1_0000), sizes_all(32'h8000),
+                         '{0, 0, 64, 0});
+            void'(open_capture(plan));
+            plan.draw(POINTS, 1);
+            plan.stream(points);
+            close_capture(plan);
+            plan.declare(low_mask(4), '{0, 0, 4, 0}, bases_from(40'hA1_0000_0000, 40'h1_0000), sizes_all(32'h8000),
+                         '{0, 0, 48, 0});
+            begin_word = open_capture(plan);
+            plan.draw(POINTS, 2);
+            plan.stream(60);
+            plan.query(COUNTER_WRITTEN);
+            close_capture(plan);
+            l2.latency_low = 1;
+            l2.latency_high = 4;
+            cycle_limit = cycle + 3000;
+            apply_reset(plan, 8);
+
+            // hold AW and W from the second begin until every channel stops
+            wait_word(begin_word);
+            l2.aw_hold = 1;
+            l2.w_hold = 1;
+            while (cycle - last_progress < 60)
+                wait_cycles(1);
+            $display("INFO round of %0d points: every channel stopped at cycle %0d", points, cycle);
+            l2.aw_hold = 0;
+            l2.w_hold = 0;
+            wait_done();
+            word_edge.delete();
+        end
+    endtask
+
+    // QUEUE BANK LEFT IDLE
+    // Buffer 0 holds 14 components at a stride of 108 bytes, so that a step
+    // often closes two of its entries while another buffer asks for the same
+    // bank. The buffer that loses keeps both entries in its pending places and
+    // the other bank stays idle for a cycle, with its write address still on
+    // the last entry written there and not yet read.
+    task automatic run_queue_bank_idle();
+        tiler_plan plan = new(random);
+        plan.declare(low_mask(33), '{14, 8, 11, 0}, bases_from(40'hB0_0000_0000, 40'h100_0000), sizes_all(32'h10_0000),
+                     '{108, 44, 56, 0});
+        void'(open_capture(plan));
+        plan.draw(TRIANGLE_STRIP, 1);
+        plan.stream(300);
+        close_capture(plan);
+        l2.latency_low = 1;
+        l2.latency_high = 10;
+        cycle_limit = 5000;
+        apply_reset(plan, 8);
+        wait_done();
     endtask
 
     // STATUS QUERY AFTER A BEGIN
@@ -1010,6 +1099,9 @@ module tfw_ports_tb #(
             "rates_split_even":        run_rates_split_even();
             "rates_blocks":            run_rates_blocks();
             "rates_gaps":              run_rates_gaps();
+            "rates_crowded":           run_rates_crowded();
+            "full_queue_wrap":         run_full_queue_wrap();
+            "queue_bank_idle":         run_queue_bank_idle();
             "query_after_begin":       run_query_after_begin();
             "latency_clear":           run_latency_clear();
             "latency_reset":           run_latency_reset();
