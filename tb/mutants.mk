@@ -2,15 +2,15 @@ MUTANT_BUILD := $(PART_BUILD)/mutants
 MUTANT_THREADS ?= 2
 MUTANT_PROOF_TIMEOUT ?= 900
 
-# The three control mutants that the sign-off's mutant check leaves alive.
-# The observable ones serve the failing cases.
+# The three control mutants that the sign-off's mutant check leaves alive
+# unseen. The observable one serves the failing cases.
 MUTANTS := writeout_drained config_step9_gate intake_head_free
-MUTANT_OBSERVABLE := writeout_drained_early queue_entry_gate
+MUTANT_OBSERVABLE := writeout_drained_early
 
 # Each bench run again with these seed offsets, on top of its own seed.
 MUTANT_SEED_OFFSETS := 0 100 200 300
 
-.PHONY: mutant-proofs mutant-side-by-side mutant-formal mutant-proofs-bad
+.PHONY: mutant-proofs mutant-side-by-side mutant-formal mutant-proofs-bad mutant-ports
 
 mutant-proofs: mutant-side-by-side mutant-formal
 
@@ -146,6 +146,39 @@ mutant-proof-bad-queue_write_enable: tb/mutants/queue_write_enable.sby tb/mutant
 
 mutant-formal: $(addprefix mutant-proof-,$(MUTANT_PROOFS)) mutant-proof-queue_write_enable
 
+# PORTS BENCH MUTANTS
+# The survivors that a case of the ports bench answers. Each patch is built
+# into a copy of rtl/, where its case must fail. The write slice patch holds
+# the write enable of one queue slice high, which on A0 reaches only the
+# macro's wen_in, so it runs on A0 alone.
+PORTS_MUTANT_DIR := $(MUTANT_BUILD)/ports
+queue_entry_gate_CASE := full_queue_wrap
+queue_urgent_crowded_CASE := rates_crowded
+queue_write_slice_CASE := queue_bank_idle
+PORTS_MUTANTS := queue_entry_gate queue_urgent_crowded
+ifeq ($(PART),tfw)
+PORTS_MUTANTS += queue_write_slice
+endif
+
+$(PORTS_MUTANT_DIR)/%/verilator/tb: tb/mutants/%.patch $(PORTS_SOURCES)
+	rm -rf $(PORTS_MUTANT_DIR)/$* && mkdir -p $(PORTS_MUTANT_DIR)/$*/verilator
+	cp -r rtl $(PORTS_MUTANT_DIR)/$*/rtl
+	patch -s -p1 -d $(PORTS_MUTANT_DIR)/$* -i $(CURDIR)/tb/mutants/$*.patch
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module tfw_ports_tb $(BENCH_DEFINES) \
+	    -Mdir $(PORTS_MUTANT_DIR)/$*/verilator -o tb -j $(MUTANT_THREADS) $(MODEL_FILES) \
+	    $(addprefix $(PORTS_MUTANT_DIR)/$*/,$(RTL_FILES)) tb/tfw_model.sv tb/tfw_agents.sv tb/tfw_ports_tb.sv \
+	    > $(PORTS_MUTANT_DIR)/$*/build.log 2>&1 || (tail -n 30 $(PORTS_MUTANT_DIR)/$*/build.log; exit 1)
+
+mutant-ports-%: $(PORTS_MUTANT_DIR)/%/verilator/tb
+	@test -n "$($*_CASE)" || { echo "$*: no case of the ports bench"; exit 1; }
+	@log=$(PORTS_MUTANT_DIR)/$*/$($*_CASE).log; \
+	$< +test=$($*_CASE) +seed=1 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	if $(call bench_passed,$$log); then echo "$* $($*_CASE): passes with the mutant, see $$log"; exit 1; fi; \
+	echo "$* $($*_CASE): $$(grep -m 1 '^BENCH FAIL' $$log || echo no verdict)"; \
+	grep -q '^BENCH FAIL' $$log
+
+mutant-ports: $(addprefix mutant-ports-,$(PORTS_MUTANTS))
+
 # FAILING CASES
 # The comparison must stop on each observable mutant, and each proof must
 # find the counterexample of its failing task.
@@ -154,4 +187,4 @@ mutant-differs-%: $(MUTANT_BUILD)/%/tb
 	@grep -l '^MUTANT DIFFERS' $(MUTANT_BUILD)/$*/*.log > /dev/null
 
 mutant-proofs-bad: $(addprefix mutant-differs-,$(MUTANT_OBSERVABLE)) $(addprefix mutant-proof-bad-,$(MUTANT_PROOFS)) \
-    mutant-proof-bad-queue_write_enable
+    mutant-proof-bad-queue_write_enable mutant-ports
