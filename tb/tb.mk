@@ -391,7 +391,7 @@ PORTS_EIGHT_LANES_DIR := $(PART_BUILD)/ports_eight_lanes_tb
 PORTS_RATE_TESTS := rates_split rates_split_uneven rates_split_even rates_blocks rates_gaps
 
 $(PORTS_EIGHT_LANES_DIR)/verilator/tb: $(PORTS_SOURCES)
-	$(call ports_build,$(PORTS_EIGHT_LANES_DIR),-GLANES=8)
+	$(call ports_build,$(PORTS_EIGHT_LANES_DIR),-GLANES=8 +define+TFW_PORTS_LANES)
 
 bench-ports-eight-lanes: $(PORTS_EIGHT_LANES_DIR)/verilator/tb
 	@$(call ports_runs,$(PORTS_EIGHT_LANES_DIR),$(PORTS_RATE_TESTS))

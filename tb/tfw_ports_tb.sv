@@ -92,9 +92,15 @@ module tfw_ports_tb #(
     logic [15:0]  scan_in = 0;
     logic [15:0]  scan_out;
 
+    // The synthesized netlist has no parameter, so LANES is passed on only
+    // where the build asks for another lane count.
+`ifdef TFW_PORTS_LANES
     tfw #(
         .LANES(LANES)
     ) dut (
+`else
+    tfw dut (
+`endif
         .gpu_clk    (gpu_clk),
         .gpu_rst_n  (gpu_rst_n),
         .vary_valid (vary_valid),
