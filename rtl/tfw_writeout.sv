@@ -72,6 +72,7 @@ module tfw_writeout (
     localparam logic [3:0] MAX_OUTSTANDING = 4'd8;
     localparam logic [6:0] BEATS_AHEAD = 7'd2;       // reads left when the next burst is chosen
     localparam logic [5:0] URGENT_WAITING = 6'd28;   // written entries that put a buffer first
+    localparam logic [5:0] CROWDED_WAITING = 6'd16;  // written entries of the last buffer that halve others' bursts
 
     assign axi_awsize = 3'b110;
     assign axi_awburst = 2'b01;
@@ -175,6 +176,8 @@ module tfw_writeout (
     logic [3:0]        buffer_idle;
     logic [3:0][5:0]   read_pointer;
     logic              draining;
+    logic [3:0]        shortening;        // a burst of 9 beats or more goes as its first 8
+    logic [3:0]        burst_cut;         // the AW channel would take the first 8 beats only
 
     for (genvar b = 0; b < 4; b++) begin : gen_builder
         logic [5:0]        scan_pointer;
@@ -251,15 +254,15 @@ module tfw_writeout (
                     list_write <= !list_write;
 `ifdef TFW_GRADE_1G5
                 if (address_open) begin
-                    list_read <= list_read ^ burst_offered[b];
-                    list_count <= list_count + 2'(finish) - 2'(burst_offered[b]);
+                    list_read <= list_read ^ (burst_offered[b] && !burst_cut[b]);
+                    list_count <= list_count + 2'(finish) - 2'(burst_offered[b] && !burst_cut[b]);
                 end else begin
                     list_count <= list_count + 2'(finish);
                 end
 `else
-                if (burst_taken[b])
+                if (burst_taken[b] && !burst_cut[b])
                     list_read <= !list_read;
-                list_count <= list_count + 2'(finish) - 2'(burst_taken[b]);
+                list_count <= list_count + 2'(finish) - 2'(burst_taken[b] && !burst_cut[b]);
 `endif
             end
         end
@@ -302,9 +305,35 @@ module tfw_writeout (
             assign list_last_beat[i] = last_beat;
         end
 
+        // HALF BURSTS
+        // While another buffer keeps W with a crowded queue, the first 8 beats
+        // of a longer burst go alone and the rest stays at the head of the list.
+        // A burst never crosses a page, so its second half starts in the same
+        // page and only the block within the page moves.
+        logic        split;              // the head burst's first 8 beats have gone
+        logic        head_taken;
+        logic [39:6] head_block;
+        logic [3:0]  head_last_beat;
+
+        assign head_block = list_block[list_read];
+        assign head_last_beat = list_last_beat[list_read];
+        assign burst_cut[b] = shortening[b] && !split && head_last_beat[3] && list_count == 2'd1;
+`ifdef TFW_GRADE_1G5
+        assign head_taken = address_open && burst_offered[b];
+`else
+        assign head_taken = burst_taken[b];
+`endif
+
+        always_ff @(posedge clock) begin
+            if (reset)
+                split <= 1'b0;
+            else if (head_taken)
+                split <= burst_cut[b];
+        end
+
         assign burst_valid[b] = list_count != 2'd0;
-        assign burst_block[b] = list_block[list_read];
-        assign burst_last_beat[b] = list_last_beat[list_read];
+        assign burst_block[b] = split ? {head_block[39:12], head_block[11:6] + 6'd8} : head_block;
+        assign burst_last_beat[b] = burst_cut[b] ? 4'd7 : split ? {1'b0, head_last_beat[2:0]} : head_last_beat;
         assign buffer_idle[b] = caught_up && !forming && list_count == 2'd0
                                 && read_pointer[b] == entry_committed[b];
     end
@@ -332,6 +361,7 @@ module tfw_writeout (
 `endif
     logic                        address_clock;
     logic                        address_fresh;      // the AW register's burst is not yet in the order list
+    logic                        address_cut;        // the AW register holds a half burst
     logic [ORDER_DEPTH-1:0][1:0] order_buffer;
     logic [ORDER_DEPTH-1:0][3:0] order_last_beat;
     logic [1:0]                  order_write;
@@ -346,18 +376,59 @@ module tfw_writeout (
     // follow by their written entries not yet read. A buffer that fills fast
     // thus runs until its next burst is not ready, and the slow buffers' bursts
     // fill those gaps instead of all going at once and filling its queue.
-    // The last burst's buffer is read from the order list, so that the AW
-    // registers drive no more loads.
+    // The last burst's buffer is taken from the AW register a cycle after it
+    // loads, so that the AW registers drive no more loads, and a half burst
+    // leaves it unchanged.
     logic       address_seen;                         // the order list has taken a burst
     logic [1:0] last_buffer;
-
-    assign last_buffer = order_buffer[order_write - 2'd1];
 
     always_ff @(posedge clock) begin
         if (reset)
             address_seen <= 1'b0;
         else if (address_fresh)
             address_seen <= 1'b1;
+    end
+
+    always_ff @(posedge clock) begin
+        if (address_fresh && !address_cut)
+            last_buffer <= axi_awid;
+    end
+
+    // A buffer's bursts go 8 beats at a time while the last buffer holds more
+    // than 16 written entries not yet read and has gained one on each of the
+    // last two edges. Such a buffer gains nearly an entry a cycle while
+    // another burst runs, and to keep a burst ready it needs about 21 of its
+    // 32 entries, so its queue has room for 8 more beats but not for 16.
+    logic [3:0][5:0] committed_before;
+    logic [3:0]      gained;              // an entry was written on the last edge
+    logic [3:0]      gained_before;       // and on the edge before
+    logic [5:0]      last_waiting;
+
+    always_ff @(posedge clock) begin
+        for (int b = 0; b < 4; b++) begin
+            committed_before[b] <= entry_committed[b];
+            if (reset)
+                gained_before[b] <= 1'b0;
+            else
+                gained_before[b] <= gained[b];
+        end
+    end
+
+    always_comb begin
+        for (int b = 0; b < 4; b++)
+            gained[b] = entry_committed[b] != committed_before[b];
+    end
+
+    assign last_waiting = entry_committed[last_buffer] - read_pointer[last_buffer];
+
+    always_ff @(posedge clock) begin
+        for (int b = 0; b < 4; b++) begin
+            if (reset)
+                shortening[b] <= 1'b0;
+            else
+                shortening[b] <= address_seen && last_buffer != 2'(b) && last_waiting > CROWDED_WAITING
+                                 && gained[last_buffer] && gained_before[last_buffer];
+        end
     end
 
     always_ff @(posedge clock) begin
@@ -419,6 +490,7 @@ module tfw_writeout (
             axi_awaddr <= {burst_block[address_buffer], 6'b000000};
             axi_awlen <= {4'b0000, burst_last_beat[address_buffer]};
             axi_awid <= address_buffer;
+            address_cut <= burst_cut[address_buffer];
         end
     end
 `else
@@ -440,6 +512,7 @@ module tfw_writeout (
         axi_awaddr <= {burst_block[address_buffer], 6'b000000};
         axi_awlen <= {4'b0000, burst_last_beat[address_buffer]};
         axi_awid <= address_buffer;
+        address_cut <= burst_cut[address_buffer];
     end
 `endif
 
