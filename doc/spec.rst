@@ -589,12 +589,25 @@ has room for four and at most two beats of earlier bursts are still to be
 read. A burst counts as outstanding from the cycle in which its address is
 offered until the edge after its write response. Of the buffers with a burst
 ready it takes a buffer with 28 or more written entries not yet read first,
-then the buffer of the previous burst, and then the one with the most written
+then the buffer of the previous whole burst, and then the one with the most written
 entries not yet read, the lower buffer first on a tie. The ranking is
 registered a cycle earlier. A buffer that fills fast therefore keeps W until
 its next burst is not ready in time, and the bursts that slower buffers
 finished in the same cycles fill those gaps one at a time, so that its queue
 does not fill behind them.
+
+A fast buffer needs about 21 of its 32 queue entries to keep a whole burst
+ready at each choice: the beats still to be read, the 16 entries of the next
+burst and the entries on their way to the burst builder. It gains nearly one
+entry a cycle while another buffer's burst runs, so its queue has room for 8
+more beats but not for 16. While the buffer of the previous whole burst holds
+more than 16 written entries not yet read and an entry was written to it on
+each of the last two edges, another buffer's burst of 9 beats or more
+therefore goes as its first 8 beats. The rest stays at the head of that
+buffer's list and goes as a burst of its own at a later choice, and a half
+burst does not change which buffer was the previous one. Strips of 16
+components split 15, 1, 0 and 0 take 3.000 cycles a triangle this way
+against 3.035 with whole bursts.
 
 A burst joins the order list from the AW register on the edge after its
 address is offered, and queue reads follow the list at one beat a cycle.
