@@ -154,11 +154,12 @@ of the twelve locked tests, all 240 runs pass on A0's RTL.
 Strips of 14, 1, 1, 0 and 15, 1, 0, 0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These two still read 3.035 and stay listed. We traced 15, 1, 0, 0 cycle by
-cycle. The pattern repeats every 259 cycles against 256. Buffer 0 gains 0.9375
-entries a cycle and keeps W until its next burst is not ready in time, which
-happens with about 20 of its 32 queue entries written and not read. Buffer 1's
-burst of 16 beats then goes, and buffer 0 gains 15 entries while it runs::
+At two beats ahead these two still read 3.035. We traced 15, 1, 0, 0 cycle
+by cycle. The pattern repeats every 259 cycles against 256. Buffer 0 gains
+0.9375 entries a cycle and keeps W until its next burst is not ready in
+time, which happens with about 20 of its 32 queue entries closed and not
+read. Buffer 1's burst of 16 beats then goes, and buffer 0 gains 15 entries
+while it runs::
 
     cycle   AW id  buffer 0 entries  pack held
     27243     1          19             no
@@ -170,38 +171,77 @@ burst of 16 beats then goes, and buffer 0 gains 15 entries while it runs::
 To keep a whole burst ready at every choice, buffer 0 needs the beats still
 to be read, 16 built entries and the entries on their way to the builder,
 about 21 in all. With 15 more on top, 32 entries are not enough, so the pack
-is held 3 cycles a period and W idles 3 cycles in it. The cause is the
-depth of the queue against a slow buffer's full burst, not the timing of the
-choice, and no choice between whole bursts removes it.
+is held 3 cycles a period and W idles 3 cycles in it. The cause is the depth
+of the queue against a slow buffer's whole burst, and no choice between
+whole bursts removes it.
+
+Half bursts
+~~~~~~~~~~~
+
+The mend (4f59cb3) sends a slow buffer's burst in two halves while the fast
+buffer is crowded. While the buffer of the previous whole burst holds more
+than 16 written entries not yet read and gained one on each of the last two
+edges, another buffer's burst of 9 beats or more goes as its first 8 beats
+(``awlen`` 7). The rest stays at the head of its list with its block moved
+by 8 within the page, and goes at a later choice. A half burst leaves the
+previous buffer as it was, so the fast buffer keeps W between the halves,
+and it gains about 7.5 entries during each half instead of 15. The test of
+two written edges keeps the halves out of declarations in which no buffer
+fills that fast: there, as in the bench's workload of 4, 4, 4 and 4
+components, halves brought no gain and changed the burst pattern, so the
+measuring window of whole 1 KB periods read 3.011 where W was busy on every
+cycle.
+
+``make bench-ports`` and ``make bench-ports-eight-lanes`` (A0 and the grade
+alike), and the locked bench:
+
+===================================  =================  ==========  =====
+Figure                               Run                Two beats   Half
+===================================  =================  ==========  =====
+``strip_14_1_1_0``                   ``rates_split``    3.035       3.000
+``strip_15_1_0_0``                   ``rates_split``    3.035       3.000
+``line_strip_13_1_1_1`` (goal 2)     ``rates_split``    1.922       2.005
+every other split, 16 lanes          ports bench        3.000       3.000
+every split, 8 lanes                 ports bench        6.000       6.000
+``triangle_cycles``                  workload, seed 1   3.000       3.000
+every other locked rate figure       rates, pressure    unchanged   unchanged
+===================================  =================  ==========  =====
+
+Over seeds 1 to 20 of the twelve locked tests, all 240 runs pass on A0's RTL
+with half bursts. The ports bench's mutant cases still fail on their
+mutants (``make mutant-ports``, both parts).
 
 Trials that did not land
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each was run on the ports bench's split cases and, where those passed, on the
-locked bench's rate runs.
+Each was run on the ports bench's split cases and, where those passed, on
+the locked bench's rate runs.
 
 - Choice at one beat ahead: ``strip_7_3_3_3`` 3.023, the rest as at two.
 - The last buffer sends a forming burst of 8 beats or more when no burst is
   ready, and other buffers wait while it holds more than 13 to 16 written
   entries: the four listed strips came within 3.000 and 3.007, but others
   moved to between 2.987 and 3.076 (``strip_12_2_1_1`` 3.076 at 13).
-- Other buffers make bursts of 8 beats while the last buffer holds more than
-  12 written entries (3d365ba): every split of the ports bench read 3.000,
-  but the locked runs moved, ``rate_list_n16`` to 6.359,
+- Other buffers' builders close bursts at 8 beats while the last buffer
+  holds more than 12 written entries (3d365ba): every split read 3.000, but
+  the locked runs moved, ``rate_list_n16`` to 6.359,
   ``rate_line_strip_n24`` to 3.094 and ``rate_strip_stride64`` to 12.083.
   Restricting it to buffers of at most 12 written entries, or 16 against 16
   (a9433fe), kept the splits but left ``triangle_cycles`` at 3.003 or 2.986
-  and ``rate_list_n16`` at 5.797 or 6.523.
+  and ``rate_list_n16`` at 5.797 or 6.523. Bursts closed early in the
+  builder fall out of step with the pages, and the figures then move with
+  the measuring window as well as with the rate.
+- Half bursts without the test of two written edges: ``triangle_cycles``
+  3.011, the rest as with it.
 
-Shorter bursts change the write-out's rhythm for every declaration, and the
-figures then move with the measuring window as well as with the rate.
-Neither commit is on the main line.
+Neither 3d365ba nor a9433fe is on the main line.
 
 Unchecked
 ~~~~~~~~~
 
 - At 8 lanes every split reads exactly 6.000 with and without the change, so
   the rule was not seen to fail there.
-- ``line_strip_13_1_1_1`` reads below its goal of 2.0 (1.922). The goal is
+- ``line_strip_13_1_1_1`` read below its goal of 2.0 at two beats (1.922)
+  and reads 2.005 with half bursts, within its 2% allowance. The goal is
   typed into the case, and the figure counts a window of whole burst periods
-  whose ends fall differently after the change.
+  whose ends fall differently after each change.
