@@ -490,6 +490,7 @@ module tfw_writeout (
     logic       beat_pop;
 `ifdef TFW_GRADE_1G5
     logic       data_open;
+    logic       beat_behind;    // a beat waits behind the one that the port shows
 `endif
 
     logic       order_empty;
@@ -634,13 +635,11 @@ module tfw_writeout (
             if (beat_pop)
                 beat_read <= (beat_read == 3'(BEAT_DEPTH - 1)) ? 3'd0 : beat_read + 3'd1;
 `ifdef TFW_GRADE_1G5
-            if (data_open) begin
-                beat_count <= beat_count + 3'(arrive_valid) - 3'(beat_count != 3'd0);
-                beats_owed <= beats_owed + 3'(issue) - 3'(beat_count != 3'd0);
-            end else begin
-                beat_count <= beat_count + 3'(arrive_valid);
+            beat_count <= beat_count + 3'(arrive_valid) - 3'(beat_pop);
+            if (data_open)
+                beats_owed <= beats_owed + 3'(issue) - 3'(beat_behind);
+            else
                 beats_owed <= beats_owed + 3'(issue);
-            end
 `else
             beat_count <= beat_count + 3'(arrive_valid) - 3'(beat_pop);
 `endif
@@ -649,27 +648,38 @@ module tfw_writeout (
 
     // AXI WRITE DATA
 `ifdef TFW_GRADE_1G5
-    // The gate opens while a beat waits and the slice's ready selects the load
-    // at each flop, because a gate's enable is due a tree level early.
+    // Beats pass through two W slots that load from registered state, and the
+    // port shows the older slot through a 2:1 select on a registered pointer.
+    // The ready moves only the valid bits and the pointer, because a gate
+    // enable or a load select at 577 flops leaves it too little of its budget.
+    logic [1:0]         slot_valid;
+    logic               slot_write;
+    logic [8:0]         slot_read;      // a copy for each 64 data bits and one for strobes and last
+    logic               slot_load;
+    logic [1:0]         slot_loaded;
+    logic [1:0]         slot_kept;      // valid bits once the shown slot is sent
+    logic [1:0][511:0]  slot_data;
+    logic [1:0][15:0]   slot_dwords;
+    logic [1:0]         slot_last;
+
+    assign slot_load = beat_count != 3'd0 && !slot_valid[slot_write];
+    assign slot_loaded = {slot_load && slot_write, slot_load && !slot_write};
+    assign slot_kept = slot_valid & {!slot_read[0], slot_read[0]};
+    assign beat_pop = slot_load;
+
+    // Credits come back as a beat reaches the shown slot, as on A0. The beat
+    // buffer and the second slot then hold what A0's beat buffer holds, and
+    // reads are issued in the same cycles.
+    assign data_open = !axi_wvalid || axi_wready;
+    assign beat_behind = beat_count != 3'd0 || slot_valid == 2'b11;
 `else
     // The slice's ready drives its clock gate directly.
-`endif
     logic data_clock;
     logic data_load;
 
     assign data_load = beat_count != 3'd0;
     assign beat_pop = data_load && (!axi_wvalid || axi_wready);
 
-`ifdef TFW_GRADE_1G5
-    assign data_open = !axi_wvalid || axi_wready;
-
-    tfw_clock_gate u_data_gate (
-        .clock      (clock),
-        .enable     (data_load),
-        .test_enable(scan_enable),
-        .gated_clock(data_clock)
-    );
-`else
     tfw_clock_gate u_data_gate (
         .clock      (clock),
         .enable     (data_load && (!axi_wvalid || axi_wready)),
@@ -696,14 +706,61 @@ module tfw_writeout (
     end
 
 `ifdef TFW_GRADE_1G5
-    always_ff @(posedge data_clock) begin
-        if (data_open) begin
-            axi_wdata <= beat_head_data;
-            for (int d = 0; d < 16; d++)
-                axi_wstrb[4*d +: 4] <= {4{beat_head_dwords[d]}};
-            axi_wlast <= beat_head_last;
+    // W SLOTS
+    for (genvar i = 0; i < 2; i++) begin : gen_slot
+        logic         gated_clock;
+        logic [511:0] data;
+        logic [15:0]  dwords;
+        logic         last;
+
+        tfw_clock_gate u_gate (
+            .clock      (clock),
+            .enable     (slot_loaded[i]),
+            .test_enable(scan_enable),
+            .gated_clock(gated_clock)
+        );
+
+        always_ff @(posedge gated_clock) begin
+            data <= beat_head_data;
+            dwords <= beat_head_dwords;
+            last <= beat_head_last;
+        end
+
+        assign slot_data[i] = data;
+        assign slot_dwords[i] = dwords;
+        assign slot_last[i] = last;
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset || port_reset || pin_reset) begin
+            slot_valid <= '0;
+            slot_write <= 1'b0;
+            slot_read <= '0;
+            axi_wvalid <= 1'b0;
+        end else begin
+            if (slot_load)
+                slot_write <= !slot_write;
+            if (axi_wready) begin
+                slot_valid <= slot_kept | slot_loaded;
+                slot_read <= slot_read ^ {9{axi_wvalid}};
+                axi_wvalid <= slot_kept != 2'b00 || slot_load;
+            end else begin
+                slot_valid <= slot_valid | slot_loaded;
+                axi_wvalid <= axi_wvalid || slot_load;
+            end
         end
     end
+
+    // PORT SELECT
+    for (genvar d = 0; d < 8; d++) begin : gen_port_data
+        assign axi_wdata[64*d +: 64] = slot_read[d] ? slot_data[1][64*d +: 64] : slot_data[0][64*d +: 64];
+    end
+
+    for (genvar d = 0; d < 16; d++) begin : gen_port_strobe
+        assign axi_wstrb[4*d +: 4] = {4{slot_read[8] ? slot_dwords[1][d] : slot_dwords[0][d]}};
+    end
+
+    assign axi_wlast = slot_read[8] ? slot_last[1] : slot_last[0];
 `else
     always_ff @(posedge data_clock) begin
         axi_wdata <= beat_head_data;
@@ -711,7 +768,6 @@ module tfw_writeout (
             axi_wstrb[4*d +: 4] <= {4{beat_head_dwords[d]}};
         axi_wlast <= beat_head_last;
     end
-`endif
 
     always_ff @(posedge clock) begin
         if (reset || port_reset || pin_reset)
@@ -719,6 +775,7 @@ module tfw_writeout (
         else if (!axi_wvalid || axi_wready)
             axi_wvalid <= data_load;
     end
+`endif
 
     // AXI WRITE RESPONSE
     // Responses are counted the cycle after they arrive and never wait, so
