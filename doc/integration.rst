@@ -355,7 +355,10 @@ B's rules (10 ps hold uncertainty, 80 ps transition). Its RTL differs inside
 the write-out, the pack and the memory wrappers only (specification, The
 1.5 GHz grade). Each register file's read and write clocks are gated by the
 access enables, with ``scan_en`` opening every gate in scan shift, and
-nothing changes at the ports. What differs for integration is the timing
+nothing changes at the ports. The grade's ``axi_wdata``, ``axi_wstrb`` and
+``axi_wlast`` are driven through a 2:1 select of two registers by a
+registered pointer rather than straight from a flip-flop, and no input port
+reaches them in the same cycle. What differs for integration is the timing
 views, the clock arrivals and the power.
 
 The layout of record of the grade is G8, built at a0097c2 from the RTL with

@@ -898,16 +898,37 @@ first layout, and needs about 68 ps of enable setup, so a ready that drives a
 gate enable keeps under 90 ps for its logic. The grade therefore differs from
 A0 as follows:
 
-- The gates of the AW, W and response output registers open on a registered
-  condition (a burst found, a beat waiting, a response to send), and the ready
-  selects between hold and load at each flop of the register. A register
-  behind one of these three gates therefore has an enable mux.
+- The gates of the AW and response output registers open on a registered
+  condition (a burst found, a response to send), and the ready selects
+  between hold and load at each flop of the register. A register behind one
+  of these two gates therefore has an enable mux.
+- The W output is two slots, each of 512 data bits, 16 dword strobes and the
+  last flag, and the W port is driven through a 2:1 select of two registers
+  by a registered pointer. A slot loads from the head of the beat buffer
+  through its own gate when a beat waits and the slot is empty, and both
+  conditions come from flops. ``axi_wready`` moves only the slots' valid bits, the pointer
+  and ``axi_wvalid``, so it reaches no data flop. The pointer is kept in nine
+  copies, one for each 64 data bits and one for the strobes and the last
+  flag, to keep its fanout tree short. The four strobe bits of a dword share
+  one select.
+- We made this change because the ready did not fit at the W register's load
+  selects. The buffer tree to 577 selects and the mux took 223 ps of the
+  286 ps, and the path missed setup by 32.0 ps on layout G9. Eight clock
+  gates with the ready in their enable still missed by 21.4 ps, because the
+  flow clones them into 68 leaf gates that each need 61.7 ps of enable
+  setup.
+- A beat moves into the second slot only while the port stalls, and a credit
+  of ``beats_owed`` returns when a beat reaches the slot that the port shows,
+  where A0 returns it when a beat enters the W register. The beat buffer and
+  the second slot therefore hold what A0's beat buffer holds, reads are
+  issued in the same cycles, and the five credits still cover the read
+  latency.
 - The counters that the outbound readies change (``marker_count``,
   ``marker_read``, ``outstanding``, ``beats_listed``, the builders'
-  ``list_count`` and ``list_read``, ``order_count``, ``beat_count`` and
-  ``beats_owed``) work out both next values from registered state, and the
-  ready picks one at the flop. No stage is added, so the credit loops keep
-  their length.
+  ``list_count`` and ``list_read``, ``order_count``, ``beats_owed`` and the W
+  slots' valid bits and pointer) work out both next values from registered
+  state, and the ready picks one at the flop. No stage is added, so the
+  credit loops keep their length.
 - The pack reads the schedule entry of the step after the one issued a cycle
   ahead into a register, in place of a 16-way select on ``fetch_step``. The
   table does not change while the sequencer is busy, and an idle sequencer
