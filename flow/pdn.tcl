@@ -27,13 +27,61 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # strap drew from that strap alone, and the grade's worst VDD drop (3.46%, G3)
 # stood at such a stub: 10 mV along 5 um of rail and 12 mV on the strap. At
 # 2.7 um each channel between two macros holds two straps of each net.
-if {[env_var_exists_and_non_empty PDN_M5_PITCH]} {
-    set m5_pitch $::env(PDN_M5_PITCH)
-    add_pdn_stripe -grid core -layer M5 -width 0.12 \
-        -spacing [expr {round(($m5_pitch / 2 - 0.12) * 1000) / 1000.0}] -pitch $m5_pitch -offset 2.7
-} else {
-    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 2.7
+set m5_width 0.12
+set m5_offset 2.7
+set m5_pitch [expr {[env_var_exists_and_non_empty PDN_M5_PITCH] ? $::env(PDN_M5_PITCH) : 5.4}]
+add_pdn_stripe -grid core -layer M5 -width $m5_width \
+    -spacing [expr {round(($m5_pitch / 2 - $m5_width) * 1000) / 1000.0}] -pitch $m5_pitch -offset $m5_offset
+
+# ROW END STRAPS
+# Row cutting ends a piece of row 1.5 um beside a macro, wherever the pitch
+# puts the nearest strap, so a piece can end up to 5.2 um from the last strap
+# of one net that reaches its rails, twice what the open core allows. Each
+# register file's clock buffer stands at such an end, beside its pins. On L15
+# the rail under both replay buffers carried their current 3.8 um to the
+# channel's one VSS strap, which read 19.9 mV (3.16%). Every row end farther
+# than 2.7 um from a strap of a net therefore gets a strap of that net 0.6 um
+# inside it, kept 0.54 um clear of the other net's straps.
+set core_box [[ord::get_db_block] getCoreArea]
+set core_left [ord::dbu_to_microns [$core_box xMin]]
+set core_right [ord::dbu_to_microns [$core_box xMax]]
+set reach 2.7
+set inset 0.6
+set clearance 0.54
+set straps {VSS {} VDD {}}
+for {set x [expr {$core_left + $m5_offset}]} {$x < $core_right} {set x [expr {$x + $m5_pitch}]} {
+    dict lappend straps VSS $x
+    dict lappend straps VDD [expr {$x + $m5_pitch / 2}]
 }
+set added 0
+foreach row [[ord::get_db_block] getRows] {
+    set west [ord::dbu_to_microns [[$row getBBox] xMin]]
+    set east [ord::dbu_to_microns [[$row getBBox] xMax]]
+    foreach net {VSS VDD} other {VDD VSS} {
+        foreach end [list $west $east] inward {1 -1} {
+            set nearest 1e9
+            foreach x [dict get $straps $net] {
+                if {$x >= $west && $x <= $east} {
+                    set nearest [expr {min($nearest, abs($x - $end))}]
+                }
+            }
+            if {$nearest <= $reach + 0.01} continue
+            set x [expr {$end + $inward * $inset}]
+            foreach y [dict get $straps $other] {
+                if {abs($x - $y) < $clearance} {
+                    set x [expr {$y + $inward * $clearance}]
+                }
+            }
+            set x [expr {round($x * 1000) / 1000.0}]
+            add_pdn_stripe -grid core -layer M5 -width $m5_width -offset [expr {$x - $core_left}] \
+                -pitch $m5_pitch -number_of_straps 1 -nets $net
+            dict lappend straps $net $x
+            incr added
+        }
+    }
+}
+puts "M5 straps added at row ends: $added"
+
 # The M8 pitch is set from the core's height, so that the first VSS strap and
 # the last VDD strap each stand 1 um inside the core's south and north edges
 # (flow/README.rst, power grid). The offset places a strap's center line, so
@@ -44,9 +92,7 @@ if {[env_var_exists_and_non_empty PDN_M5_PITCH]} {
 # 0.08 um track of M8.
 set m8_width 2.0
 set m8_edge [expr {1.0 + $m8_width / 2}]
-set core_box [[ord::get_db_block] getCoreArea]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set core_height [expr {double([$core_box dy]) / $dbu}]
+set core_height [ord::dbu_to_microns [$core_box dy]]
 set m8_count [expr {int(round(($core_height - 2 * $m8_edge) / 10.8 + 0.5))}]
 set m8_pitch [expr {floor(($core_height - 2 * $m8_edge) / ($m8_count - 0.5) / 0.08) * 0.08}]
 set m8_pitch [expr {round($m8_pitch * 1000) / 1000.0}]
