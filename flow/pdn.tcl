@@ -34,14 +34,13 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width \
     -spacing [expr {round(($m5_pitch / 2 - $m5_width) * 1000) / 1000.0}] -pitch $m5_pitch -offset $m5_offset
 
 # ROW END STRAPS
-# Row cutting ends a piece of row 1.5 um beside a macro, wherever the pitch
-# puts the nearest strap, so a piece can end up to 5.2 um from the last strap
-# of one net that reaches its rails, twice what the open core allows. Each
-# register file's clock buffer stands at such an end, beside its pins. On L15
-# the rail under both replay buffers carried their current 3.8 um to the
-# channel's one VSS strap, which read 19.9 mV (3.16%). Every row end farther
-# than 2.7 um from a strap of a net therefore gets a strap of that net 0.6 um
-# inside it, kept 0.54 um clear of the other net's straps.
+# Row cutting ends a piece of row 1.5 um beside a macro wherever the pitch
+# falls, up to 5.2 um from the nearest strap of one net, where the open core
+# has at most 2.7 um. Each register file's clock buffer stands at such an end,
+# beside its pins, and on L15 one read 19.9 mV of VSS drop 3.8 um along its
+# rail from the replay channel's one VSS strap. Every row end farther than
+# 2.7 um from a strap of a net gets a strap of that net 0.6 um inside it, kept
+# 0.54 um clear of the other net's straps.
 set core_box [[ord::get_db_block] getCoreArea]
 set core_left [ord::dbu_to_microns [$core_box xMin]]
 set core_right [ord::dbu_to_microns [$core_box xMax]]
