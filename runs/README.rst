@@ -85,6 +85,12 @@ M7      trial      final       +6.38       0            +8.86      n/a          
 L15     d90725b    final       +14.55      0            +9.81      n/a          0      20,677
 G9      9cfd253    final       -34.88      -12,312      +3.36      n/a          0      23,066
 G10     trial      final       -21.40      -702         +3.17      n/a          0      22,704
+L16     1e0f71e    final       +9.47       0            +8.60      n/a          0      n/a
+W1      trial      final       -12.40      -268         +6.11      n/a          n/a    n/a
+G11     c8029a8    final       +5.56       0            +7.98      n/a          0      n/a
+R1      trial      final       +9.43       0            +9.19      n/a          0      n/a
+L17     ef66af5    final       +9.99       0            +9.68      n/a          0      20,791
+G12     ef66af5    final       +4.31       0            +3.21      n/a          0      23,306
 ======  =========  ==========  ==========  ===========  =========  ===========  =====  ===========
 
 G0 to G4 are layouts of the 1.5 GHz grade at 666 ps (the grade's run record),
@@ -117,6 +123,19 @@ leaves, and the ready then reaches 68 gate enables with 61.7 ps of
 setup each, so the worst path still misses by 21.40 ps, at fewer endpoints.
 The specification's grade section gives the same budget for a ready that
 drives a gate enable.
+L15's whole run S14 failed the static drop on VSS, 3.155% at replay register
+file 1's clock buffer at the end of a row piece 4.4 um from its VSS strap
+(layout notes, Power grid). R1 is A0 with row end straps on the RTL of
+01b1039 (branch commit 937f66b), whose ``ir`` check alone read VDD 1.36%
+and VSS 1.85%. L16 is A0 with the half bursts of the burst choice record,
+before the straps. W1 is the grade with its two-slot W output alone (branch
+commit accdffa, RTL of 01b1039): the W data path met, and the worst path
+moved to the replay token count into the pack's fit (-12.40 ps), with
+``axi_wready`` into the slots' valid bits at -8.45 ps behind four hold
+buffers. G11 is the grade with both changes, before the straps. L17 and G12
+are the layouts of record since then, with the half bursts, the two-slot W
+output of the grade and the row end straps: L17's DEF digest begins
+e91fa86c8fb10acc and G12's d15d283ad3f135c8.
 Every overflow above is of the reduced capacity only; the router reported free
 raw tracks on each edge. L1 was built with a scan enable walk edit that was
 committed as c2e83b6 afterwards, and L2 with the register file slew aim and
