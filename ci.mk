@@ -105,10 +105,10 @@ check-sources-bad:
 	grep -q '^sources FAIL  defines differ ' $(SOURCE_CASES)/report.txt
 
 # RELEASE DIGEST
-# CI rebuilds A0 and holds its routed DEF to the one of layout L15 (burst
-# choice record), byte for byte. The whole sign-off holds B0's to E5's as well.
-RELEASE_DEF_SHA256 := 8e80327164273248bb65914d6cd8a2c20cb702b74f7533f151da3dd2758c6325
-RELEASE_ECO_DEF_SHA256 := cd555908f12c60878ce4319510e6f575e5dc54cb9e7852c58a1eee746f8106b8
+# CI rebuilds A0 and holds its routed DEF to the one of layout L17 (run
+# table), byte for byte. The whole sign-off holds B0's to E6's as well.
+RELEASE_DEF_SHA256 := e91fa86c8fb10acc0b3a0e38b557e592c4c455e6c428ff6cf07f8bfd22c82bfb
+RELEASE_ECO_DEF_SHA256 := 4ca00927fa05627541dd057d22725a71be6be19adaed7745a6687de36918d283
 
 # $(call release_digest,DEF,SHA256): one verdict line
 release_digest = if [ ! -s $(1) ]; then echo "release def FAIL  no DEF at $(1)"; exit 1; fi; \
@@ -134,8 +134,8 @@ check-release-def-bad:
 	@! ($(call release_digest,tests/cases/floorplan_bad.def,$(RELEASE_ECO_DEF_SHA256))) > $(RELEASE_CASES)/other_eco.txt
 	@! ($(call release_digest,$(RELEASE_CASES)/missing.def,$(RELEASE_DEF_SHA256))) > $(RELEASE_CASES)/missing.txt
 	cat $(RELEASE_CASES)/other.txt $(RELEASE_CASES)/other_eco.txt $(RELEASE_CASES)/missing.txt
-	grep -q '^release def FAIL  tests/cases/floorplan_bad.def has sha256 .*, the DEF of record has 8e803271' $(RELEASE_CASES)/other.txt
-	grep -q '^release def FAIL  tests/cases/floorplan_bad.def has sha256 .*, the DEF of record has cd555908' $(RELEASE_CASES)/other_eco.txt
+	grep -q '^release def FAIL  tests/cases/floorplan_bad.def has sha256 .*, the DEF of record has e91fa86c' $(RELEASE_CASES)/other.txt
+	grep -q '^release def FAIL  tests/cases/floorplan_bad.def has sha256 .*, the DEF of record has 4ca00927' $(RELEASE_CASES)/other_eco.txt
 	grep -q '^release def FAIL  no DEF at ' $(RELEASE_CASES)/missing.txt
 
 # WHOLE SIGN-OFF
