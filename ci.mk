@@ -141,7 +141,7 @@ check-release-def-bad:
 # WHOLE SIGN-OFF
 # A0 from a clean checkout to GDS and the rev B ECO on it, and the grade, then
 # the sign-off command and the project's own checks on each, with A0's and
-# B0's DEFs held to L14's and E4's. It runs outside CI. A release passes
+# B0's DEFs held to L17's and E6's. It runs outside CI. A release passes
 # SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 GRADE_CONFIG := signoff/tfw_1g5.toml
