@@ -10,18 +10,18 @@ tfw,bench_rate_strip_n4,1
 tfw,bench_rate_strip_n40,8
 tfw,bench_rate_strip_stride64,12
 tfw,bench_triangle_cycles,3
-tfw,cell_area_um2,20676.6
+tfw,cell_area_um2,20790.6
 tfw,core_area_um2,37132.8
 tfw,die_area_um2,38812
 tfw,excepted_endpoints,0
 tfw,exceptions,1
-tfw,hold_slack_ns,0.009464
+tfw,hold_slack_ns,0.009194
 tfw,period_ns,0.709
-tfw,power_mw,331.372
-tfw,setup_slack_ns,0.020067
-tfw,synth_cells,89424
-tfw,timed_endpoints,155067
-tfw,wire_length_um,991386
+tfw,power_mw,331.338
+tfw,setup_slack_ns,0.012135
+tfw,synth_cells,89560
+tfw,timed_endpoints,155145
+tfw,wire_length_um,999280
 tfw_1g5,bench_latency_index_to_awvalid,15
 tfw_1g5,bench_latency_index_to_wvalid,20
 tfw_1g5,bench_rate_line_strip_n24,3
