@@ -55,8 +55,8 @@ routes no signal or power across an instance.
 Pins against the tiler
 ----------------------
 
-The block has 1,082 pins in the abstract of layout L14 and of B0 (``make
-views`` on L14, built at a0097c2): 1,080 signal pins and the two supply pins.
+The block has 1,082 pins in the abstract of layout L17 and of B0 (``make
+views`` on L17, built at ef66af5): 1,080 signal pins and the two supply pins.
 
 =====  ======  =======  ======================================
 Layer  Inputs  Outputs  Supply
@@ -129,15 +129,16 @@ to them, and the chip's budget must leave the block its part.
 =============================================  ===============================  ============
 Figure at SS                                   Value                            Source
 =============================================  ===============================  ============
-static drop on VDD                             2.14% (13.5 mV)                  S13 on L14
-static drop on VSS                             2.25% (14.2 mV)                  S13 on L14
-power                                          329.3 mW                         S13 on L14
-power in the register files, clock, leakage    253.8 mW, 20.1 mW, 4.41 mW       S13 on L14
-power drawn by each register file              9.8 mW on average                S13 on L14
+static drop on VDD                             1.36% (8.6 mV)                   S15 on L17
+static drop on VSS                             1.85% (11.7 mV)                  S15 on L17
+power                                          331.3 mW                         S15 on L17
+power in the register files, clock, leakage    253.8 mW, 21.3 mW, 4.55 mW       S15 on L17
+power drawn by each register file              9.8 mW on average                S15 on L17
 =============================================  ===============================  ============
 
-S13 is the whole sign-off of layout L14, whose M8 pitch is set from the core
-height. The analysis charges each register file
+S15 is the whole sign-off of layout L17, whose M8 pitch is set from the core
+height and whose row ends each have an M5 strap of both nets within 2.7 um
+(layout notes, Power grid). The analysis charges each register file
 with the 2 mW of the limits on top of what its Liberty view gives for its two
 clock pins at 1.41 GHz. That is more than the limit's case of 2 mW, and the
 pass covers that case.
@@ -151,7 +152,7 @@ in on the same pin. The tree places the register files ahead of the registers
 that feed them, so that their 50 ps input hold is met by skew. The earliest
 path in the tree therefore ends at a register file and not at a flip-flop.
 
-The figures below come from ``make views`` on layout L14 (a0097c2), with
+The figures below come from ``make views`` on layout L17 (ef66af5), with
 extracted parasitics and the 5% derates. The latest arrival is at the
 flip-flops, and the earliest early arrival at a flip-flop is given beside it.
 The register files' clock pins are clocked earlier, from the early tree.
@@ -159,19 +160,19 @@ The register files' clock pins are clocked earlier, from the early tree.
 =====================================  ==============  ==============  ==============
 ``gpu_clk``                            SS              TT              FF
 =====================================  ==============  ==============  ==============
-flip-flops, late arrival               300.2-357.8 ps  223.0-270.5 ps  179.0-221.2 ps
-flip-flop skew (late arrivals)         57.6 ps         47.5 ps         42.2 ps
-flip-flops, earliest early arrival     254.0 ps        190.6 ps        153.6 ps
-register file clock pins               174.7-285.3 ps  131.9-218.1 ps  107.6-180.5 ps
-late insertion in the timing model     340.8 ps        257.6 ps        210.6 ps
+flip-flops, late arrival               292.4-339.4 ps  216.1-259.6 ps  171.4-214.8 ps
+flip-flop skew (late arrivals)         47.0 ps         43.4 ps         43.4 ps
+flip-flops, earliest early arrival     249.3 ps        184.9 ps        147.2 ps
+register file clock pins               180.6-267.6 ps  138.5-205.3 ps  114.5-170.3 ps
+late insertion in the timing model     323.2 ps        247.2 ps        204.6 ps
 =====================================  ==============  ==============  ==============
 
 B0 has the same tree, and its figures differ from these by 0.1 ps at most.
 
 Hold at the boundary needs the top's help. We timed the block's abstract and
 models inside a wrapper whose registers are clocked with no delay. With a
-propagated clock, hold into the block then fails by 121.5 ps at SS, 104.7 ps
-at TT and 95.5 ps at FF (views of L14). The top's tree must therefore clock
+propagated clock, hold into the block then fails by 124.1 ps at SS, 106.4 ps
+at TT and 97.3 ps at FF (views of L17). The top's tree must therefore clock
 the registers that feed the block about as late as the block's early
 insertion at its registers, or the top must add that much delay on every
 input path. With an ideal clock the timer takes the block's tree delay off
@@ -213,9 +214,9 @@ Scan
 
 Every flip-flop is a scan flop in one of 16 chains. The flip-flops are cut
 into 16 vertical stripes of equal count, and chain i runs from ``scan_in[i]``
-to ``scan_out[i]`` through stripe i. On layout L14 and on B0 the chains
-hold 1,776 to 1,777 flops each. The shift through every chain of the
-routed netlists of L14 and E4 compares 30,503 bits with none wrong (scan
+to ``scan_out[i]`` through stripe i. On layout L17 and on B0 the chains
+hold 1,779 flops each. The shift through every chain of the
+routed netlists of L17 and E6 compares 30,528 bits with none wrong (scan
 shift check of ``make checks`` and ``make checks-revb``). The register files
 are not on the chains. The scan flops
 have an inverted output only, so every chain inverts at each stage, and the
@@ -237,8 +238,8 @@ maximum delay is the part of the cycle left to the top's side of the path,
 and the minimum delay is 0 for every port. Sign-off holds every register on a
 port path to within 35.4 ps (5% of the period) of that mean at each corner.
 
-The block's flip-flops are clocked 300.2 to 357.8 ps after the pin at SS
-(late arrivals, views of L14). A top whose registers are clocked earlier than
+The block's flip-flops are clocked 292.4 to 339.4 ps after the pin at SS
+(late arrivals, views of L17). A top whose registers are clocked earlier than
 that sees the block's outputs leave later, and its inputs captured later,
 than the budgets suggest, by the difference. The timing models carry the tree paths,
 and the top must close the boundary with them and a propagated clock.
@@ -310,10 +311,10 @@ Notes for their use:
   netlist must use the block's own register-file models, because the kit's
   Verilog has the wrong ports.
 
-Read back through the written SDC, the flat block of L14 has a worst setup
-slack of +14.6 ps and a worst hold slack of +21.4 ps at SS in ``func``. The
-read-back is no sign-off. Sign-off run S13 on L14 gives +19.4 ps of setup at
-SS and +9.6 ps of hold at FF over both modes.
+Read back through the written SDC, the flat block of L17 has a worst setup
+slack of +10.0 ps and a worst hold slack of +22.4 ps at SS in ``func``. The
+read-back is no sign-off. Sign-off run S15 on L17 gives +12.1 ps of setup at
+SS and +9.2 ps of hold at FF over both modes.
 
 Revisions A0 and B0
 -------------------
