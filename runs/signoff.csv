@@ -50,22 +50,22 @@ tfw_revb,bench_latency_index_to_wvalid,20
 tfw_revb,bench_rate_line_strip_n24,3
 tfw_revb,bench_rate_list_n16,6.047
 tfw_revb,bench_rate_points_n8,1
-tfw_revb,bench_rate_strip_13_1_1_1,3.047
+tfw_revb,bench_rate_strip_13_1_1_1,3
 tfw_revb,bench_rate_strip_n16_gaps,4.688
 tfw_revb,bench_rate_strip_n4,1
 tfw_revb,bench_rate_strip_n40,8
 tfw_revb,bench_rate_strip_stride64,12
 tfw_revb,bench_triangle_cycles,3
-tfw_revb,cell_area_um2,20561
+tfw_revb,cell_area_um2,20822.2
 tfw_revb,core_area_um2,37132.8
 tfw_revb,die_area_um2,38812
-tfw_revb,eco_touched_pct,0.19835
+tfw_revb,eco_touched_pct,0.44881
 tfw_revb,excepted_endpoints,0
 tfw_revb,exceptions,1
-tfw_revb,hold_slack_ns,0.004596
+tfw_revb,hold_slack_ns,0.004217
 tfw_revb,period_ns,0.709
-tfw_revb,power_mw,329.364
-tfw_revb,setup_slack_ns,0.01938
-tfw_revb,synth_cells,89250
-tfw_revb,timed_endpoints,154692
-tfw_revb,wire_length_um,998754
+tfw_revb,power_mw,331.418
+tfw_revb,setup_slack_ns,0.012171
+tfw_revb,synth_cells,89560
+tfw_revb,timed_endpoints,155145
+tfw_revb,wire_length_um,999630
