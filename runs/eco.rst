@@ -186,3 +186,30 @@ of uncertainty, and gave SIGNOFF OPEN on the items that ``signoff/pending``
 lists for every part. ``make equiv-revb`` proved E4 equal to the RTL in both
 steps, and ``make checks-revb`` passed. E4's DEF digest begins
 0ab1d154bf8efe6c. E3 builds from commit 48666b8.
+
+E5 on L15 and E6 on L17
+-----------------------
+
+The burst choice changes moved A0 to layout L15 and then, with the half
+bursts and the row end straps, to L17. The ECO script ran unchanged on each
+routed database. E5 on L15 touched 117 instances (64 added, 45 resized,
+8 moved, 0.092% of 126,650) and was not signed off, because L15 failed its
+static drop. E6 on L17 took two rounds::
+
+    round 1, repaired: setup 9.99 ps, hold 4.68 ps, data nets over the slew limit 0, clock nets 1
+    round 1, extracted: setup 10.01 ps, hold 4.65 ps, data nets over the slew limit 6, clock nets 1
+    round 2, extracted: setup 10.01 ps, hold 4.65 ps, data nets over the slew limit 0, clock nets 1
+    Instances added 328, resized 208, moved 25
+
+The clock net counted there is over the ECO's own aim below 80 ps, not over
+the limit; the clock tree is frozen. ``make check-eco`` counts 328 added,
+208 resized and 32 moved over L17's 126,557 instances, 568 touched or
+0.449%, with the frozen cells, pins and clock nets unchanged and no router
+violation. Before the first round, 477 data nets of L17 are over the ECO's
+aim of 75 ps, against 101 on L15, and the larger count follows them. The whole rev B sign-off B8 read
+``eco_touched_pct`` 0.449, no pin over 80 ps (worst 78.2 ps on
+``axi_awsize[1]`` at SS), +12.2 ps of setup and +4.2 ps of hold with 10 ps
+of uncertainty, and gave SIGNOFF PASS with 29 checks passing. ``make
+equiv-revb`` proved E6 equal to the RTL in both steps, and ``make
+checks-revb`` passed (30,528 scan bits, none wrong). E6's DEF digest begins
+4ca00927fa056275. E4 builds from commit 2157cf1.
