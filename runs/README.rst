@@ -300,6 +300,26 @@ SG8     G8      grade, whole run with ``--record`` on c9e5a34: OPEN, 23
                 passed, open on the same five; setup +4.6 ps, hold +3.2 ps at
                 FF; 245.6 mW; VDD 1.00%, VSS 1.12%; 33 minutes at 12 cores,
                 recorded
+S14     L15     A0 on the two-beat burst choice, whole run with ``--record``
+                on 808da6d: FAIL, 27 passed; ``ir`` failed, VSS 3.155% at
+                replay register file 1's clock buffer (burst choice record,
+                layout notes); bench, coverage, mutants and gatesim pass
+                with the locked model that takes W ahead of AW; about 40
+                minutes at 8 cores with layouts beside it, recorded
+SG9s    G9      grade, ``--only slack,electrical``: setup -32.0 ps at 569
+                endpoints (``axi_wready`` into the W data registers), and
+                ``port_buffers`` failed on ``axi_awready``
+S15     L17     A0 with half bursts and row end straps, whole run with
+                ``--record`` on c388354: PASS, 28 passed; setup +12.1 ps, hold
+                +9.2 ps; VDD 1.36%, VSS 1.85%; 331.3 mW; coverage 99.7% of
+                lines and 99.2% of branches, mutants 30 of 30 and 17 of 20;
+                27 minutes at 10 cores, recorded
+SG12s   G12     grade, ``--only slack,electrical``: both pass on the items,
+                setup +13.5 ps and hold +1.7 ps, and fail only on the rows
+                for G9's misses, which then left ``signoff/pending``
+B8      E6      B0 on L17, whole run with ``--record`` on 66a3ed6: PASS, 29
+                passed; ECO share 0.449%; worst slew 78.2 ps; setup +12.2 ps,
+                hold +4.2 ps with 10 ps; 25 minutes at 10 cores, recorded
 ======  ======  ==========================================================================
 
 S10 ran at 8 cores while the flow was rebuilt beside it at another thread
