@@ -304,8 +304,8 @@ S14     L15     A0 on the two-beat burst choice, whole run with ``--record``
                 on 808da6d: FAIL, 27 passed; ``ir`` failed, VSS 3.155% at
                 replay register file 1's clock buffer (burst choice record,
                 layout notes); bench, coverage, mutants and gatesim pass
-                with the locked model that takes W ahead of AW; about 40
-                minutes at 8 cores with layouts beside it, recorded
+                with the locked model that takes W ahead of AW; 34 minutes
+                at 8 cores with a layout beside it, recorded
 SG9s    G9      grade, ``--only slack,electrical``: setup -32.0 ps at 569
                 endpoints (``axi_wready`` into the W data registers), and
                 ``port_buffers`` failed on ``axi_awready``
