@@ -332,17 +332,17 @@ setup uncertainty                     25 ps                           25 ps
 maximum transition                    120 ps                          80 ps
 constraints                           ``constraints/tfw.sdc``         ``constraints/tfw_revb.sdc``
 layout                                routed block of record          ECO on a copy of A0
-instances the ECO may touch           none                            4% of A0's, 5,041 on L14
-instances the ECO touched             none                            250 (0.198%), run E4 on L14
+instances the ECO may touch           none                            4% of A0's, 5,062 on L17
+instances the ECO touched             none                            568 (0.449%), run E6 on L17
 ====================================  ==============================  ==============================
 
 The ECO may add buffers and resize or move combinational cells. We count the
 4% on A0's netlist without filler, tap and decap cells, macros included
-(126,040 instances on L14), and count an instance under each of added,
-resized, moved and removed that is true of it, as sign-off does. On L14 the
-ECO (run E4) added 143 buffers, resized 79 cells, moved 28 and removed none.
+(126,557 instances on L17), and count an instance under each of added,
+resized, moved and removed that is true of it, as sign-off does. On L17 the
+ECO (run E6) added 328 buffers, resized 208 cells, moved 32 and removed none.
 Registers, clock cells, macros and pins kept A0's places and masters (``make
-check-eco``, sign-off ``frozen`` in B6). Its views come from
+check-eco``, sign-off ``frozen`` in B8). Its views come from
 the same ``make views``, and their clock and pin figures equal A0's to
 0.1 ps.
 
@@ -362,86 +362,72 @@ registered pointer rather than straight from a flip-flop, and no input port
 reaches them in the same cycle. What differs for integration is the timing
 views, the clock arrivals and the power.
 
-The layout of record of the grade is G8, built at a0097c2 from the RTL with
-the port faults mended (port faults record). Release 1.4's G7 stays
+The layout of record of the grade is G12, built at ef66af5 from the RTL with
+the half bursts and the two-slot W output (burst choice record, run table).
+Release 1.4's G7 stays
 buildable from commit 48666b8, and release 1.3's G6 and release 1.2's G4,
 without the gates, from their own commits.
 
 =====================================  ==============  ==============  ==============
-``gpu_clk`` (grade, G8)                SS              TT              FF
+``gpu_clk`` (grade, G12)               SS              TT              FF
 =====================================  ==============  ==============  ==============
-flip-flops, late arrival               286.4-343.2 ps  221.9-261.7 ps  185.0-217.0 ps
-flip-flop skew (late arrivals)         56.8 ps         39.8 ps         32.1 ps
-flip-flops, earliest early arrival     241.9 ps        187.8 ps        157.4 ps
-register file clock pins, late         198.3-248.0 ps  151.1-190.4 ps  124.2-158.2 ps
-late insertion in the timing model     326.8 ps        249.2 ps        206.7 ps
+flip-flops, late arrival               290.1-342.5 ps  221.0-260.2 ps  181.0-214.7 ps
+flip-flop skew (late arrivals)         52.4 ps         39.2 ps         33.7 ps
+flip-flops, earliest early arrival     246.4 ps        188.8 ps        154.9 ps
+register file clock pins, late         162.7-275.3 ps  122.1-210.1 ps  99.1-174.1 ps
+late insertion in the timing model     326.2 ps        247.8 ps        204.5 ps
 =====================================  ==============  ==============  ==============
 
-The figures come from the grade's views on G8, which the same ``make views``
+The figures come from the grade's views on G12, which the same ``make views``
 writes into ``build/views/tfw_1g5`` from the grade's constraints. The
 abstract has the same 1,082 pins on the same layers and places as A0's. With
 a propagated clock and no delay in the wrapper's tree, hold into the block
-fails by 103.9 ps at FF (109.5 ps at SS), so the top must clock the
+fails by 111.2 ps at FF (132.4 ps at SS), so the top must clock the
 registers that feed the grade about as late as its early insertion, as for
-A0. The grade's tree is earlier than A0's (326.8 ps against 340.8 ps of late
+A0. The grade's tree is later than A0's (326.2 ps against 323.2 ps of late
 insertion at SS), so a top balanced to A0's views is not balanced to the
 grade's: it takes the grade's own views.
 
 A GDS tells which part it is only by its contents, since every part has the
 top cell ``tfw`` and the same outline and pins. The grade's GDS is the one
 that ``make final PART=tfw_1g5`` writes into ``build/tfw_1g5``. The DEF
-digest of A0's layout L14 begins 7eb35ec4d18b22a3 and that of B0's E4
-0ab1d154bf8efe6c. A GDS holds the time it was written, so a
+digest of A0's layout L17 begins e91fa86c8fb10acc and that of B0's E6
+4ca00927fa056275. A GDS holds the time it was written, so a
 rebuild gives the same DEF but another GDS digest: a top should record the
 digest of the GDS it takes.
 
-The grade draws 245.6 mW at 1.5 GHz at SS from the workload's activity,
-of which 155.5 mW is the register files with the limits' 2 mW each (A0:
-329.3 mW at 1.41 GHz), and its static drop at SS is 1.00% on VDD and
-1.12% on VSS over the same M9 supply pins as A0 (SG8, the grade's
-whole sign-off on G8). Its core
+The grade draws @SG10_POWER@ mW at 1.5 GHz at SS from the workload's activity,
+of which @SG10_MACRO@ mW is the register files with the limits' 2 mW each (A0:
+331.3 mW at 1.41 GHz), and its static drop at SS is @SG10_VDD@ on VDD and
+@SG10_VSS@ on VSS over the same M9 supply pins as A0 (SG10, the grade's
+whole sign-off on G12). Its core
 grid has M5 straps every 2.7 um for each net where A0's have 5.4 um; M8, M9
 and the supply pins are A0's. The constant AXI outputs are driven by a tie
 cell each, where A0 drives them from two shared tie nets; their values are
-the same. The grade's final DEF from layout G8 has the digest
-aed2865e293e4123...
+the same. The grade's final DEF from layout G12 has the digest
+d15d283ad3f135c8...
 
 Open items
 ----------
 
-No part is signed off on its current layout. A0 on layout L14 gave SIGNOFF
-OPEN in its whole run S13 (23 passed, open: bench, coverage, mutants,
-gatesim, goals). B0, the ECO E4 on it, gave SIGNOFF OPEN in its whole run B6
-(24 passed, open on the same five), with no pin over the 80 ps rule (the
-worst is ``axi_awsize[1]`` at 79.0 ps at SS), +19.4 ps of setup at SS and
-+4.6 ps of hold at FF. The grade on G8 gave SIGNOFF OPEN in its whole run
-SG8 (23 passed, open on the same five), with +4.6 ps of setup at SS and
-+3.2 ps of hold at FF. The three runs are open for the same causes, which ``signoff/pending`` lists for every part (port faults record):
-
-- Run captures seed 8 of the locked testbench fails on the locked reference
-  model's rule against a W beat before its burst's AW transfer, which AXI4
-  allows and the block now does. The gate simulations of that run on the
-  synthesized and routed netlists fail in the same way.
-- The coverage and mutant checks need every run of the bench to pass, so
-  neither is measured on this RTL.
-- Strips of 13, 1, 1 and 1 components take 3.047 cycles a triangle against
-  the requirement's 3.0 (burst choice record).
-
-For the grade the list also holds one own check, the floorplan check's
-placed utilization, which reads 72.9% on G8 against 72%.
+A0 on layout L17 and B0, the ECO E6 on it, are signed off: their whole runs
+S15 and B8 give SIGNOFF PASS with every check passing. B8 has no pin over
+the 80 ps rule (the worst is ``axi_awsize[1]`` at 78.2 ps at SS), +12.2 ps
+of setup at SS and +4.2 ps of hold at FF. The grade on G12 gives
+@SG10_VERDICT@ in its whole run SG10@SG10_OPEN_INTEG@.
 
 Release 1.4 (commit 48666b8) was signed off on A0's layout L13, B0's ECO E3
 and the grade's layout G7, which build from that commit (release 1.4
 record). The views of A0, B0 and the grade were written and read back from
-L14, E4 and G8 with every read-back check passing. The grade's GDS digest
-begins 12fc2e0a4525464c, and its LEF (e1e054b8fdd01ea2) is the same as A0's
+L17, E6 and G12 with every read-back check passing. The grade's GDS digest
+begins f22e59d35554822a, and its LEF (e1e054b8fdd01ea2) is the same as A0's
 and B0's.
 
 Other limits of what was checked:
 
 - The DRC deck of sign-off ran on 84 of the die's 416 windows in each run.
   Other draws of windows were checked on each GDS of L13 (release 1.1
-  record), and not on L14's.
+  record), and not on L17's.
 - The kit has no LVS deck, so LVS traces the GDS's metal and vias to the
   cells' pins.
 - The register files' timing is from typical-only views with a 10% derate,
