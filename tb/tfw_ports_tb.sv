@@ -810,19 +810,20 @@ module tfw_ports_tb #(
     // each response 2 cycles after its last beat. A run holds at most 16,384
     // primitives, because primitive IDs wrap there and the rest of the batch
     // would be skipped as replayed.
-    task automatic run_rates_strips(counts_t splits[$], bit [39:0] base);
+    task automatic run_rates_strips(counts_t splits[$], bit [39:0] base, int primitives = 2600,
+                                    int cycles_each = 10000);
         tiler_plan plan = new(random);
         foreach (splits[i]) begin
             int strides[4];
             for (int b = 0; b < 4; b++)
                 strides[b] = 4 * splits[i][b];
             rate_case(plan, $sformatf("strip_%0d_%0d_%0d_%0d", splits[i][0], splits[i][1], splits[i][2], splits[i][3]),
-                      TRIANGLE_STRIP, 16, splits[i], strides, base, 2600, 3.0);
+                      TRIANGLE_STRIP, 16, splits[i], strides, base, primitives, 3.0);
             base += 40'h1_0000_0000;
         end
         l2.latency_low = 2;
         l2.latency_high = 2;
-        cycle_limit = 10000 * splits.size() * 16 / LANES;
+        cycle_limit = cycles_each * splits.size() * 16 / LANES;
         apply_reset(plan, 8);
         wait_done();
         report_rates();
@@ -842,23 +843,8 @@ module tfw_ports_tb #(
     // close one now and then. The queue's bank arbiter must let the wide one
     // go first whenever it has a second entry coming, or the pack stalls.
     task automatic run_rates_crowded();
-        tiler_plan plan = new(random);
         counts_t splits[$] = '{'{13, 1, 1, 1}, '{1, 1, 1, 13}, '{12, 2, 1, 1}};
-        bit [39:0] base = 40'h60_0000_0000;
-        foreach (splits[i]) begin
-            int strides[4];
-            for (int b = 0; b < 4; b++)
-                strides[b] = 4 * splits[i][b];
-            rate_case(plan, $sformatf("strip_%0d_%0d_%0d_%0d", splits[i][0], splits[i][1], splits[i][2], splits[i][3]),
-                      TRIANGLE_STRIP, 16, splits[i], strides, base, 1000, 3.0);
-            base += 40'h1_0000_0000;
-        end
-        l2.latency_low = 2;
-        l2.latency_high = 2;
-        cycle_limit = 4000 * splits.size() * 16 / LANES;
-        apply_reset(plan, 8);
-        wait_done();
-        report_rates();
+        run_rates_strips(splits, 40'h60_0000_0000, 1000, 4000);
     endtask
 
     // A block or more for every vertex, each response on the cycle after the
