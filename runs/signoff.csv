@@ -27,24 +27,24 @@ tfw_1g5,bench_latency_index_to_wvalid,20
 tfw_1g5,bench_rate_line_strip_n24,3
 tfw_1g5,bench_rate_list_n16,6.047
 tfw_1g5,bench_rate_points_n8,1
-tfw_1g5,bench_rate_strip_13_1_1_1,3.047
+tfw_1g5,bench_rate_strip_13_1_1_1,3
 tfw_1g5,bench_rate_strip_n16_gaps,4.688
 tfw_1g5,bench_rate_strip_n4,1
 tfw_1g5,bench_rate_strip_n40,8
 tfw_1g5,bench_rate_strip_stride64,12
 tfw_1g5,bench_triangle_cycles,3
-tfw_1g5,cell_area_um2,23077.3
+tfw_1g5,cell_area_um2,23306.1
 tfw_1g5,core_area_um2,37132.8
 tfw_1g5,die_area_um2,38812
 tfw_1g5,excepted_endpoints,0
 tfw_1g5,exceptions,1
-tfw_1g5,hold_slack_ns,0.003231
+tfw_1g5,hold_slack_ns,0.001704
 tfw_1g5,period_ns,0.666
-tfw_1g5,power_mw,245.569
-tfw_1g5,setup_slack_ns,0.004647
-tfw_1g5,synth_cells,91006
-tfw_1g5,timed_endpoints,155615
-tfw_1g5,wire_length_um,992648
+tfw_1g5,power_mw,246.333
+tfw_1g5,setup_slack_ns,0.013482
+tfw_1g5,synth_cells,93035
+tfw_1g5,timed_endpoints,157528
+tfw_1g5,wire_length_um,1.02134e+06
 tfw_revb,bench_latency_index_to_awvalid,15
 tfw_revb,bench_latency_index_to_wvalid,20
 tfw_revb,bench_rate_line_strip_n24,3
