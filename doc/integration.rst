@@ -396,10 +396,10 @@ digest of A0's layout L17 begins e91fa86c8fb10acc and that of B0's E6
 rebuild gives the same DEF but another GDS digest: a top should record the
 digest of the GDS it takes.
 
-The grade draws @SG10_POWER@ mW at 1.5 GHz at SS from the workload's activity,
-of which @SG10_MACRO@ mW is the register files with the limits' 2 mW each (A0:
-331.3 mW at 1.41 GHz), and its static drop at SS is @SG10_VDD@ on VDD and
-@SG10_VSS@ on VSS over the same M9 supply pins as A0 (SG10, the grade's
+The grade draws 246.3 mW at 1.5 GHz at SS from the workload's activity,
+of which 155.4 mW is the register files with the limits' 2 mW each (A0:
+331.3 mW at 1.41 GHz), and its static drop at SS is 0.99% on VDD and
+1.12% on VSS over the same M9 supply pins as A0 (SG10, the grade's
 whole sign-off on G12). Its core
 grid has M5 straps every 2.7 um for each net where A0's have 5.4 um; M8, M9
 and the supply pins are A0's. The constant AXI outputs are driven by a tie
@@ -413,8 +413,10 @@ Open items
 A0 on layout L17 and B0, the ECO E6 on it, are signed off: their whole runs
 S15 and B8 give SIGNOFF PASS with every check passing. B8 has no pin over
 the 80 ps rule (the worst is ``axi_awsize[1]`` at 78.2 ps at SS), +12.2 ps
-of setup at SS and +4.2 ps of hold at FF. The grade on G12 gives
-@SG10_VERDICT@ in its whole run SG10@SG10_OPEN_INTEG@.
+of setup at SS and +4.2 ps of hold at FF. The grade on G12 gives SIGNOFF
+PASS in its whole run SG10, with +13.5 ps of setup at SS and +1.7 ps of hold
+at FF. Its own floorplan check reads a placed utilization of 73.4% against
+72%, which ``signoff/pending`` lists (area recovery record).
 
 Release 1.4 (commit 48666b8) was signed off on A0's layout L13, B0's ECO E3
 and the grade's layout G7, which build from that commit (release 1.4
