@@ -342,7 +342,7 @@ The ECO may add buffers and resize or move combinational cells. We count the
 resized, moved and removed that is true of it, as sign-off does. On L17 the
 ECO (run E6) added 328 buffers, resized 208 cells, moved 32 and removed none.
 Registers, clock cells, macros and pins kept A0's places and masters (``make
-check-eco``, sign-off ``frozen`` in B8). Its views come from
+check-eco``, sign-off ``frozen`` in B9). Its views come from
 the same ``make views``, and their clock and pin figures equal A0's to
 0.1 ps.
 
@@ -411,7 +411,7 @@ Open items
 ----------
 
 A0 on layout L17 and B0, the ECO E6 on it, are signed off: their whole runs
-S15 and B8 give SIGNOFF PASS with every check passing. B8 has no pin over
+S15 and B9 give SIGNOFF PASS with every check passing. B9 has no pin over
 the 80 ps rule (the worst is ``axi_awsize[1]`` at 78.2 ps at SS), +12.2 ps
 of setup at SS and +4.2 ps of hold at FF. The grade on G12 gives SIGNOFF
 PASS in its whole run SG10, with +13.5 ps of setup at SS and +1.7 ps of hold

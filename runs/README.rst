@@ -320,6 +320,11 @@ SG12s   G12     grade, ``--only slack,electrical``: both pass on the items,
 B8      E6      B0 on L17, whole run with ``--record`` on 66a3ed6: PASS, 29
                 passed; ECO share 0.449%; worst slew 78.2 ps; setup +12.2 ps,
                 hold +4.2 ps with 10 ps; 25 minutes at 10 cores, recorded
+B9      E6      B0 on L17 with the ports bench's queue cases as an extra
+                bench, whole run with ``--record`` on 73dc168: PASS, 29
+                passed; figures as B8's, mutants 30 of 30 and 17 of 20
+                (B8 without the extra bench: 28 of 30 and 16 of 20); 27
+                minutes at 12 cores, recorded
 SG10    G12     grade, whole run with ``--record`` on c9e4ab7: PASS, 28
                 passed; setup +13.5 ps, hold +1.7 ps at FF; 246.3 mW; VDD
                 0.99%, VSS 1.12%; mutants 30 of 30 and 17 of 20; 27 minutes

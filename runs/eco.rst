@@ -209,7 +209,9 @@ violation. Before the first round, 477 data nets of L17 are over the ECO's
 aim of 75 ps, against 101 on L15, and the larger count follows them. The whole rev B sign-off B8 read
 ``eco_touched_pct`` 0.449, no pin over 80 ps (worst 78.2 ps on
 ``axi_awsize[1]`` at SS), +12.2 ps of setup and +4.2 ps of hold with 10 ps
-of uncertainty, and gave SIGNOFF PASS with 29 checks passing. ``make
+of uncertainty, and gave SIGNOFF PASS with 29 checks passing. B9, the same
+run with the ports bench's queue cases as an extra bench, gave the same
+figures and PASS, with 30 of 30 mutants caught where B8 caught 28. ``make
 equiv-revb`` proved E6 equal to the RTL in both steps, and ``make
 checks-revb`` passed (30,528 scan bits, none wrong). E6's DEF digest begins
 4ca00927fa056275. E4 builds from commit 2157cf1.
