@@ -48,6 +48,36 @@ threads, because the thread count is part of each stage's stamp.
 A run needs about 10 GB of free disk for its two layouts and the sign-off's
 function checks. The run on 50bb327 stopped when the disk was full.
 
+Run on bae8a5b
+--------------
+
+One run of ``.ci/run`` on a clean clone of commit bae8a5b, after the half
+bursts, the grade's two-slot W output and the row end straps (layouts L17 and
+G12), with an empty environment and HOME and nothing else running, took
+1,090 s (18 minutes 10 seconds), and all 11 steps passed. The test step's
+function checks end SIGNOFF PARTIAL with lock, design, bench, coverage and
+mutants passing, and the grade's floorplan step reads OPEN for its listed
+row (73.4% against 72%). A0's rebuilt DEF equals L17's. The test step ran
+513 s against 201 s before, for the ports bench at 16 and 8 lanes, the
+coverage and mutant checks that now run, and the extra bench. Start and
+length of each step, in seconds from the start of the run:
+
+==================  ==============================  ======  =======  =====  =======
+Step                Target                          Lane    Threads  Start  Seconds
+==================  ==============================  ======  =======  =====  =======
+grade-place         ``make place``                  layout  8        0      91
+test                ``make test``                   check   4        0      513
+grade-route         ``make final``                  layout  8        91     301
+a0-route            ``make final`` (A0)             layout  8        392    261
+grade-floorplan     ``make check-floorplan``        check   1        513    4
+grade-scan-placed   ``make scan-placed``            check   4        517    4
+grade-early         ``make signoff-early``          check   4        521    210
+a0-release-def      ``make check-release-def``      layout  1        653    1
+grade-route-check   ``make check-route``            check   1        731    1
+grade-scan-final    ``make scan-final``             check   4        732    5
+grade-equivalence   ``make equiv-final``            check   4        737    353
+==================  ==============================  ======  =======  =====  =======
+
 Run on 29e5823
 --------------
 
