@@ -71,8 +71,7 @@ module tfw_writeout (
     localparam int BEAT_DEPTH = 5;                   // covers the read latency at one beat a cycle
     localparam logic [3:0] MAX_OUTSTANDING = 4'd8;
     localparam logic [6:0] BEATS_AHEAD = 7'd2;       // reads left when the next burst is chosen
-    localparam logic [5:0] URGENT_WAITING = 6'd28;   // written entries that put a buffer first
-    localparam logic [5:0] CROWDED_WAITING = 6'd16;  // written entries of the last buffer that halve others' bursts
+    localparam logic [7:0] BURST_DEADLINE = 8'd24;   // cycles from a burst's first entry to its finish at the latest
 
     assign axi_awsize = 3'b110;
     assign axi_awburst = 2'b01;
@@ -160,13 +159,21 @@ module tfw_writeout (
 
     // BURST BUILDERS
     // Each buffer walks its closed entries in order and gathers runs of
-    // adjacent blocks into bursts of up to 16 beats within one 4 KB page.
-    // Finished bursts wait in a list of two, so that a buffer can start a
-    // burst every cycle. The first entry of a capture counts its skip from
-    // the buffer base and never extends the burst of the previous capture.
+    // adjacent blocks into bursts within one aligned kilobyte, so at most 16
+    // beats and never across a page. Finished bursts wait in a list of two,
+    // so that a buffer can start a burst every cycle. The first entry of a
+    // capture counts its skip from the buffer base and never extends the
+    // burst of the previous capture.
+    //
+    // A burst finishes at the latest 24 cycles after its first entry is
+    // taken, so that the entries of a slow buffer never wait for a whole
+    // kilobyte. The 24 cycles and the 8 that a finished burst needs to reach
+    // W make up the 32 entries of a queue.
     logic [3:0]        burst_valid;
     logic [3:0][39:6]  burst_block;
     logic [3:0][3:0]   burst_last_beat;
+    logic [3:0][7:0]   burst_time;        // cycle at which the burst's first entry was taken
+    logic [7:0]        now;
 `ifdef TFW_GRADE_1G5
     logic [3:0]        burst_offered;     // taken if the address register loads
     logic              address_open;
@@ -176,8 +183,13 @@ module tfw_writeout (
     logic [3:0]        buffer_idle;
     logic [3:0][5:0]   read_pointer;
     logic              draining;
-    logic [3:0]        shortening;        // a burst of 9 beats or more goes as its first 8
-    logic [3:0]        burst_cut;         // the AW channel would take the first 8 beats only
+
+    always_ff @(posedge clock) begin
+        if (reset)
+            now <= '0;
+        else
+            now <= now + 8'd1;
+    end
 
     for (genvar b = 0; b < 4; b++) begin : gen_builder
         logic [5:0]        scan_pointer;
@@ -189,6 +201,8 @@ module tfw_writeout (
         logic              forming;
         logic [39:6]       forming_block;
         logic [3:0]        forming_last_beat;
+        logic [7:0]        forming_time;
+        logic              due;              // the forming burst has reached its deadline
         logic [39:6]       next_block;
         logic [39:6]       start_block;
         logic [39:6]       entry_block;
@@ -206,21 +220,22 @@ module tfw_writeout (
         logic              list_room;
         logic [1:0][39:6]  list_block;
         logic [1:0][3:0]   list_last_beat;
+        logic [1:0][7:0]   list_time;
 
         assign scan_entry[b] = scan_pointer[4:0];
         assign list_room = list_count != 2'd2;
         assign start_block = scanned_first ? buffer_base[b][39:6] : next_block;
         assign entry_block = start_block + 34'(scanned_skip);
-        assign extend = forming && scanned_adjacent && next_block[11:6] != 6'd0 && forming_last_beat != 4'd15;
+        assign extend = forming && scanned_adjacent && next_block[9:6] != 4'd0;
         assign restart = !forming || list_room;
         assign scanned_take = scanned_valid && (extend || restart);
         assign caught_up = !scanned_valid && scan_pointer == entry_committed[b] && !entry_pending[b];
         assign close = !scanned_valid && forming && list_room
-                       && (forming_last_beat == 4'd15 || next_block[11:6] == 6'd0 || (draining && caught_up));
-        // A sixteenth adjacent entry finishes its burst as it is taken, a cycle
-        // earlier than a close, so that a fast buffer's burst is ready when W
-        // chooses.
-        assign fill = scanned_take && extend && forming_last_beat == 4'd14 && list_room;
+                       && (next_block[9:6] == 4'd0 || due || (draining && caught_up));
+        // The last entry of a kilobyte, and an entry taken at the deadline,
+        // finish the burst as they are taken, a cycle earlier than a close,
+        // so that a fast buffer's burst is ready when W chooses.
+        assign fill = scanned_take && extend && (next_block[9:6] == 4'hF || due) && list_room;
         assign finish = close || fill || (scanned_take && !extend && forming);
 
         always_ff @(posedge clock) begin
@@ -254,15 +269,15 @@ module tfw_writeout (
                     list_write <= !list_write;
 `ifdef TFW_GRADE_1G5
                 if (address_open) begin
-                    list_read <= list_read ^ (burst_offered[b] && !burst_cut[b]);
-                    list_count <= list_count + 2'(finish) - 2'(burst_offered[b] && !burst_cut[b]);
+                    list_read <= list_read ^ burst_offered[b];
+                    list_count <= list_count + 2'(finish) - 2'(burst_offered[b]);
                 end else begin
                     list_count <= list_count + 2'(finish);
                 end
 `else
-                if (burst_taken[b] && !burst_cut[b])
+                if (burst_taken[b])
                     list_read <= !list_read;
-                list_count <= list_count + 2'(finish) - 2'(burst_taken[b] && !burst_cut[b]);
+                list_count <= list_count + 2'(finish) - 2'(burst_taken[b]);
 `endif
             end
         end
@@ -281,13 +296,24 @@ module tfw_writeout (
             end else begin
                 forming_block <= entry_block;
                 forming_last_beat <= 4'd0;
+                forming_time <= now;
             end
+        end
+
+        // The deadline holds once reached, because the age wraps after 256
+        // cycles while a full list keeps the burst from finishing.
+        always_ff @(posedge clock) begin
+            if (reset || (scanned_take && !extend))
+                due <= 1'b0;
+            else if (8'(now - forming_time) >= BURST_DEADLINE - 8'd1)
+                due <= 1'b1;
         end
 
         for (genvar i = 0; i < 2; i++) begin : gen_list
             logic        gated_clock;
             logic [39:6] block;
             logic [3:0]  last_beat;
+            logic [7:0]  first_time;
 
             tfw_clock_gate u_gate (
                 .clock      (clock),
@@ -298,42 +324,19 @@ module tfw_writeout (
 
             always_ff @(posedge gated_clock) begin
                 block <= forming_block;
-                last_beat <= fill ? 4'd15 : forming_last_beat;
+                last_beat <= fill ? forming_last_beat + 4'd1 : forming_last_beat;
+                first_time <= forming_time;
             end
 
             assign list_block[i] = block;
             assign list_last_beat[i] = last_beat;
-        end
-
-        // HALF BURSTS
-        // While another buffer keeps W with a crowded queue, the first 8 beats
-        // of a longer burst go alone and the rest stays at the head of the list.
-        // A burst never crosses a page, so its second half starts in the same
-        // page and only the block within the page moves.
-        logic        split;              // the head burst's first 8 beats have gone
-        logic        head_taken;
-        logic [39:6] head_block;
-        logic [3:0]  head_last_beat;
-
-        assign head_block = list_block[list_read];
-        assign head_last_beat = list_last_beat[list_read];
-        assign burst_cut[b] = shortening[b] && !split && head_last_beat[3] && list_count == 2'd1;
-`ifdef TFW_GRADE_1G5
-        assign head_taken = address_open && burst_offered[b];
-`else
-        assign head_taken = burst_taken[b];
-`endif
-
-        always_ff @(posedge clock) begin
-            if (reset)
-                split <= 1'b0;
-            else if (head_taken)
-                split <= burst_cut[b];
+            assign list_time[i] = first_time;
         end
 
         assign burst_valid[b] = list_count != 2'd0;
-        assign burst_block[b] = split ? {head_block[39:12], head_block[11:6] + 6'd8} : head_block;
-        assign burst_last_beat[b] = burst_cut[b] ? 4'd7 : split ? {1'b0, head_last_beat[2:0]} : head_last_beat;
+        assign burst_block[b] = list_block[list_read];
+        assign burst_last_beat[b] = list_last_beat[list_read];
+        assign burst_time[b] = list_time[list_read];
         assign buffer_idle[b] = caught_up && !forming && list_count == 2'd0
                                 && read_pointer[b] == entry_committed[b];
     end
@@ -361,7 +364,6 @@ module tfw_writeout (
 `endif
     logic                        address_clock;
     logic                        address_fresh;      // the AW register's burst is not yet in the order list
-    logic                        address_cut;        // the AW register holds a half burst
     logic [ORDER_DEPTH-1:0][1:0] order_buffer;
     logic [ORDER_DEPTH-1:0][3:0] order_last_beat;
     logic [1:0]                  order_write;
@@ -370,81 +372,17 @@ module tfw_writeout (
     logic                        order_pop;
 
     // BURST CHOICE
-    // A burst is chosen only when few beats are left ahead of it. A buffer with
-    // 28 or more written entries not yet read goes first. Otherwise the buffer
-    // of the last burst keeps W while it has a burst ready, and the others
-    // follow by their written entries not yet read. A buffer that fills fast
-    // thus runs until its next burst is not ready, and the slow buffers' bursts
-    // fill those gaps instead of all going at once and filling its queue.
-    // The last burst's buffer is taken from the AW register a cycle after it
-    // loads, so that the AW registers drive no more loads, and a half burst
-    // leaves it unchanged.
-    logic       address_seen;                         // the order list has taken a burst
-    logic [1:0] last_buffer;
-
-    always_ff @(posedge clock) begin
-        if (reset)
-            address_seen <= 1'b0;
-        else if (address_fresh)
-            address_seen <= 1'b1;
-    end
-
-    always_ff @(posedge clock) begin
-        if (address_fresh && !address_cut)
-            last_buffer <= axi_awid;
-    end
-
-    // A buffer's bursts go 8 beats at a time while the last buffer holds more
-    // than 16 written entries not yet read and has gained one on each of the
-    // last two edges. Such a buffer gains nearly an entry a cycle while
-    // another burst runs, and to keep a burst ready it needs about 21 of its
-    // 32 entries, so its queue has room for 8 more beats but not for 16.
-    logic [3:0][5:0] committed_before;
-    logic [3:0]      gained;              // an entry was written on the last edge
-    logic [3:0]      gained_before;       // and on the edge before
-    logic [5:0]      last_waiting;
-
+    // A burst is chosen only when few beats are left ahead of it, and of the
+    // buffers with a burst ready the one whose burst began earliest goes
+    // first, the lower buffer on a tie. The ranking is registered a cycle
+    // earlier. W thus writes the blocks in about the order in which they
+    // were packed, and no queue holds much more than the entries of its
+    // last 24 cycles and the bursts ahead of them.
     always_ff @(posedge clock) begin
         for (int b = 0; b < 4; b++) begin
-            committed_before[b] <= entry_committed[b];
-            if (reset)
-                gained_before[b] <= 1'b0;
-            else
-                gained_before[b] <= gained[b];
-        end
-    end
-
-    always_comb begin
-        for (int b = 0; b < 4; b++)
-            gained[b] = entry_committed[b] != committed_before[b];
-    end
-
-    assign last_waiting = entry_committed[last_buffer] - read_pointer[last_buffer];
-
-    always_ff @(posedge clock) begin
-        for (int b = 0; b < 4; b++) begin
-            if (reset)
-                shortening[b] <= 1'b0;
-            else
-                shortening[b] <= address_seen && last_buffer != 2'(b) && last_waiting > CROWDED_WAITING
-                                 && gained[last_buffer] && gained_before[last_buffer];
-        end
-    end
-
-    always_ff @(posedge clock) begin
-        for (int b = 0; b < 4; b++) begin
-            for (int c = 0; c < 4; c++) begin
-                logic [5:0] waiting_b;
-                logic [5:0] waiting_c;
-                waiting_b = entry_committed[b] - read_pointer[b];
-                waiting_c = entry_committed[c] - read_pointer[c];
-                if ((waiting_b >= URGENT_WAITING) != (waiting_c >= URGENT_WAITING))
-                    outranks[b][c] <= waiting_b >= URGENT_WAITING;
-                else if (address_seen && (last_buffer == 2'(b)) != (last_buffer == 2'(c)))
-                    outranks[b][c] <= last_buffer == 2'(b);
-                else
-                    outranks[b][c] <= waiting_b > waiting_c || (waiting_b == waiting_c && b < c);
-            end
+            for (int c = 0; c < 4; c++)
+                outranks[b][c] <= 8'(now - burst_time[b]) > 8'(now - burst_time[c])
+                                  || (burst_time[b] == burst_time[c] && b < c);
         end
     end
 
@@ -490,7 +428,6 @@ module tfw_writeout (
             axi_awaddr <= {burst_block[address_buffer], 6'b000000};
             axi_awlen <= {4'b0000, burst_last_beat[address_buffer]};
             axi_awid <= address_buffer;
-            address_cut <= burst_cut[address_buffer];
         end
     end
 `else
@@ -512,7 +449,6 @@ module tfw_writeout (
         axi_awaddr <= {burst_block[address_buffer], 6'b000000};
         axi_awlen <= {4'b0000, burst_last_beat[address_buffer]};
         axi_awid <= address_buffer;
-        address_cut <= burst_cut[address_buffer];
     end
 `endif
 
