@@ -247,6 +247,7 @@ module tfw_ports_tb #(
 
     rate_case_t rate_cases[$];
     string      rate_misses[$];
+    real        rate_figures[$];                          // measured, in the order of rate_cases
 
     // Cycle at which primitive `index` of a capture and every earlier one are
     // in L2.
@@ -298,12 +299,14 @@ module tfw_ports_tb #(
             bit strict = rate_cases[i].strict;
             real limit = strict ? goal : goal * 1.02;
             string rule = strict ? "any figure above the pack's goal" : "a figure more than 2% above the goal";
+            rate_figures.push_back(measured);
             $display("FIGURE %s %0.3f %0.3f at %0d lanes, where %s is a miss", rate_cases[i].name, measured, goal,
                      LANES, rule);
             if (measured > limit)
                 rate_misses.push_back($sformatf("%s %0.3f against %0.3f (%s)", rate_cases[i].name, measured, goal,
                                                 strict ? "above the pack's goal" : "more than 2% above"));
         end
+        summarize_rates();
         if (rate_misses.size() > 0) begin
             string joined = rate_misses[0];
             for (int i = 1; i < rate_misses.size(); i++)
@@ -311,6 +314,28 @@ module tfw_ports_tb #(
             fail($sformatf("%0d of %0d rates miss at %0d lanes: %s", rate_misses.size(), rate_cases.size(), LANES,
                            joined));
         end
+    endfunction
+
+    // The count above the goal and the worst figure against its goal, for a
+    // run of many captures whose FIGURE lines are too many to read.
+    function automatic void summarize_rates();
+        int above = 0;
+        int worst = 0;
+        real worst_ratio = 0.0;
+        foreach (rate_cases[i]) begin
+            real ratio = rate_figures[i] / rate_cases[i].goal;
+            if (rate_figures[i] > rate_cases[i].goal)
+                above++;
+            if (ratio > worst_ratio) begin
+                worst_ratio = ratio;
+                worst = i;
+            end
+        end
+        if (rate_cases.size() == 0)
+            return;
+        $display("SUMMARY %0d of %0d rates above the goal, %0d misses, worst %s %0.3f against %0.3f at %0d lanes",
+                 above, rate_cases.size(), rate_misses.size(), rate_cases[worst].name, rate_figures[worst],
+                 rate_cases[worst].goal, LANES);
     endfunction
 
     // CYCLE STEP
@@ -765,16 +790,18 @@ module tfw_ports_tb #(
     // measured on its own. The goal is the slower of the pack at LANES and
     // channel_goal, the cycles that the varying port and W need.
     function automatic void rate_case(tiler_plan plan, string name, int topology, int components, counts_t counts,
-                                      int strides[4], bit [39:0] base, int primitives, real channel_goal);
+                                      int strides[4], bit [39:0] base, int primitives, real channel_goal,
+                                      int reuse_percent = 0);
         rate_case_t entry;
         int corners = topology == POINTS ? 1 : topology <= LINE_STRIP ? 2 : 3;
-        int references = topology == POINTS ? primitives : primitives + corners - 1;
+        bit list = topology == LINE_LIST || topology == TRIANGLE_LIST;
+        int references = topology == POINTS ? primitives : list ? corners * primitives : primitives + corners - 1;
         int pack_goal = (corners * components + LANES - 1) / LANES;
         plan.declare(low_mask(components), counts, bases_from(base, 40'h100_0000), sizes_all(32'h0100_0000),
                      strides);
         void'(open_capture(plan));
         plan.draw(topology, rate_cases.size());
-        plan.stream(references);
+        plan.stream(references, reuse_percent);
         close_capture(plan);
         entry.name = name;
         entry.capture = rate_cases.size() + 1;
@@ -891,6 +918,124 @@ module tfw_ports_tb #(
         wait_done();
         report_rates();
     endtask
+
+    // SPLIT SWEEPS
+    // Triangle captures of n components at packed strides, held to the pack's
+    // goal of ceil(3n/LANES) cycles a triangle, which the specification's rate
+    // table gives for every split of the n components over the four buffers.
+    // Strips of 16 components take every split, and the other sweeps a fixed
+    // spread: the corner splits, the splits named below, and compositions
+    // drawn from three sorted cut points in 0..n with a seed of n. A buffer
+    // drawn for each component gives mostly even splits, which pass. A sweep
+    // is cut into parts of SPLITS_PER_PART captures, each a run of its own
+    // (+part=K), so that the parts can run side by side.
+    //
+    // Each length is the shortest found at which every split that misses on
+    // the RTL of 4493bec reads the figure of a run of 2,600 triangles. At 16
+    // components the misses agree from 464 triangles, and at 512 all 969
+    // splits do. Of the wider splits, 4, 3, 23, 2 at 32 components reads 5.945
+    // at 512 triangles, 6.203 at 768, and 6.012 at 900 and at 2,600, and the
+    // other misses agree from 512 on.
+    localparam int SWEEP_PRIMITIVES      = 512;
+    localparam int WIDE_SWEEP_PRIMITIVES = 900;           // 32 components and more
+    localparam int SPLITS_PER_PART       = 25;
+    localparam int SWEEP_DRAWS           = 40;            // random compositions of a spread
+    localparam int LIST_REUSE            = 70;            // percent of list indices to a vertex in the window
+
+    typedef counts_t splits_t[$];
+
+    function automatic splits_t every_split(int components);
+        splits_t splits;
+        for (int a = 0; a <= components; a++)
+            for (int b = 0; a + b <= components; b++)
+                for (int c = 0; a + b + c <= components; c++)
+                    splits.push_back('{a, b, c, components - a - b - c});
+        return splits;
+    endfunction
+
+    function automatic splits_t spread_of_splits(int components, splits_t named);
+        splits_t splits;
+        random_source draws = new(components);
+
+        // corners
+        for (int b = 0; b < 4; b++) begin
+            counts_t whole = '{0, 0, 0, 0};
+            counts_t single = '{1, 1, 1, 1};
+            whole[b] = components;
+            single[b] = components - 3;
+            splits.push_back(whole);
+            splits.push_back(single);
+        end
+
+        foreach (named[i])
+            splits.push_back(named[i]);
+
+        // compositions from three cut points
+        for (int i = 0; i < SWEEP_DRAWS; i++) begin
+            int cut[3];
+            foreach (cut[k])
+                cut[k] = draws.below(components + 1);
+            cut.sort();
+            splits.push_back('{cut[0], cut[1] - cut[0], cut[2] - cut[1], components - cut[2]});
+        end
+        return splits;
+    endfunction
+
+    task automatic run_split_sweep(string shape, int topology, int components, splits_t splits);
+        bit [39:0] base = 40'h40_0000_0000;
+        int parts = (splits.size() + SPLITS_PER_PART - 1) / SPLITS_PER_PART;
+        int part = -1;
+        int first;
+        int last;
+        int pack_goal = (3 * components + LANES - 1) / LANES;
+        int primitives = components > 16 ? WIDE_SWEEP_PRIMITIVES : SWEEP_PRIMITIVES;
+
+        void'($value$plusargs("part=%d", part));
+        if (part < 0 || part >= parts) begin
+            fail($sformatf("bench: +part=%0d is outside parts 0 to %0d", part, parts - 1));
+            return;
+        end
+        first = part * SPLITS_PER_PART;
+        last = first + SPLITS_PER_PART < splits.size() ? first + SPLITS_PER_PART - 1 : splits.size() - 1;
+        $display("INFO part %0d of %0d parts, splits %0d to %0d of %0d, %0d triangles each", part, parts, first,
+                 last, splits.size(), primitives);
+
+        l2.latency_low = 2;
+        l2.latency_high = 2;
+        cycle_limit = (last - first + 1) * (2 * primitives * pack_goal + 2000);
+
+        // Each capture starts from a reset. Back to back, a capture starts
+        // from the queue and burst state that the one before left, and the
+        // same split then reads different figures in different places.
+        for (int i = first; i <= last; i++) begin
+            tiler_plan plan = new(random);
+            int strides[4];
+            for (int b = 0; b < 4; b++)
+                strides[b] = 4 * splits[i][b];
+            rate_case(plan, $sformatf("%s_%0d_%0d_%0d_%0d", shape, splits[i][0], splits[i][1], splits[i][2],
+                                      splits[i][3]),
+                      topology, components, splits[i], strides, base, primitives, 3.0,
+                      topology == TRIANGLE_LIST ? LIST_REUSE : 0);
+            base += 40'h1_0000_0000;
+            apply_reset(plan, 8);
+            wait_done();
+        end
+        report_rates();
+    endtask
+
+    // The worst strips of 16 components, and uneven splits at 32, 48 and 64
+    // components, that read above the goal on the RTL of 4493bec.
+    function automatic splits_t named_splits(int components);
+        splits_t named;
+        case (components)
+            16: named = '{'{3, 2, 1, 10}, '{2, 0, 8, 6}, '{12, 1, 2, 1}, '{13, 1, 2, 0}, '{2, 3, 11, 0}};
+            32: named = '{'{9, 1, 1, 21}};
+            48: named = '{'{2, 40, 4, 2}, '{44, 4, 0, 0}};
+            64: named = '{'{4, 19, 6, 35}};
+            default: named = {};
+        endcase
+        return named;
+    endfunction
 
     // FULL QUEUE AT ITS WRAP
     // Buffer 2's queue full while its write pointer stands at entry 16, so
@@ -1092,6 +1237,12 @@ module tfw_ports_tb #(
             "rates_blocks":            run_rates_blocks();
             "rates_gaps":              run_rates_gaps();
             "rates_crowded":           run_rates_crowded();
+            "split_strips_16":         run_split_sweep("strip", TRIANGLE_STRIP, 16, every_split(16));
+            "split_strips_32":         run_split_sweep("strip", TRIANGLE_STRIP, 32, spread_of_splits(32, named_splits(32)));
+            "split_strips_48":         run_split_sweep("strip", TRIANGLE_STRIP, 48, spread_of_splits(48, named_splits(48)));
+            "split_strips_64":         run_split_sweep("strip", TRIANGLE_STRIP, 64, spread_of_splits(64, named_splits(64)));
+            "split_fans_16":           run_split_sweep("fan", TRIANGLE_FAN, 16, spread_of_splits(16, named_splits(16)));
+            "split_lists_16":          run_split_sweep("list", TRIANGLE_LIST, 16, spread_of_splits(16, named_splits(16)));
             "full_queue_wrap":         run_full_queue_wrap();
             "queue_bank_idle":         run_queue_bank_idle();
             "query_after_begin":       run_query_after_begin();
