@@ -363,17 +363,20 @@ ports_build = mkdir -p $(1)/verilator; \
         tb/tfw_model.sv tb/tfw_agents.sv tb/tfw_ports_tb.sv \
         > $(1)/build.log 2>&1 || (tail -n 30 $(1)/build.log; exit 1)
 
+# $(call ports_verdict,KEY,NAME): the verdict of the run in $$log. A run
+# that fails reads open where signoff/pending lists it under KEY_NAME, and a
+# listed run that passes fails, so that its row is taken out.
+ports_verdict = listed=$$(grep -c "^$(PENDING_PREFIX)$(1)_$(2) " signoff/pending); \
+    if $(call bench_passed,$$log); then \
+        if [ $$listed = 0 ]; then verdict=pass; else verdict=FAIL; status=1; echo "$(2) passes and is listed in signoff/pending" >> $$log; fi; \
+    elif [ $$listed = 0 ]; then verdict=FAIL; status=1; else verdict=open; fi
+
 # $(call ports_runs,FOLDER,CASES,KEY): every case, with the figures of the
-# rate cases. A case that fails reads open where signoff/pending lists it
-# under KEY_CASE, and a listed case that passes fails, so that its row is
-# taken out.
+# rate cases.
 ports_runs = status=0; for test in $(2); do \
         log=$(1)/$$test.log; \
         $(1)/verilator/tb +test=$$test +seed=1 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-        listed=$$(grep -c "^$(PENDING_PREFIX)$(3)_$$test " signoff/pending); \
-        if $(call bench_passed,$$log); then \
-            if [ $$listed = 0 ]; then verdict=pass; else verdict=FAIL; status=1; echo "$$test passes and is listed in signoff/pending" >> $$log; fi; \
-        elif [ $$listed = 0 ]; then verdict=FAIL; status=1; else verdict=open; fi; \
+        $(call ports_verdict,$(3),$$test); \
         printf '%-26s %-5s %s\n' $$test $$verdict "$$(grep -m 1 '^BENCH FAIL\|Assertion failed' $$log)"; \
         grep '^FIGURE ' $$log | cut -d ' ' -f 2-4 | sed 's/^/    /'; \
     done; exit $$status
@@ -396,3 +399,45 @@ $(PORTS_EIGHT_LANES_DIR)/verilator/tb: $(PORTS_SOURCES)
 
 bench-ports-eight-lanes: $(PORTS_EIGHT_LANES_DIR)/verilator/tb
 	@$(call ports_runs,$(PORTS_EIGHT_LANES_DIR),$(PORTS_RATE_TESTS),ports_eight_lanes)
+
+# SPLIT SWEEPS
+# The ports bench's sweeps of buffer splits, in parts of up to 25 captures,
+# run side by side SPLIT_JOBS at a time, the longest first. Each part reads its own pending key,
+# KEY_SWEEP_partK. A sweep fails when the number of its parts listed here
+# differs from the number that the bench reports.
+SPLIT_JOBS ?= 4
+SPLIT_PARTS := $(foreach sweep,strips_64 strips_48 strips_32,split_$(sweep)_part0 split_$(sweep)_part1) \
+    $(foreach sweep,fans_16 lists_16,split_$(sweep)_part0 split_$(sweep)_part1 split_$(sweep)_part2) \
+    $(foreach part,$(shell seq 0 38),split_strips_16_part$(part))
+
+# $(call split_runs,FOLDER,KEY): every part, a verdict line for each with its
+# summary, then each sweep's count above the goal and its worst figure
+split_runs = rm -f $(1)/split_*.log; \
+    printf '%s\n' $(SPLIT_PARTS) | xargs -P $(SPLIT_JOBS) -I{} sh -c \
+        'name={}; $(1)/verilator/tb +test=$${name%_part*} +part=$${name\#\#*_part} +seed=1 +period_ns=$(BENCH_PERIOD) > $(1)/{}.log 2>&1'; \
+    status=0; for name in $(SPLIT_PARTS); do \
+        log=$(1)/$$name.log; \
+        $(call ports_verdict,$(2),$$name); \
+        printf '%-24s %-5s %s\n' $$name $$verdict \
+            "$$(grep -m 1 '^SUMMARY\|^BENCH FAIL: .*bench:\|Assertion failed\|watchdog' $$log | sed 's/^SUMMARY //')"; \
+    done; \
+    for sweep in $$(printf '%s\n' $(SPLIT_PARTS) | sed 's/_part[0-9]*$$//' | sort -u); do \
+        listed=$$(printf '%s\n' $(SPLIT_PARTS) | grep -c "^$${sweep}_part"); \
+        parts=$$(sed -n 's/^INFO part 0 of \([0-9]*\) parts.*/\1/p' $(1)/$${sweep}_part0.log); \
+        [ "$$parts" = "$$listed" ] || { echo "$$sweep: $$listed parts listed, the bench has $${parts:-none}"; status=1; }; \
+        cat $(1)/$${sweep}_part*.log | awk -v sweep=$$sweep '/^FIGURE / { runs++; if ($$3 > $$4) above++; \
+            if ($$3 / $$4 > worst) { worst = $$3 / $$4; name = $$2; figure = $$3; goal = $$4 } } \
+            END { printf "%-16s %d of %d rates above the goal, worst %s %.3f against %.3f\n", \
+                  sweep, above, runs, name, figure, goal }'; \
+    done; exit $$status
+
+.PHONY: bench-ports-splits bench-ports-splits-eight-lanes
+
+bench-ports-splits: $(PORTS_DIR)/verilator/tb
+	@$(call split_runs,$(PORTS_DIR),ports)
+
+bench-ports-splits-eight-lanes: $(PORTS_EIGHT_LANES_DIR)/verilator/tb
+	@$(call split_runs,$(PORTS_EIGHT_LANES_DIR),ports_eight_lanes)
+
+# The grade's landing checks run both sweeps beside the ports bench's cases.
+test: $(if $(filter tfw_1g5,$(PART)),bench-ports-splits bench-ports-splits-eight-lanes)
