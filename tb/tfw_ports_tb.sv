@@ -1023,8 +1023,9 @@ module tfw_ports_tb #(
         report_rates();
     endtask
 
-    // The worst strips of 16 components, and uneven splits at 32, 48 and 64
-    // components, that read above the goal on the RTL of 4493bec.
+    // Uneven splits that read above the goal on the RTL of 4493bec in strips
+    // run back to back. From a reset, 2, 0, 8, 6 and 2, 3, 11, 0 and
+    // 13, 1, 2, 0 read 3.000 there.
     function automatic splits_t named_splits(int components);
         splits_t named;
         case (components)
