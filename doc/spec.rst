@@ -575,39 +575,34 @@ Write-out
 
 A burst builder for each buffer walks its written entries in order. It adds
 each skip to its block address and extends the forming burst while blocks
-are adjacent, the burst stays within one 4 KB page and it has fewer than 16
-beats. An entry with the first-of-capture flag adds its skip to the buffer
-base instead and always starts a new burst. The entries of a capture that a
-begin cuts short therefore keep their addresses and go out ahead of the new
-capture's. A burst leaves when it is full, reaches the end of a page or meets a
-skip, or, after an end, when every entry of the buffer has been written. A
-full burst finishes in the cycle in which its sixteenth entry is taken. Up to
-two finished bursts of each buffer wait for the address channel, so a buffer
-can start a burst every cycle. The address channel takes a burst
-while its buffer has fewer than 8 bursts outstanding, the burst order list
-has room for four and at most two beats of earlier bursts are still to be
-read. A burst counts as outstanding from the cycle in which its address is
-offered until the edge after its write response. Of the buffers with a burst
-ready it takes a buffer with 28 or more written entries not yet read first,
-then the buffer of the previous whole burst, and then the one with the most written
-entries not yet read, the lower buffer first on a tie. The ranking is
-registered a cycle earlier. A buffer that fills fast therefore keeps W until
-its next burst is not ready in time, and the bursts that slower buffers
-finished in the same cycles fill those gaps one at a time, so that its queue
-does not fill behind them.
+are adjacent and stay within one aligned kilobyte, so a burst has at most 16
+beats and never crosses a 4 KB page. An entry with the first-of-capture flag
+adds its skip to the buffer base instead and always starts a new burst. The
+entries of a capture that a begin cuts short therefore keep their addresses
+and go out ahead of the new capture's. A burst leaves when it reaches the end
+of its kilobyte or meets a skip, 24 cycles after the builder took its first
+entry, or, after an end, when every entry of the buffer has been written.
+The entry that ends a kilobyte, and an entry taken at the deadline, finish
+their burst as they are taken. Up to two finished bursts of each buffer wait for the address channel, so a buffer can start a burst every
+cycle. The address channel takes a burst while its buffer has fewer than 8
+bursts outstanding, the burst order list has room for four and at most two
+beats of earlier bursts are still to be read. A burst counts as outstanding
+from the cycle in which its address is offered until the edge after its
+write response. Of the buffers with a burst ready it takes the burst whose
+first entry was taken earliest, the lower buffer first on a tie. The ranking
+is registered a cycle earlier, and ages are counted modulo 256 cycles.
 
-A fast buffer needs about 21 of its 32 queue entries to keep a whole burst
-ready at each choice: the beats still to be read, the 16 entries of the next
-burst and the entries on their way to the burst builder. It gains nearly one
-entry a cycle while another buffer's burst runs, so its queue has room for 8
-more beats but not for 16. While the buffer of the previous whole burst holds
-more than 16 written entries not yet read and an entry was written to it on
-each of the last two edges, another buffer's burst of 9 beats or more
-therefore goes as its first 8 beats. The rest stays at the head of that
-buffer's list and goes as a burst of its own at a later choice, and a half
-burst does not change which buffer was the previous one. Strips of 16
-components split 15, 1, 0 and 0 take 3.000 cycles a triangle this way
-against 3.035 with whole bursts.
+W therefore writes the blocks in about the order in which the pack wrote
+them. A buffer that fills a kilobyte within 24 cycles sends whole kilobytes
+(at 16 lanes and 16 components, a buffer that takes two thirds of the blocks
+or more), and a slower one sends what it has gathered by the deadline, so
+that no entry waits for a whole kilobyte while W idles or another queue
+fills. The 24 cycles and the 8 that a finished
+burst needs to reach W (the list, the address register, two beats ahead and
+the read latency) make up the 32 entries of a queue. A slow buffer thus
+sends short bursts. At 16 components split 15, 1, 0 and 0, for example,
+buffer 0 sends whole kilobytes and buffer 1 a burst of two beats every 32
+cycles.
 
 A burst joins the order list from the AW register on the edge after its
 address is offered, and queue reads follow the list at one beat a cycle.
@@ -732,16 +727,17 @@ Measuring a rate
 ~~~~~~~~~~~~~~~~
 
 A primitive counts as written on the cycle at which it and every earlier
-primitive of its capture are in L2 (its last W beat transferred). The W channel writes each buffer in bursts
-of up to 16 beats, so primitives are written in groups, and the cycles at
-which they are written repeat only once every used buffer has moved by whole
-bursts. The testbench therefore measures every rate over whole periods of
+primitive of its capture are in L2 (its last W beat transferred). The W
+channel writes each buffer in bursts within aligned kilobytes, so primitives
+are written in groups, and the cycles at which they are written repeat only
+once every used buffer has moved by whole kilobytes. The testbench therefore measures every rate over whole periods of
 that pattern:
 
 - The burst period P is the smallest multiple of 8 primitives (the indices of
   one topology word) for which P V s is a multiple of 1,024 bytes for the
   stride s of every used buffer. The buffer bases of the rate runs are
-  page-aligned, so every burst of adjacent blocks starts on a 1 KB boundary.
+  page-aligned, so each buffer's kilobytes fall at the same place in every
+  period.
 - For a run of N primitives, the window opens on the cycle at which primitive
   N/5 is written and spans the largest whole number of periods that ends by
   primitive 4N/5. The rate is the window's cycles over its primitives.
@@ -924,12 +920,6 @@ A0 as follows:
   copies, one for each 64 data bits and one for the strobes and the last
   flag, to keep its fanout tree short. The four strobe bits of a dword share
   one select.
-- We made this change because the ready did not fit at the W register's load
-  selects. The buffer tree to 577 selects and the mux took 223 ps of the
-  286 ps, and the path missed setup by 32.0 ps on layout G9. Eight clock
-  gates with the ready in their enable still missed by 21.4 ps, because the
-  flow clones them into 68 leaf gates that each need 61.7 ps of enable
-  setup.
 - A beat moves into the second slot only while the port stalls, and a credit
   of ``beats_owed`` returns when a beat reaches the slot that the port shows,
   where A0 returns it when a beat enters the W register. The beat buffer and

@@ -122,7 +122,7 @@ clock gates with the ready in their enable. The flow clones each gate at the
 leaves, and the ready then reaches 68 gate enables with 61.7 ps of
 setup each, so the worst path still misses by 21.40 ps, at fewer endpoints.
 The specification's grade section gives the same budget for a ready that
-drives a gate enable.
+drives a gate enable, and the grade's run record the figures of both.
 L15's whole run S14 failed the static drop on VSS, 3.155% at replay register
 file 1's clock buffer at the end of a row piece 4.4 um from its VSS strap
 (layout notes, Power grid). R1 is A0 with row end straps on the RTL of

@@ -245,3 +245,111 @@ Unchecked
   and reads 2.005 with half bursts, within its 2% allowance. The goal is
   typed into the case, and the figure counts a window of whole burst periods
   whose ends fall differently after each change.
+
+Bursts by kilobyte, deadline and age
+------------------------------------
+
+With the half bursts, strips of 16 components split 15, 1, 0 and 0 took
+3.000 cycles a triangle against 3.035 with whole bursts, and the eleven
+splits of the ports bench read 3.000. A sweep of every split of 16
+components over the four buffers (strips of 2,600 triangles, packed strides,
+page-aligned bases, every ready high, responses two cycles after the last
+beat) still read up to 3.129 cycles a triangle, for 3, 2, 1 and 10. The
+ports bench's split sweeps (testbench notes, Split sweeps) measured, on the
+RTL of 4493bec:
+
+==================  ======================  ====================
+Sweep               above the goal          worst
+==================  ======================  ====================
+strips, 16          225 of 969              3.129 (3, 2, 1, 10)
+strips, 32          14 of 49                6.164 (2, 11, 18, 1)
+strips, 48          27 of 50                9.328 (2, 40, 4, 2)
+strips, 64          27 of 49                12.164 (4, 19, 6, 35)
+fans, 16            11 of 53                3.129
+indexed lists, 16   11 of 53                3.129
+==================  ======================  ====================
+
+At 8 lanes every split met its figure.
+
+Cause
+~~~~~
+
+We counted the cycles in each measuring window in which the pack was held
+by the queue and in which W carried no beat. Every window that read above
+its goal held the pack. For 12, 1, 2 and 1, traced cycle by cycle, two
+patterns alternate. Buffer 0 fills at 0.75 entries a cycle, so while a slow
+buffer's whole burst of 16 beats runs it gains 12 entries, and its queue
+reached 32 entries from 23 and held the pack for 8 cycles. Later all four
+queues stood at 15 written entries, so none had a whole burst, and W idled
+for 4 cycles until buffer 0's sixteenth entry arrived. A whole burst of 16
+beats needs about 21 entries of a fast buffer's queue, and 15 entries of
+each slow buffer wait for their sixteenth, so no ranking of whole bursts
+keeps both W busy and the fast queue below 32 entries for every split.
+
+Change
+~~~~~~
+
+- A burst ends at a kilobyte boundary instead of after 16 beats from its
+  first block, so that a burst cut short puts the next one back on the
+  kilobytes.
+- A forming burst finishes at the latest 24 cycles after the builder took its
+  first entry. The 24 cycles and the 8 that a finished burst needs to reach
+  W make up the 32 entries of a queue.
+- The address channel takes the burst whose first entry was taken earliest,
+  in place of the urgent, previous-buffer and most-waiting ranking. W then
+  writes the blocks in about the order in which they were packed.
+- The half bursts, the urgent threshold of 28 entries and the crowded
+  threshold of 16 entries are gone.
+
+Every split of the sweeps then reads exactly its goal, from reset and back
+to back, with no held cycle in any window:
+
+====================================  ================  ==================
+Run                                   4493bec           bursts by age
+====================================  ================  ==================
+split sweeps, 16 lanes, 1,223 runs    315 above         0 above
+the same at 2,600 triangles           not run           0 above
+split sweeps, 8 lanes, 1,223 runs     0 above           0 above
+strips of 16, 969 splits, six
+captures back to back a run           224 above         0 above
+strips of 32, 48 and 64, 48 each,
+back to back                          not run           0 above
+``rate_list_n16`` (locked bench)      6.047             5.984
+other locked rate figures             as before         as before
+====================================  ================  ==================
+
+Trials that did not land
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first four were run back to back (six captures of 2,600 triangles a
+run), the others with the split sweeps from reset at 2,600 triangles.
+
+- Finishing a forming burst when no burst is ready and 24 written entries
+  wait in all, ranked as before: 705 of 969 above, up to 3.385, and most of
+  those windows held no cycle. Bursts no longer kept to the kilobytes, so
+  the figures moved with the window.
+- The same for the previous burst's buffer only: 402 of 969 above, up to
+  3.132, none held. A slow buffer became the previous buffer and lost its
+  place on the kilobytes.
+- The same for the widest buffer only: 253 of 969 above, up to 3.047, 71 of
+  them held.
+- The widest buffer only, with bursts ending at kilobytes: 68 of 969 above,
+  up to 3.094, all held. The figures kept to the windows again.
+- A buffer goes first, and its forming burst is finished, once its entries
+  not yet offered and 20 cycles at its share of the blocks exceed 31, and
+  other buffers wait meanwhile: 27 of 1,223 above, up to 12.135 for 61, 1,
+  1 and 1 at 64 components, all held. A fast buffer's queue still filled
+  while three slow buffers' whole bursts ran in turn.
+- Deadlines other than 24 cycles, with the age ranking: 20 cycles gave 0 at
+  2,600 triangles but 27 above at 512, up to 3.047; 28 gave 8 above, up to
+  3.002; 32 gave 71, up to 3.006; 48 gave 102, up to 3.012. No window held
+  the pack at 20 to 32 cycles, so these figures move with the window.
+
+Unchecked
+~~~~~~~~~
+
+- The deadline was tried at 20, 24, 28, 32 and 48 cycles, and only 24 read
+  every split exactly. The neighbours miss by window alone, but the figure's
+  exactness rests on this value.
+- The age is counted modulo 256 cycles. A burst that waits longer, behind a
+  held AW channel, ranks as young until the others have left.

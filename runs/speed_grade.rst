@@ -381,3 +381,17 @@ throughput                  3.0 cycles a triangle
 
 The drop is judged with the 2 mW of the limits added to each register
 file's Liberty clock-pin power, as for A0 (README, weaknesses).
+
+Two-slot W output (G9, G10)
+---------------------------
+
+The grade's W output became two slots behind a registered 2:1 select
+because ``axi_wready`` did not fit at the W data registers' load selects.
+On layout G9 the buffer tree to the 577 selects and the select took 223 ps
+of the ready's 286 ps, and the path missed setup by 34.88 ps at 608
+endpoints in the flow and by 32.0 ps at sign-off (SG9s). The trial G10
+loaded the W register through eight clock gates with the ready in their
+enable. The flow cloned them into 68 leaf gates that each need 61.7 ps of
+enable setup, and the path still missed by 21.4 ps. With the two slots the
+ready reaches only the valid bits and the pointer, and G12 met timing
+(run table).

@@ -935,7 +935,8 @@ module tfw_ports_tb #(
     // components the misses agree from 464 triangles, and at 512 all 969
     // splits do. Of the wider splits, 4, 3, 23, 2 at 32 components reads 5.945
     // at 512 triangles, 6.203 at 768, and 6.012 at 900 and at 2,600, and the
-    // other misses agree from 512 on.
+    // other misses agree from 512 on. On the current RTL every split reads its
+    // goal at these lengths and at 2,600 triangles.
     localparam int SWEEP_PRIMITIVES      = 512;
     localparam int WIDE_SWEEP_PRIMITIVES = 900;           // 32 components and more
     localparam int SPLITS_PER_PART       = 25;
