@@ -35,6 +35,9 @@ export CTS_MACRO_SLEW = 65
 # REPAIR
 export HOLD_SLACK_MARGIN = 10
 
+# The size that port buffering gives most inputs.
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
+
 # SCAN ENABLE TREE
 export SCAN_TREE_LEAF = 24
 export SCAN_TREE_LEAF_SPAN = 40

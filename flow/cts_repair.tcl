@@ -261,6 +261,35 @@ estimate_parasitics -placement
 # pins than before, then setup and hold at every corner.
 repair_design_helper
 repair_timing_helper
+
+# PORT BUFFERS
+# Repair can take out the buffer that placement gave an input port, or hang a
+# critical load ahead of it, which leaves the port meeting logic directly
+# (axi_awready into a NOR2 on L18 and into an OR2 on G13, topo_data[3] and
+# [13] into an AO32 on G0), and sign-off's port check fails that. Each input
+# but the clock that reaches a cell other than a buffer or an inverter gets a
+# buffer beside its pin again, and every input's net is held from here on,
+# so that no later repair takes the buffer out.
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getIoType] ne "INPUT"
+            || [$port getName] eq "gpu_clk"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        set box [$port getBBox]
+        insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] \
+            -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+            -buffer_name port_buffer -net_name port_buffer
+        puts "Port buffer on [$port getName]"
+    }
+    $net setDoNotTouch 1
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

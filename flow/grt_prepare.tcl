@@ -18,24 +18,6 @@ set_global_routing_layer_adjustment M7 0.10
 # placement and clock tree stages keep their own repair.
 set ::env(SLEW_MARGIN) 15
 
-# PORT NETS
-# Setup repair on global routes can hang a critical load on a port net ahead
-# of the port's buffer, which leaves the port meeting logic directly (G0:
-# topo_data[3] and [13] into an AO32). A part that sets PORT_NETS_FIXED keeps
-# every input's net but the clock's as it stands from here on. Outputs and the
-# supply nets stay free: held, the tie cell of the constant AXI outputs drove
-# twelve ports at 333 ps (G2), and the filler placed later was left off the
-# grid (G1).
-if {[env_var_exists_and_non_empty PORT_NETS_FIXED]} {
-    foreach port [[ord::get_db_block] getBTerms] {
-        set net [$port getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$port getIoType] eq "INPUT"
-                && [$port getName] ne "gpu_clk"} {
-            $net setDoNotTouch 1
-        }
-    }
-}
-
 # CONSTANT OUTPUTS
 # Synthesis leaves the constant AXI outputs on one tie cell for each value, so
 # that one net reaches several ports along the south edge, and repair on global

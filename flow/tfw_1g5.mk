@@ -14,10 +14,6 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_scan_enable.tcl
 
 # GLOBAL ROUTE
-# Port nets are held from global routing on, so that repair keeps every port
-# behind its buffer.
-export PORT_NETS_FIXED = 1
-
 # Each constant output gets a tie cell of its own (G3: eight constant outputs
 # on one buffer read 108.2 ps against 80 ps).
 export PORT_TIES_SPLIT = 1
