@@ -351,8 +351,8 @@ bench-gate-assertions-bad: $(GATE_BAD_DIR)/verilator/tb
 PORTS_DIR := $(PART_BUILD)/ports_tb
 PORTS_TESTS := begin_inside begin_inside_stride64 begin_inside_stride128 begin_inside_stride2944 \
     begin_inside_stale begin_inside_random aw_with_w rates_split rates_split_uneven rates_split_even \
-    rates_blocks rates_gaps rates_crowded full_queue_wrap queue_bank_idle query_after_begin latency_clear latency_reset \
-    reset_valids
+    rates_blocks rates_gaps rates_crowded burst_shapes full_queue_wrap queue_bank_idle query_after_begin latency_clear \
+    latency_reset reset_valids
 PORTS_SOURCES := $(MODEL_FILES) $(RTL_FILES) $(DESIGN_FILE) tb/tfw_model.sv tb/tfw_agents.sv tb/tfw_ports_tb.sv
 
 # $(call ports_build,FOLDER,OPTIONS): the bench with OPTIONS on its top into

@@ -182,6 +182,16 @@ module tfw_ports_tb #(
     int             word_edge[$];                     // edge of each accepted word
     int             release_edge[int];                // earliest edge of a flagged item, by flag
 
+    // AW transfers of the current capture, kept for the burst shape checks
+    typedef struct {
+        int        buffer;
+        bit [39:0] address;
+        int        beats;
+    } aw_record_t;
+
+    bit             keep_bursts;
+    aw_record_t     aw_log[$];
+
     // W beats taken ahead of their burst's address
     bit [511:0]     early_data[$];
     bit [63:0]      early_strobe[$];
@@ -457,6 +467,11 @@ module tfw_ports_tb #(
             tiler_agent.vary_fired(cycle);
         end
         if (fire_aw) begin
+            if (int'(axi_awaddr[9:6]) + int'(axi_awlen) > 15)
+                fail($sformatf("burst of buffer %0d at 0x%010h with %0d beats runs past the end of its aligned kilobyte",
+                               axi_awid, axi_awaddr, int'(axi_awlen) + 1));
+            if (keep_bursts)
+                aw_log.push_back('{int'(axi_awid), axi_awaddr, int'(axi_awlen) + 1});
             model.aw_transfer(cycle, axi_awaddr, axi_awlen, axi_awsize, axi_awburst, axi_awid, axi_awcache,
                               axi_awprot);
             l2.aw_fired(axi_awid, axi_awlen);
@@ -1039,6 +1054,85 @@ module tfw_ports_tb #(
         return named;
     endfunction
 
+    // BURST SHAPES
+    // A buffer that fills a kilobyte within 24 cycles sends whole kilobytes.
+    // At 16 lanes a strip of 16 components takes a triangle every 3 cycles,
+    // which is 64 bytes a cycle over the four buffers at packed strides, so a
+    // buffer of 11 components or more gathers a kilobyte in at most 23.3
+    // cycles. Between primitive N/5 and primitive 4N/5 of a capture, clear of
+    // its start and its end, every burst of that buffer must be one aligned
+    // kilobyte of 16 beats. At 8 lanes a triangle takes 6 cycles and no
+    // buffer fills a kilobyte in time, so the case runs at 16 lanes only.
+    localparam int SHAPE_PRIMITIVES = 600;
+    localparam int SHAPE_WIDE       = 11;                 // components of a buffer that sends whole kilobytes
+
+    task automatic run_burst_shapes();
+        counts_t splits[$] = '{'{16, 0, 0, 0}, '{0, 16, 0, 0}, '{0, 0, 16, 0}, '{0, 0, 0, 16}, '{1, 13, 1, 1},
+                               '{3, 11, 2, 0}};
+        bit [39:0] base = 40'h70_0000_0000;
+
+        if (LANES != 16) begin
+            fail($sformatf("bench: burst_shapes needs 16 lanes, where a triangle takes 3 cycles, not %0d", LANES));
+            return;
+        end
+        l2.latency_low = 2;
+        l2.latency_high = 2;
+        keep_bursts = 1;
+
+        foreach (splits[i]) begin
+            tiler_plan plan = new(random);
+            bases_t bases = bases_from(base, 40'h100_0000);
+            int strides[4];
+            int wide = -1;
+            string name = $sformatf("strip_%0d_%0d_%0d_%0d", splits[i][0], splits[i][1], splits[i][2],
+                                    splits[i][3]);
+            for (int b = 0; b < 4; b++) begin
+                strides[b] = 4 * splits[i][b];
+                if (splits[i][b] >= SHAPE_WIDE)
+                    wide = b;
+            end
+            plan.declare(low_mask(16), splits[i], bases, sizes_all(32'h0100_0000), strides);
+            void'(open_capture(plan));
+            plan.draw(TRIANGLE_STRIP, i);
+            plan.stream(SHAPE_PRIMITIVES + 2);
+            close_capture(plan);
+
+            aw_log.delete();
+            cycle_limit = cycle + 6 * SHAPE_PRIMITIVES + 2000;
+            apply_reset(plan, 8);
+            wait_done();
+            check_whole_kilobytes(name, wide, bases[wide], 3 * strides[wide]);
+            base += 40'h1_0000_0000;
+        end
+    endtask
+
+    // Every burst of the buffer in the kilobytes that lie wholly within the
+    // blocks of primitives N/5 to 4N/5.
+    function automatic void check_whole_kilobytes(string name, int buffer, bit [39:0] base, int primitive_bytes);
+        longint first = (longint'(primitive_bytes) * (SHAPE_PRIMITIVES / 5) + 1023) / 1024;
+        longint last = longint'(primitive_bytes) * (4 * SHAPE_PRIMITIVES / 5) / 1024 - 1;
+        int whole = 0;
+
+        foreach (aw_log[i]) begin
+            longint kilobyte = (longint'(aw_log[i].address) - longint'(base)) / 1024;
+            if (aw_log[i].buffer != buffer || kilobyte < first || kilobyte > last)
+                continue;
+            if (aw_log[i].address[9:6] != 0 || aw_log[i].beats != 16) begin
+                fail($sformatf("%s: buffer %0d sent a burst of %0d beats at 0x%010h in kilobyte %0d, where kilobytes %0d to %0d must go as whole bursts of 16 beats",
+                               name, buffer, aw_log[i].beats, aw_log[i].address, kilobyte, first, last));
+                return;
+            end
+            whole++;
+        end
+        if (whole != last - first + 1) begin
+            fail($sformatf("%s: buffer %0d sent %0d whole kilobytes of the %0d from kilobyte %0d to %0d", name,
+                           buffer, whole, last - first + 1, first, last));
+            return;
+        end
+        $display("INFO %s: buffer %0d sent kilobytes %0d to %0d as %0d whole bursts", name, buffer, first, last,
+                 whole);
+    endfunction
+
     // FULL QUEUE AT ITS WRAP
     // Buffer 2's queue full while its write pointer stands at entry 16, so
     // that the held step closes the entry of the same place and number as the
@@ -1245,6 +1339,7 @@ module tfw_ports_tb #(
             "split_strips_64":         run_split_sweep("strip", TRIANGLE_STRIP, 64, spread_of_splits(64, named_splits(64)));
             "split_fans_16":           run_split_sweep("fan", TRIANGLE_FAN, 16, spread_of_splits(16, named_splits(16)));
             "split_lists_16":          run_split_sweep("list", TRIANGLE_LIST, 16, spread_of_splits(16, named_splits(16)));
+            "burst_shapes":            run_burst_shapes();
             "full_queue_wrap":         run_full_queue_wrap();
             "queue_bank_idle":         run_queue_bank_idle();
             "query_after_begin":       run_query_after_begin();
