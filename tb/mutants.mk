@@ -150,12 +150,14 @@ mutant-formal: $(addprefix mutant-proof-,$(MUTANT_PROOFS)) mutant-proof-queue_wr
 # The survivors that a case of the ports bench answers. Each patch is built
 # into a copy of rtl/, where its case must fail. The write slice patch holds
 # the write enable of one queue slice high, which on A0 reaches only the
-# macro's wen_in, so it runs on A0 alone.
+# macro's wen_in, so it runs on A0 alone. The fill patch inverts the end of
+# a burst in buffer 1's builder only, as the sign-off's mutant does.
 PORTS_MUTANT_DIR := $(MUTANT_BUILD)/ports
 queue_entry_gate_CASE := full_queue_wrap
 queue_urgent_crowded_CASE := rates_crowded
 queue_write_slice_CASE := queue_bank_idle
-PORTS_MUTANTS := queue_entry_gate queue_urgent_crowded
+writeout_fill_inverted_CASE := burst_shapes
+PORTS_MUTANTS := queue_entry_gate queue_urgent_crowded writeout_fill_inverted
 ifeq ($(PART),tfw)
 PORTS_MUTANTS += queue_write_slice
 endif
