@@ -49,14 +49,16 @@ top = "tfw_gating_tb"
 files = ["tb/tfw_model.sv", "tb/tfw_agents.sv", "tb/tfw_gating_probes.sv", "tb/tfw_gating_tb.sv"]
 plusargs = ["+seed=1", "+seed=2 +ready_percent=60"]
 
-# Cases of the ports bench on the queue's bank arbiter and entry details,
-# which no run of the locked bench reaches: a wide buffer beside narrow
-# ones held to the pack's rate, a full queue at its wrap, and a bank left
-# idle while a buffer keeps two entries pending.
+# Cases of the ports bench on the queue's bank arbiter and entry details
+# and on burst shapes, which no run of the locked bench reaches: a wide
+# buffer beside narrow ones held to the pack's rate, a full queue at its
+# wrap, a bank left idle while a buffer keeps two entries pending, and a
+# buffer that fills a kilobyte within 24 cycles sending whole kilobytes.
 [[extra_bench]]
 top = "tfw_ports_tb"
 files = ["tb/tfw_model.sv", "tb/tfw_agents.sv", "tb/tfw_ports_tb.sv"]
-plusargs = ["+test=rates_crowded +seed=1", "+test=full_queue_wrap +seed=1", "+test=queue_bank_idle +seed=1"]
+plusargs = ["+test=rates_crowded +seed=1", "+test=full_queue_wrap +seed=1", "+test=queue_bank_idle +seed=1",
+            "+test=burst_shapes +seed=1"]
 
 # STRUCTURE
 [[allow]]

@@ -50,12 +50,13 @@ value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 1
 max = 4.0
 
 # EXTRA BENCH
-# A0's cases of the ports bench on the queue's bank arbiter and entry
-# details, since B0 carries A0's RTL.
+# A0's cases of the ports bench on the queue's bank arbiter, entry details
+# and burst shapes, since B0 carries A0's RTL.
 [[extra_bench]]
 top = "tfw_ports_tb"
 files = ["tb/tfw_model.sv", "tb/tfw_agents.sv", "tb/tfw_ports_tb.sv"]
-plusargs = ["+test=rates_crowded +seed=1", "+test=full_queue_wrap +seed=1", "+test=queue_bank_idle +seed=1"]
+plusargs = ["+test=rates_crowded +seed=1", "+test=full_queue_wrap +seed=1", "+test=queue_bank_idle +seed=1",
+            "+test=burst_shapes +seed=1"]
 
 # SCAN
 [[inserted]]
