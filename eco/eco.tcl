@@ -35,6 +35,18 @@ foreach name [dict keys $frozen] {
 }
 puts "Frozen: [dict size $frozen] cells, $clock_cells of them on the clock tree"
 
+# PORT NETS
+# A0 holds every input port's net from the tree on, so that its repair keeps
+# each port behind a buffer. The ECO releases them, because a port net can
+# exceed rev B's 80 ps (scan_en read 82.2 ps on L19) and only a buffer on it
+# mends that. Slew repair adds buffers and removes none.
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net ne "NULL" && [$port getIoType] eq "INPUT" && [$net getSigType] eq "SIGNAL"} {
+        $net setDoNotTouch 0
+    }
+}
+
 proc cell_states {block} {
     set states {}
     foreach inst [$block getInsts] {
