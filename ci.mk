@@ -105,10 +105,10 @@ check-sources-bad:
 	grep -q '^sources FAIL  defines differ ' $(SOURCE_CASES)/report.txt
 
 # RELEASE DIGEST
-# CI rebuilds A0 and holds its routed DEF to the one of layout L18 (run
-# table), byte for byte. The whole sign-off holds B0's to E7's as well.
-RELEASE_DEF_SHA256 := cf82e2054a50d048f3b45794fc307aa1f90559d69781241e4070691f1451d631
-RELEASE_ECO_DEF_SHA256 := 7e315774bb4f95e9d52a6ce8270a1ac6bc300654f41dab8a109a382fecbe6a60
+# CI rebuilds A0 and holds its routed DEF to the one of layout L19 (run
+# table), byte for byte. The whole sign-off holds B0's to E8's as well.
+RELEASE_DEF_SHA256 := db21879f88cb9840e45d13bc30e73740424a495aff1abc4c4556e522eaca306f
+RELEASE_ECO_DEF_SHA256 := eed0161598958e461a131e7e4ef66259747d2c00023888b5d884e246aabb122c
 
 # $(call release_digest,DEF,SHA256): one verdict line
 release_digest = if [ ! -s $(1) ]; then echo "release def FAIL  no DEF at $(1)"; exit 1; fi; \
@@ -141,7 +141,7 @@ check-release-def-bad:
 # WHOLE SIGN-OFF
 # A0 from a clean checkout to GDS and the rev B ECO on it, and the grade, then
 # the sign-off command and the project's own checks on each, with A0's and
-# B0's DEFs held to L18's and E7's. It runs outside CI. A release passes
+# B0's DEFs held to L19's and E8's. It runs outside CI. A release passes
 # SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 GRADE_CONFIG := signoff/tfw_1g5.toml

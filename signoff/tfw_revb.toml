@@ -40,13 +40,13 @@ start = "build/flow/results/asap7/tfw/base/6_final.def"
 keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
 # ECO SIZE
-# At most 4% of A0's instances may be touched. A0's final DEF (layout L18)
-# holds 127,167 instances once filler, decap and tap cells are left out (26 of
+# At most 4% of A0's instances may be touched. A0's final DEF (layout L19)
+# holds 127,146 instances once filler, decap and tap cells are left out (26 of
 # them macros), as make check-eco counts them from the same DEF. A cell that
 # is resized and moved counts under both figures, in the check's count too.
 [[goal]]
 figure = "eco_touched_pct"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 127167"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 127146"
 max = 4.0
 
 # EXTRA BENCH
