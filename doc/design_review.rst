@@ -10,7 +10,8 @@ gave P1 to P5. Working the plan of the grade's register-file clock gating
 against the records of release 1.2 gave Q1 to Q3, and working the plan of its
 area recovery against the records of release 1.3 gave five more. That review
 numbered them S1 to S5; they are T1 to T5 here, since S1 to S5 name an
-earlier round.
+earlier round. Working the plan of the write-out's bursts by kilobyte,
+deadline and age through concrete cases gave U1 to U4.
 Every fix below is in the specification or the interface note, and every row
 names the bench run, model or flow check that covers it.
 
@@ -307,3 +308,40 @@ is a copy of a model with one rule taken out, which must fail.
      - low
      - Kept as it is.
      - the grade's routed timing (SG7)
+   * - U1
+     - A buffer whose stride leaves gaps (16 components at a stride of 128
+       bytes) sends a one-beat burst every cycle, and each burst is
+       outstanding for about 8 cycles with a response in the cycle after
+       its beat, so the limit of 8 bursts a buffer binds, and a response
+       8 cycles later halves the rate. The whole bursts of the former rules
+       gave the same one-beat bursts there.
+     - high
+     - None in the design: the requirements fix 8 bursts outstanding per
+       buffer. The specification's Throughput section now states that the
+       rates assume a response within two cycles of a burst's last beat.
+     - ports bench ``rates_blocks`` (strides of 128 and 256 bytes, each
+       response on the cycle after the last beat)
+   * - U2
+     - The interface note counted the 24 cycles from the gathering of a
+       burst's first block, the specification from the write-out's taking
+       of its first entry; for a buffer of one component in 16 they differ
+       by up to 16 cycles.
+     - low
+     - The interface note now counts from the write-out's taking of the
+       block.
+     - ports bench ``burst_shapes`` and the split sweeps
+   * - U3
+     - The example of points of 8 components in Measuring a rate still
+       gave bursts of 32 points; under the deadline a kilobyte leaves as 13
+       and 3 blocks.
+     - low
+     - The example now gives the two bursts.
+     - the bench's rate run ``rate_points_n8`` (1.000)
+   * - U4
+     - The claim that a buffer of two thirds of the blocks sends whole
+       kilobytes holds for strips and fans only: triangle lists of 16
+       components run at 6 cycles a triangle on the varying port, and such
+       a buffer then cuts its kilobytes at the deadline.
+     - low
+     - The claim now names strips and fans.
+     - ports bench ``burst_shapes`` (strips)

@@ -494,8 +494,8 @@ AXI write master
 The TFW writes each buffer's bytes with INCR bursts of 64-byte beats
 (``awsize`` = 6), each within one aligned kilobyte, so at most 16 beats and
 never across a 4 KB boundary. A buffer's bursts may be shorter than its run
-of adjacent blocks, because a burst leaves at the latest 24 cycles after its
-first block was gathered.
+of adjacent blocks, because a burst leaves at the latest 24 cycles after the
+write-out took its first block from the queue.
 ``awid`` is the buffer number, ``awcache`` is 0011 (normal, bufferable) and
 ``awprot`` is 000. A component is written little-endian: its bits 7:0 go to
 its byte address. ``awaddr`` is 64-byte aligned; ``wstrb`` marks the bytes

@@ -594,8 +594,9 @@ is registered a cycle earlier, and ages are counted modulo 256 cycles.
 
 W therefore writes the blocks in about the order in which the pack wrote
 them. A buffer that fills a kilobyte within 24 cycles sends whole kilobytes
-(at 16 lanes and 16 components, a buffer that takes two thirds of the blocks
-or more), and a slower one sends what it has gathered by the deadline, so
+(in strips and fans of 16 components at 16 lanes, a buffer that takes two
+thirds of the blocks or more), and a slower one sends what it has gathered by
+the deadline, so
 that no entry waits for a whole kilobyte while W idles or another queue
 fills. The 24 cycles and the 8 that a finished
 burst needs to reach W (the list, the address register, two beats ahead and
@@ -715,7 +716,11 @@ cycles at 16 components. A primitive may also wait for the varying port, which
 takes one beat a cycle, and each new vertex brings the beats up to the one
 that holds its highest captured component (ceil(n/8) when every exported
 component is captured). It may also wait for the W channel, which writes one
-64-byte block a cycle. A buffer needs the 64-byte blocks that its vertices
+64-byte block a cycle. The figures assume that each write response comes
+within two cycles of its burst's last beat: a buffer that sends a one-beat
+burst every cycle (a stride above 64 bytes) keeps its 8 bursts outstanding
+for about 8 cycles each, so a slower response lowers the rate of such a
+capture. A buffer needs the 64-byte blocks that its vertices
 touch: V s/64 where s is under 64, V ceil(4c/64) where s and the base are
 multiples of 64, and otherwise the blocks touched over a burst period.
 The goal of a rate run is the slowest of these three. Where the goal is the
@@ -748,10 +753,11 @@ that pattern:
   longer one (up to 2,600 primitives) differ, the longer run's figure counts.
 
 A window that is not a whole number of periods is wrong by up to a burst of
-each buffer over its length. Points of 8 components, for example, are written
-32 at a time, one burst every 32 cycles, and a window from point 48 to point
-192 gives 1.06 cycles a point while the varying port takes a beat on every
-cycle.
+each buffer over its length. Points of 8 components, for example, fill a
+kilobyte every 32 cycles and leave in a burst of 13 blocks at the deadline and
+one of 3, so the cycles at which they are written repeat only every 32
+points, and a window that holds part of that pattern misreads the rate by up
+to the wait for a burst over its length.
 
 Clocks and reset
 ----------------

@@ -318,6 +318,13 @@ back to back                          not run           0 above
 other locked rate figures             as before         as before
 ====================================  ================  ==================
 
+Over seeds 1 to 20 of the twelve locked tests, all 240 runs pass on A0's
+RTL and all 240 on the grade's. The sign-off's mutant check left one new
+control mutant alive on A0, number 101, which inverts the kilobyte-end and
+deadline term of ``fill`` in buffer 1's builder, so that the buffer sends
+bursts of two or three beats. The ports bench's case ``burst_shapes`` now
+catches it (testbench notes), and it runs as an extra bench of the sign-off.
+
 Trials that did not land
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

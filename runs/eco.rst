@@ -215,3 +215,35 @@ figures and PASS, with 30 of 30 mutants caught where B8 caught 28. ``make
 equiv-revb`` proved E6 equal to the RTL in both steps, and ``make
 checks-revb`` passed (30,528 scan bits, none wrong). E6's DEF digest begins
 4ca00927fa056275. E4 builds from commit 2157cf1.
+
+E7 on L18 and E8 on L19
+-----------------------
+
+The bursts by kilobyte, deadline and age moved A0 to layout L18, and the
+port buffers after the tree then to L19. E7 on L18 ran the ECO script
+unchanged and touched 212 instances (120 added, 42 resized, 50 moved,
+0.167% of 127,167), in two rounds. It was not signed off, because L18
+failed sign-off's port check (run table).
+
+On L19 every input port's net is held from the tree on. The unchanged
+script then left ``scan_en`` at 82.2 ps against 80 ps after three rounds,
+because slew repair could put no buffer on the held port net. From 40e6c9b
+the ECO releases the input port nets before its repair. E8 then took one
+round::
+
+    A0: setup 5.51 ps, hold 5.11 ps, data nets over the slew limit 176, clock nets 1
+    round 1, repaired: setup 5.51 ps, hold 5.11 ps, data nets over the slew limit 0, clock nets 1
+    round 1, extracted: setup 5.59 ps, hold 5.11 ps, data nets over the slew limit 0, clock nets 1
+    Instances added 134, resized 54, moved 58
+
+As on L17, the clock net counted there is over the ECO's own aim, not over
+the limit. ``make check-eco`` counts 134 added, 54 resized and 60 moved
+over L19's 127,146 instances, 248 touched or 0.195%, with the frozen cells,
+pins and clock nets unchanged, no slew over 80 ps (worst 76.7 ps at SS) and
+no router violation. The whole rev B sign-off B10 read ``eco_touched_pct``
+0.195, no pin over 80 ps (worst 79.0 ps on ``axi_awsize[1]`` at SS), +17.4 ps
+of setup and +4.6 ps of hold with 10 ps of uncertainty, and gave SIGNOFF
+PASS with 29 checks passing. ``make equiv-revb`` proved E8 equal to the RTL
+in both steps, and ``make checks-revb`` passed (30,620 scan bits, none
+wrong). E8's DEF digest begins eed0161598958e46. L17 and E6 build from commit
+4493bec, and L18 and E7 from 4542678.
