@@ -134,8 +134,8 @@ check-release-def-bad:
 	@! ($(call release_digest,tests/cases/floorplan_bad.def,$(RELEASE_ECO_DEF_SHA256))) > $(RELEASE_CASES)/other_eco.txt
 	@! ($(call release_digest,$(RELEASE_CASES)/missing.def,$(RELEASE_DEF_SHA256))) > $(RELEASE_CASES)/missing.txt
 	cat $(RELEASE_CASES)/other.txt $(RELEASE_CASES)/other_eco.txt $(RELEASE_CASES)/missing.txt
-	grep -q '^release def FAIL  tests/cases/floorplan_bad.def has sha256 .*, the DEF of record has e91fa86c' $(RELEASE_CASES)/other.txt
-	grep -q '^release def FAIL  tests/cases/floorplan_bad.def has sha256 .*, the DEF of record has 4ca00927' $(RELEASE_CASES)/other_eco.txt
+	grep -q '^release def FAIL  tests/cases/floorplan_bad.def has sha256 .*, the DEF of record has $(RELEASE_DEF_SHA256)' $(RELEASE_CASES)/other.txt
+	grep -q '^release def FAIL  tests/cases/floorplan_bad.def has sha256 .*, the DEF of record has $(RELEASE_ECO_DEF_SHA256)' $(RELEASE_CASES)/other_eco.txt
 	grep -q '^release def FAIL  no DEF at ' $(RELEASE_CASES)/missing.txt
 
 # WHOLE SIGN-OFF
