@@ -55,8 +55,8 @@ routes no signal or power across an instance.
 Pins against the tiler
 ----------------------
 
-The block has 1,082 pins in the abstract of layout L17 and of B0 (``make
-views`` on L17, built at ef66af5): 1,080 signal pins and the two supply pins.
+The block has 1,082 pins in the abstract of layout L19 and of B0 (``make
+views`` on L19, built at 7b0ff80): 1,080 signal pins and the two supply pins.
 
 =====  ======  =======  ======================================
 Layer  Inputs  Outputs  Supply
@@ -129,14 +129,14 @@ to them, and the chip's budget must leave the block its part.
 =============================================  ===============================  ============
 Figure at SS                                   Value                            Source
 =============================================  ===============================  ============
-static drop on VDD                             1.36% (8.6 mV)                   S15 on L17
-static drop on VSS                             1.85% (11.7 mV)                  S15 on L17
-power                                          331.3 mW                         S15 on L17
-power in the register files, clock, leakage    253.8 mW, 21.3 mW, 4.55 mW       S15 on L17
-power drawn by each register file              9.8 mW on average                S15 on L17
+static drop on VDD                             1.36% (8.6 mV)                   S17 on L19
+static drop on VSS                             1.85% (11.7 mV)                  S17 on L19
+power                                          330.1 mW                         S17 on L19
+power in the register files, clock, leakage    253.7 mW, 20.8 mW, 4.41 mW       S17 on L19
+power drawn by each register file              9.8 mW on average                S17 on L19
 =============================================  ===============================  ============
 
-S15 is the whole sign-off of layout L17, whose M8 pitch is set from the core
+S17 is the whole sign-off of layout L19, whose M8 pitch is set from the core
 height and whose row ends each have an M5 strap of both nets within 2.7 um
 (layout notes, Power grid). The analysis charges each register file
 with the 2 mW of the limits on top of what its Liberty view gives for its two
@@ -152,7 +152,7 @@ in on the same pin. The tree places the register files ahead of the registers
 that feed them, so that their 50 ps input hold is met by skew. The earliest
 path in the tree therefore ends at a register file and not at a flip-flop.
 
-The figures below come from ``make views`` on layout L17 (ef66af5), with
+The figures below come from ``make views`` on layout L19 (7b0ff80), with
 extracted parasitics and the 5% derates. The latest arrival is at the
 flip-flops, and the earliest early arrival at a flip-flop is given beside it.
 The register files' clock pins are clocked earlier, from the early tree.
@@ -160,19 +160,19 @@ The register files' clock pins are clocked earlier, from the early tree.
 =====================================  ==============  ==============  ==============
 ``gpu_clk``                            SS              TT              FF
 =====================================  ==============  ==============  ==============
-flip-flops, late arrival               292.4-339.4 ps  216.1-259.6 ps  171.4-214.8 ps
-flip-flop skew (late arrivals)         47.0 ps         43.4 ps         43.4 ps
-flip-flops, earliest early arrival     249.3 ps        184.9 ps        147.2 ps
-register file clock pins               180.6-267.6 ps  138.5-205.3 ps  114.5-170.3 ps
-late insertion in the timing model     323.2 ps        247.2 ps        204.6 ps
+flip-flops, late arrival               298.9-356.7 ps  222.1-270.3 ps  179.4-222.8 ps
+flip-flop skew (late arrivals)         57.8 ps         48.3 ps         43.4 ps
+flip-flops, earliest early arrival     253.9 ps        189.8 ps        153.9 ps
+register file clock pins               166.8-294.2 ps  125.2-226.6 ps  101.5-189.4 ps
+late insertion in the timing model     339.7 ps        257.4 ps        212.2 ps
 =====================================  ==============  ==============  ==============
 
 B0 has the same tree, and its figures differ from these by 0.1 ps at most.
 
 Hold at the boundary needs the top's help. We timed the block's abstract and
 models inside a wrapper whose registers are clocked with no delay. With a
-propagated clock, hold into the block then fails by 124.1 ps at SS, 106.4 ps
-at TT and 97.3 ps at FF (views of L17). The top's tree must therefore clock
+propagated clock, hold into the block then fails by 127.1 ps at SS, 111.9 ps
+at TT and 100.3 ps at FF (views of L19). The top's tree must therefore clock
 the registers that feed the block about as late as the block's early
 insertion at its registers, or the top must add that much delay on every
 input path. With an ideal clock the timer takes the block's tree delay off
@@ -214,9 +214,9 @@ Scan
 
 Every flip-flop is a scan flop in one of 16 chains. The flip-flops are cut
 into 16 vertical stripes of equal count, and chain i runs from ``scan_in[i]``
-to ``scan_out[i]`` through stripe i. On layout L17 and on B0 the chains
-hold 1,779 flops each. The shift through every chain of the
-routed netlists of L17 and E6 compares 30,528 bits with none wrong (scan
+to ``scan_out[i]`` through stripe i. On layout L19 and on B0 the chains
+hold 1,783 or 1,784 flops each. The shift through every chain of the
+routed netlists of L19 and E8 compares 30,620 bits with none wrong (scan
 shift check of ``make checks`` and ``make checks-revb``). The register files
 are not on the chains. The scan flops
 have an inverted output only, so every chain inverts at each stage, and the
@@ -238,8 +238,8 @@ maximum delay is the part of the cycle left to the top's side of the path,
 and the minimum delay is 0 for every port. Sign-off holds every register on a
 port path to within 35.4 ps (5% of the period) of that mean at each corner.
 
-The block's flip-flops are clocked 292.4 to 339.4 ps after the pin at SS
-(late arrivals, views of L17). A top whose registers are clocked earlier than
+The block's flip-flops are clocked 298.9 to 356.7 ps after the pin at SS
+(late arrivals, views of L19). A top whose registers are clocked earlier than
 that sees the block's outputs leave later, and its inputs captured later,
 than the budgets suggest, by the difference. The timing models carry the tree paths,
 and the top must close the boundary with them and a propagated clock.
@@ -311,10 +311,10 @@ Notes for their use:
   netlist must use the block's own register-file models, because the kit's
   Verilog has the wrong ports.
 
-Read back through the written SDC, the flat block of L17 has a worst setup
-slack of +10.0 ps and a worst hold slack of +22.4 ps at SS in ``func``. The
-read-back is no sign-off. Sign-off run S15 on L17 gives +12.1 ps of setup at
-SS and +9.2 ps of hold at FF over both modes.
+Read back through the written SDC, the flat block of L19 has a worst setup
+slack of +5.5 ps and a worst hold slack of +21.8 ps at SS in ``func``. The
+read-back is no sign-off. Sign-off run S17 on L19 gives +17.4 ps of setup at
+SS and +9.6 ps of hold at FF over both modes.
 
 Revisions A0 and B0
 -------------------
@@ -332,17 +332,17 @@ setup uncertainty                     25 ps                           25 ps
 maximum transition                    120 ps                          80 ps
 constraints                           ``constraints/tfw.sdc``         ``constraints/tfw_revb.sdc``
 layout                                routed block of record          ECO on a copy of A0
-instances the ECO may touch           none                            4% of A0's, 5,062 on L17
-instances the ECO touched             none                            568 (0.449%), run E6 on L17
+instances the ECO may touch           none                            4% of A0's, 5,085 on L19
+instances the ECO touched             none                            248 (0.195%), run E8 on L19
 ====================================  ==============================  ==============================
 
 The ECO may add buffers and resize or move combinational cells. We count the
 4% on A0's netlist without filler, tap and decap cells, macros included
-(126,557 instances on L17), and count an instance under each of added,
-resized, moved and removed that is true of it, as sign-off does. On L17 the
-ECO (run E6) added 328 buffers, resized 208 cells, moved 32 and removed none.
+(127,146 instances on L19), and count an instance under each of added,
+resized, moved and removed that is true of it, as sign-off does. On L19 the
+ECO (run E8) added 134 buffers, resized 54 cells, moved 60 and removed none.
 Registers, clock cells, macros and pins kept A0's places and masters (``make
-check-eco``, sign-off ``frozen`` in B9). Its views come from
+check-eco``, sign-off ``frozen`` in B10). Its views come from
 the same ``make views``, and their clock and pin figures equal A0's to
 0.1 ps.
 
@@ -362,74 +362,75 @@ registered pointer rather than straight from a flip-flop, and no input port
 reaches them in the same cycle. What differs for integration is the timing
 views, the clock arrivals and the power.
 
-The layout of record of the grade is G12, built at ef66af5 from the RTL with
-the half bursts and the two-slot W output (burst choice record, run table).
+The layout of record of the grade is G14, built at 7b0ff80 from the RTL with
+the bursts by kilobyte, deadline and age and the two-slot W output (burst
+choice record, run table).
 Release 1.4's G7 stays
 buildable from commit 48666b8, and release 1.3's G6 and release 1.2's G4,
 without the gates, from their own commits.
 
 =====================================  ==============  ==============  ==============
-``gpu_clk`` (grade, G12)               SS              TT              FF
+``gpu_clk`` (grade, G14)               SS              TT              FF
 =====================================  ==============  ==============  ==============
-flip-flops, late arrival               290.1-342.5 ps  221.0-260.2 ps  181.0-214.7 ps
-flip-flop skew (late arrivals)         52.4 ps         39.2 ps         33.7 ps
-flip-flops, earliest early arrival     246.4 ps        188.8 ps        154.9 ps
-register file clock pins, late         162.7-275.3 ps  122.1-210.1 ps  99.1-174.1 ps
-late insertion in the timing model     326.2 ps        247.8 ps        204.5 ps
+flip-flops, late arrival               327.3-386.5 ps  245.1-294.8 ps  199.2-244.7 ps
+flip-flop skew (late arrivals)         59.2 ps         49.8 ps         45.5 ps
+flip-flops, earliest early arrival     277.3 ps        208.7 ps        170.1 ps
+register file clock pins, late         225.3-313.6 ps  167.1-240.6 ps  132.9-200.2 ps
+late insertion in the timing model     368.0 ps        280.8 ps        233.1 ps
 =====================================  ==============  ==============  ==============
 
-The figures come from the grade's views on G12, which the same ``make views``
+The figures come from the grade's views on G14, which the same ``make views``
 writes into ``build/views/tfw_1g5`` from the grade's constraints. The
 abstract has the same 1,082 pins on the same layers and places as A0's. With
 a propagated clock and no delay in the wrapper's tree, hold into the block
-fails by 111.2 ps at FF (132.4 ps at SS), so the top must clock the
+fails by 98.1 ps at FF (114.2 ps at SS), so the top must clock the
 registers that feed the grade about as late as its early insertion, as for
-A0. The grade's tree is later than A0's (326.2 ps against 323.2 ps of late
+A0. The grade's tree is later than A0's (368.0 ps against 339.7 ps of late
 insertion at SS), so a top balanced to A0's views is not balanced to the
 grade's: it takes the grade's own views.
 
 A GDS tells which part it is only by its contents, since every part has the
 top cell ``tfw`` and the same outline and pins. The grade's GDS is the one
 that ``make final PART=tfw_1g5`` writes into ``build/tfw_1g5``. The DEF
-digest of A0's layout L17 begins e91fa86c8fb10acc and that of B0's E6
-4ca00927fa056275. A GDS holds the time it was written, so a
+digest of A0's layout L19 begins db21879f88cb9840 and that of B0's E8
+eed0161598958e46. A GDS holds the time it was written, so a
 rebuild gives the same DEF but another GDS digest: a top should record the
 digest of the GDS it takes.
 
-The grade draws 246.3 mW at 1.5 GHz at SS from the workload's activity,
-of which 155.4 mW is the register files with the limits' 2 mW each (A0:
-331.3 mW at 1.41 GHz), and its static drop at SS is 0.99% on VDD and
-1.12% on VSS over the same M9 supply pins as A0 (SG10, the grade's
-whole sign-off on G12). Its core
+The grade draws 245.2 mW at 1.5 GHz at SS from the workload's activity,
+of which 156.3 mW is the register files with the limits' 2 mW each (A0:
+330.1 mW at 1.41 GHz), and its static drop at SS is 1.00% on VDD and
+1.12% on VSS over the same M9 supply pins as A0 (SG11, the grade's
+whole sign-off on G14). Its core
 grid has M5 straps every 2.7 um for each net where A0's have 5.4 um; M8, M9
 and the supply pins are A0's. The constant AXI outputs are driven by a tie
 cell each, where A0 drives them from two shared tie nets; their values are
-the same. The grade's final DEF from layout G12 has the digest
-d15d283ad3f135c8...
+the same. The grade's final DEF from layout G14 has the digest
+b4448a88c5c6bbb6...
 
 Open items
 ----------
 
-A0 on layout L17 and B0, the ECO E6 on it, are signed off: their whole runs
-S15 and B9 give SIGNOFF PASS with every check passing. B9 has no pin over
-the 80 ps rule (the worst is ``axi_awsize[1]`` at 78.2 ps at SS), +12.2 ps
-of setup at SS and +4.2 ps of hold at FF. The grade on G12 gives SIGNOFF
-PASS in its whole run SG10, with +13.5 ps of setup at SS and +1.7 ps of hold
-at FF. Its own floorplan check reads a placed utilization of 73.4% against
+A0 on layout L19 and B0, the ECO E8 on it, are signed off: their whole runs
+S17 and B10 give SIGNOFF PASS with every check passing. B10 has no pin over
+the 80 ps rule (the worst is ``axi_awsize[1]`` at 79.0 ps at SS), +17.4 ps
+of setup at SS and +4.6 ps of hold at FF. The grade on G14 gives SIGNOFF
+PASS in its whole run SG11, with +4.7 ps of setup at SS and +8.1 ps of hold
+at FF. Its own floorplan check reads a placed utilization of 73.6% against
 72%, which ``signoff/pending`` lists (area recovery record).
 
 Release 1.4 (commit 48666b8) was signed off on A0's layout L13, B0's ECO E3
 and the grade's layout G7, which build from that commit (release 1.4
 record). The views of A0, B0 and the grade were written and read back from
-L17, E6 and G12 with every read-back check passing. The grade's GDS digest
-begins f22e59d35554822a, and its LEF (e1e054b8fdd01ea2) is the same as A0's
+L19, E8 and G14 with every read-back check passing. The grade's GDS digest
+begins 705f47c56ffff3e1, and its LEF (e1e054b8fdd01ea2) is the same as A0's
 and B0's.
 
 Other limits of what was checked:
 
 - The DRC deck of sign-off ran on 84 of the die's 416 windows in each run.
   Other draws of windows were checked on each GDS of L13 (release 1.1
-  record), and not on L17's.
+  record), and not on L19's.
 - The kit has no LVS deck, so LVS traces the GDS's metal and vias to the
   cells' pins.
 - The register files' timing is from typical-only views with a 10% derate,

@@ -91,6 +91,10 @@ G11     c8029a8    final       +5.56       0            +7.98      n/a          
 R1      trial      final       +9.43       0            +9.19      n/a          0      n/a
 L17     ef66af5    final       +9.99       0            +9.68      n/a          0      20,791
 G12     ef66af5    final       +4.31       0            +3.21      n/a          0      23,306
+L18     4542678    final       +9.61       0            +10.00     n/a          0      20,765
+G13     4542678    final       +5.82       0            +8.46      n/a          0      n/a
+L19     7b0ff80    final       +5.51       0            +10.11     n/a          0      20,772
+G14     7b0ff80    final       +4.92       0            +8.60      n/a          0      23,354
 ======  =========  ==========  ==========  ===========  =========  ===========  =====  ===========
 
 G0 to G4 are layouts of the 1.5 GHz grade at 666 ps (the grade's run record),
@@ -136,6 +140,19 @@ buffers. G11 is the grade with both changes, before the straps. L17 and G12
 are the layouts of record since then, with the half bursts, the two-slot W
 output of the grade and the row end straps: L17's DEF digest begins
 e91fa86c8fb10acc and G12's d15d283ad3f135c8.
+L18 and G13 are A0 and the grade on the RTL of 4542678, whose bursts keep to
+aligned kilobytes, finish at a deadline of 24 cycles and leave oldest first
+(burst choice record). The whole run S16 of L18 failed one item: sign-off's
+port check found ``axi_awready`` driving a NOR2 with no buffer between,
+because repair at placement and at the tree had taken its buffer out (on G13
+it drove an OR2). From 7b0ff80 the tree stage gives such a port a buffer
+again and holds every input's net from then on (layout notes, Clock tree).
+L19 and G14 are the layouts of record since then, and E8 the ECO on L19. E7,
+the ECO on L18, was its first build. On L19 the ECO at first left
+``scan_en`` at 82.2 ps against 80 ps, since its held port net took no
+buffer, so from 40e6c9b the ECO releases the input port nets for its slew
+repair. L19's DEF digest begins db21879f88cb9840, E8's eed0161598958e46 and
+G14's b4448a88c5c6bbb6.
 Every overflow above is of the reduced capacity only; the router reported free
 raw tracks on each edge. L1 was built with a scan enable walk edit that was
 committed as c2e83b6 afterwards, and L2 with the register file slew aim and
@@ -329,6 +346,27 @@ SG10    G12     grade, whole run with ``--record`` on c9e4ab7: PASS, 28
                 passed; setup +13.5 ps, hold +1.7 ps at FF; 246.3 mW; VDD
                 0.99%, VSS 1.12%; mutants 30 of 30 and 17 of 20; 27 minutes
                 at 10 cores, recorded
+S16     L18     A0 on the bursts by kilobyte, deadline and age, whole run
+                without ``--record`` on 4542678: FAIL, 28 passed;
+                ``port_buffers`` failed on ``axi_awready``, which drove a
+                NOR2 with no buffer between; mutants 30 of 30 and 16 of 20
+                (survivor 101 new); 29 minutes at 10 cores
+S17     L19     A0 with port buffers after the tree, whole run with
+                ``--record`` on df20d27: PASS, 28 passed; setup +17.4 ps,
+                hold +9.6 ps; VDD 1.36%, VSS 1.85%; 330.1 mW; coverage 99.7%
+                of lines and 99.2% of branches, mutants 30 of 30 and 17 of
+                20 (101 caught by ``burst_shapes``); 31 minutes at 10 cores,
+                recorded
+B10     E8      B0 on L19, whole run with ``--record`` on df20d27: PASS, 29
+                passed; ECO share 0.195%; worst slew 79.0 ps
+                (``axi_awsize[1]``); setup +17.4 ps, hold +4.6 ps with 10 ps;
+                mutants 30 of 30 and 17 of 20; 36 minutes at 10 cores,
+                recorded
+SG11    G14     grade with port buffers after the tree, whole run with
+                ``--record`` on df20d27: PASS, 28 passed; setup +4.7 ps,
+                hold +8.1 ps at FF; 245.2 mW; VDD 1.00%, VSS 1.12%; worst
+                slew 72.6 ps; mutants 30 of 30 and 17 of 20; 40 minutes at
+                10 cores with a CI run beside it, recorded
 ======  ======  ==========================================================================
 
 S10 ran at 8 cores while the flow was rebuilt beside it at another thread
