@@ -2,8 +2,8 @@ CI
 ==
 
 Every landing runs ``.ci/run``. It checks the 1.5 GHz grade from its function
-to its routed layout, and it builds A0's layout again to hold it to release
-1.1. The grade's steps all pass ``PART=tfw_1g5``.
+to its routed layout, and it builds A0's layout again to hold it to the
+layout of record. The grade's steps all pass ``PART=tfw_1g5``.
 
 Steps
 -----
@@ -27,10 +27,10 @@ The grade's steps, in order:
 - ``make equiv-final``: the routed netlist proved equal to the grade's RTL.
 
 A0's layout is then built again (``make final``), and ``make
-check-release-def`` fails unless its routed DEF has the sha256 of layout L14.
+check-release-def`` fails unless its routed DEF has the sha256 of layout L19.
 
-A0's own function checks do not run in CI. A routed DEF with L14's digest was
-built from the RTL of A0's whole run S13, so they would only repeat that run.
+A0's own function checks do not run in CI. A routed DEF with L19's digest was
+built from the RTL of A0's whole run S17, so they would only repeat that run.
 ``make signoff`` runs them with the rest of A0's sign-off.
 The protocol models, the mutant proofs and their failing cases (``make
 model``, ``make mutant-proofs`` and ``make mutant-proofs-bad``) also run
@@ -47,6 +47,40 @@ threads, because the thread count is part of each stage's stamp.
 
 A run needs about 10 GB of free disk for its two layouts and the sign-off's
 function checks. The run on 50bb327 stopped when the disk was full.
+
+Run on 4c6072d
+--------------
+
+One run of ``.ci/run`` on a clean clone of commit 4c6072d, after the bursts
+by kilobyte, deadline and age and the port buffers after the tree (layouts
+L19 and G14), with an empty environment and HOME and nothing else running,
+took 1,116 s (18 minutes 36 seconds), and all 11 steps passed. The test
+step's function checks end SIGNOFF PARTIAL with lock, design, bench,
+coverage and mutants passing, and the grade's floorplan step reads OPEN for
+its listed row (73.6% against 72%). A0's rebuilt DEF equals L19's. The test
+step now also runs the ports bench's split sweeps at 16 and 8 lanes and the
+case ``burst_shapes``. The commits after 4c6072d change only the README and
+this record. An earlier run on df20d27, with sign-off run SG11 beside it,
+failed the test step on the failing case of the release digest check, which
+still expected L17's digest, and passed the other 10 steps in 1,439 s; A0's
+rebuilt DEF equalled L19's there too. Start and length of each step, in
+seconds from the start of the run:
+
+==================  ==============================  ======  =======  =====  =======
+Step                Target                          Lane    Threads  Start  Seconds
+==================  ==============================  ======  =======  =====  =======
+grade-place         ``make place``                  layout  8        0      78
+test                ``make test``                   check   4        0      635
+grade-route         ``make final``                  layout  8        78     332
+a0-route            ``make final`` (A0)             layout  8        410    309
+grade-floorplan     ``make check-floorplan``        check   1        635    4
+grade-scan-placed   ``make scan-placed``            check   4        639    6
+grade-early         ``make signoff-early``          check   4        645    240
+a0-release-def      ``make check-release-def``      layout  1        719    0
+grade-route-check   ``make check-route``            check   1        885    0
+grade-scan-final    ``make scan-final``             check   4        885    8
+grade-equivalence   ``make equiv-final``            check   4        893    223
+==================  ==============================  ======  =======  =====  =======
 
 Run on bae8a5b
 --------------
